@@ -1,0 +1,381 @@
+Atwater-BF interface
+====================
+
+Atwater-BF is seen by the rest of the receiver through five port groups on the
+south edge: the result stream, the sample input, the command stream, the APB
+configuration port and the test port. Every signal port except the clocks, the
+resets and ``res_ready`` is registered at the boundary. The core domain runs on
+``clk`` and the configuration port on ``pclk``. The two are asynchronous.
+
+Ports
+-----
+
+The pins are listed from the west end of the south edge to the east end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``res_valid``
+     - out
+     - ``clk``
+     - A result beat is on ``res_data``
+   * - ``res_data[63:0]``
+     - out
+     - ``clk``
+     - Result beat (see Results)
+   * - ``res_ready``
+     - in
+     - ``clk``
+     - The receiver takes the beat in this cycle. Not registered at the port,
+       because it drives the output register's load enable directly.
+   * - ``smp_data[31:0]``
+     - in
+     - ``clk``
+     - Sample bit planes, bit ``31 - (4 * p + e)`` for element ``e`` and plane ``p``
+   * - ``smp_valid``
+     - in
+     - ``clk``
+     - One sample of every element is on ``smp_data``
+   * - ``clk``
+     - in
+     -
+     - Core clock, 81.84 MHz
+   * - ``rst_n``
+     - in
+     -
+     - Core reset, active low, asserted asynchronously
+   * - ``cmd_valid``
+     - in
+     - ``clk``
+     - A command is on ``cmd_data``
+   * - ``cmd_data[63:0]``
+     - in
+     - ``clk``
+     - Command (see Commands)
+   * - ``cmd_ready``
+     - out
+     - ``clk``
+     - The block can take a command
+   * - ``pclk``
+     - in
+     -
+     - APB clock, 50 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     -
+     - APB reset, active low, asserted asynchronously
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - ``pclk``
+     - APB control
+   * - ``apb_paddr[11:0]``
+     - in
+     - ``pclk``
+     - Byte address; bits 1 and 0 are ignored
+   * - ``apb_pwdata[31:0]``
+     - in
+     - ``pclk``
+     - Write data
+   * - ``apb_prdata[31:0]``
+     - out
+     - ``pclk``
+     - Read data
+   * - ``apb_pready``
+     - out
+     - ``pclk``
+     - Transfer complete
+   * - ``apb_pslverr``
+     - out
+     - ``pclk``
+     - Transfer refused, with no effect
+   * - ``test_mode``
+     - in
+     -
+     - 0 in operation; 1 during scan test
+   * - ``scan_en``
+     - in
+     -
+     - 0 in operation; 1 while the chains shift
+   * - ``scan_in[7:0]``
+     - in
+     - ``clk``
+     - Scan chain inputs
+   * - ``scan_out[7:0]``
+     - out
+     - ``clk``
+     - Scan chain outputs
+
+Samples
+-------
+
+Each ``smp_valid`` cycle carries one complex sample of each of the four
+elements. Bit ``31 - (4 * p + e)`` of ``smp_data`` belongs to element ``e`` and
+plane ``p``. Planes 0 to 3 are I bits 3 to 0 and planes 4 to 7 are Q bits 3 to
+0. I and Q are 4-bit two's complement numbers.
+
+The block expects one strobe in every eight core cycles (10.23 Msps). A strobe
+that comes fewer than eight cycles after the last accepted strobe is dropped and
+counted in ``SAMPLE_DROPS``. A strobe in the first cycle after ``rst_n`` is
+released is accepted and becomes sample 0 of window 0.
+
+Samples are grouped into windows of 512. The first accepted sample after a core
+reset starts window 0, and every window has a 16-bit number that wraps. The
+window count and the index of a sample inside its window (0 to 511) are the
+block's time reference, and result headers use them.
+
+Commands
+--------
+
+A command is one 64-bit beat, taken in a cycle with ``cmd_valid`` and
+``cmd_ready`` both high. ``cmd_ready`` comes from a register and may fall one
+cycle after the command queue fills. A beat offered while ``cmd_ready`` is low
+is not taken and must be held.
+
+.. list-table:: Command beat
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:60
+     - opcode
+   * - 59:55
+     - channel (row for ``ATTITUDE_ROW``)
+   * - 54:48
+     - zero
+   * - 47:0
+     - payload
+
+.. list-table:: Opcodes
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - Code
+     - Name
+     - Payload and effect
+   * - 0
+     - ``NOP``
+     - No effect
+   * - 1
+     - ``START``
+     - ``[30:26]`` PRN minus 1, ``[25:16]`` code chip (0 to 1022), ``[15:0]``
+       code chip fraction. Marks the channel's start pending (see Ordering).
+   * - 2
+     - ``STOP``
+     - Marks the channel's stop pending.
+   * - 3
+     - ``CARRIER_RATE``
+     - ``[31:0]`` carrier phase step per sample, signed, in turns times 2^32.
+   * - 4
+     - ``CODE_RATE``
+     - ``[31:0]`` code phase step per sample, unsigned, in chips times 2^32
+       (0x1999999A is the nominal 0.1 chip).
+   * - 5
+     - ``LINE_OF_SIGHT``
+     - ``[47:32]`` x, ``[31:16]`` y, ``[15:0]`` z of the unit vector to the
+       satellite in the navigation frame, signed, 2^-14 units.
+   * - 6
+     - ``ATTITUDE_ROW``
+     - Row ``r`` (channel field, 0 to 2) of the attitude matrix, which takes a
+       navigation-frame vector into the body frame. ``[47:32]``, ``[31:16]``
+       and ``[15:0]`` are columns 0, 1 and 2, signed, 2^-14 units. Written into
+       the shadow copy.
+   * - 7
+     - ``ATTITUDE_COMMIT``
+     - Copies the shadow attitude matrix into the active copy.
+   * - 8
+     - ``COVARIANCE_RESET``
+     - Marks the channel's covariance reset pending.
+
+A command with another opcode, a channel at or above the number of channels
+(24), or a row above 2 is taken, has no effect and is counted in
+``COMMAND_ERRORS``.
+
+Results
+-------
+
+A result is three beats in order: the header, then the early and prompt
+combination, then the late combination. A beat is taken in a cycle with
+``res_valid`` and ``res_ready`` both high. Results leave in the order in which
+the engine finished them, and a result is never interleaved with another.
+
+.. list-table:: Beat 0, header
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:59
+     - channel
+   * - 58:55
+     - start count of the channel, modulo 16
+   * - 54
+     - overrun: an epoch of this channel was overwritten before the engine read it
+   * - 53
+     - restart: an epoch from before a restart was dropped since the last result
+   * - 52
+     - covariance limit: the inverse covariance reached its bound and was reset
+   * - 51
+     - first epoch after the start, which began at the start's code phase
+   * - 50:43
+     - epoch count since the start, modulo 256 (the first epoch is 0)
+   * - 42:27
+     - window count of the wrapping sample
+   * - 26:18
+     - index of the wrapping sample in its window
+   * - 17:2
+     - code chip fraction of the wrapping sample, 16 most significant bits
+   * - 1:0
+     - zero
+
+.. list-table:: Beats 1 and 2
+   :header-rows: 1
+
+   * - Beat
+     - 63:48
+     - 47:32
+     - 31:16
+     - 15:0
+   * - 1
+     - early, real
+     - early, imaginary
+     - prompt, real
+     - prompt, imaginary
+   * - 2
+     - late, real
+     - late, imaginary
+     - weight normalization
+     -
+
+The combined values and the normalization are defined in the specification's
+RLS engine section.
+
+APB registers
+-------------
+
+Every register is 32 bits wide, and unused bits read as 0. An access to an
+address that is not listed, or a write to a read-only register, completes with
+``apb_pslverr`` high and has no effect. Counters saturate at 0xFFFF and are not
+cleared by a read. The configuration registers live in the core domain, so a
+core reset returns them to their reset values and an APB reset does not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 8 14 44
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x41420001
+     - Block and revision (1 for the base revision)
+   * - 0x004
+     - ``SAMPLE_DROPS``
+     - RO
+     - 0
+     - ``[15:0]`` dropped sample strobes
+   * - 0x008
+     - ``RESULT_OVERRUNS``
+     - RO
+     - 0
+     - ``[15:0]`` epochs overwritten before the engine read them
+   * - 0x00C
+     - ``COMMAND_ERRORS``
+     - RO
+     - 0
+     - ``[15:0]`` commands taken with no effect
+   * - 0x010
+     - ``WINDOW_COUNT``
+     - RO
+     - 0
+     - ``[15:0]`` number of the last completed window
+   * - 0x020
+     - ``FORGETTING_FACTOR``
+     - RW
+     - 0xFD71
+     - ``[15:0]`` forgetting factor, unsigned, 2^-16 units (0.99)
+   * - 0x024
+     - ``INITIAL_COVARIANCE``
+     - RW
+     - see the engine section
+     - Value loaded into the inverse covariance by a covariance reset
+   * - 0x028
+     - ``COVARIANCE_LIMIT``
+     - RW
+     - see the engine section
+     - Bound of the inverse covariance
+   * - 0x040 + 4 * (3 * e + k)
+     - ``LEVER_ARM``
+     - RW
+     - 0
+     - ``[15:0]`` component ``k`` (x, y, z) of element ``e``'s position in the
+       body frame, signed, in L1 wavelengths times 2^-11
+
+Ordering
+--------
+
+Where two requests can meet on one address or resource, the outcome is fixed
+as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Rate or line-of-sight command against the correlator's use of the channel
+     - The command writes the channel-state memory at once, at the lowest
+       priority. It takes effect in the first window whose state fetch for the
+       channel begins after the write. The correlator writes back only phase and
+       code-state words, so it never overwrites a rate or a line of sight.
+   * - ``START`` against a running channel
+     - The start is pending from the cycle it is taken. A window of the channel
+       that has been fetched but not written back is discarded: its write-back,
+       dump and closing are suppressed. The next fetch loads the start's code
+       phase at sample 0 of that window, clears the carrier phase, increments
+       the start count, restarts the epoch count and replaces the tap sums.
+   * - ``START`` and ``STOP`` for one channel before its next fetch
+     - The later command wins. Each clears the other's pending mark.
+   * - ``STOP``
+     - Applied at the channel's next fetch. The channel then produces no more
+       closings. A result already in the engine's queue is still delivered.
+   * - ``COVARIANCE_RESET`` against the engine's run of that channel
+     - Pending until the engine next loads the channel, which then starts from
+       the initial covariance. A run in progress is not disturbed. A ``START``
+       also requests a covariance reset.
+   * - ``ATTITUDE_ROW`` and ``ATTITUDE_COMMIT`` against a steering computation
+     - A commit applies to every steering computation that starts after it and
+       never to one in progress. A commit during a computation takes effect when
+       it ends. Rows written after a commit go to the shadow copy.
+   * - Epochs of several channels
+     - The engine takes channels in the order in which their epochs became
+       ready. A channel whose previous epoch was not yet taken keeps its place,
+       its sums are overwritten, and its next result is flagged as overrun.
+   * - Two sample strobes closer than eight cycles
+     - The second is dropped and counted. The window is not shifted.
+   * - Result FIFO full
+     - The engine does not start the output of a result until the FIFO has
+       room for all of its beats.
+   * - Sample strobe in the first cycle after ``rst_n`` ends
+     - Accepted as sample 0 of window 0.
+   * - Command in the first cycle after ``rst_n`` ends
+     - ``cmd_ready`` is low in that cycle, so the command waits. It is high from
+       the second cycle after release.
+   * - APB access while the core domain is in reset
+     - Completes in its access cycle with ``apb_pslverr`` high and no effect.
+   * - APB access in the first cycle after ``presetn`` ends
+     - Served normally.
+   * - ``rst_n`` during an APB transfer
+     - The transfer completes with ``apb_pslverr`` high. A write may or may not
+       have reached the configuration, which the core reset then clears.
+   * - ``presetn`` during an APB transfer
+     - The transfer is abandoned. The core finishes any write that it has
+       already captured, with the captured address and data, and the
+       configuration keeps that value.

@@ -1,0 +1,16 @@
+// Clock gate with a test enable, a wrapper of the kit's latch-based gate.
+module clock_gate (
+    input  wire clk,
+    input  wire enable,
+    input  wire test_enable,   // scan_en, so every register shifts
+    output wire gated_clk
+);
+
+    sky130_fd_sc_hd__sdlclkp_1 u_cell (
+        .CLK  (clk),
+        .GATE (enable),
+        .SCE  (test_enable),
+        .GCLK (gated_clk)
+    );
+
+endmodule

@@ -1,0 +1,42 @@
+// Wrapper of one 256-word by 32-bit SRAM macro with its read data registered.
+module sram_256x32 (
+    input  wire        clk,
+    // port 0, read and write
+    input  wire        port0_enable,
+    input  wire        port0_write,
+    input  wire [7:0]  port0_address,
+    input  wire [31:0] port0_write_data,
+    output reg  [31:0] port0_read_data,  // two cycles after the request
+    // port 1, read only
+    input  wire        port1_enable,
+    input  wire [7:0]  port1_address,
+    output reg  [31:0] port1_read_data   // two cycles after the request
+);
+
+    wire [31:0] macro_dout0;
+    wire [31:0] macro_dout1;
+
+    // MACRO
+    sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
+        .clk0   (clk),
+        .csb0   (~port0_enable),
+        .web0   (~port0_write),
+        .wmask0 (4'b1111),
+        .addr0  (port0_address),
+        .din0   (port0_write_data),
+        .dout0  (macro_dout0),
+        .clk1   (clk),
+        .csb1   (~port1_enable),
+        .addr1  (port1_address),
+        .dout1  (macro_dout1)
+    );
+
+    // READ CAPTURE
+    // Read data leaves the macro after the falling edge, so it is registered
+    // at the next rising edge with no logic in front.
+    always @(posedge clk) begin
+        port0_read_data <= macro_dout0;
+        port1_read_data <= macro_dout1;
+    end
+
+endmodule

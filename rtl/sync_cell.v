@@ -1,0 +1,24 @@
+// Two-register synchronizer for one bit, with an asynchronous clear.
+module sync_cell (
+    input  wire clk,
+    input  wire clear_n,
+    input  wire data_in,
+    output wire data_out
+);
+
+    reg stage1;
+    reg stage2;
+
+    always @(posedge clk or negedge clear_n) begin
+        if (!clear_n) begin
+            stage1 <= 1'b0;
+            stage2 <= 1'b0;
+        end else begin
+            stage1 <= data_in;
+            stage2 <= stage1;
+        end
+    end
+
+    assign data_out = stage2;
+
+endmodule
