@@ -1,0 +1,196 @@
+Atwater-BF design review
+========================
+
+The plan was reviewed before design work by reviewers who had no part in it and
+had only the requirements and the plan. Each case below was worked through the
+plan step by step and showed a fault. The fixes are in the specification. A
+second reading of the plan after the first RTL found the cases S1 to S5.
+
+The last column names the testbench run (``+test=NAME``) or the flow run that
+covers the case. Where it is still open, the row says so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The prompt code wraps at sample 200 of a window. With a dump only at the
+       window's end, the epoch takes in 312 samples of the next one, and epochs
+       fall on window edges. A wrap at sample 508 followed by the window-end dump
+       has no register to go to.
+     - serious
+     - Twelve closing registers are loaded at the wrap. Tap access writes the
+       last epoch as running sum plus closing.
+     - Bench ``wraps``: wraps at every lane position and in the first and last
+       cycle of a window, each epoch checked against the model.
+   * - R2
+     - A registered ``res_ready`` with ready held high shows beat 0 twice and
+       never the last beat.
+     - serious
+     - ``res_ready`` drives the output register's load enable and the FIFO pop
+       directly. It is the one input with no port register.
+     - Bench ``result_stream``: ready held high, random, and low for thousands
+       of cycles.
+   * - R3
+     - A start lands between the fetch and the write-back of its channel. The
+       write-back puts the old code state over the start, and the engine later
+       reports the old epoch under the new PRN. A covariance reset during an
+       update is overwritten the same way.
+     - serious
+     - Start, stop and covariance reset are pending marks, applied by the owner
+       at its next fetch or load. A start count travels with each epoch, and a
+       stale epoch is dropped and flagged.
+     - Bench ``restart``: a start in every cycle from the fetch to the
+       write-back, during the closing and during the engine's run, and a
+       covariance reset while the engine holds the channel.
+   * - R4
+     - At five samples a cycle, one 32-bit read gives only four samples, so 30
+       channels need 3,840 read cycles and leave 8 for each switch. The plan's
+       window arithmetic was off at SPC 3 and 5.
+     - serious
+     - Switch budget ``floor(4096 / (6 * SPC)) - ceil(512 / SPC)``, which is 56,
+       42 and 33. Only SPC 4 is built.
+     - Bench ``workload`` prints ``channels_per_window``. SPC 3 and 5 are not
+       built and not tested.
+   * - R5
+     - With the epoch counted after the tap copy, the final revision's result
+       leaves 361 cycles after a wrap in the first cycle of a window.
+     - serious
+     - The epoch is the cycle in which the wrapping sample is processed. The
+       closing starts at once and the engine starts at ``epoch_valid``.
+     - Bench ``latency``: worst over lane positions and over wraps at the start
+       and end of a window.
+   * - R6
+     - In shift, a 0 of the pattern passes through the reset synchronizer and
+       resets every register.
+     - serious
+     - ``test_mode`` bypasses both reset synchronizers.
+     - Scan shift simulation through all eight chains (open until the routed
+       netlist exists).
+   * - R7
+     - Chains stitched by placement cross between ``clk`` and ``pclk`` and are
+       timed at the nearest edges.
+     - serious
+     - The APB domain is one contiguous segment of one chain. Its two end links
+       have a bounded delay with a written reason.
+     - Sign-off timing and the ``constrained`` check in ``func`` on the stitched
+       netlist.
+   * - R8
+     - Counting SRAMs, the final revision reads 43.7%, not near 47%.
+     - serious
+     - Not changed: counting standard cells alone, a 2:1 core at 43% cannot hold
+       the SRAMs with their channels. Both figures are reported at every
+       placement.
+     - Placement reports both figures, and the floorplan check holds them.
+   * - R9
+     - A higher level owning met5 would overlap the block's straps.
+     - serious
+     - Not changed: the block is the top of this project, whose grid the
+       requirements put on met5. The feed points are the met5 strap ends on the
+       west and east edges.
+     - Sign-off ``ir`` with those feed points.
+   * - R10
+     - A 512-word macro flush with the west core edge puts its port-0 control
+       pins on the boundary.
+     - serious
+     - 60 um channels west and east of every macro. No macro is flush with the
+       west or east edge.
+     - Global route with no overflow in the channels, and the floorplan check.
+   * - R11
+     - Row 1 was 398 um high, but ``u_covariance`` is 416.54 um tall. "All R0"
+       contradicted its MX.
+     - minor
+     - Row 1 is 417 um. MX is the one listed exception. Channels are 60 um.
+     - Floorplan check of orientation and channels.
+   * - R12
+     - The stage budget is about 10.1 ns, not 10.5, after scan setup and clock
+       OCV.
+     - minor
+     - Stage budget about 10 ns.
+     - Placed timing at the slow corner with scan and OCV.
+   * - R13
+     - A rate command after the state fetch but before the window takes effect
+       a window later than "next window".
+     - minor
+     - The boundary is the state fetch.
+     - Bench ``commands``: a rate command in every cycle around the fetch.
+   * - R14
+     - A 204-cycle engine run can meet two channel switches on the
+       channel-state port, 16 cycles of waiting.
+     - minor
+     - The engine has second priority with a bounded wait counted in its
+       schedule. It buffers its weight writes.
+     - Bench ``latency``: latency measured while the correlator switches
+       channels during the engine's run.
+   * - R15
+     - With no signal on an element, the inverse covariance is divided by the
+       forgetting factor every epoch and overflows in about a second.
+     - minor
+     - The specification bounds it and states the engine's action at the bound.
+     - Bench ``covariance_limit``: one element held at zero until the bound
+       acts.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - The engine read the steering vector in its load step, before steering
+       had computed it. An idle engine then used the previous epoch's vector
+       and a queued one the new vector, so equal inputs gave different weights.
+     - serious
+     - Steering is started by the engine with a tag of channel, start count and
+       epoch count, and holds its result until the weight step takes it. The
+       weight step waits for the matching tag, and the wait is counted.
+     - Bench ``steering``: a new line of sight and attitude between two epochs,
+       checked in the very next result.
+   * - S2
+     - A start with a new code phase arrives after the fetch of window n and
+       before its write-back. Depending on reading, the old phase overwrites
+       the start, or the start's reference moves by a window.
+     - serious
+     - A taken start suppresses the write-back, dump and closing of the window
+       in flight. The next fetch loads the start phase at sample 0 of its
+       window.
+     - Bench ``restart``.
+   * - S3
+     - Channel c wraps in its last cycle and c+1 in its first. The second
+       closing overwrites the closing registers before they are read, and a
+       pending dump delays the second closing past the latency bound.
+     - serious
+     - A channel's first sample is read only after tap access has finished the
+       previous channel's closing and dump, within the 42-cycle switch.
+     - Bench ``wraps``.
+   * - S4
+     - Results carried no time reference, so the processor could not tell which
+       window a start or an epoch fell in.
+     - serious
+     - The header carries the window count, the index and the code fraction of
+       the wrapping sample. A start's code phase refers to sample 0 of the
+       window whose fetch applies it.
+     - Bench ``workload`` and ``restart`` compare the header fields with the
+       model.
+   * - S5
+     - A reset of one domain can change an APB request's address or data while
+       the other domain captures it.
+     - serious
+     - Request address, data and direction, and returned read data, are held in
+       registers without reset that change only with no handshake outstanding.
+     - Bench ``resets``: ``presetn`` during a write that the core is capturing,
+       and ``rst_n`` during a read.
