@@ -163,7 +163,8 @@ Sample buffer word ``{bank, index[8:2]}`` holds samples ``index`` to ``index +
      - Code rate, chips per sample times 2^32
      - commands
    * - 5
-     - ``[29:20]`` code chip, ``[19:10]`` G1 state, ``[9:0]`` G2 state
+     - ``[30]`` new-chip flag, ``[29:20]`` code chip, ``[19:10]`` G1 state,
+       ``[9:0]`` G2 state
      - correlator
    * - 6
      - Start word: ``[30:26]`` PRN minus 1, ``[25:16]`` chip, ``[15:0]`` fraction
@@ -218,7 +219,9 @@ Correlator to tap access
    ``16i + 15`` to ``16i``. ``close_done`` is a one-cycle pulse once the sums
    have been read from the closing registers. A dump (``dump_valid``) carries
    the same fields for the window's running sums, acknowledged by
-   ``dump_done``. ``tap_busy`` is high while tap access has work in hand.
+   ``dump_done``. The correlator's fixed slot schedule leaves tap access time
+   to finish a closing and a dump before the next channel can close, so there
+   is no busy signal between them.
 
 Tap access to the engine
    ``epoch_valid`` pulses with the channel once the last-epoch words of a

@@ -231,7 +231,6 @@ module atwater_bf #(
     wire         dump_restart;
     wire [383:0] dump_sums;
     wire         dump_done;
-    wire         tap_busy;
 
     correlator #(
         .SAMPLES_PER_CYCLE (SAMPLES_PER_CYCLE),
@@ -265,8 +264,7 @@ module atwater_bf #(
         .dump_channel     (dump_channel),
         .dump_restart     (dump_restart),
         .dump_sums        (dump_sums),
-        .dump_done        (dump_done),
-        .tap_busy         (tap_busy)
+        .dump_done        (dump_done)
     );
 
     wire        tap_enable;
@@ -293,7 +291,6 @@ module atwater_bf #(
         .dump_restart       (dump_restart),
         .dump_sums          (dump_sums),
         .dump_done          (dump_done),
-        .busy               (tap_busy),
         .memory_enable      (tap_enable),
         .memory_write       (tap_write),
         .memory_address     (tap_address),
