@@ -338,9 +338,11 @@ as follows.
    * - ``START`` against a running channel
      - The start is pending from the cycle it is taken. A window of the channel
        that has been fetched but not written back is discarded: its write-back,
-       dump and closing are suppressed. The next fetch loads the start's code
-       phase at sample 0 of that window, clears the carrier phase, increments
-       the start count, restarts the epoch count and replaces the tap sums.
+       its dump and any closing after the start was taken are suppressed. A
+       closing raised before the start was taken is still delivered, with the
+       old start count. The next fetch loads the start's code phase at sample 0
+       of its window, clears the carrier phase, increments the start count,
+       restarts the epoch count and replaces the tap sums.
    * - ``START`` and ``STOP`` for one channel before its next fetch
      - The later command wins. Each clears the other's pending mark.
    * - ``STOP``
@@ -352,8 +354,12 @@ as follows.
        also requests a covariance reset.
    * - ``ATTITUDE_ROW`` and ``ATTITUDE_COMMIT`` against a steering computation
      - A commit applies to every steering computation that starts after it and
-       never to one in progress. A commit during a computation takes effect when
-       it ends. Rows written after a commit go to the shadow copy.
+       never to one in progress. A commit during a computation is held and
+       takes effect when the computation ends, with the shadow copy as it is
+       then, so rows written while the commit is held are included.
+   * - ``LINE_OF_SIGHT`` against a steering computation of that channel
+     - The computation uses either the whole old or the whole new line of
+       sight, never half of each.
    * - Epochs of several channels
      - The engine takes channels in the order in which their epochs became
        ready. A channel whose previous epoch was not yet taken keeps its place,
