@@ -402,7 +402,9 @@ module atwater_bf #(
     wire [63:0] result_beat;
     wire [4:0]  result_space;
 
-    rls_engine u_rls_engine (
+    rls_engine #(
+        .CHANNELS (CHANNELS)
+    ) u_rls_engine (
         .clk                      (clk),
         .rst_n                    (core_rst_n),
         .scan_en                  (scan_en),

@@ -1,0 +1,528 @@
+RLS engine
+----------
+
+The engine serves one channel at a time. For each epoch it updates the
+channel's inverse covariance ``P`` by recursive least squares with the prompt
+sums of the four elements as the snapshot, forms minimum-variance weights
+toward the steering vector from the updated ``P``, combines the early, prompt
+and late sums with them, writes the weights to the channel state and pushes a
+three-beat result.
+
+The datapath does one complex multiply-accumulate a cycle. Its operands are a
+32-bit complex value ``A`` and an 18-bit complex value ``B``, and its four real
+multipliers take ``A`` times ``B`` in two stages (Booth partial products
+compressed to carry-save form, then the carry-propagate add of the real and
+the imaginary pair). A 52-bit accumulator adds one product a cycle, and an
+output stage rounds, shifts and saturates the accumulator into the register
+file. A small unit beside it normalizes the scalars and seeds the reciprocals.
+A sequencer runs a fixed program on this datapath, and the clock of the
+datapath is gated off while the engine is idle.
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - Port
+     - Dir
+     - Function
+   * - ``epoch_valid``, ``epoch_channel[4:0]``
+     - in
+     - A channel's last-epoch sums are written
+   * - ``tap_read``, ``tap_address[8:0]``
+     - out
+     - Read of the three tap memories, held until granted
+   * - ``tap_grant``
+     - in
+     - The read is taken in this cycle
+   * - ``tap_read_data[95:0]``
+     - in
+     - Early, prompt and late words, two cycles after the grant
+   * - ``covariance_enable``, ``covariance_write``, ``covariance_address[8:0]``,
+       ``covariance_write_data[31:0]``
+     - out
+     - Port 0 of ``u_covariance``, which only the engine uses
+   * - ``covariance_read_data[31:0]``
+     - in
+     - Read data, two cycles after the access
+   * - ``state_request``, ``state_write``, ``state_address[8:0]``,
+       ``state_write_data[31:0]``
+     - out
+     - Channel-state access, held until granted
+   * - ``state_grant``
+     - in
+     - The access is taken in this cycle
+   * - ``state_read_data[31:0]``
+     - in
+     - Shared read data of the channel-state memory
+   * - ``steer_request``, ``steer_channel[4:0]``, ``steer_tag[16:0]``
+     - out
+     - Start of the channel's steering vector
+   * - ``steer_valid``, ``steer_vector_tag[16:0]``, ``steer_vector[127:0]``
+     - in
+     - Vector held by the steering unit
+   * - ``steer_taken``
+     - out
+     - The engine has taken or discarded the vector
+   * - ``covariance_reset_pending[31:0]``
+     - in
+     - Pending covariance resets, one bit a channel
+   * - ``covariance_reset_taken``, ``covariance_reset_channel[4:0]``
+     - out
+     - Clears the channel's pending mark
+   * - ``forgetting_factor[15:0]``, ``initial_covariance[31:0]``,
+       ``covariance_limit[31:0]``
+     - in
+     - Configuration registers
+   * - ``result_push``, ``result_beat[63:0]``
+     - out
+     - One result beat a cycle into the result FIFO
+   * - ``result_space[4:0]``
+     - in
+     - Free beats in the result FIFO
+   * - ``overrun_count[15:0]``
+     - out
+     - ``RESULT_OVERRUNS``, saturating at 0xFFFF
+
+Epoch queue
+~~~~~~~~~~~
+
+Every ``epoch_valid`` enters the channel into a queue, and the engine takes
+channels in the order in which they entered. The queue holds each channel at
+most once. When ``epoch_valid`` arrives for a channel that is already queued,
+the queue is left as it is, the channel's overrun flag is set and
+``overrun_count`` is incremented. The overrun flag is reported in bit 54 of the
+channel's next result and cleared with it. A channel leaves the queue in the
+cycle in which its run starts, so an epoch that arrives during the channel's
+own run is queued normally.
+
+A run sends its first reads in the cycle after ``epoch_valid`` when the engine
+is idle and its queue empty. Otherwise the next channel leaves the queue in the
+cycle after the previous run ends, and its reads follow one cycle later. A run
+without waits occupies the engine for 151 cycles, so 24 aligned epochs take
+3,624 cycles.
+
+A core reset empties the queue, clears every flag and count and abandons a run
+in progress. That run may leave part of its covariance and channel-state words
+written, which does no harm, because every channel must be started again after
+a core reset and a start also resets the covariance. An ``epoch_valid`` in the
+first cycle after the reset is taken as usual.
+
+The run first reads channel-state words 10, 0, 9 and 11. When the start count
+in word 10 (the epoch's) differs from the start count in word 0 (the
+channel's), the epoch was closed before a restart and is dropped. The run then
+ends when its reads are complete. It writes nothing, pushes no result, requests
+no steering vector and leaves a pending covariance reset pending. The channel's
+restart flag is set, reported in bit 53 of its next result and cleared with it.
+
+The engine keeps for each channel the start count of its last delivered
+result, 0 after a core reset. The first-epoch flag (bit 51) is set when the
+epoch count in word 10 is 0 and its start count differs from that kept value.
+The epoch count alone cannot tell the first epoch from the 256th.
+
+Stored state
+~~~~~~~~~~~~
+
+The inverse covariance is held as an integer matrix ``M`` and a positive
+scale ``Q``, with ``P = M / Q`` in units of tap sums to the power -2. ``M`` is
+Hermitian, and its upper triangle is stored in the channel's 16 words of
+``u_covariance``. The scale needs a word of its own, and it is kept in
+channel-state word 11, which no other unit uses.
+
+.. list-table:: Covariance words of one channel
+   :header-rows: 1
+
+   * - Word
+     - Entry
+     - Word
+     - Entry
+   * - 0
+     - ``M00``
+     - 8, 9
+     - ``M12`` real, imaginary
+   * - 1, 2
+     - ``M01`` real, imaginary
+     - 10, 11
+     - ``M13`` real, imaginary
+   * - 3, 4
+     - ``M02`` real, imaginary
+     - 12
+     - ``M22``
+   * - 5, 6
+     - ``M03`` real, imaginary
+     - 13, 14
+     - ``M23`` real, imaginary
+   * - 7
+     - ``M11``
+     - 15
+     - ``M33``
+
+Every word is a 32-bit two's complement integer. A diagonal word lies between
+1 and 2^30 - 1, and after every update the matrix is shifted left so that its
+largest diagonal word lies between 2^29 and 2^30 - 1.
+
+Channel-state word 11 holds the scale as a 9-bit two's complement exponent
+``F`` in bits 31 to 23 and a fraction ``f`` in bits 22 to 0, so that ``Q =
+(2^23 + f) 2^(F - 23)``. The mantissa ``Qm = 2^23 + f`` always has its top
+bit set.
+
+A covariance reset sets ``M`` to 2^29 times the identity and ``Q`` to 2^29
+times the initial covariance, so that ``P`` is the identity divided by the
+initial covariance. The engine applies a reset when it finds the channel's
+``covariance_reset_pending`` bit set at its start-count check, which comes in
+the cycle after word 0 is read in (cycle 5 without waits), and clears the bit
+with ``covariance_reset_taken`` in that cycle. It then ignores the stored words
+and word 11 for that run. A mark set one cycle later stays pending for the next
+run.
+
+Configuration
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 58
+
+   * - Register
+     - Reset
+     - Format
+   * - ``FORGETTING_FACTOR``
+     - 0xFD71 (0.99)
+     - ``lambda``, unsigned, 2^-16 units. A value below 0x8000 is used as
+       0x8000.
+   * - ``INITIAL_COVARIANCE``
+     - 0x47800000 (65536.0)
+     - IEEE single precision: bit 31 ignored, exponent ``E`` in bits 30 to 23,
+       fraction ``f`` in bits 22 to 0, value ``(1 + f 2^-23) 2^(E - 127)``
+       for every ``E`` including 0 and 255. The diagonal of the initial
+       covariance, in tap sums squared.
+   * - ``COVARIANCE_LIMIT``
+     - 0x3F800000 (1.0)
+     - Same format. The smallest covariance scale, in tap sums squared. Its
+       reciprocal bounds ``P``.
+
+The engine reads these registers while a run uses them, so a write during a
+run can reach part of that run.
+
+With the reset values a channel starts from ``P = I / 65536`` (an element
+noise of 256 tap units), and its covariance is reset when ``P`` has grown about
+65,536 times beyond that.
+
+Arithmetic
+~~~~~~~~~~
+
+Every step is integer arithmetic, and the reference model follows it bit for
+bit. Here ``>>`` is an arithmetic right shift (floor division by a power of
+two), ``<<`` a left shift, ``round(v, k)`` is ``floor(v / 2^k + 1/2)``,
+``sat_n`` clamps to the range of an ``n``-bit two's complement number, and
+``bits(v)`` is the bit length of ``v`` for ``v >= 0`` and of ``-v - 1`` for
+``v < 0``. A complex value ``z`` has parts ``zr`` and ``zi``, and ``z*`` is its
+conjugate. ``norm(v)`` of a positive integer is the pair ``(m, e)`` with ``m =
+v >> (b - 24)`` if ``b >= 24`` and ``m = v << (24 - b)`` otherwise, and ``e =
+b - 24``, where ``b`` is the bit length of ``v``. So ``m`` lies in 2^23 to
+2^24 - 1 and ``v`` is about ``m 2^e``.
+
+.. list-table:: Inputs
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Quantity
+     - Source
+     - Format
+   * - Early, prompt, late ``E``, ``X``, ``L``
+     - Low 24 bits of tap words ``8 + 2e`` (real) and ``9 + 2e`` (imaginary)
+       of element ``e``
+     - signed 24 bits, tap sums
+   * - Steering vector ``a``
+     - ``steer_vector``, from the Steering section
+     - signed 16 bits, 2^14 = 1
+   * - ``lambda``
+     - ``FORGETTING_FACTOR``, at least 0x8000
+     - unsigned 16 bits, 2^-16
+   * - ``M``, ``F``, ``Qm``
+     - Stored state, or the reset state
+     -
+
+Reciprocal
+   ``recip(m)`` of a mantissa ``m`` from 2^23 to 2^24 - 1 approximates 2^40 /
+   ``m``. The seed is ``y0 = T[(m >> 17) - 64] << 9`` from a table of 64
+   entries ``T[i] = floor(2^15 / (64.5 + i) + 1/2)`` (254 down to 129). Two
+   Newton steps follow, each ``e = sat_32(round(2^41 - m y, 10))`` and then
+   ``y = min(round(e y, 30), 2^17 - 1)``, and the result is the second ``y``.
+
+The update runs these steps in order.
+
+1. Snapshot. ``s = max(0, B - 15)``, where ``B`` is the largest ``bits()`` of
+   the eight parts of ``X``, and ``x_j = X_j >> s`` for each part, so every
+   part of ``x`` fits 16 bits.
+2. Forgetting. ``p = Qm lambda``. If ``p >= 2^39``, ``Qm' = p >> 16`` and
+   ``F' = F``. Otherwise ``Qm' = p >> 15`` and ``F' = F - 1``.
+3. Gain. ``u_i = sum over j of M_ij x_j``, exactly, with ``M_ji = M_ij*``
+   below the diagonal. ``t = B - 31``, where ``B`` is the largest ``bits()``
+   of the eight parts of ``u``, and ``g_i = u_i >> t`` (``u_i << -t`` when
+   ``t`` is negative), so the largest part of ``g`` lies between 2^30 and
+   2^31 in magnitude.
+4. Quadratic form. ``c = sum over j of (xr_j gr_j + xi_j gi_j)``.
+5. Denominator. The prior term is ``(Qm', eq)`` with ``eq = F' - 23 - 2s``.
+   If ``c <= 0``, ``(Dm, eD) = (Qm', eq)``. Otherwise ``(cm, ce) = norm(c)``,
+   ``ec = ce + t``, ``em = max(ec, eq)`` and ``d = (cm >> (em - ec)) + (Qm' >>
+   (em - eq))``. If ``d >= 2^24``, ``(Dm, eD) = (d >> 1, em + 1)``, otherwise
+   ``(d, em)``.
+6. Reciprocal. ``r = recip(Dm)``.
+7. Gain vector. ``k = min(63, max(0, 24 + eD - 2t))`` and each part of ``h_i``
+   is ``round(gr_i r, k)`` or ``round(gi_i r, k)`` clamped to the range
+   -(2^17 - 1) to 2^17 - 1, so that its conjugate also fits 18 bits. The parts
+   stay below about 2^16.
+8. Rank-one update. For each diagonal entry, ``M'_ii = min(2^30 - 1, max(1,
+   round(2^16 M_ii - Re(g_i h_i*), 16)))``. For each entry above the
+   diagonal, ``M'_ij = sat_32(round(2^17 M_ij - g_i h_j* - (g_j h_i*)*,
+   17))``, part by part. Both halves of the outer product are taken, so the
+   rounding of ``h`` stays Hermitian. Without that, a jammer 40 dB above the
+   noise drives the weights far off within a few hundred epochs.
+9. Renormalization. ``n = 30 - bitlength(max of M'_ii)``, from 0 to 29. The
+   stored state is ``M'' = M' << n`` (low 32 bits of each part), ``F'' = F' +
+   n`` (low 9 bits, two's complement) and ``Qm'' = Qm'``.
+10. Limit. The limit is reached when ``(F'' - 29, Qm'')`` is below ``(E_L -
+    127, 2^23 + f_L)`` in the order of exponent first, then mantissa, where
+    ``E_L`` and ``f_L`` are the fields of ``COVARIANCE_LIMIT``. This is the
+    test ``Q'' 2^-29 < limit``, which holds the largest diagonal entry of
+    ``P`` below about twice the limit's reciprocal. When the limit is
+    reached, the reset state is written back in place of ``M''`` and ``F''``,
+    and bit 52 of the result is set.
+
+The weight steps use the updated matrix ``M'`` before renormalization, which
+gives the same weights as ``M''``. They use it also when the limit is reached,
+so the reset takes effect from the channel's next epoch.
+
+11. Weight direction. ``v_i = sum over j of M'_ij a_j``, exactly.
+    ``t2 = B - 31`` from the eight parts of ``v`` as in step 3, and ``z_i =
+    v_i >> t2``.
+12. Constraint. ``q = sum over j of (ar_j zr_j + ai_j zi_j)``, taken as 1 if
+    it is below 1, and ``(qm, eq2) = norm(q)``.
+13. Reciprocal. ``rq = recip(qm)``.
+14. Weights. ``kw = max(0, 13 + eq2)`` and ``w_i = sat_16(round(zr_i rq,
+    kw))``, ``sat_16(round(zi_i rq, kw))``.
+15. Normalization. ``p2 = Qm' rq`` and ``e2 = F' - t2 - eq2``. If ``p2 >=
+    2^40``, the mantissa is ``p2 >> 17`` and the exponent ``e2 + 5``,
+    otherwise ``p2 >> 16`` and ``e2 + 4``. With ``b`` the exponent plus 127,
+    the field is 0 if ``b < 1``, 0x7F7FFFFF if ``b > 254``, and otherwise
+    ``b`` in bits 30 to 23 with the mantissa's low 23 bits below.
+16. Combine. For each tap ``Y`` of ``E``, ``X`` and ``L``, ``yr = sum of
+    (wr_j Yr_j + wi_j Yi_j)`` and ``yi = sum of (wr_j Yi_j - wi_j Yr_j)``,
+    and the result is ``sat_16(round(yr, 13))``, ``sat_16(round(yi, 13))``.
+
+Every sum above is exact. The largest intermediate value is below 2^50, so the
+accumulator never wraps. The tap sums keep only their low 24 bits because the
+correlator's sums stay below 2^18 in magnitude, so no legal sum is changed.
+
+.. list-table:: Formats of the results
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Quantity
+     - Meaning
+   * - Weights ``w``
+     - signed 16 bits, 2^-13 units (Q2.13). ``w = P a' / (a'^H P a')`` with
+       ``a' = a / 2^14``, so ``w^H a' = 1`` and the weights pass the satellite
+       at unit gain. Uniform weights are about 0.25 (2048).
+   * - Combined ``y``
+     - signed 16 bits, tap-sum units. ``y = w^H Y``, the early, prompt or late
+       sum of the beam.
+   * - Weight normalization
+     - IEEE single precision, ``1 / (a'^H P a')`` in tap sums squared. This
+       is the output power of the beam's interference and noise, divided by
+       ``1 - lambda`` once the covariance has settled.
+
+A weight saturates only when the steering direction is close to a null of
+``P``. A combined value saturates beyond 32,767 tap units. A tracked satellite
+stays well below that, but a jammer can reach it in the first epochs after a
+covariance reset, before the beam has formed its null.
+
+Results
+~~~~~~~
+
+The weights go to channel-state words 12 to 15 (element ``e`` in word ``12 +
+e``, real part in bits 31 to 16 and imaginary part in bits 15 to 0), and the
+stored scale to word 11, in the same run. The result has three beats, in the
+layout of the interface document's Results section.
+
+.. list-table:: Header fields
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Source
+   * - 63:59
+     - Channel of the run
+   * - 58:55
+     - Word 10 bits 3 to 0
+   * - 54, 53
+     - The channel's overrun and restart flags, cleared by this result
+   * - 52
+     - Covariance limit reached in this run
+   * - 51
+     - First-epoch flag (see Epoch queue)
+   * - 50:43
+     - Word 10 bits 15 to 8
+   * - 42:27
+     - Word 9 bits 31 to 16
+   * - 26:18
+     - Word 9 bits 8 to 0
+   * - 17:2
+     - Word 10 bits 31 to 16
+
+Beat 1 holds the early and prompt combinations and beat 2 the late combination,
+real part above imaginary part, with the weight normalization in bits 31 to 0
+of beat 2.
+
+Schedule
+~~~~~~~~
+
+The sequencer decodes one step of its program a cycle, and the step issues in
+the next cycle. From the issue the datapath takes a cycle each for the
+multiply, the pair add, the accumulate and the output, so a sum of ``n``
+products issued from cycle ``c`` is in the register file at the end of cycle
+``c + n + 3``. A product that depends on it issues in cycle ``c + n + 4``. The
+two Newton steps of each reciprocal take their operands straight from the
+output stage, which saves a cycle in each of their four dependent products.
+
+The counted cycles below are from the cycle of ``epoch_valid`` (cycle 0), with
+the engine idle and no access waiting. Products are given by their issue
+cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - Step
+     - Cycles
+     - Work
+   * - Load
+     - 1 to 17
+     - Tap reads of words 8 to 15 in 1 to 8, channel-state reads of words 10,
+       0, 9 and 11 in 1 to 4, covariance reads in 2 to 17, start-count check
+       and covariance reset in 5, steering request in 6, snapshot shift in 11
+   * - Forgetting
+     - 12
+     - One product, ``Qm lambda``
+   * - Gain
+     - 13 to 28
+     - 16 products, four rows of four, the last row in the register file at
+       the end of 32
+   * - Quadratic form
+     - 33 to 36
+     - Four products
+   * - Denominator
+     - 40 to 42
+     - Normalize, add the prior term, normalize and seed
+   * - Reciprocal
+     - 43 to 59
+     - Newton products in 43, 47, 51 and 55, ``r`` ready after 59
+   * - Gain vector
+     - 60 to 63
+     - Four products
+   * - Rank-one update
+     - 65 to 80
+     - Four diagonal entries of one product, then six entries of two
+   * - Renormalization and limit
+     - 74
+     - From the four diagonal entries
+   * - Write-back
+     - 75 to 90
+     - 16 covariance writes, and word 11 to the channel state in 75
+   * - Weight direction
+     - 81 to 96
+     - 16 products
+   * - Constraint
+     - 101 to 110
+     - Four products, then normalize and seed in 108 to 110
+   * - Reciprocal
+     - 111 to 127
+     - Newton products in 111, 115, 119 and 123
+   * - Weights and normalization
+     - 128 to 132
+     - Five products, weights ready after 135
+   * - Combine
+     - 133 to 144
+     - Three sums of four products, the late sum ready after 148
+   * - Output
+     - 137 to 149
+     - Weights to words 12 to 15 in 137 to 140, beats pushed in 147, 148 and
+       149
+
+So the last beat is pushed 149 cycles after ``epoch_valid``, and the weights
+are written by cycle 140. Tap access raises ``epoch_valid`` 17 cycles after the
+correlator's epoch (Tap access timing in the Correlator section), so the base
+revision pushes its last beat 166 cycles after the epoch. The result FIFO's own
+cycles to the pins come on top of that. This leaves about 50 cycles of the
+specification's 220-cycle bound for the final revision's 40 cycles of
+discriminators.
+
+Waits
+~~~~~
+
+The engine has second priority on the channel-state and tap ports, and each
+wait adds its cycles to the latency above.
+
+* Tap reads. Tap access uses the port for at most 16 consecutive cycles (a
+  sequence with reads) and the worst burst around an epoch is a closing
+  followed by the dump of the same channel (16 cycles, one free cycle, then 8).
+  The eight reads therefore wait at most 24 cycles. When the wrap falls in one
+  of the last 15 groups of a window, the dump of the same channel runs right
+  after the closing, and the run's reads wait 8 cycles.
+* Channel-state reads and writes. The engine uses the port in groups of at
+  most four accesses (the four reads, word 11, words 12 to 15) with free cycles
+  between the groups. The correlator holds the port for at most seven
+  consecutive cycles, so each group waits at most 7 cycles, and the correlator
+  and the engine together never hold the port for more than the 11
+  consecutive cycles that steering allows.
+* Steering. The weight-direction step waits until ``steer_valid`` has been high
+  for a cycle with a tag equal to ``{channel, word 10 bits 3 to 0, word 10 bits
+  15 to 8}``. While it waits, a vector with another tag is discarded with
+  ``steer_taken``. The request goes out in cycle 6 and steering needs at most
+  59 cycles, so the vector is there by cycle 65, long before the step is due in
+  cycle 81. The vector is taken in cycle 105, after the last product that reads
+  it.
+* Result FIFO. The header is pushed only when ``result_space`` was at least 3
+  in the cycle before, and the three beats then go in consecutive cycles.
+
+A run ends when its last beat is pushed and its channel-state writes are
+granted.
+
+Accuracy
+~~~~~~~~
+
+We compared the model with a double-precision RLS and minimum-variance
+beamformer fed with the same integer tap sums, on four elements at the corners
+of a half-wavelength square. A satellite 14.5 dB above the noise of one
+element (amplitude 3,000, noise 400 per part) arrives from azimuth 30 degrees
+and elevation 50 degrees, and a wideband jammer 40 dB above the noise from
+azimuth 200 degrees and elevation 10 degrees, with the reset configuration
+(``python3 model/engine_accuracy.py``, seed 1, 400 epochs, statistics from
+epoch 100):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+   * - SINR loss of the fixed-point weights against double precision, mean
+     - 0.024 dB
+   * - Same, worst epoch
+     - 0.31 dB
+   * - Weight error relative to the double-precision weights, rms
+     - 0.72%
+   * - Combined output error, rms
+     - 25.5 tap units, against 548 of output noise
+   * - Weight normalization error, worst
+     - 0.26%
+
+The weights taken before their rounding to 16 bits give nearly the same loss
+(mean 0.025 dB, worst 0.27 dB), so the error comes from the recursion and not
+from the weight format. With the jammer 50 dB above the noise
+(``--jammer-db 50``) the worst epoch loses 0.96 dB and the mean stays within
+0.5 dB of double precision. Both the fixed-point and the double-precision beams
+lose about 4.8 dB against the optimum beamformer of the known covariance,
+mostly because the forgetting factor averages about 100 snapshots, and these
+contain the satellite.

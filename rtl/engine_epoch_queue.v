@@ -1,0 +1,124 @@
+// Queue of channels whose epochs wait for the engine, with their overrun and restart flags.
+module engine_epoch_queue #(
+    parameter CHANNELS = 24
+) (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    // EPOCHS
+    input  wire        epoch_valid,
+    input  wire [4:0]  epoch_channel,
+
+    // ENGINE
+    output wire        available,
+    output wire [4:0]  head_channel,
+    input  wire        take,
+    input  wire [4:0]  run_channel,
+    input  wire        restart_set,
+    input  wire        deliver,
+    input  wire [3:0]  deliver_start_count,
+    output wire        overrun_flag,
+    output wire        restart_flag,
+    output wire [3:0]  last_start_count,
+
+    // STATUS
+    output reg  [15:0] overrun_count
+);
+
+    localparam POINTER_WIDTH = 5;
+    localparam SLOTS = 32;
+    localparam [POINTER_WIDTH-1:0] LAST_ENTRY = CHANNELS - 1;
+
+    // ORDER
+    reg [4:0]               entry [0:SLOTS-1];
+    reg [POINTER_WIDTH-1:0] read_pointer;
+    reg [POINTER_WIDTH-1:0] write_pointer;
+    reg [POINTER_WIDTH:0]   count;
+    reg [SLOTS-1:0]         queued;
+
+    wire empty  = (count == 0);
+    wire bypass = take & empty;
+    wire pop    = take & ~empty;
+
+    assign available    = ~empty | epoch_valid;
+    assign head_channel = empty ? epoch_channel : entry[read_pointer];
+
+    // A channel that leaves the queue in this cycle may enter it again.
+    wire already_queued = queued[epoch_channel] & ~(pop && head_channel == epoch_channel);
+    wire push    = epoch_valid & ~bypass & ~already_queued;
+    wire overrun = epoch_valid & already_queued;
+
+    wire [POINTER_WIDTH-1:0] write_next = (write_pointer == LAST_ENTRY) ? {POINTER_WIDTH{1'b0}}
+                                                                         : write_pointer + 1'b1;
+    wire [POINTER_WIDTH-1:0] read_next  = (read_pointer == LAST_ENTRY) ? {POINTER_WIDTH{1'b0}}
+                                                                       : read_pointer + 1'b1;
+
+    always @(posedge clk) begin
+        if (push)
+            entry[write_pointer] <= epoch_channel;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_pointer  <= {POINTER_WIDTH{1'b0}};
+            write_pointer <= {POINTER_WIDTH{1'b0}};
+            count         <= {(POINTER_WIDTH + 1){1'b0}};
+        end else begin
+            if (push)
+                write_pointer <= write_next;
+            if (pop)
+                read_pointer <= read_next;
+            count <= count + push - pop;
+        end
+    end
+
+    // FLAGS
+    reg [SLOTS-1:0] overrun_flags;
+    reg [SLOTS-1:0] restart_flags;
+    reg [3:0]       last_start [0:SLOTS-1];
+    integer            channel;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            queued        <= {SLOTS{1'b0}};
+            overrun_flags <= {SLOTS{1'b0}};
+            restart_flags <= {SLOTS{1'b0}};
+            for (channel = 0; channel < SLOTS; channel = channel + 1)
+                last_start[channel] <= 4'd0;
+        end else begin
+            for (channel = 0; channel < CHANNELS; channel = channel + 1) begin
+                if (push && epoch_channel == channel[4:0])
+                    queued[channel] <= 1'b1;
+                else if (pop && head_channel == channel[4:0])
+                    queued[channel] <= 1'b0;
+
+                // A new overrun wins over the clearing by a delivered result.
+                if (overrun && epoch_channel == channel[4:0])
+                    overrun_flags[channel] <= 1'b1;
+                else if (deliver && run_channel == channel[4:0])
+                    overrun_flags[channel] <= 1'b0;
+
+                if (restart_set && run_channel == channel[4:0])
+                    restart_flags[channel] <= 1'b1;
+                else if (deliver && run_channel == channel[4:0])
+                    restart_flags[channel] <= 1'b0;
+
+                if (deliver && run_channel == channel[4:0])
+                    last_start[channel] <= deliver_start_count;
+            end
+        end
+    end
+
+    assign overrun_flag     = overrun_flags[run_channel];
+    assign restart_flag     = restart_flags[run_channel];
+    assign last_start_count = last_start[run_channel];
+
+    // OVERRUN COUNT
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            overrun_count <= 16'd0;
+        else if (overrun && overrun_count != 16'hFFFF)
+            overrun_count <= overrun_count + 16'd1;
+    end
+
+endmodule

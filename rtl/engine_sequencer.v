@@ -1,0 +1,721 @@
+// Run control of the engine: loads, the fixed program on the datapath, write-back and result output.
+module engine_sequencer (
+    input  wire         clk,
+    input  wire         rst_n,
+
+    // EPOCH QUEUE
+    input  wire         queue_available,
+    input  wire [4:0]   queue_channel,
+    output wire         queue_take,
+    output reg  [4:0]   channel,
+    output wire         restart_set,
+    output wire         deliver,
+    output wire [3:0]   deliver_start_count,
+    input  wire         overrun_flag,
+    input  wire         restart_flag,
+    input  wire [3:0]   last_start_count,
+
+    // TAP PORT
+    output wire         tap_read,
+    output wire [8:0]   tap_address,
+    input  wire         tap_grant,
+
+    // COVARIANCE PORT
+    output wire         covariance_enable,
+    output wire         covariance_write,
+    output wire [8:0]   covariance_address,
+
+    // CHANNEL-STATE PORT
+    output wire         state_request,
+    output wire         state_write,
+    output wire [8:0]   state_address,
+    output wire         state_write_weight,
+    input  wire         state_grant,
+    input  wire [31:0]  state_read_data,
+
+    // STEERING
+    output reg          steer_request,
+    output wire [16:0]  steer_tag,
+    input  wire         steer_valid,
+    input  wire [16:0]  steer_vector_tag,
+    output wire         steer_taken,
+
+    // COVARIANCE RESET
+    input  wire [31:0]  covariance_reset_pending,
+    output wire         covariance_reset_taken,
+
+    // REGISTER FILE LOADS
+    output wire         tap_capture,
+    output wire [2:0]   tap_index,
+    output wire         covariance_capture,
+    output wire [3:0]   covariance_index,
+    output wire         scale_capture,
+    output wire         reset_load,
+    output wire         snapshot_update,
+    output wire         renormalize,
+    output wire [3:0]   writeback_index,
+    output wire [1:0]   weight_index,
+    input  wire         limit,
+
+    // ISSUE, ONE CYCLE AFTER THE STEP IS DECODED
+    output reg          issue,
+    output reg  [3:0]   a_source,
+    output reg  [3:0]   a_index,
+    output reg  [2:0]   b_source,
+    output reg  [1:0]   b_index,
+    output reg          b_conjugate,
+    output reg          acc_first,
+    output reg          acc_last,
+    output reg          acc_subtract,
+    output reg          acc_conjugate,
+    output reg  [1:0]   preload_select,
+    output reg  [3:0]   dest,
+    output reg  [3:0]   dest_index,
+
+    // RESULT
+    output wire         result_push,
+    output wire [1:0]   beat_select,
+    output wire [63:0]  header,
+    input  wire [4:0]   result_space,
+
+    // CLOCK GATE
+    output wire         datapath_enable
+);
+
+    // SOURCE, PRELOAD AND DESTINATION CODES
+    localparam [3:0] A_ENTRY       = 4'd1;
+    localparam [3:0] A_VECTOR      = 4'd2;
+    localparam [3:0] A_EARLY       = 4'd3;
+    localparam [3:0] A_SCALE       = 4'd6;
+    localparam [3:0] A_DENOMINATOR = 4'd7;
+    localparam [3:0] A_ERROR       = 4'd8;
+
+    localparam [2:0] B_SNAPSHOT   = 3'd1;
+    localparam [2:0] B_GAIN       = 3'd2;
+    localparam [2:0] B_STEERING   = 3'd3;
+    localparam [2:0] B_FORGETTING = 3'd4;
+    localparam [2:0] B_ESTIMATE   = 3'd5;
+    localparam [2:0] B_BYPASS     = 3'd6;
+
+    localparam [1:0] PRELOAD_ZERO     = 2'd0;
+    localparam [1:0] PRELOAD_DIAGONAL = 2'd1;
+    localparam [1:0] PRELOAD_ENTRY    = 2'd2;
+    localparam [1:0] PRELOAD_TWO      = 2'd3;
+
+    localparam [3:0] DEST_NONE       = 4'd0;
+    localparam [3:0] DEST_VECTOR     = 4'd1;
+    localparam [3:0] DEST_DIAGONAL   = 4'd2;
+    localparam [3:0] DEST_ENTRY      = 4'd3;
+    localparam [3:0] DEST_GAIN       = 4'd4;
+    localparam [3:0] DEST_WEIGHT     = 4'd5;
+    localparam [3:0] DEST_COMBINE    = 4'd6;
+    localparam [3:0] DEST_SCALE      = 4'd7;
+    localparam [3:0] DEST_NORM       = 4'd8;
+    localparam [3:0] DEST_ERROR      = 4'd9;
+    localparam [3:0] DEST_ESTIMATE   = 4'd10;
+    localparam [3:0] DEST_QUADRATIC  = 4'd11;
+    localparam [3:0] DEST_CONSTRAINT = 4'd12;
+
+    // PROGRAM STEPS
+    // The steps follow the datapath latency: a sum is readable five steps
+    // after its last product is decoded, four through the Newton bypass, and
+    // no step waits for a result. Moving a step means checking its readers.
+    localparam [7:0] PC_GAIN          = 8'd1;
+    localparam [7:0] PC_QUADRATIC     = 8'd21;
+    localparam [7:0] PC_NEWTON_GAIN   = 8'd31;
+    localparam [7:0] PC_GAIN_VECTOR   = 8'd48;
+    localparam [7:0] PC_DIAGONAL      = 8'd53;
+    localparam [7:0] PC_ENTRY         = 8'd57;
+    localparam [7:0] PC_RENORMALIZE   = 8'd62;
+    localparam [7:0] PC_WRITEBACK     = 8'd63;
+    localparam [7:0] PC_DIRECTION     = 8'd69;
+    localparam [7:0] PC_CONSTRAINT    = 8'd89;
+    localparam [7:0] PC_STEER_TAKEN   = 8'd94;
+    localparam [7:0] PC_NEWTON_WEIGHT = 8'd99;
+    localparam [7:0] PC_WEIGHTS       = 8'd116;
+    localparam [7:0] PC_NORM          = 8'd120;
+    localparam [7:0] PC_COMBINE       = 8'd121;
+    localparam [7:0] PC_WEIGHT_WRITE  = 8'd125;
+    localparam [7:0] PC_PUSH          = 8'd136;
+    localparam [7:0] PC_END           = 8'd139;
+
+    // RUN STATE
+    reg        busy;
+    reg        checked;
+    reg        proceed;
+    reg        use_reset;
+    reg        running;
+    reg  [7:0] pc;
+    reg  [3:0] tap_requests;
+    reg  [3:0] tap_captures;
+    reg  [2:0] state_requests;
+    reg  [2:0] state_captures;
+    reg  [4:0] covariance_requests;
+    reg        scale_pending;
+    reg        weight_pending;
+    reg  [1:0] weight_count;
+
+    wire loading = busy & ~running;
+    assign queue_take = ~busy & queue_available;
+
+    // TAP READS
+    reg [1:0] tap_valid_pipe;
+    reg [2:0] tap_index_first;
+    reg [2:0] tap_index_second;
+
+    assign tap_read    = loading & ~tap_requests[3];
+    assign tap_address = {channel, 1'b1, tap_requests[2:0]};
+
+    wire tap_taken = tap_read & tap_grant;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            tap_valid_pipe <= 2'b00;
+        else
+            tap_valid_pipe <= {tap_valid_pipe[0], tap_taken};
+    end
+
+    always @(posedge clk) begin
+        tap_index_first  <= tap_requests[2:0];
+        tap_index_second <= tap_index_first;
+    end
+
+    assign tap_capture = tap_valid_pipe[1];
+    assign tap_index   = tap_index_second;
+
+    // CHANNEL-STATE READS
+    // Words 10, 0, 9 and 11, in that order.
+    reg [1:0] state_valid_pipe;
+    reg [1:0] state_index_first;
+    reg [1:0] state_index_second;
+
+    wire       state_reading = loading & ~state_requests[2];
+    wire [3:0] read_word = (state_requests[1:0] == 2'd0) ? 4'd10
+                         : (state_requests[1:0] == 2'd1) ? 4'd0
+                         : (state_requests[1:0] == 2'd2) ? 4'd9 : 4'd11;
+    wire       state_read_taken = state_reading & state_grant;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            state_valid_pipe <= 2'b00;
+        else
+            state_valid_pipe <= {state_valid_pipe[0], state_read_taken};
+    end
+
+    always @(posedge clk) begin
+        state_index_first  <= state_requests[1:0];
+        state_index_second <= state_index_first;
+    end
+
+    wire state_capture = state_valid_pipe[1];
+
+    // EPOCH RECORD
+    reg [15:0] window_number;
+    reg [8:0]  sample_index;
+    reg [15:0] code_fraction;
+    reg [7:0]  epoch_count;
+    reg [3:0]  epoch_start_count;
+    reg [3:0]  channel_start_count;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            code_fraction       <= 16'd0;
+            epoch_count         <= 8'd0;
+            epoch_start_count   <= 4'd0;
+            channel_start_count <= 4'd0;
+            window_number       <= 16'd0;
+            sample_index        <= 9'd0;
+        end else begin
+            if (state_capture && state_index_second == 2'd0) begin
+                code_fraction     <= state_read_data[31:16];
+                epoch_count       <= state_read_data[15:8];
+                epoch_start_count <= state_read_data[3:0];
+            end
+            if (state_capture && state_index_second == 2'd1)
+                channel_start_count <= state_read_data[25:22];
+            if (state_capture && state_index_second == 2'd2) begin
+                window_number <= state_read_data[31:16];
+                sample_index  <= state_read_data[8:0];
+            end
+        end
+    end
+
+    // START-COUNT CHECK
+    // The check runs in the cycle after word 0 is captured. A covariance
+    // reset is sampled and cleared in that same cycle, so that a mark set
+    // one cycle later stays pending.
+    wire check_now = loading & ~checked & (state_captures >= 3'd2);
+    wire same_start = (epoch_start_count == channel_start_count);
+    wire reset_now = check_now & same_start & covariance_reset_pending[channel];
+
+    assign covariance_reset_taken = reset_now;
+    assign reset_load             = reset_now;
+    assign restart_set            = check_now & ~same_start;
+    assign steer_tag              = {channel, epoch_start_count, epoch_count};
+
+    assign scale_capture = state_capture & (state_index_second == 2'd3) & ~use_reset & ~reset_now;
+
+    // COVARIANCE READS AND WRITES
+    // The port is driven from registers, so a read reaches the capture three
+    // cycles after it is counted here. Write data is registered beside it.
+    reg       covariance_enable_port;
+    reg       covariance_write_port;
+    reg [8:0] covariance_address_port;
+    reg [2:0] covariance_valid_pipe;
+    reg [3:0] covariance_index_first;
+    reg [3:0] covariance_index_second;
+    reg [3:0] covariance_index_third;
+
+    wire covariance_reading = busy & ~covariance_requests[4];
+    wire writeback_active   = running & (pc >= PC_WRITEBACK) & (pc < PC_WRITEBACK + 8'd16);
+
+    assign writeback_index    = pc[3:0] - PC_WRITEBACK[3:0];
+    assign covariance_enable  = covariance_enable_port;
+    assign covariance_write   = covariance_write_port;
+    assign covariance_address = covariance_address_port;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            covariance_enable_port  <= 1'b0;
+            covariance_write_port   <= 1'b0;
+            covariance_address_port <= 9'd0;
+            covariance_valid_pipe   <= 3'b000;
+        end else begin
+            covariance_enable_port  <= covariance_reading | writeback_active;
+            covariance_write_port   <= writeback_active;
+            covariance_address_port <= {channel, writeback_active ? writeback_index : covariance_requests[3:0]};
+            covariance_valid_pipe   <= {covariance_valid_pipe[1:0], covariance_reading};
+        end
+    end
+
+    always @(posedge clk) begin
+        covariance_index_first  <= covariance_requests[3:0];
+        covariance_index_second <= covariance_index_first;
+        covariance_index_third  <= covariance_index_second;
+    end
+
+    assign covariance_capture = covariance_valid_pipe[2] & ~use_reset & ~reset_now;
+    assign covariance_index   = covariance_index_third;
+
+    // PROGRAM START AND STALLS
+    // Covariance words are not counted. Their reads start with the run and
+    // never wait, so every word arrives before the first product that needs it.
+    wire loads_done = (tap_captures == 4'd8) & (state_captures == 3'd4)
+                    & (covariance_requests == 5'd16) & (covariance_valid_pipe == 3'b000);
+    wire start_program = loading & checked & proceed & (tap_captures == 4'd8) & (state_captures == 3'd4);
+    wire drop_done     = loading & checked & ~proceed & loads_done;
+    wire executing     = running | start_program;
+
+    // Both waits use registered conditions, to keep the compares out of the
+    // issue path. The space can only grow while the engine does not push.
+    reg steer_ready;
+    reg space_ready;
+
+    wire steer_match = steer_valid & (steer_vector_tag == steer_tag);
+    wire wait_steer  = (pc == PC_DIRECTION) & ~steer_ready;
+    wire wait_space  = (pc == PC_PUSH) & ~space_ready;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            steer_ready <= 1'b0;
+            space_ready <= 1'b0;
+        end else begin
+            steer_ready <= steer_match & ~steer_taken;
+            space_ready <= (result_space >= 5'd3) & ~result_push;
+        end
+    end
+
+    wire stall    = wait_steer | wait_space;
+    wire advance  = executing & ~stall & (pc != PC_END);
+    wire finished = running & (pc == PC_END) & ~scale_pending & ~weight_pending;
+
+    assign snapshot_update = executing & (pc == 8'd0);
+    assign renormalize     = running & (pc == PC_RENORMALIZE);
+
+    assign steer_taken = running & ((pc == PC_STEER_TAKEN) | ((pc == PC_DIRECTION) & steer_valid & ~steer_match));
+
+    // RESULT OUTPUT
+    wire pushing = running & ~stall & (pc >= PC_PUSH) & (pc < PC_PUSH + 8'd3);
+
+    assign result_push = pushing;
+    assign beat_select = pc[1:0] - PC_PUSH[1:0];
+    assign deliver     = pushing & (pc == PC_PUSH);
+    assign deliver_start_count = epoch_start_count;
+
+    wire first_epoch = (epoch_count == 8'd0) & (epoch_start_count != last_start_count);
+
+    assign header = {channel, epoch_start_count, overrun_flag, restart_flag, limit, first_epoch,
+                     epoch_count, window_number, sample_index, code_fraction, 2'b00};
+
+    // CHANNEL-STATE WRITES
+    wire writing_scale  = scale_pending;
+    wire writing_weight = weight_pending & ~scale_pending;
+
+    assign state_request      = state_reading | writing_scale | writing_weight;
+    assign state_write        = ~state_reading & (writing_scale | writing_weight);
+    assign state_write_weight = ~writing_scale;
+    assign state_address      = state_reading ? {channel, read_word}
+                              : writing_scale ? {channel, 4'd11}
+                              : {channel, 2'b11, weight_count};
+    assign weight_index       = weight_count;
+
+    // CONTROL REGISTERS
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            busy                <= 1'b0;
+            channel             <= 5'd0;
+            checked             <= 1'b0;
+            proceed             <= 1'b0;
+            use_reset           <= 1'b0;
+            running             <= 1'b0;
+            pc                  <= 8'd0;
+            tap_requests        <= 4'd0;
+            tap_captures        <= 4'd0;
+            state_requests      <= 3'd0;
+            state_captures      <= 3'd0;
+            covariance_requests <= 5'd0;
+            scale_pending       <= 1'b0;
+            weight_pending      <= 1'b0;
+            weight_count        <= 2'd0;
+            steer_request       <= 1'b0;
+        end else begin
+            steer_request <= check_now & same_start;
+
+            if (queue_take) begin
+                busy                <= 1'b1;
+                channel             <= queue_channel;
+                checked             <= 1'b0;
+                proceed             <= 1'b0;
+                use_reset           <= 1'b0;
+                running             <= 1'b0;
+                pc                  <= 8'd0;
+                tap_requests        <= 4'd0;
+                tap_captures        <= 4'd0;
+                state_requests      <= 3'd0;
+                state_captures      <= 3'd0;
+                covariance_requests <= 5'd0;
+            end else begin
+                if (tap_taken)
+                    tap_requests <= tap_requests + 4'd1;
+                if (tap_capture)
+                    tap_captures <= tap_captures + 4'd1;
+                if (state_read_taken)
+                    state_requests <= state_requests + 3'd1;
+                if (state_capture)
+                    state_captures <= state_captures + 3'd1;
+                if (covariance_reading)
+                    covariance_requests <= covariance_requests + 5'd1;
+
+                if (check_now) begin
+                    checked   <= 1'b1;
+                    proceed   <= same_start;
+                    use_reset <= reset_now;
+                end
+
+                if (start_program)
+                    running <= 1'b1;
+                if (advance)
+                    pc <= pc + 8'd1;
+
+                if (drop_done || finished) begin
+                    busy    <= 1'b0;
+                    running <= 1'b0;
+                end
+            end
+
+            if (running && pc == PC_WRITEBACK && !stall)
+                scale_pending <= 1'b1;
+            else if (writing_scale && state_grant)
+                scale_pending <= 1'b0;
+
+            if (running && pc == PC_WEIGHT_WRITE && !stall) begin
+                weight_pending <= 1'b1;
+                weight_count   <= 2'd0;
+            end else if (writing_weight && state_grant) begin
+                weight_count <= weight_count + 2'd1;
+                if (weight_count == 2'd3)
+                    weight_pending <= 1'b0;
+            end
+        end
+    end
+
+    assign datapath_enable = busy | queue_take;
+
+    // PROGRAM
+    function [3:0] entry;
+        input [1:0] row;
+        input [1:0] column;
+        reg   [1:0] low;
+        reg   [1:0] high;
+        begin
+            low  = (row < column) ? row : column;
+            high = (row < column) ? column : row;
+            case ({low, high})
+                4'b0000: entry = 4'd0;
+                4'b0001: entry = 4'd1;
+                4'b0010: entry = 4'd2;
+                4'b0011: entry = 4'd3;
+                4'b0101: entry = 4'd4;
+                4'b0110: entry = 4'd5;
+                4'b0111: entry = 4'd6;
+                4'b1010: entry = 4'd7;
+                4'b1011: entry = 4'd8;
+                default: entry = 4'd9;
+            endcase
+        end
+    endfunction
+
+    // Upper entries of the update, in word order: 01 02 03 12 13 23.
+    reg [1:0] pair_row;
+    reg [1:0] pair_column;
+    reg [7:0] step;
+
+    always @(*) begin
+        step = pc - PC_ENTRY;
+        case (step[3:1])
+            3'd0:    begin pair_row = 2'd0; pair_column = 2'd1; end
+            3'd1:    begin pair_row = 2'd0; pair_column = 2'd2; end
+            3'd2:    begin pair_row = 2'd0; pair_column = 2'd3; end
+            3'd3:    begin pair_row = 2'd1; pair_column = 2'd2; end
+            3'd4:    begin pair_row = 2'd1; pair_column = 2'd3; end
+            default: begin pair_row = 2'd2; pair_column = 2'd3; end
+        endcase
+    end
+
+    reg       decode_issue;
+    reg [3:0] decode_a_source;
+    reg [3:0] decode_a_index;
+    reg [2:0] decode_b_source;
+    reg [1:0] decode_b_index;
+    reg       decode_b_conjugate;
+    reg       decode_acc_first;
+    reg       decode_acc_last;
+    reg       decode_acc_subtract;
+    reg       decode_acc_conjugate;
+    reg [1:0] decode_preload_select;
+    reg [3:0] decode_dest;
+    reg [3:0] decode_dest_index;
+
+    reg [7:0] offset;
+
+    always @(*) begin
+        decode_issue          = 1'b0;
+        decode_a_source       = 4'd0;
+        decode_a_index        = 4'd0;
+        decode_b_source       = 3'd0;
+        decode_b_index        = 2'd0;
+        decode_b_conjugate    = 1'b0;
+        decode_acc_first      = 1'b1;
+        decode_acc_last       = 1'b1;
+        decode_acc_subtract   = 1'b0;
+        decode_acc_conjugate  = 1'b0;
+        decode_preload_select = PRELOAD_ZERO;
+        decode_dest           = DEST_NONE;
+        decode_dest_index     = 4'd0;
+        offset                = 8'd0;
+
+        if (executing && !stall) begin
+            // FORGETTING
+            if (pc == 8'd0) begin
+                decode_issue    = 1'b1;
+                decode_a_source = A_SCALE;
+                decode_b_source = B_FORGETTING;
+                decode_dest     = DEST_SCALE;
+            end
+
+            // GAIN
+            if (pc >= PC_GAIN && pc < PC_GAIN + 8'd16) begin
+                offset               = pc - PC_GAIN;
+                decode_issue         = 1'b1;
+                decode_a_source      = A_ENTRY;
+                decode_a_index       = entry(offset[3:2], offset[1:0]);
+                decode_b_source      = B_SNAPSHOT;
+                decode_b_index       = offset[1:0];
+                decode_b_conjugate   = offset[3:2] > offset[1:0];
+                decode_acc_conjugate = offset[3:2] > offset[1:0];
+                decode_acc_first     = offset[1:0] == 2'd0;
+                decode_acc_last      = offset[1:0] == 2'd3;
+                decode_dest          = DEST_VECTOR;
+                decode_dest_index    = {2'b00, offset[3:2]};
+            end
+
+            // QUADRATIC FORM
+            if (pc >= PC_QUADRATIC && pc < PC_QUADRATIC + 8'd4) begin
+                offset             = pc - PC_QUADRATIC;
+                decode_issue       = 1'b1;
+                decode_a_source    = A_VECTOR;
+                decode_a_index     = {2'b00, offset[1:0]};
+                decode_b_source    = B_SNAPSHOT;
+                decode_b_index     = offset[1:0];
+                decode_b_conjugate = 1'b1;
+                decode_acc_first   = offset[1:0] == 2'd0;
+                decode_acc_last    = offset[1:0] == 2'd3;
+                decode_dest        = DEST_QUADRATIC;
+            end
+
+            // NEWTON STEPS
+            if ((pc >= PC_NEWTON_GAIN && pc < PC_NEWTON_GAIN + 8'd16)
+                || (pc >= PC_NEWTON_WEIGHT && pc < PC_NEWTON_WEIGHT + 8'd16)) begin
+                offset = (pc >= PC_NEWTON_WEIGHT) ? pc - PC_NEWTON_WEIGHT : pc - PC_NEWTON_GAIN;
+                if (offset[1:0] == 2'd0) begin
+                    decode_issue = 1'b1;
+                    if (!offset[2]) begin
+                        decode_a_source       = A_DENOMINATOR;
+                        decode_b_source       = (offset[3] ? B_BYPASS : B_ESTIMATE);
+                        decode_preload_select = PRELOAD_TWO;
+                        decode_acc_subtract   = 1'b1;
+                        decode_dest           = DEST_ERROR;
+                    end else begin
+                        decode_a_source = A_ERROR;
+                        decode_b_source = B_ESTIMATE;
+                        decode_dest     = DEST_ESTIMATE;
+                    end
+                end
+            end
+
+            // GAIN VECTOR
+            if (pc >= PC_GAIN_VECTOR && pc < PC_GAIN_VECTOR + 8'd4) begin
+                offset            = pc - PC_GAIN_VECTOR;
+                decode_issue      = 1'b1;
+                decode_a_source   = A_VECTOR;
+                decode_a_index    = {2'b00, offset[1:0]};
+                decode_b_source   = B_ESTIMATE;
+                decode_dest       = DEST_GAIN;
+                decode_dest_index = {2'b00, offset[1:0]};
+            end
+
+            // RANK-ONE UPDATE, DIAGONAL
+            if (pc >= PC_DIAGONAL && pc < PC_DIAGONAL + 8'd4) begin
+                offset                = pc - PC_DIAGONAL;
+                decode_issue          = 1'b1;
+                decode_a_source       = A_VECTOR;
+                decode_a_index        = {2'b00, offset[1:0]};
+                decode_b_source       = B_GAIN;
+                decode_b_index        = offset[1:0];
+                decode_b_conjugate    = 1'b1;
+                decode_acc_subtract   = 1'b1;
+                decode_preload_select = PRELOAD_DIAGONAL;
+                decode_dest           = DEST_DIAGONAL;
+                decode_dest_index     = entry(offset[1:0], offset[1:0]);
+            end
+
+            // RANK-ONE UPDATE, ABOVE THE DIAGONAL
+            // Both halves of the outer product are subtracted, g_i h_j* and
+            // then (g_j h_i*)*, so the rounding of h stays Hermitian.
+            if (pc >= PC_ENTRY && pc < PC_ENTRY + 8'd12) begin
+                decode_issue          = 1'b1;
+                decode_a_source       = A_VECTOR;
+                decode_a_index        = {2'b00, step[0] ? pair_column : pair_row};
+                decode_b_source       = B_GAIN;
+                decode_b_index        = step[0] ? pair_row : pair_column;
+                decode_b_conjugate    = 1'b1;
+                decode_acc_subtract   = 1'b1;
+                decode_acc_conjugate  = step[0];
+                decode_acc_first      = ~step[0];
+                decode_acc_last       = step[0];
+                decode_preload_select = PRELOAD_ENTRY;
+                decode_dest           = DEST_ENTRY;
+                decode_dest_index     = entry(pair_row, pair_column);
+            end
+
+            // WEIGHT DIRECTION
+            if (pc >= PC_DIRECTION && pc < PC_DIRECTION + 8'd16) begin
+                offset               = pc - PC_DIRECTION;
+                decode_issue         = 1'b1;
+                decode_a_source      = A_ENTRY;
+                decode_a_index       = entry(offset[3:2], offset[1:0]);
+                decode_b_source      = B_STEERING;
+                decode_b_index       = offset[1:0];
+                decode_b_conjugate   = offset[3:2] > offset[1:0];
+                decode_acc_conjugate = offset[3:2] > offset[1:0];
+                decode_acc_first     = offset[1:0] == 2'd0;
+                decode_acc_last      = offset[1:0] == 2'd3;
+                decode_dest          = DEST_VECTOR;
+                decode_dest_index    = {2'b00, offset[3:2]};
+            end
+
+            // CONSTRAINT
+            if (pc >= PC_CONSTRAINT && pc < PC_CONSTRAINT + 8'd4) begin
+                offset             = pc - PC_CONSTRAINT;
+                decode_issue       = 1'b1;
+                decode_a_source    = A_VECTOR;
+                decode_a_index     = {2'b00, offset[1:0]};
+                decode_b_source    = B_STEERING;
+                decode_b_index     = offset[1:0];
+                decode_b_conjugate = 1'b1;
+                decode_acc_first   = offset[1:0] == 2'd0;
+                decode_acc_last    = offset[1:0] == 2'd3;
+                decode_dest        = DEST_CONSTRAINT;
+            end
+
+            // WEIGHTS
+            if (pc >= PC_WEIGHTS && pc < PC_WEIGHTS + 8'd4) begin
+                offset            = pc - PC_WEIGHTS;
+                decode_issue      = 1'b1;
+                decode_a_source   = A_VECTOR;
+                decode_a_index    = {2'b00, offset[1:0]};
+                decode_b_source   = B_ESTIMATE;
+                decode_dest       = DEST_WEIGHT;
+                decode_dest_index = {2'b00, offset[1:0]};
+            end
+
+            // NORMALIZATION
+            if (pc == PC_NORM) begin
+                decode_issue    = 1'b1;
+                decode_a_source = A_SCALE;
+                decode_b_source = B_ESTIMATE;
+                decode_dest     = DEST_NORM;
+            end
+
+            // COMBINE
+            if (pc >= PC_COMBINE && pc < PC_COMBINE + 8'd12) begin
+                offset             = pc - PC_COMBINE;
+                decode_issue       = 1'b1;
+                decode_a_source    = A_EARLY + {2'b00, offset[3:2]};
+                decode_a_index     = {2'b00, offset[1:0]};
+                decode_b_source    = B_GAIN;
+                decode_b_index     = offset[1:0];
+                decode_b_conjugate = 1'b1;
+                decode_acc_first   = offset[1:0] == 2'd0;
+                decode_acc_last    = offset[1:0] == 2'd3;
+                decode_dest        = DEST_COMBINE;
+                decode_dest_index  = {2'b00, offset[3:2]};
+            end
+        end
+    end
+
+
+    // ISSUE REGISTER
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            issue          <= 1'b0;
+            a_source       <= 4'd0;
+            a_index        <= 4'd0;
+            b_source       <= 3'd0;
+            b_index        <= 2'd0;
+            b_conjugate    <= 1'b0;
+            acc_first      <= 1'b0;
+            acc_last       <= 1'b0;
+            acc_subtract   <= 1'b0;
+            acc_conjugate  <= 1'b0;
+            preload_select <= 2'd0;
+            dest           <= 4'd0;
+            dest_index     <= 4'd0;
+        end else begin
+            issue          <= decode_issue;
+            a_source       <= decode_a_source;
+            a_index        <= decode_a_index;
+            b_source       <= decode_b_source;
+            b_index        <= decode_b_index;
+            b_conjugate    <= decode_b_conjugate;
+            acc_first      <= decode_acc_first;
+            acc_last       <= decode_acc_last;
+            acc_subtract   <= decode_acc_subtract;
+            acc_conjugate  <= decode_acc_conjugate;
+            preload_select <= decode_preload_select;
+            dest           <= decode_dest;
+            dest_index     <= decode_dest_index;
+        end
+    end
+
+endmodule

@@ -1,0 +1,354 @@
+// RLS weight engine: inverse covariance update, minimum-variance weights and beam combination per epoch.
+module rls_engine #(
+    parameter CHANNELS = 24
+) (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         scan_en,
+
+    // EPOCHS
+    input  wire         epoch_valid,
+    input  wire [4:0]   epoch_channel,
+
+    // TAP MEMORIES
+    output wire         tap_read,
+    output wire [8:0]   tap_address,
+    input  wire         tap_grant,
+    input  wire [95:0]  tap_read_data,
+
+    // COVARIANCE MEMORY
+    output wire         covariance_enable,
+    output wire         covariance_write,
+    output wire [8:0]   covariance_address,
+    output wire [31:0]  covariance_write_data,
+    input  wire [31:0]  covariance_read_data,
+
+    // CHANNEL STATE
+    output wire         state_request,
+    output wire         state_write,
+    output wire [8:0]   state_address,
+    output wire [31:0]  state_write_data,
+    input  wire         state_grant,
+    input  wire [31:0]  state_read_data,
+
+    // STEERING
+    output wire         steer_request,
+    output wire [4:0]   steer_channel,
+    output wire [16:0]  steer_tag,
+    input  wire         steer_valid,
+    input  wire [16:0]  steer_vector_tag,
+    input  wire [127:0] steer_vector,
+    output wire         steer_taken,
+
+    // COVARIANCE RESET
+    input  wire [31:0]  covariance_reset_pending,
+    output wire         covariance_reset_taken,
+    output wire [4:0]   covariance_reset_channel,
+
+    // CONFIGURATION
+    input  wire [15:0]  forgetting_factor,
+    input  wire [31:0]  initial_covariance,
+    input  wire [31:0]  covariance_limit,
+
+    // RESULTS
+    output wire         result_push,
+    output reg  [63:0]  result_beat,
+    input  wire [4:0]   result_space,
+    output wire [15:0]  overrun_count
+);
+
+    // DATAPATH CLOCK
+    wire datapath_enable;
+    wire datapath_clk;
+
+    clock_gate u_datapath_clock_gate (
+        .clk         (clk),
+        .enable      (datapath_enable),
+        .test_enable (scan_en),
+        .gated_clk   (datapath_clk)
+    );
+
+    // EPOCH QUEUE
+    wire       queue_available;
+    wire [4:0] queue_channel;
+    wire       queue_take;
+    wire [4:0] run_channel;
+    wire       restart_set;
+    wire       deliver;
+    wire [3:0] deliver_start_count;
+    wire       overrun_flag;
+    wire       restart_flag;
+    wire [3:0] last_start_count;
+
+    engine_epoch_queue #(
+        .CHANNELS (CHANNELS)
+    ) u_epoch_queue (
+        .clk                 (clk),
+        .rst_n               (rst_n),
+        .epoch_valid         (epoch_valid),
+        .epoch_channel       (epoch_channel),
+        .available           (queue_available),
+        .head_channel        (queue_channel),
+        .take                (queue_take),
+        .run_channel         (run_channel),
+        .restart_set         (restart_set),
+        .deliver             (deliver),
+        .deliver_start_count (deliver_start_count),
+        .overrun_flag        (overrun_flag),
+        .restart_flag        (restart_flag),
+        .last_start_count    (last_start_count),
+        .overrun_count       (overrun_count)
+    );
+
+    // SEQUENCER
+    wire        tap_capture;
+    wire [2:0]  tap_index;
+    wire        covariance_capture;
+    wire [3:0]  covariance_index;
+    wire        scale_capture;
+    wire        reset_load;
+    wire        snapshot_update;
+    wire        renormalize;
+    wire [3:0]  writeback_index;
+    wire [1:0]  weight_index;
+    wire        limit;
+    wire        state_write_weight;
+    wire        issue;
+    wire [3:0]  a_source;
+    wire [3:0]  a_index;
+    wire [2:0]  b_source;
+    wire [1:0]  b_index;
+    wire        b_conjugate;
+    wire        acc_first;
+    wire        acc_last;
+    wire        acc_subtract;
+    wire        acc_conjugate;
+    wire [1:0]  preload_select;
+    wire [3:0]  dest;
+    wire [3:0]  dest_index;
+    wire [1:0]  beat_select;
+    wire [63:0] header;
+
+    engine_sequencer u_sequencer (
+        .clk                      (clk),
+        .rst_n                    (rst_n),
+        .queue_available          (queue_available),
+        .queue_channel            (queue_channel),
+        .queue_take               (queue_take),
+        .channel                  (run_channel),
+        .restart_set              (restart_set),
+        .deliver                  (deliver),
+        .deliver_start_count      (deliver_start_count),
+        .overrun_flag             (overrun_flag),
+        .restart_flag             (restart_flag),
+        .last_start_count         (last_start_count),
+        .tap_read                 (tap_read),
+        .tap_address              (tap_address),
+        .tap_grant                (tap_grant),
+        .covariance_enable        (covariance_enable),
+        .covariance_write         (covariance_write),
+        .covariance_address       (covariance_address),
+        .state_request            (state_request),
+        .state_write              (state_write),
+        .state_address            (state_address),
+        .state_write_weight       (state_write_weight),
+        .state_grant              (state_grant),
+        .state_read_data          (state_read_data),
+        .steer_request            (steer_request),
+        .steer_tag                (steer_tag),
+        .steer_valid              (steer_valid),
+        .steer_vector_tag         (steer_vector_tag),
+        .steer_taken              (steer_taken),
+        .covariance_reset_pending (covariance_reset_pending),
+        .covariance_reset_taken   (covariance_reset_taken),
+        .tap_capture              (tap_capture),
+        .tap_index                (tap_index),
+        .covariance_capture       (covariance_capture),
+        .covariance_index         (covariance_index),
+        .scale_capture            (scale_capture),
+        .reset_load               (reset_load),
+        .snapshot_update          (snapshot_update),
+        .renormalize              (renormalize),
+        .writeback_index          (writeback_index),
+        .weight_index             (weight_index),
+        .limit                    (limit),
+        .issue                    (issue),
+        .a_source                 (a_source),
+        .a_index                  (a_index),
+        .b_source                 (b_source),
+        .b_index                  (b_index),
+        .b_conjugate              (b_conjugate),
+        .acc_first                (acc_first),
+        .acc_last                 (acc_last),
+        .acc_subtract             (acc_subtract),
+        .acc_conjugate            (acc_conjugate),
+        .preload_select           (preload_select),
+        .dest                     (dest),
+        .dest_index               (dest_index),
+        .result_push              (result_push),
+        .beat_select              (beat_select),
+        .header                   (header),
+        .result_space             (result_space),
+        .datapath_enable          (datapath_enable)
+    );
+
+    assign steer_channel            = run_channel;
+    assign covariance_reset_channel = run_channel;
+
+    // REGISTER FILE
+    wire [31:0] a_re;
+    wire [31:0] a_im;
+    wire [17:0] b_re;
+    wire [17:0] b_im;
+    wire [3:0]  preload_index;
+    wire [31:0] preload_re;
+    wire [31:0] preload_im;
+    wire        out_valid;
+    wire [3:0]  out_dest;
+    wire [3:0]  out_index;
+    wire [31:0] out_re;
+    wire [31:0] out_im;
+    wire [51:0] out_acc_re;
+    wire [51:0] out_acc_im;
+    wire        out_high;
+    wire [31:0] newton_error;
+    wire [17:0] newton_estimate;
+    wire [23:0] denominator;
+    wire [9:0]  denominator_exponent;
+    wire        seed_write;
+    wire [17:0] seed;
+    wire [6:0]  vector_shift;
+    wire [23:0] prior_mantissa;
+    wire [9:0]  prior_exponent;
+    wire [5:0]  gain_shift;
+    wire [5:0]  weight_shift;
+    wire [31:0] scale_word;
+    wire [31:0] weight_word;
+    wire [63:0] early_prompt_beat;
+    wire [31:0] late_combined;
+    wire [31:0] normalization;
+
+    engine_register_file u_register_file (
+        .clk                  (datapath_clk),
+        .rst_n                (rst_n),
+        .tap_capture          (tap_capture),
+        .tap_index            (tap_index),
+        .tap_read_data        (tap_read_data),
+        .covariance_capture   (covariance_capture),
+        .covariance_index     (covariance_index),
+        .covariance_read_data (covariance_read_data),
+        .scale_capture        (scale_capture),
+        .state_read_data      (state_read_data),
+        .reset_load           (reset_load),
+        .snapshot_update      (snapshot_update),
+        .renormalize          (renormalize),
+        .forgetting_factor    (forgetting_factor),
+        .initial_covariance   (initial_covariance),
+        .covariance_limit     (covariance_limit),
+        .steer_vector         (steer_vector),
+        .a_source             (a_source),
+        .a_index              (a_index),
+        .b_source             (b_source),
+        .b_index              (b_index),
+        .b_conjugate          (b_conjugate),
+        .a_re                 (a_re),
+        .a_im                 (a_im),
+        .b_re                 (b_re),
+        .b_im                 (b_im),
+        .preload_index        (preload_index),
+        .preload_re           (preload_re),
+        .preload_im           (preload_im),
+        .out_valid            (out_valid),
+        .out_dest             (out_dest),
+        .out_index            (out_index),
+        .out_re               (out_re),
+        .out_im               (out_im),
+        .out_acc_re           (out_acc_re),
+        .out_acc_im           (out_acc_im),
+        .out_high             (out_high),
+        .newton_error         (newton_error),
+        .newton_estimate      (newton_estimate),
+        .denominator          (denominator),
+        .denominator_exponent (denominator_exponent),
+        .seed_write           (seed_write),
+        .seed                 (seed),
+        .vector_shift         (vector_shift),
+        .prior_mantissa       (prior_mantissa),
+        .prior_exponent       (prior_exponent),
+        .gain_shift           (gain_shift),
+        .weight_shift         (weight_shift),
+        .writeback_index      (writeback_index),
+        .writeback_data       (covariance_write_data),
+        .scale_word           (scale_word),
+        .limit                (limit),
+        .weight_index         (weight_index),
+        .weight_word          (weight_word),
+        .early_prompt_beat    (early_prompt_beat),
+        .late_combined        (late_combined),
+        .normalization        (normalization)
+    );
+
+    // DATAPATH
+    engine_datapath u_datapath (
+        .clk             (datapath_clk),
+        .rst_n           (rst_n),
+        .issue           (issue),
+        .a_re            (a_re),
+        .a_im            (a_im),
+        .b_re            (b_re),
+        .b_im            (b_im),
+        .acc_first       (acc_first),
+        .acc_last        (acc_last),
+        .acc_subtract    (acc_subtract),
+        .acc_conjugate   (acc_conjugate),
+        .preload_select  (preload_select),
+        .dest            (dest),
+        .dest_index      (dest_index),
+        .preload_index   (preload_index),
+        .preload_re      (preload_re),
+        .preload_im      (preload_im),
+        .gain_shift      (gain_shift),
+        .weight_shift    (weight_shift),
+        .out_valid       (out_valid),
+        .out_dest        (out_dest),
+        .out_index       (out_index),
+        .out_re          (out_re),
+        .out_im          (out_im),
+        .out_acc_re      (out_acc_re),
+        .out_acc_im      (out_acc_im),
+        .out_high        (out_high),
+        .newton_error    (newton_error),
+        .newton_estimate (newton_estimate)
+    );
+
+    // RECIPROCAL
+    localparam [3:0] DEST_QUADRATIC  = 4'd11;
+    localparam [3:0] DEST_CONSTRAINT = 4'd12;
+
+    engine_reciprocal u_reciprocal (
+        .clk                  (datapath_clk),
+        .rst_n                (rst_n),
+        .start_quadratic      (out_valid & (out_dest == DEST_QUADRATIC)),
+        .start_constraint     (out_valid & (out_dest == DEST_CONSTRAINT)),
+        .value                (out_acc_re),
+        .vector_shift         (vector_shift),
+        .prior_mantissa       (prior_mantissa),
+        .prior_exponent       (prior_exponent),
+        .denominator          (denominator),
+        .denominator_exponent (denominator_exponent),
+        .seed_write           (seed_write),
+        .seed                 (seed)
+    );
+
+    // OUTPUTS
+    assign state_write_data = state_write_weight ? weight_word : scale_word;
+
+    always @(*) begin
+        case (beat_select)
+            2'd0:    result_beat = header;
+            2'd1:    result_beat = early_prompt_beat;
+            default: result_beat = {late_combined, normalization};
+        endcase
+    end
+
+endmodule
