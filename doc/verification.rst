@@ -1,0 +1,267 @@
+Atwater-BF verification
+=======================
+
+We verify the block at its ports with one self-checking testbench, written
+from the interface document and the specification by engineers who did not
+write the RTL. Every run drives samples, commands, APB transfers, ``res_ready``
+and the two resets from a case prepared by the reference model, and compares
+every result beat bit for bit with the model's. The testbench also checks the
+handshake rules of every port in every cycle.
+
+Reference model
+---------------
+
+The top-level model chains the unit models in the order of the data: sample
+input, correlator and tap access, then steering and the RLS engine for each
+epoch. It also generates the signals:
+
+* GPS L1 C/A signals of up to 24 PRNs, each with its own code phase, Doppler
+  (with the matching code Doppler) and line of sight
+* a continuous-wave or narrowband jammer 13 to 15 dB above the noise, from a
+  low elevation
+* independent noise on each element, and optionally one element held at zero
+* four elements on a half-wavelength square, turned by the vehicle's attitude,
+  which may change during a case
+
+The element fields are quantized to 4-bit two's complement I and Q and packed
+into the 32 ``smp_data`` bit planes as the interface document lays them out.
+
+The unit models give values. The top-level model adds the timing that decides
+which values meet: the slot of each channel, the cycle in which each command
+reaches the channel-state memory or sets its pending mark, the port waits of
+the engine and the command input, the engine's queue, and the result FIFO when
+``res_ready`` is low. Where a case would put a request at a cycle whose outcome
+the documents leave open, the model stops with an error instead of guessing.
+
+The command latencies come from the specification's Command input section
+(a write requested from the third cycle after the beat is taken, a start mark
+set in the cycle after its start word is granted, and so on), and the restart
+and commands runs pin each of them down to the cycle.
+
+As the specification's section on resets and the APB crossing has it, the logic behind a reset leaves
+it at the second edge of its own clock after the pin rises, and the testbench
+counts "the first cycle after a reset" from there. Resets at their minimum
+length are held for 7 ``clk`` cycles (``rst_n``) and 2 ``pclk`` cycles
+(``presetn``).
+
+Every run starts with both resets high for eight cycles, then asserts them
+together for 40 cycles of ``clk``, so that every reset net sees a falling edge
+as it would after power-up. ``rst_n`` rises at cycle 0 and ``presetn`` two
+``pclk`` cycles later. No output is judged before cycle 0.
+
+Cases
+-----
+
+``tests/cases/generate.py`` writes one folder per run under ``tests/cases/``.
+Each folder holds four files for ``$readmemh``, and each begins with a comment
+line naming the script. Cycle numbers count from the first rising edge of
+``clk`` at which ``rst_n`` is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - File
+     - Contents
+   * - ``parameters.hex``
+     - Sample, event and beat counts, the watchdog cycle, the figure flags and
+       the cycle of the first strobe
+   * - ``samples.hex``
+     - One ``smp_data`` word for each sample, strobed every eight cycles
+   * - ``events.hex``
+     - 128-bit lines ``{cycle, kind, argument, data}``: commands, APB reads
+       and writes with their expected data or ``pslverr``, ``res_ready``
+       modes, resets, extra strobes, directed procedures and the end
+   * - ``expected.hex``
+     - 128-bit lines ``{flags, epoch cycle, beat}``, three for each result in
+       the order the block must return them
+
+To regenerate every case, or a few:
+
+.. code-block:: sh
+
+   python3 tests/cases/generate.py
+   python3 tests/cases/generate.py restart commands
+
+The script needs Python 3 and NumPy only, and is deterministic. It prints each
+case's samples, results and events. A change of a model or of the timing above
+must be followed by a regeneration and a commit of the changed folders.
+
+Checks in every run
+-------------------
+
+* Every beat taken is compared with the next expected beat. A header mismatch
+  is reported field by field (channel, start count, flags, epoch count, window
+  count, index, code fraction) and a data mismatch as the early, prompt and
+  late values and the normalization.
+* While ``res_valid`` is high and ``res_ready`` low, ``res_valid`` stays high
+  and ``res_data`` does not change.
+* ``cmd_valid`` and ``cmd_data`` are held until taken. Commands that a case
+  times to the cycle must be taken in that cycle.
+* ``cmd_ready`` and ``res_valid`` are low while ``rst_n`` is low.
+  ``cmd_ready`` is low in the first cycle after ``rst_n`` ends and high in the
+  second.
+* Every APB transfer completes within 64 ``pclk`` cycles, with the expected
+  ``pslverr`` and read data. An access while the core is in reset must
+  complete in its access cycle.
+* A measured result must present its last beat within 220 cycles of its epoch.
+* A watchdog ends the run with ``BENCH FAIL`` if the script has not finished
+  by the cycle in ``parameters.hex``. A second guard stops it after 1 s of
+  simulated time.
+
+The last line of every run is ``BENCH PASS`` or ``BENCH FAIL`` with the error
+count and the first error.
+
+Test plan
+---------
+
+Each run is selected with ``+test=NAME``. All eleven together simulate in
+about 6 s in Verilator on one thread.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 34 18
+
+   * - Run
+     - Drives
+     - Checks
+     - Covers
+   * - ``workload``
+     - All 24 channels under a CW jammer for three epochs (a part epoch and two
+       whole ones), the whole epochs aligned in windows 23 and 43 in the last
+       groups of the window; ``res_ready`` random at first, then high; a
+       ``CARRIER_RATE`` to every channel number 0 to 31 with
+       ``COMMAND_ERRORS`` read after each
+     - Every beat; the four figures; ``channels_per_window`` equal to 6 x
+       ``samples_per_cycle``
+     - Requirement 1, R4, R5, S4, sustained activity for power
+   * - ``wraps``
+     - Whole epochs ending at lanes 0 to 3 of the first and the last group of
+       a window, channel ``c`` in its last group and ``c + 1`` in its first,
+       the rest at random lanes; engine registers left at their reset values
+     - Every beat, so each 10,230-sample epoch sum through the combined values
+     - R1, S3
+   * - ``latency``
+     - Even channels wrap alone at lane and window edges while odd channels
+       run and fetch around the engine's runs
+     - Latency of every measured result, at most 220
+     - R5, R14
+   * - ``result_stream``
+     - ``res_ready`` random, then low for 80,000 cycles across the next
+       epochs, random again, low for 2,500 cycles and high; a ``START`` of a
+       queued channel during the stall
+     - Every beat once and in order; overrun flags and ``RESULT_OVERRUNS``;
+       the dropped epoch and the restart flag
+     - R2, Ordering (epochs of several channels, result FIFO full)
+   * - ``restart``
+     - 160 ``START`` commands of running channels, one in each slot cycle from
+       -4 to 155, with wraps placed on both sides of the closing and of the
+       engine's start-count check; four ``COVARIANCE_RESET`` commands around
+       the check of a run in progress
+     - Every beat, including the suppressed closings, start counts, first-epoch
+       flags, and the window, index and code fraction of each first epoch
+     - R3, S2, S4
+   * - ``commands``
+     - A ``CARRIER_RATE`` in each cycle from slot cycle -10 to 13 and a
+       ``CODE_RATE`` from -9 to 14 (one channel each); ``STOP`` and ``START``
+       in both orders before one fetch; commands with an unknown opcode, a
+       channel above 23 or a row above 2; a burst of 40 against ``cmd_ready``
+     - Every beat, so the window in which each rate took effect;
+       ``COMMAND_ERRORS`` after single commands and after the burst
+     - R13, Commands, Ordering (start and stop)
+   * - ``steering``
+     - The vehicle turns between two epochs and the new attitude is committed;
+       new lines of sight for half the channels; a lever arm moved by APB; a
+       commit, and a row written after it, during channel 12's steering
+       computation
+     - Every beat: each result uses its own epoch's line of sight, attitude
+       and lever arms, and the held commit applies from channel 13
+     - S1, Ordering (attitude against steering)
+   * - ``covariance_limit``
+     - Element 2 held at zero, forgetting factor 0.5, initial covariance 4096
+       and limit 1500 by APB
+     - The limit flag in the second epoch, the reset state in the third
+     - R15
+   * - ``registers``
+     - Every register read at reset, written and read back through both
+       address aliases; writes to read-only and accesses to unlisted
+       addresses; seven early strobes; ``WINDOW_COUNT`` in every window
+     - Reset values, masks, ``pslverr`` with no effect, ``SAMPLE_DROPS``,
+       ``WINDOW_COUNT``
+     - APB registers, Samples
+   * - ``resets``
+     - ``presetn`` alone while results flow; ``rst_n`` alone at its minimum
+       length while results flow; a long ``rst_n`` with an APB read inside;
+       both resets together at their minimum length; traffic restarted after
+       each core reset, with a strobe and a command in the first cycle after
+       it ends
+     - Beats before each core reset (a result cut by it may be lost whole),
+       beats after it from window 0 again; configuration kept through
+       ``presetn`` and cleared by ``rst_n``; ``pslverr`` with no wait during
+       the core reset; ``cmd_ready`` after release
+     - Resets alone and together in mid-traffic, first-cycle accesses
+   * - ``reset_sweeps``
+     - ``presetn``, ``rst_n`` and both at their minimum length, asserted in
+       steps of 3.37 ns across an APB write or read, 80 steps each; a core
+       reset followed by a write whose setup phase begins 0 to 100 ns after
+       the release, 24 steps
+     - A write cut by ``presetn`` leaves the old or the new value, never a
+       mix, and the next access, in the first cycle after ``presetn`` ends,
+       is served; a transfer during ``rst_n`` completes with ``pslverr``
+       unless its acknowledge can have left the core (112 ns before
+       completion); the register holds its reset value after ``rst_n``; a
+       write beginning in the first core cycle after ``rst_n`` ends is
+       refused, one beginning after 72.2 ns is served, and either is whole
+     - S5, Ordering (resets during a transfer)
+
+The plusargs entries are ``+test=workload``, ``+test=wraps``,
+``+test=latency``, ``+test=result_stream``, ``+test=restart``,
+``+test=commands``, ``+test=steering``, ``+test=covariance_limit``,
+``+test=registers``, ``+test=resets`` and ``+test=reset_sweeps``. An optional
+``+seed=N`` moves the phase of ``pclk`` against ``clk`` and the random
+``res_ready`` pattern.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Line
+     - Measurement
+   * - ``FIGURE engine_latency_cycles N``
+     - Worst number of cycles from a channel's epoch to the cycle in which the
+       last beat of its result is first on ``res_data``, over the results of
+       the run that the model marks free of contention (the engine idle and
+       its queue empty at ``epoch_valid``) and that saw ``res_ready`` high
+       from the epoch on. The epoch is the cycle in which the correlator
+       processes the wrapping sample, ``s + 23 + 170 c + floor(i / 4)`` for
+       the strobe ``s`` that completed the window, channel ``c`` and index
+       ``i``. Every run that measures a result prints it.
+   * - ``FIGURE channels_per_window N``
+     - Channels of the workload whose results, at least two each, all matched
+       the model. Each result covers every window of its epoch, so every
+       such channel was correlated in every window.
+   * - ``FIGURE samples_per_cycle N``
+     - Channel numbers that a ``CARRIER_RATE`` reaches without a
+       ``COMMAND_ERRORS`` increment, divided by six.
+   * - ``FIGURE aligned_batch_cycles N``
+     - Cycles from the first epoch of window 23, in which all 24 channels
+       wrap, to the last beat of the last of those results.
+
+Not tested at the ports
+-----------------------
+
+* The part of the latency bound that covers the weights being written cannot
+  be seen at the ports. A wrong weight shows in the next epoch's result.
+* Tap sums are seen only through the combined values, which depend on all of
+  them.
+* SPC 3 and 5 are not built, so R4 is tested at SPC 4 only.
+* R6 to R12 are covered by the scan shift simulation, timing and the
+  floorplan checks, not by this testbench.
+* A line of sight written while steering reads it is kept whole by the
+  arbiter. The cases keep those writes away from steering reads, so that case
+  is not driven.
+* The RTL runs start from the simulator's initial state. Random start states
+  are applied only in the gate-level runs.
