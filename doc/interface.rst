@@ -191,9 +191,11 @@ is not taken and must be held.
      - ``COVARIANCE_RESET``
      - Marks the channel's covariance reset pending.
 
-A command with another opcode, a channel at or above the number of channels
-(24), or a row above 2 is taken, has no effect and is counted in
-``COMMAND_ERRORS``.
+A command with another opcode, a channel command (opcodes 1 to 5 and 8) with
+a channel at or above the number of channels (24), or an ``ATTITUDE_ROW`` with a
+row above 2 is taken, has no effect and is counted in ``COMMAND_ERRORS``.
+``NOP`` and ``ATTITUDE_COMMIT`` ignore the channel field, and bits 54 to 48 are
+ignored by every command.
 
 Results
 -------
@@ -336,11 +338,12 @@ as follows.
        channel begins after the write. The correlator writes back only phase and
        code-state words, so it never overwrites a rate or a line of sight.
    * - ``START`` against a running channel
-     - The start is pending from the cycle it is taken. A window of the channel
-       that has been fetched but not written back is discarded: its write-back,
-       its dump and any closing after the start was taken are suppressed. A
-       closing raised before the start was taken is still delivered, with the
-       old start count. The next fetch loads the start's code phase at sample 0
+     - The start's mark is set once its start word is written, at least four
+       cycles after the command is taken (see the specification's Command input
+       section). A window of the channel that has been fetched but not written
+       back when the mark is set is discarded: its write-back, its dump and any
+       closing after the mark are suppressed. A closing raised before the mark
+       is still delivered, with the old start count. The next fetch loads the start's code phase at sample 0
        of its window, clears the carrier phase, increments the start count,
        restarts the epoch count and replaces the tap sums.
    * - ``START`` and ``STOP`` for one channel before its next fetch
@@ -379,8 +382,9 @@ as follows.
    * - APB access in the first cycle after ``presetn`` ends
      - Served normally.
    * - ``rst_n`` during an APB transfer
-     - The transfer completes with ``apb_pslverr`` high. A write may or may not
-       have reached the configuration, which the core reset then clears.
+     - The transfer completes with ``apb_pslverr`` high, unless the core's
+       acknowledge had already left the core domain, in which case it completes
+       normally. Either way the core reset then clears the configuration.
    * - ``presetn`` during an APB transfer
      - The transfer is abandoned. The core finishes any write that it has
        already captured, with the captured address and data, and the

@@ -1,0 +1,128 @@
+// Configuration and status registers in the core domain, the acknowledge side of the handshake.
+module apb_registers #(
+    parameter [15:0] REVISION = 16'd1
+) (
+    input  wire         clk,
+    input  wire         rst_n,
+
+    // HANDSHAKE
+    input  wire         request,            // pclk domain
+    input  wire         request_write,      // pclk domain, held while request is high
+    input  wire [4:0]   request_address,
+    input  wire [31:0]  request_data,
+    output reg          acknowledge,
+    output reg  [31:0]  response_data,
+
+    // CONFIGURATION
+    output wire [191:0] lever_arms,
+    output reg  [15:0]  forgetting_factor,
+    output reg  [31:0]  initial_covariance,
+    output reg  [31:0]  covariance_limit,
+
+    // STATUS
+    input  wire [15:0]  dropped_count,
+    input  wire [15:0]  overrun_count,
+    input  wire [15:0]  command_error_count,
+    input  wire [15:0]  window_count
+);
+
+    localparam [31:0] IDENTIFIER               = {16'h4142, REVISION};
+    localparam [15:0] FORGETTING_FACTOR_RESET  = 16'hFD71;       // 0.99
+    localparam [31:0] INITIAL_COVARIANCE_RESET = 32'h4780_0000;  // 65536.0
+    localparam [31:0] COVARIANCE_LIMIT_RESET   = 32'h3F80_0000;  // 1.0
+
+    localparam WORD_ID                 = 5'd0;
+    localparam WORD_SAMPLE_DROPS       = 5'd1;
+    localparam WORD_RESULT_OVERRUNS    = 5'd2;
+    localparam WORD_COMMAND_ERRORS     = 5'd3;
+    localparam WORD_WINDOW_COUNT       = 5'd4;
+    localparam WORD_FORGETTING_FACTOR  = 5'd8;
+    localparam WORD_INITIAL_COVARIANCE = 5'd9;
+    localparam WORD_COVARIANCE_LIMIT   = 5'd10;
+    localparam WORD_LEVER_ARM          = 5'd16;
+
+    // HANDSHAKE
+    wire requested;
+
+    sync_cell u_request_sync (
+        .clk      (clk),
+        .clear_n  (rst_n),
+        .data_in  (request),
+        .data_out (requested)
+    );
+
+    // The request payload has been stable for at least one core period when
+    // the synchronized request is seen, so it is used here directly.
+    wire serve = requested && !acknowledge;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            acknowledge <= 1'b0;
+        else if (serve)
+            acknowledge <= 1'b1;
+        else if (!requested)
+            acknowledge <= 1'b0;
+    end
+
+    // CONFIGURATION REGISTERS
+    wire write = serve && request_write;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            forgetting_factor  <= FORGETTING_FACTOR_RESET;
+            initial_covariance <= INITIAL_COVARIANCE_RESET;
+            covariance_limit   <= COVARIANCE_LIMIT_RESET;
+        end else if (write) begin
+            if (request_address == WORD_FORGETTING_FACTOR)
+                forgetting_factor <= request_data[15:0];
+            if (request_address == WORD_INITIAL_COVARIANCE)
+                initial_covariance <= request_data;
+            if (request_address == WORD_COVARIANCE_LIMIT)
+                covariance_limit <= request_data;
+        end
+    end
+
+    reg [191:0] lever_arm_fields;
+    integer     field;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            lever_arm_fields <= 192'd0;
+        else if (write)
+            for (field = 0; field < 12; field = field + 1)
+                if (request_address == WORD_LEVER_ARM + field[4:0])
+                    lever_arm_fields[16 * field +: 16] <= request_data[15:0];
+    end
+
+    assign lever_arms = lever_arm_fields;
+
+    // READ DATA
+    reg [31:0] read_value;
+    integer    lever;
+
+    always @(*) begin
+        case (request_address)
+            WORD_ID:                 read_value = IDENTIFIER;
+            WORD_SAMPLE_DROPS:       read_value = {16'd0, dropped_count};
+            WORD_RESULT_OVERRUNS:    read_value = {16'd0, overrun_count};
+            WORD_COMMAND_ERRORS:     read_value = {16'd0, command_error_count};
+            WORD_WINDOW_COUNT:       read_value = {16'd0, window_count};
+            WORD_FORGETTING_FACTOR:  read_value = {16'd0, forgetting_factor};
+            WORD_INITIAL_COVARIANCE: read_value = initial_covariance;
+            WORD_COVARIANCE_LIMIT:   read_value = covariance_limit;
+            default: begin
+                read_value = 32'd0;
+                for (lever = 0; lever < 12; lever = lever + 1)
+                    if (request_address == WORD_LEVER_ARM + lever[4:0])
+                        read_value = {16'd0, lever_arm_fields[16 * lever +: 16]};
+            end
+        endcase
+    end
+
+    // No reset: the pclk domain may be capturing it when rst_n is asserted.
+    always @(posedge clk) begin
+        if (serve && !request_write)
+            response_data <= read_value;
+    end
+
+endmodule
