@@ -14,5 +14,5 @@
 ../../../rtl/tap_access.v
 ../../../tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v
 ../../../tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
-sky130_fd_sc_hd__sdlclkp_1.v
+../../../tb/models/sky130_fd_sc_hd__sdlclkp_1.v
 tb_correlator.sv

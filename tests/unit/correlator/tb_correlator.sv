@@ -107,7 +107,6 @@ module tb_correlator;
     wire         dump_restart;
     wire [383:0] dump_sums;
     wire         dump_done;
-    wire         tap_busy;
 
     correlator u_correlator (
         .clk              (clk),
@@ -138,8 +137,7 @@ module tb_correlator;
         .dump_channel     (dump_channel),
         .dump_restart     (dump_restart),
         .dump_sums        (dump_sums),
-        .dump_done        (dump_done),
-        .tap_busy         (tap_busy)
+        .dump_done        (dump_done)
     );
 
     wire         tap_enable;
@@ -166,7 +164,6 @@ module tb_correlator;
         .dump_restart      (dump_restart),
         .dump_sums         (dump_sums),
         .dump_done         (dump_done),
-        .busy              (tap_busy),
         .memory_enable     (tap_enable),
         .memory_write      (tap_write),
         .memory_address    (tap_address),
@@ -257,7 +254,7 @@ module tb_correlator;
     function automatic string case_path(input string name);
         string folder;
         if (!$value$plusargs("cases=%s", folder)) begin
-            folder = "tests/unit/correlator/cases";
+            folder = "tests/cases/unit_correlator";
         end
         return {folder, "/", name};
     endfunction

@@ -268,7 +268,7 @@ module engine_tb;
     endtask
 
     initial begin
-        file = $fopen("tests/unit/engine/cases/engine_cases.txt", "r");
+        file = $fopen("tests/cases/unit_engine/engine_cases.txt", "r");
         if (file == 0) begin
             $error("cannot open the case file");
             $finish;

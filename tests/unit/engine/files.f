@@ -8,5 +8,5 @@ rtl/engine_datapath.v
 rtl/engine_multiplier.v
 rtl/engine_reciprocal.v
 tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
-tests/unit/engine/sky130_fd_sc_hd__sdlclkp_1.v
+tb/models/sky130_fd_sc_hd__sdlclkp_1.v
 tests/unit/engine/engine_tb.sv

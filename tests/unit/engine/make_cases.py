@@ -194,7 +194,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--epochs", type=int, default=40)
-    parser.add_argument("--output", default=os.path.join(HERE, "cases", "engine_cases.txt"))
+    parser.add_argument("--output", default=os.path.join(HERE, "..", "..", "cases", "unit_engine", "engine_cases.txt"))
     arguments = parser.parse_args()
 
     generator = random.Random(arguments.seed)

@@ -6,5 +6,5 @@ rtl/steering_multiplier.v
 rtl/steering_sine_table.v
 rtl/channel_state.v
 tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
-tests/unit/steering/sky130_fd_sc_hd__sdlclkp_1.v
+tb/models/sky130_fd_sc_hd__sdlclkp_1.v
 tests/unit/steering/steering_tb.sv

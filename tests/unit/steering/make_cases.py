@@ -150,7 +150,7 @@ def random_arms(rng, limit):
 def main():
     parser = argparse.ArgumentParser(description="write the steering unit cases")
     parser.add_argument("--seed", type=int, default=7)
-    parser.add_argument("--output", default=os.path.join(HERE, "cases", "steering_cases.txt"))
+    parser.add_argument("--output", default=os.path.join(HERE, "..", "..", "cases", "unit_steering", "steering_cases.txt"))
     args = parser.parse_args()
     rng = random.Random(args.seed)
     w = Writer(rng)

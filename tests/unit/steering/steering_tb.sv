@@ -364,7 +364,7 @@ module steering_tb;
 
     initial begin
         if (!$value$plusargs("cases=%s", path)) begin
-            path = "tests/unit/steering/cases/steering_cases.txt";
+            path = "tests/cases/unit_steering/steering_cases.txt";
         end
         file = $fopen(path, "r");
         if (file == 0) begin
