@@ -83,7 +83,8 @@
       "+test=covariance_limit",
       "+test=registers",
       "+test=resets",
-      "+test=reset_sweeps"
+      "+test=reset_sweeps",
+      "+test=small_sums"
     ]
   },
   "spec": "doc/specification.rst",

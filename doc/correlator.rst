@@ -49,6 +49,8 @@ the window, one per lane, in buffer word ``{bank, j}``. Lane ``l`` of group
      - State reads (see State fetch)
    * - 4 to 16
      - Code jump, start mode only
+   * - 9
+     - Word 0 written with the new start count, start mode only
    * - ``16 + j``
      - Sample read of group ``j`` (cycles 16 to 143)
    * - ``17 + j``
@@ -481,6 +483,10 @@ cycle 2 to cycle 148:
 
 A closing that was raised before the mark appeared is delivered, because it
 completed an epoch of the old start and its record carries the old start count.
+A start writes word 0 with its new start count in slot cycle 9, before the
+first sample, so the engine's start-count check accepts an epoch closed in the
+start window itself, and a start whose own window is later discarded still
+counts: the next start counts on from it.
 It cannot wait for the write-back, which would add up to 128 cycles to the
 engine latency. The next fetch takes the start as described in State fetch, so
 the start state applies to sample 0 of that window, and both its closing and
@@ -500,8 +506,7 @@ earlier group ends earlier, so this case is the longest. The first sample read
 of channel ``c + 1`` is in its slot cycle 16, 13 cycles after tap access has
 become idle, and its first possible closing is loaded at the end of its cycle
 20, 17 cycles after. The switch time of 42 cycles therefore holds the closing
-and the dump of the previous channel, and no interlock is needed. The
-correlator does not use ``tap_busy``.
+and the dump of the previous channel, and no interlock is needed.
 
 Sample input timing
 ~~~~~~~~~~~~~~~~~~~
@@ -562,5 +567,4 @@ closing is raised, ``epoch_valid`` comes exactly 17 cycles after the epoch, or
 
 The engine gets ``tap_grant`` in every cycle in which it holds ``tap_read`` and
 tap access does not use the port, and its three words are on the read bus two
-cycles after the grant. ``tap_busy`` is high while a sequence runs or a closing
-or dump is waiting.
+cycles after the grant.

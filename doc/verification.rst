@@ -115,8 +115,8 @@ count and the first error.
 Test plan
 ---------
 
-Each run is selected with ``+test=NAME``. All eleven together simulate in
-about 6 s in Verilator on one thread.
+Each run is selected with ``+test=NAME``. All twelve together simulate in
+about 7 s in Verilator on one thread.
 
 .. list-table::
    :header-rows: 1
@@ -157,17 +157,25 @@ about 6 s in Verilator on one thread.
      - 160 ``START`` commands of running channels, one in each slot cycle from
        -4 to 155, with wraps placed on both sides of the closing and of the
        engine's start-count check; four ``COVARIANCE_RESET`` commands around
-       the check of a run in progress
+       the check of a run in progress; a ``START`` of channel 0 whose mark
+       appears in window 22 just after the closing of that start window
+       (index 496)
      - Every beat, including the suppressed closings, start counts, first-epoch
-       flags, and the window, index and code fraction of each first epoch
+       flags, and the window, index and code fraction of each first epoch;
+       the closing of the discarded start window, raised before the second
+       mark, is delivered with the first start's count, and the second start
+       counts on from it
      - R3, S2, S4
    * - ``commands``
      - A ``CARRIER_RATE`` in each cycle from slot cycle -10 to 13 and a
-       ``CODE_RATE`` from -9 to 14 (one channel each); ``STOP`` and ``START``
-       in both orders before one fetch; commands with an unknown opcode, a
-       channel above 23 or a row above 2; a burst of 40 against ``cmd_ready``
-     - Every beat, so the window in which each rate took effect;
-       ``COMMAND_ERRORS`` after single commands and after the burst
+       ``CODE_RATE`` from -9 to 14 (one channel each); a code rate of 0.73
+       chip per sample on channels 4 and 9 for windows 17 and 18, so that
+       lanes 2 and 3 reach offsets 2 and 3; ``STOP`` and ``START`` in both
+       orders before one fetch; commands with an unknown opcode, a channel
+       above 23 or a row above 2; a burst of 40 against ``cmd_ready``
+     - Every beat, so the window in which each rate took effect and the early
+       and late chips of every lane offset; ``COMMAND_ERRORS`` after single
+       commands and after the burst
      - R13, Commands, Ordering (start and stop)
    * - ``steering``
      - The vehicle turns between two epochs and the new attitude is committed;
@@ -185,10 +193,14 @@ about 6 s in Verilator on one thread.
    * - ``registers``
      - Every register read at reset, written and read back through both
        address aliases; writes to read-only and accesses to unlisted
-       addresses; seven early strobes; ``WINDOW_COUNT`` in every window
+       addresses; seven early strobes; ``WINDOW_COUNT`` in every window;
+       ``pclk`` stopped low and ``test_mode`` raised with ``scan_en`` low,
+       then a read of ``ID`` and a write and read of ``FORGETTING_FACTOR``
+       clocked by ``clk``
      - Reset values, masks, ``pslverr`` with no effect, ``SAMPLE_DROPS``,
-       ``WINDOW_COUNT``
-     - APB registers, Samples
+       ``WINDOW_COUNT``; in test mode the APB domain runs on ``clk``, so
+       each transfer completes within 64 ``clk`` cycles with its data
+     - APB registers, Samples, Test
    * - ``resets``
      - ``presetn`` alone while results flow; ``rst_n`` alone at its minimum
        length while results flow; a long ``rst_n`` with an APB read inside;
@@ -209,17 +221,29 @@ about 6 s in Verilator on one thread.
        mix, and the next access, in the first cycle after ``presetn`` ends,
        is served; a transfer during ``rst_n`` completes with ``pslverr``
        unless its acknowledge can have left the core (112 ns before
-       completion); the register holds its reset value after ``rst_n``; a
-       write beginning in the first core cycle after ``rst_n`` ends is
-       refused, one beginning after 72.2 ns is served, and either is whole
+       completion), and always when ``rst_n`` falls less than one core period
+       after the request rises; the register holds its reset value after
+       ``rst_n``; a write beginning in the first core cycle after ``rst_n``
+       ends is refused, one beginning after 72.2 ns is served, and either is
+       whole
      - S5, Ordering (resets during a transfer)
+   * - ``small_sums``
+     - A stream that is zero but for one sample (element 1, I = -1) at the
+       end of window 3; 24 channels started in window 2, the odd ones wrapping
+       in window 3 and the even ones in window 4; ``INITIAL_COVARIANCE`` 1.0
+       and ``COVARIANCE_LIMIT`` 2^-10 by APB
+     - Every beat: odd channels take a zero snapshot and the prior term
+       alone, even channels a snapshot of a few units whose quadratic form
+       (about 2^31) outweighs the prior term, through its normalization and
+       reciprocal seed
+     - Engine arithmetic
 
 The plusargs entries are ``+test=workload``, ``+test=wraps``,
 ``+test=latency``, ``+test=result_stream``, ``+test=restart``,
 ``+test=commands``, ``+test=steering``, ``+test=covariance_limit``,
-``+test=registers``, ``+test=resets`` and ``+test=reset_sweeps``. An optional
-``+seed=N`` moves the phase of ``pclk`` against ``clk`` and the random
-``res_ready`` pattern.
+``+test=registers``, ``+test=resets``, ``+test=reset_sweeps`` and
+``+test=small_sums``. An optional ``+seed=N`` moves the phase of ``pclk``
+against ``clk`` and the random ``res_ready`` pattern.
 
 Figures
 -------
@@ -265,3 +289,33 @@ Not tested at the ports
   is not driven.
 * The RTL runs start from the simulator's initial state. Random start states
   are applied only in the gate-level runs.
+* The start count of a ``START`` applied after a discarded start window is
+  not checked. The correlator model counts on from the discarded start,
+  while word 0, whose write-back was suppressed, still holds the count
+  before it. The ``restart`` case ends before that start's first epoch.
+
+Mutation check
+--------------
+
+Four kinds of change in the RTL survive the mutation check because no
+sequence at the ports can make them change an output:
+
+* ``close_done`` inverted at the correlator turns ``close_valid`` into a
+  one-cycle pulse. Tap access starts a closing in the first cycle of
+  ``close_valid``, because it is always idle when a closing is raised (the
+  Hazards section of the correlator), so the sequence, its sums and
+  ``epoch_valid`` are unchanged. That idleness follows from the slot
+  schedule and from ``window_done`` pulses at least 4,096 cycles apart.
+* The accumulate enable held high in idle and stop slots only loads the
+  accumulators, which group 0 of the next busy slot restarts from zero, and
+  the dump registers, which slot cycle 148 of the next busy slot reloads
+  before ``dump_valid`` rises. No dump is waiting then, because tap access
+  finishes a dump by cycle 3 of the following slot.
+* The write-back held on in a discarded window writes phases that the next
+  fetch never reads, because a discard always ends in a start or a stop at
+  that fetch, and a word 0 equal to the one that the start wrote in slot
+  cycle 9.
+* The steering vector register shifted at odd steps below 24 as well still
+  shifts at steps 25, 27, 29 and 31, which replace all 128 bits. The extra
+  shifts fall while ``vector_valid`` is low, and the engine reads the vector
+  only between ``steer_ready`` and ``steer_taken``.

@@ -779,6 +779,8 @@ class Chain:
                     epochs.append((valid, channel, done + record.cycle, window, record))
                     closings[channel].append((timeline.slot(window, channel, accumulate + 1), valid,
                                               slot.last_epoch))
+                if slot.start_word0 is not None:
+                    words[(channel, 0)].write(timeline.slot(window, channel, 9), slot.start_word0)
                 if 0 in slot.writes:
                     words[(channel, 0)].write(timeline.slot(window, channel, 153), slot.writes[0])
         for granted, channel, word, value in self.state_writes:

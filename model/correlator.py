@@ -251,6 +251,7 @@ class Slot:
     dump_restart: bool = False
     running: list = None
     writes: dict = field(default_factory=dict)
+    start_word0: int = None
     discarded: bool = False
 
 
@@ -352,6 +353,8 @@ def _serve(samples, window, number, channel, mode, seen):
     """One busy slot: closing, dump, tap words and write-back."""
     slot = Slot(mode)
     restart = mode == 'start'
+    if restart:
+        slot.start_word0 = _word0(True, channel)
 
     before, after, wrap, wrap_fraction, state = _correlate(samples, window, channel)
 

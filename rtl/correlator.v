@@ -420,6 +420,12 @@ module correlator #(
     wire write_back  = round_active && writeback_ok && (slot_cycle >= 8'd150) && (slot_cycle <= 8'd153);
     wire write_stop  = round_active && mode_stop && slot_started && (slot_cycle == 8'd153);
 
+    // A start writes word 0 with its new start count before the first sample,
+    // so that an epoch closed in the start window is not taken by the engine
+    // for one from before the restart, and a start whose window is discarded
+    // still counts.
+    wire write_start = round_active && mode_start && (slot_cycle == 8'd9);
+
     always @(*) begin
         state_request    = 1'b0;
         state_write      = 1'b0;
@@ -472,6 +478,14 @@ module correlator #(
             state_write      = 1'b1;
             state_address    = {slot_channel, 4'd10};
             state_write_data = {wrap_fraction, epoch_count, 4'd0, start_count};
+        end
+
+        // Start count
+        if (write_start) begin
+            state_request    = 1'b1;
+            state_write      = 1'b1;
+            state_address    = {slot_channel, 4'd0};
+            state_write_data = {1'b1, prn, start_count, 8'd0, 14'd0};
         end
 
         // Write-back

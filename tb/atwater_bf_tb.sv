@@ -44,7 +44,7 @@ module atwater_bf_tb;
     localparam int CORE_RESET_MIN_CYCLES = 7;      // clk cycles, 85.5 ns
     localparam int APB_RESET_MIN_CYCLES  = 2;      // pclk cycles, 40 ns
     localparam int LATENCY_BOUND = 220;
-    localparam int APB_TIMEOUT   = 64;    // pclk cycles in the access phase
+    localparam int APB_TIMEOUT   = 64;    // APB clock cycles in the access phase
     localparam int RESULT_BEATS  = 3;
 
     // PORTS
@@ -143,13 +143,18 @@ module atwater_bf_tb;
     end
 
     // pclk starts at a phase that depends on the seed, so runs meet the
-    // crossings at different offsets.
+    // crossings at different offsets. It stops low while pclk_held is set.
+    bit pclk_held = 1'b0;
+
     initial begin
         real phase_ns;
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
         phase_ns = real'((seed * 7919) % 2000) / 100.0 + 0.5;
         #(phase_ns);
-        forever #10.0 pclk = ~pclk;
+        forever begin
+            #10.0;
+            if (!pclk_held || pclk) pclk = ~pclk;
+        end
     end
 
     // CYCLE COUNT
@@ -515,11 +520,22 @@ module atwater_bf_tb;
     end
 
     // APB MASTER
-    // The caller is at a falling edge of pclk, which starts the setup phase.
-    // A transfer cut by presetn is abandoned, as the interface has it.
+    // The caller is at a falling edge of the APB clock, which starts the
+    // setup phase. A transfer cut by presetn is abandoned, as the interface
+    // has it. With test_mode high the APB domain runs on clk.
     int     apb_reset_left = 0;
 
     realtime apb_completion_time = 0;
+
+    task automatic apb_falling_edge();
+        if (test_mode) @(negedge clk);
+        else @(negedge pclk);
+    endtask
+
+    task automatic apb_rising_edge();
+        if (test_mode) @(posedge clk);
+        else @(posedge pclk);
+    endtask
 
     task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
                                 output logic [31:0] read_data, output bit error, output int wait_cycles,
@@ -533,20 +549,20 @@ module atwater_bf_tb;
         error = 1'b0;
         read_data = '0;
         wait_cycles = 0;
-        @(negedge pclk);
+        apb_falling_edge();
         if (presetn) begin
             apb_penable = 1'b1;
             while (presetn && apb_pready !== 1'b1 && wait_cycles < APB_TIMEOUT) begin
-                @(negedge pclk);
+                apb_falling_edge();
                 if (presetn) wait_cycles++;
             end
             if (presetn && apb_pready === 1'b1) begin
                 completed = 1'b1;
                 read_data = apb_prdata;
                 error = apb_pslverr;
-                @(posedge pclk);
+                apb_rising_edge();
                 apb_completion_time = $realtime;
-                @(negedge pclk);
+                apb_falling_edge();
             end else if (presetn) begin
                 fail($sformatf("APB %s of 0x%03h: no pready in %0d cycles", write ? "write" : "read",
                                address, APB_TIMEOUT));
@@ -630,6 +646,7 @@ module atwater_bf_tb;
     localparam int PROCEDURE_CORE_WRITE     = 3;
     localparam int PROCEDURE_BOTH_WRITE     = 4;
     localparam int PROCEDURE_FIRST_ACCESSES = 5;
+    localparam int PROCEDURE_TEST_CLOCK     = 6;
     localparam real SWEEP_STEP_NS = 3.37;
     localparam int  SWEEP_TRIALS  = 80;
 
@@ -637,6 +654,12 @@ module atwater_bf_tb;
     // acknowledge had left the core, which is at most one crossing delay and
     // five pclk edges before completion.
     localparam real ACKNOWLEDGE_LEAD_NS = 12.218 + 5 * 20.0;
+
+    // The request rises at the end of the setup phase, half a pclk period
+    // after the sweep starts the transfer, and the core needs two of its own
+    // edges to see it. rst_n falling within one core period of that edge
+    // therefore always comes before the acknowledge.
+    localparam real REQUEST_LAUNCH_NS = 10.0;
 
     // The slave sees a core release within this time, so a later access is
     // served.
@@ -738,6 +761,9 @@ module atwater_bf_tb;
                     fail($sformatf("%s trial %0d: the transfer never completed", write ? "write" : "read", trial));
                 end else if (error) begin
                     refused++;
+                end else if (offset_ns < REQUEST_LAUNCH_NS + period_ns) begin
+                    fail($sformatf("%s trial %0d: rst_n fell %0.2f ns into the transfer, before the core could acknowledge, and it completed without pslverr",
+                                   write ? "write" : "read", trial, offset_ns));
                 end else if (reset_time < done_time - ACKNOWLEDGE_LEAD_NS) begin
                     fail($sformatf("%s trial %0d: rst_n fell %0.2f ns into the transfer, which completed %0.2f ns later without pslverr",
                                    write ? "write" : "read", trial, offset_ns, done_time - reset_time));
@@ -849,6 +875,46 @@ module atwater_bf_tb;
         $display("access right after rst_n ends: 24 trials, %0d served, %0d refused", served, refused);
     endtask
 
+    // Scan capture setting: with test_mode high and scan_en low the APB
+    // domain runs on clk, so transfers complete with pclk stopped. The
+    // multiplexer switches while both clocks are low, so the domain sees no
+    // extra edge.
+    task automatic test_clock_accesses();
+        logic [31:0] read_data;
+        logic [31:0] saved;
+        bit error;
+        @(negedge pclk);
+        apb_simple(1'b0, 12'h020, 0, saved, error);
+        pclk_held = 1'b1;
+        @(negedge clk);
+        test_mode = 1'b1;
+        repeat (4) @(negedge clk);
+
+        apb_simple(1'b0, 12'h000, 0, read_data, error);
+        if (error || read_data !== 32'h4142_0001) begin
+            fail($sformatf("test mode: ID read 0x%08h, pslverr %0d", read_data, error));
+        end
+        apb_simple(1'b1, 12'h020, 32'h0000_9ABC, read_data, error);
+        if (error) fail("test mode: write of FORGETTING_FACTOR refused");
+        apb_simple(1'b0, 12'h020, 0, read_data, error);
+        if (error || read_data !== 32'h0000_9ABC) begin
+            fail($sformatf("test mode: FORGETTING_FACTOR read 0x%08h, pslverr %0d, after writing 0x00009abc",
+                           read_data, error));
+        end
+        apb_simple(1'b1, 12'h020, saved, read_data, error);
+        repeat (8) @(negedge clk);
+
+        test_mode = 1'b0;
+        pclk_held = 1'b0;
+        @(negedge pclk);
+        apb_simple(1'b0, 12'h020, 0, read_data, error);
+        if (error || read_data !== saved) begin
+            fail($sformatf("after test mode: FORGETTING_FACTOR read 0x%08h, pslverr %0d, expected 0x%08h",
+                           read_data, error, saved));
+        end
+        $display("test mode: four transfers on clk with pclk stopped");
+    endtask
+
     task automatic run_procedures();
         int number;
         forever begin
@@ -858,6 +924,7 @@ module atwater_bf_tb;
             apb_manual = 1'b1;
             for (int bit_number = 1; bit_number < 8; bit_number++) begin
                 if (number[bit_number] && bit_number == PROCEDURE_FIRST_ACCESSES) first_accesses();
+                else if (number[bit_number] && bit_number == PROCEDURE_TEST_CLOCK) test_clock_accesses();
                 else if (number[bit_number]) sweep(bit_number);
             end
             apb_manual = 1'b0;

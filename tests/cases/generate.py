@@ -440,9 +440,33 @@ def restart(directory):
         check = accumulate + model.ENGINE_CHECK_AFTER_EPOCH
         case.command(timeline.slot(full_window, channel, check - model.COMMAND_MARK_DELAY + offset),
                      model.command_beat(model.COVARIANCE_RESET, channel))
+
+    # Two STARTs of channel 0: the first makes window 22 a start window, and
+    # the mark of the second appears just after that window's closing. The
+    # window's write-back is suppressed, but the closing was raised before the
+    # mark, so it is delivered with the first start's count, which the start
+    # wrote into word 0 before the window's first sample. The second start
+    # wraps after the end of the case.
+    channel = 0
+    window = full_window - 1
+    wrap = 496
+    accumulate = model.FIRST_ACCUMULATE + wrap // 4
+    chip, fraction = start_for_wrap(satellites[channel], window, model.WINDOW_SAMPLES * window + wrap)
+    case.command(timeline.slot(window, channel, -40),
+                 model.start_beat(channel, satellites[channel].prn, chip, fraction))
+    chip, fraction = start_for_wrap(satellites[channel], window + 1, model.WINDOW_SAMPLES * (window + 20))
+    case.command(timeline.slot(window, channel, accumulate - model.COMMAND_MARK_DELAY + 1),
+                 model.start_beat(channel, satellites[channel].prn, chip, fraction))
     case.end(timeline.slot(full_window, model.CHANNELS - 1, 169) + 400)
     case.write(directory)
+    slot = case.chain.correlator_run.windows[window][channel]
+    assert slot.mode == 'start' and slot.discarded and slot.record is not None
+    delivered = [result for result in case.results if result.channel == channel and result.window == window]
+    assert len(delivered) == 1
     return case
+
+
+FAST_CODE_RATE = 0xBAE147AE   # 0.73 chip per sample
 
 
 def commands(directory):
@@ -464,6 +488,14 @@ def commands(directory):
                      model.code_rate_beat(channel, model.code_rate_word(doppler)))
         case.command(timeline.slot(11, channel, 60),
                      model.carrier_rate_beat(channel, model.carrier_rate_word(doppler)))
+
+    # Code rates above half a chip per sample, so that lanes 2 and 3 reach
+    # offsets 2 and 3
+    for channel in (4, 9):
+        doppler = satellites[channel].doppler_hz
+        case.command(timeline.slot(17, channel, 60), model.code_rate_beat(channel, FAST_CODE_RATE))
+        case.command(timeline.slot(19, channel, 60),
+                     model.code_rate_beat(channel, model.code_rate_word(doppler)))
 
     # Stop and start orderings before one fetch
     case.command(timeline.slot(12, 21, 40), model.command_beat(model.STOP, 21))
@@ -587,6 +619,9 @@ def registers(directory):
         case.apb_write(cycle + 30, address, 0x1234_5678, expect_error=True)
         cycle += 60
 
+    # Transfers on clk in test mode, with pclk stopped
+    case.procedure(cycle + 100, PROCEDURE_TEST_CLOCK)
+
     # Strobes fewer than eight cycles after an accepted one
     drops = 0
     for number, offset in enumerate((1, 3, 7, 5, 2, 6, 4)):
@@ -605,6 +640,36 @@ def registers(directory):
 
 
 
+def small_sums(directory):
+    """A stream that is zero but for one sample, so that every snapshot is a few tap units or zero."""
+    windows = 6
+    rng = np.random.default_rng(121)
+    satellites = []
+    for channel in range(model.CHANNELS):
+        window = 4 if channel % 2 == 0 else 3
+        wrap_sample = model.WINDOW_SAMPLES * window + int(rng.integers(4, 508))
+        satellites.append(satellite_for_wrap(channel + 1, wrap_sample, float(rng.uniform(-3000.0, 3000.0)),
+                                             float(rng.uniform(0.0, 360.0)), float(rng.uniform(15.0, 80.0))))
+
+    # One sample of element 1 at the end of window 3, so the even channels
+    # have it in their first epoch and the odd channels have nothing
+    samples = np.zeros((model.WINDOW_SAMPLES * windows, model.ELEMENTS, 2), dtype=np.int64)
+    samples[model.WINDOW_SAMPLES * 3 + 511, 1, 0] = -1
+    case = Case("small_sums", samples, windows)
+    timeline = case.timeline
+
+    # With P starting at the identity, a snapshot of a few units weighs as
+    # much as the prior term in the denominator.
+    case.apb_write(40, model.INITIAL_COVARIANCE, engine.from_float(1.0))
+    case.apb_write(80, model.COVARIANCE_LIMIT, engine.from_float(2.0 ** -10))
+    cycle = configure(case, 120, attitude=model.attitude_matrix(60.0, 1.0, 2.0), engine_registers=False)
+    for channel in range(model.CHANNELS):
+        cycle = track(case, cycle, channel, satellites[channel], 2)
+    case.end(timeline.slot(4, model.CHANNELS - 1, 169) + 400)
+    case.write(directory)
+    return case
+
+
 CORE_RESET_MIN_CYCLES = 7
 APB_RESET_MIN_CYCLES = 2
 CORE_RELEASE_CYCLES = 2
@@ -614,6 +679,7 @@ PROCEDURE_CORE_READ = 1 << 2
 PROCEDURE_CORE_WRITE = 1 << 3
 PROCEDURE_BOTH_WRITE = 1 << 4
 PROCEDURE_FIRST_ACCESSES = 1 << 5
+PROCEDURE_TEST_CLOCK = 1 << 6
 
 
 def segment_traffic(case, cycle, satellites, channels, forgetting=None):
@@ -704,6 +770,7 @@ CASES = {
     "registers": registers,
     "resets": resets,
     "reset_sweeps": reset_sweeps,
+    "small_sums": small_sums,
 }
 
 

@@ -163,6 +163,9 @@ def write_cases(folder, samples, commands, run):
                     for word in range(8):
                         out.write('R %d %d %d %s\n' % (window, channel, word, ' '.join(
                             '%08x' % slot.running[tap][word] for tap in range(3))))
+                if slot.start_word0 is not None:
+                    counts['write'] += 1
+                    out.write('W %d %d %d %08x\n' % (window, channel, 0, slot.start_word0))
                 order = [9, 10, 1, 3, 5, 0]
                 for word in order:
                     if word in slot.writes:
