@@ -1,0 +1,171 @@
+DESIGN  := atwater_bf
+BUILD   ?= build
+THREADS ?= 8
+
+RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+SDC_FUNC  := constraints/$(DESIGN)_func.sdc
+SDC_SHIFT := constraints/$(DESIGN)_shift.sdc
+SDC_HELPER_DIR := /opt/signoff
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+# KIT
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
+CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_DIR     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_MACROS  := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+
+LIB_SLOW     := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+LIB_FAST     := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+LIB_TYPICAL  := $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
+SRAM_LIBS    := $(SRAM_MACROS:%=$(BUILD)/kit/%_TT_1p8V_25C.lib)
+SLOW_LIBS    := $(LIB_SLOW) $(SRAM_LIBS)
+TECH_LEF     := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+SRAM_LEFS    := $(SRAM_MACROS:%=$(BUILD)/kit/%.lef)
+CELL_LEFS    := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS)
+RC_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
+
+# Probe and power-domain cells are barred as in the platform. The enable
+# flip-flops are barred too, because their scan twins are slow and large and a
+# plain scan flip-flop behind a mux repairs better.
+DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
+
+OUT := $(BUILD)
+export DESIGN OUT THREADS PLATFORM_DIR TECH_LEF CELL_LEFS LIB_SLOW LIB_FAST LIB_TYPICAL SRAM_LIBS
+export DONT_USE_CELLS SDC_FUNC SDC_SHIFT RC_RULES_DIR RTL_FILES
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place cts route final gds signoff ci-flow check-floorplan check-floorplan-bad eqcheck early picture clean FORCE
+FORCE:
+
+all: place
+
+# CONTENT STAMPS
+# A stage reruns when the content of its inputs changes, not their dates. Each
+# stamp holds a hash of its inputs and is replaced only when the hash moves.
+# $(call stamp,NAME,FILES,SETTINGS)
+define stamp
+$(BUILD)/stamps/$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+# RUN-TIME VIEWS
+# The SRAM Liberty copies drop the 0.04 ns slew limit on address and mask
+# pins, which no cell meets. The SDC sets the limit that applies instead.
+$(BUILD)/kit/%_TT_1p8V_25C.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0.04 *;/d' $< > $@
+
+# The SRAM LEFs give their input pins no gate area, so nets into them could
+# break the antenna rule unseen. The copies give each input pin 0.06 um2.
+$(BUILD)/kit/%.lef: $(SRAM_DIR)/lef/%.lef
+	@mkdir -p $(@D)
+	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
+# SYNTHESIS
+$(eval $(call stamp,synth,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk $(SLOW_LIBS) $(SRAM_LEFS),$(DONT_USE_CELLS)))
+
+$(BUILD)/synth/$(DESIGN).v: $(BUILD)/stamps/synth
+	@mkdir -p $(@D) $(BUILD)/logs
+	$(call synth_command,$(BUILD)/synth) > $(BUILD)/logs/synth.log 2>&1 || { tail -20 $(BUILD)/logs/synth.log; exit 1; }
+	@tools/summary.sh synth $(BUILD)/logs/synth.log
+
+synth: $(BUILD)/synth/$(DESIGN).v
+
+# FLOORPLAN AND POWER GRID
+$(eval $(call stamp,floorplan,$(BUILD)/synth/$(DESIGN).v flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SRAM_LIBS) $(SRAM_LEFS)))
+
+$(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/stamps/floorplan
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	SYNTH_NETLIST=$(BUILD)/synth/$(DESIGN).v $(call pnr_command,flow/floorplan.tcl,$(BUILD)/logs/floorplan.log)
+	@tools/summary.sh layout $(BUILD)/logs/floorplan.log
+
+floorplan: $(BUILD)/floorplan/$(DESIGN).odb
+
+# GLOBAL PLACEMENT AND SCAN
+$(eval $(call stamp,place,$(BUILD)/floorplan/$(DESIGN).odb flow/setup.tcl flow/place.tcl $(SDC_FUNC) $(SDC_SHIFT)))
+
+$(BUILD)/place/$(DESIGN).odb: $(BUILD)/stamps/place
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(call pnr_command,flow/place.tcl,$(BUILD)/logs/place.log)
+	@tools/summary.sh layout $(BUILD)/logs/place.log
+	@test ! -s $(BUILD)/reports/place_check_setup.rpt || { cat $(BUILD)/reports/place_check_setup.rpt; exit 1; }
+
+place: $(BUILD)/place/$(DESIGN).odb
+
+# CLOCK TREE
+$(eval $(call stamp,cts,$(BUILD)/place/$(DESIGN).odb flow/setup.tcl flow/cts.tcl $(SDC_FUNC) $(SDC_SHIFT)))
+
+$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/stamps/cts
+	$(call pnr_command,flow/cts.tcl,$(BUILD)/logs/cts.log)
+	@tools/summary.sh layout $(BUILD)/logs/cts.log
+
+cts: $(BUILD)/cts/$(DESIGN).odb
+
+# ROUTING
+$(eval $(call stamp,route,$(BUILD)/cts/$(DESIGN).odb flow/setup.tcl flow/route.tcl $(SDC_FUNC) $(SDC_SHIFT)))
+
+$(BUILD)/route/$(DESIGN).odb: $(BUILD)/stamps/route
+	$(call pnr_command,flow/route.tcl,$(BUILD)/logs/route.log)
+	@tools/summary.sh layout $(BUILD)/logs/route.log
+
+route: $(BUILD)/route/$(DESIGN).odb
+
+final: $(BUILD)/route/$(DESIGN).odb
+
+# GDS
+# KLayout reads the LEFs named in its technology file relative to the DEF, so
+# a run-time copy names them by their full paths.
+GDS_FILES := $(wildcard $(PLATFORM_DIR)/gds/*.gds) $(SRAM_MACROS:%=$(SRAM_DIR)/gds/%.gds)
+
+$(BUILD)/kit/klayout.lyt: $(PLATFORM_DIR)/sky130hd.lyt $(SRAM_LEFS)
+	@mkdir -p $(@D)
+	sed 's|<lef-files>merged.lef</lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEFS),<lef-files>$(abspath $(lef))</lef-files>)|' $< > $@
+
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/route/$(DESIGN).odb $(BUILD)/kit/klayout.lyt
+	klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/final/$(DESIGN).def \
+	    -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$@ \
+	    -rd tech_file=$(BUILD)/kit/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/gds.log 2>&1 || { tail $(BUILD)/logs/gds.log; exit 1; }
+
+gds: $(BUILD)/final/$(DESIGN).gds
+
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG)
+
+# CHECKS
+CHECK_ENV = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" CHECK_FLOW_DIR=flow
+
+check-floorplan: $(BUILD)/place/$(DESIGN).odb
+	$(CHECK_ENV) CHECK_DEF=$(BUILD)/place/$(DESIGN).def openroad -exit -no_splash scripts/check_floorplan.tcl
+
+# The check must refuse a layout with a signal pin on the north edge.
+check-floorplan-bad: $(BUILD)/place/$(DESIGN).odb
+	@mkdir -p $(BUILD)/cases
+	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" GOOD_DEF=$(BUILD)/place/$(DESIGN).def \
+	    BAD_DEF=$(BUILD)/cases/floorplan_bad.def \
+	    openroad -exit -no_splash tests/cases/floorplan_bad/move_pin_north.tcl > $(BUILD)/logs/floorplan_bad.log 2>&1
+	@if $(CHECK_ENV) CHECK_DEF=$(BUILD)/cases/floorplan_bad.def openroad -exit -no_splash scripts/check_floorplan.tcl \
+	    > $(BUILD)/reports/floorplan_bad.txt 2>&1; then \
+	    echo "the floorplan check passed a pin on the north edge"; exit 1; fi
+	@grep -q "FAIL  signal pins off the south edge" $(BUILD)/reports/floorplan_bad.txt
+	@echo "the floorplan check refused a signal pin on the north edge, as it must"
+
+eqcheck: $(BUILD)/place/$(DESIGN).odb
+	$(call equiv_command,$(BUILD)/eqcheck,$(BUILD)/place/$(DESIGN).odb)
+
+early: $(BUILD)/place/$(DESIGN).odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def
+
+ci-flow: place check-floorplan check-floorplan-bad
+
+# PICTURE
+picture: $(BUILD)/place/$(DESIGN).odb
+	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" PICTURE_DEF=$(BUILD)/place/$(DESIGN).def \
+	    PICTURE_PNG=$(abspath $(BUILD))/$(DESIGN).png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_splash flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,43 @@
+source flow/setup.tcl
+load_stage place
+read_constraints
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# CLOCK TREES
+clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
+    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+    -max_skew 0.15
+set_propagated_clock [all_clocks]
+
+# The port budgets count from the mean clock arrival, which exists only now,
+# so the constraints are read again with the tree in place.
+set ::clock_tree_built 1
+read_constraints
+
+# TIMING REPAIR
+# Hold is repaired with 0.15 ns in hand at the fast corner, which the
+# extracted wires of the routed layout take back.
+release_scan_enable
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 0.15
+detailed_placement
+check_placement
+restore_scan_enable
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_skew > $out/reports/cts_skew.rpt
+report_checks -corner slow -path_delay max -group_path_count 10 > $out/reports/cts_setup.rpt
+report_checks -corner fast -path_delay min -group_path_count 10 > $out/reports/cts_hold.rpt
+set summary [open $out/reports/cts_summary.txt w]
+puts $summary "setup_wns_ns [format %.3f [sta::worst_slack -max -corner slow]]"
+puts $summary "setup_tns_ns [format %.3f [sta::total_negative_slack -max -corner slow]]"
+puts $summary "hold_wns_ns [format %.3f [sta::worst_slack -min -corner fast]]"
+puts $summary "shift_setup_wns_ns [format %.3f [sta::worst_slack -max -corner shift_slow]]"
+puts $summary "shift_hold_wns_ns [format %.3f [sta::worst_slack -min -corner shift_fast]]"
+close $summary
+
+save_stage cts

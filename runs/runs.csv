@@ -1,0 +1,7 @@
+run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_with_srams_pct,utilization_cells_only_pct
+001-first-placement,2026-12-23,uncommitted,place (no timing repair),-1.913,-337.078,0.000,,,564421,43.0,13.4
+002-placement-repair,2026-12-23,uncommitted,place,1.046,0.000,0.000,,,575677,43.2,13.7
+003-early-limits,2026-12-23,uncommitted,place (early sign-off),1.046,0.000,0.000,,,575677,43.2,13.7
+004-first-route,2026-12-23,uncommitted,route,-0.106,-0.353,0.053,175,0,,,
+005-route,2026-12-23,uncommitted,route,0.614,0.000,0.110,287,0,604587,43.6,14.4
+006-both-modes,2026-12-23,uncommitted,route,0.351,0.000,0.120,196,0,598201,43.5,14.2
