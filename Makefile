@@ -9,6 +9,10 @@ SDC_HELPER_DIR := /opt/signoff
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 # KIT
+PDK_ROOT  ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
+
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
 CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SRAM_DIR     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
@@ -35,7 +39,7 @@ export DONT_USE_CELLS SDC_FUNC SDC_SHIFT RC_RULES_DIR RTL_FILES
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route final gds signoff ci-flow check-floorplan check-floorplan-bad eqcheck early picture clean FORCE
+.PHONY: all synth floorplan place cts route final gds signoff ci ci-bench ci-flow check-floorplan check-floorplan-bad eqcheck early picture clean FORCE
 FORCE:
 
 all: place
@@ -160,6 +164,15 @@ early: $(BUILD)/place/$(DESIGN).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def
 
 ci-flow: place check-floorplan check-floorplan-bad
+
+# CONTINUOUS INTEGRATION
+# The testbench, coverage and mutants on the RTL, the flow through placement
+# with its floorplan check, equivalence of the placed netlist, and early
+# sign-off of the placed design.
+ci-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+
+ci: ci-bench ci-flow eqcheck early
 
 # PICTURE
 picture: $(BUILD)/place/$(DESIGN).odb

@@ -97,7 +97,8 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/atwater_bf_func.sdc"
+      "constraints/atwater_bf_func.sdc",
+      "constraints/atwater_bf_shift.sdc"
     ]
   },
   "goal": {
