@@ -103,7 +103,20 @@ set_false_path -hold -from $core_reset_state -to $apb_core_state
 # data check has no condition, so these links are timed as crossings here. The
 # links exist once the chains are stitched.
 set apb_registers [all_registers -clock pclk]
-set core_registers [all_registers -clock clk]
+set apb_names [dict create]
+foreach register $apb_registers {
+    dict set apb_names [get_full_name $register] 1
+}
+
+# The clock mux passes clk to the APB registers as well, so they are taken
+# out of the core set, or the links inside the APB segment would lose their
+# hold check.
+set core_registers {}
+foreach register [all_registers -clock clk] {
+    if {![dict exists $apb_names [get_full_name $register]]} {
+        lappend core_registers $register
+    }
+}
 set apb_scan_inputs [get_pins -quiet -of_objects $apb_registers -filter "lib_pin_name == SCD"]
 set core_scan_inputs [get_pins -quiet -of_objects $core_registers -filter "lib_pin_name == SCD"]
 if {[llength $apb_scan_inputs] > 0} {
