@@ -25,3 +25,15 @@ pnr_command = $(PNR) -threads $(THREADS) -no_splash -exit -log $(2) $(1)
 equiv_command = SYNTH=$(SYNTH) PNR=$(PNR) SYNTH_DIR=$(BUILD)/synth PLACED_DB=$(2) \
 	tools/eqcheck_job.sh $(1) > $(BUILD)/logs/eqcheck_job.log 2>&1 \
 	&& cd $$(cd $(1) && pwd -P) && $(EQUIV) --config job.yaml
+
+# SIMULATION
+# $(call sim_command,TOP,FILES AND PLUSARGS,LOG) runs in four states from X
+# and exits non-zero on $error, $fatal or a failed assertion. The kit's cell
+# models stand in for the clock mux and clock gate in RTL runs, and for every
+# cell in netlist runs, with their timing left out.
+SIM := poppy
+SIM_THREADS ?= 2
+KIT_VERILOG := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SIM_CELL_MODELS := -DFUNCTIONAL -DUNIT_DELAY= -nospecify -v $(KIT_VERILOG)/primitives.v -v $(KIT_VERILOG)/sky130_fd_sc_hd.v
+
+sim_command = $(SIM) sim --threads $(SIM_THREADS) --top $(1) $(SIM_CELL_MODELS) $(2) > $(3) 2>&1
