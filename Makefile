@@ -39,7 +39,7 @@ export DONT_USE_CELLS SDC_FUNC SDC_SHIFT RC_RULES_DIR RTL_FILES
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route final gds signoff ci ci-bench ci-flow check-floorplan check-floorplan-bad eqcheck early picture clean FORCE
+.PHONY: all synth floorplan place cts route final gds signoff ci ci-bench ci-flow check-floorplan check-floorplan-bad equivalence early picture handoff checks scan-shift scan-shift-bad xcheck xcheck-bad check-targets clean FORCE
 FORCE:
 
 all: place
@@ -136,8 +136,10 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/route/$(DESIGN).odb $(BUILD)/kit/klayout.
 
 gds: $(BUILD)/final/$(DESIGN).gds
 
+# The project's own checks run even when the command fails, so that one run
+# shows every miss.
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG); status=$$?; $(MAKE) checks && exit $$status
 
 # CHECKS
 CHECK_ENV = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" CHECK_FLOW_DIR=flow
@@ -157,8 +159,69 @@ check-floorplan-bad: $(BUILD)/place/$(DESIGN).odb
 	@grep -q "FAIL  signal pins off the south edge" $(BUILD)/reports/floorplan_bad.txt
 	@echo "the floorplan check refused a signal pin on the north edge, as it must"
 
-eqcheck: $(BUILD)/place/$(DESIGN).odb
-	$(call equiv_command,$(BUILD)/eqcheck,$(BUILD)/place/$(DESIGN).odb)
+# SCAN SHIFT
+# The chains are traced in the routed netlist, and the simulator then shifts
+# a walking one, 0011 and zeros through all eight until every bit is out.
+SCAN_DIR    := $(BUILD)/checks/scan_shift
+SRAM_MODELS := $(SRAM_MACROS:%=tb/models/%.v)
+SHIFT_FILES := $(SRAM_MODELS) $(BUILD)/final/$(DESIGN).v tb/scan_shift_tb.sv
+
+scan-shift: $(BUILD)/route/$(DESIGN).odb
+	@mkdir -p $(SCAN_DIR)
+	python3 scripts/scan_shift.py $(BUILD)/final/$(DESIGN).v \
+	    --lengths $(SCAN_DIR)/lengths.hex --chains $(SCAN_DIR)/chains.txt
+	$(call sim_command,scan_shift_tb,$(SHIFT_FILES) +lengths=$(SCAN_DIR)/lengths.hex,$(SCAN_DIR)/shift.log) \
+	    || { grep -iE "error|fail" $(SCAN_DIR)/shift.log | head -20; exit 1; }
+	@grep -E "^chain|^SCAN SHIFT" $(SCAN_DIR)/shift.log
+	@grep -q "^SCAN SHIFT PASS" $(SCAN_DIR)/shift.log
+
+# The bench must refuse chain 3 when it expects one register too many.
+scan-shift-bad: $(BUILD)/route/$(DESIGN).odb
+	@mkdir -p $(SCAN_DIR)/bad
+	python3 scripts/scan_shift.py $(BUILD)/final/$(DESIGN).v --offset 3:1 \
+	    --lengths $(SCAN_DIR)/bad/lengths.hex --chains $(SCAN_DIR)/bad/chains.txt
+	@if $(call sim_command,scan_shift_tb,$(SHIFT_FILES) +lengths=$(SCAN_DIR)/bad/lengths.hex,$(SCAN_DIR)/bad/shift.log); then \
+	    echo "the shift bench passed a chain length one too long"; exit 1; fi
+	@grep -q "^ERROR chain 3: the walking one" $(SCAN_DIR)/bad/shift.log
+	@! grep -q "^ERROR chain [0-24-7]" $(SCAN_DIR)/bad/shift.log
+	@echo "the shift bench refused a chain length one too long, as it must"
+
+# FOUR-STATE CHECK
+# The RTL runs from X through both resets and some traffic, and no control
+# output may be unknown once the resets have acted.
+XCHECK_DIR := $(BUILD)/checks/xcheck
+
+xcheck:
+	@mkdir -p $(XCHECK_DIR)
+	$(call sim_command,xcheck_tb,$(RTL_FILES) $(SRAM_MODELS) tb/xcheck_tb.sv,$(XCHECK_DIR)/xcheck.log) \
+	    || { grep -iE "error|fail" $(XCHECK_DIR)/xcheck.log | head -20; exit 1; }
+	@grep -E "checked|taken|^XCHECK" $(XCHECK_DIR)/xcheck.log
+	@grep -q "^XCHECK PASS" $(XCHECK_DIR)/xcheck.log
+
+# The check must fail on a copy of the result output whose res_valid has lost
+# its reset.
+xcheck-bad:
+	@mkdir -p $(XCHECK_DIR)/bad
+	sed '/if (!rst_n) begin/,/end else if (load)/{/res_valid <= 1.b0;/d}' rtl/result_output.v \
+	    > $(XCHECK_DIR)/bad/result_output.v
+	@! cmp -s rtl/result_output.v $(XCHECK_DIR)/bad/result_output.v || { echo "no reset of res_valid to remove"; exit 1; }
+	@if $(call sim_command,xcheck_tb,$(filter-out rtl/result_output.v,$(RTL_FILES)) $(XCHECK_DIR)/bad/result_output.v \
+	    $(SRAM_MODELS) tb/xcheck_tb.sv,$(XCHECK_DIR)/bad/xcheck.log); then \
+	    echo "the four-state check passed a res_valid without reset"; exit 1; fi
+	@grep -q "^ERROR at .*res_valid x" $(XCHECK_DIR)/bad/xcheck.log
+	@echo "the four-state check refused a res_valid without reset, as it must"
+
+# TARGETS OF THE ROUTED DESIGN
+check-targets: $(BUILD)/route/$(DESIGN).odb
+	@mkdir -p $(BUILD)/checks
+	$(CHECK_ENV) CHECK_DEF=$(BUILD)/final/$(DESIGN).def CHECK_SPEF=$(BUILD)/final/$(DESIGN).slow.spef \
+	    openroad -threads 2 -exit -no_splash scripts/check_targets.tcl > $(BUILD)/checks/targets.log 2>&1; \
+	    status=$$?; grep -v "^\[INFO" $(BUILD)/checks/targets.log; exit $$status
+
+checks: scan-shift scan-shift-bad xcheck xcheck-bad check-targets
+
+equivalence: $(BUILD)/place/$(DESIGN).odb
+	$(call equiv_command,$(BUILD)/equivalence,$(BUILD)/place/$(DESIGN).odb)
 
 early: $(BUILD)/place/$(DESIGN).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def
@@ -172,13 +235,44 @@ ci-flow: place check-floorplan check-floorplan-bad
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
-ci: ci-bench ci-flow eqcheck early
+ci: ci-bench ci-flow equivalence early
 
 # PICTURE
 picture: $(BUILD)/place/$(DESIGN).odb
 	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" PICTURE_DEF=$(BUILD)/place/$(DESIGN).def \
 	    PICTURE_PNG=$(abspath $(BUILD))/$(DESIGN).png QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_splash flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+
+# HAND-OFF VIEWS
+# Each corner's timing view is written in a session of its own, from the
+# functional constraints without set_driving_cell, which the model would
+# otherwise count into every arc. The typical session also writes the
+# abstract.
+HANDOFF     := $(BUILD)/handoff
+HANDOFF_SDC := $(HANDOFF)/work/$(DESIGN)_views.sdc
+CORNERS     := slow fast typical
+CORNER_LIB.slow    := $(LIB_SLOW)
+CORNER_LIB.fast    := $(LIB_FAST)
+CORNER_LIB.typical := $(LIB_TYPICAL)
+
+$(HANDOFF_SDC): $(SDC_FUNC)
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(HANDOFF)/$(DESIGN)_%.lib: $(BUILD)/final/$(DESIGN).gds $(HANDOFF_SDC) flow/handoff.tcl
+	HANDOFF_CORNER=$* HANDOFF_LIB=$(CORNER_LIB.$*) HANDOFF_SDC=$(HANDOFF_SDC) \
+	    $(call pnr_command,flow/handoff.tcl,$(HANDOFF)/work/$*.log) > /dev/null \
+	    || { tail -20 $(HANDOFF)/work/$*.log; exit 1; }
+	@test -s $@
+
+$(HANDOFF)/$(DESIGN).lef: $(HANDOFF)/$(DESIGN)_typical.lib
+	@test -s $@
+
+handoff: $(CORNERS:%=$(HANDOFF)/$(DESIGN)_%.lib) $(HANDOFF)/$(DESIGN).lef
+	cp $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).v $(HANDOFF)/
+	cp $(CORNERS:%=$(BUILD)/final/$(DESIGN).%.spef) $(HANDOFF)/
+	cp $(SDC_FUNC) $(SDC_SHIFT) $(HANDOFF)/
+	@ls -l $(HANDOFF)
 
 clean:
 	rm -rf $(BUILD)/*

@@ -294,6 +294,57 @@ Not tested at the ports
   while word 0, whose write-back was suppressed, still holds the count
   before it. The ``restart`` case ends before that start's first epoch.
 
+Scan shift and four-state checks
+--------------------------------
+
+Two short simulations run beside the testbench, each from an unknown state
+in four states. ``make checks`` runs both, each with a case that it must
+refuse, and the check of the routed design's targets.
+
+``make scan-shift`` works on the routed netlist:
+
+* The chains are traced first, from each ``scan_in`` through scan data inputs,
+  buffers and delay cells to its ``scan_out``. Every scan register must lie in
+  exactly one chain, and the four reset synchronizer registers must be among
+  them. The trace gives each chain's length.
+* The netlist then runs on the kit's functional cell models in shift mode:
+  ``test_mode`` and ``scan_en`` high, ``clk`` at 25 MHz, ``pclk`` stopped,
+  because the APB domain takes ``clk`` through the test clock mux, and
+  ``rst_n`` and ``presetn`` held high, so the registers see them through the
+  test-mode bypass.
+* Each chain is shifted for three times the longest length plus four cycles:
+  a walking one that enters chain ``i`` in cycle ``i``, then 0011 until the
+  chain is full, then zeros. Each bit must reach ``scan_out`` after exactly
+  the chain's length, and the walking one must leave chain ``i`` at its
+  length plus ``i``. Patterns pass through the reset synchronizers, so a
+  broken bypass would show as a cleared chain.
+
+On the current layout the chains hold 1091, 1091 and six times 1090 of the
+8,722 scan registers, and every bit arrives as expected. ``scan-shift-bad``
+expects chain 3 to be one register longer, and must fail on chain 3 alone.
+The cell models have no delays, so the run checks order and connection. Shift
+timing is left to sign-off's shift mode, and capture is not simulated.
+
+``make xcheck`` runs the RTL with a bench of its own:
+
+* Both resets are high for eight cycles, then low together for 40 ``clk``
+  cycles. ``presetn`` rises two ``pclk`` cycles after ``rst_n``.
+* ``res_ready`` is held low for 32 cycles after the release, then driven at
+  random. Samples are strobed every eight cycles with random data.
+* 28 commands are sent: the attitude rows and commit, line of sight, rates,
+  covariance reset and start for channels 0 to 3, a ``NOP``, an unknown opcode
+  and a ``STOP`` of channel 30, and later a ``STOP`` of channel 1. Eight APB transfers include a write to ``ID``
+  and a read of an unlisted address. The run ends 9,000 cycles later, after
+  two sample windows.
+* From the fourth cycle of the resets on, ``res_valid`` and ``cmd_ready`` must
+  be 0 or 1 at every ``clk`` cycle, and ``apb_pready`` and ``apb_pslverr`` at
+  every ``pclk`` cycle. The read of ``ID`` must return 0x41420001.
+
+``scan_out`` is tied low in the RTL and is not checked. No epoch ends in this
+run, so the engine and the result path stay idle. ``xcheck-bad`` removes the
+reset of ``res_valid`` in a copy of the result output and must fail, which
+the low ``res_ready`` after the release makes certain.
+
 Mutation check
 --------------
 

@@ -39,6 +39,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers are word-aligned and the interface ignores the byte offset"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the slave serves a transfer from its setup phase and ends it with apb_pready, so it needs no decode of the access phase"
+
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[48]", "cmd_data[49]", "cmd_data[50]", "cmd_data[51]", "cmd_data[52]", "cmd_data[53]", "cmd_data[54]"]
+reason = "bits 54 to 48 of a command are zero in the interface and ignored by every opcode"
+
 # CROSSINGS
 [[crossing]]
 scheme = "other"
