@@ -138,8 +138,11 @@ gds: $(BUILD)/final/$(DESIGN).gds
 
 # The project's own checks run even when the command fails, so that one run
 # shows every miss.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
+SIGNOFF_FLAGS ?=
+
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG); status=$$?; $(MAKE) checks && exit $$status
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; $(MAKE) checks && exit $$status
 
 # CHECKS
 CHECK_ENV = TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" CHECK_FLOW_DIR=flow

@@ -97,8 +97,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/atwater_bf_func.sdc",
-      "constraints/atwater_bf_shift.sdc"
+      "constraints/atwater_bf_func.sdc"
     ]
   },
   "goal": {
