@@ -241,9 +241,10 @@ ci-bench:
 ci: ci-bench ci-flow equivalence early
 
 # PICTURE
-picture: $(BUILD)/place/$(DESIGN).odb
-	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" PICTURE_DEF=$(BUILD)/place/$(DESIGN).def \
-	    PICTURE_PNG=$(abspath $(BUILD))/$(DESIGN).png QT_QPA_PLATFORM=offscreen \
+# The routed layout's picture is committed as doc/atwater_bf.png.
+picture: $(BUILD)/route/$(DESIGN).odb
+	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" PICTURE_DEF=$(BUILD)/final/$(DESIGN).def \
+	    PICTURE_PNG=$(abspath doc)/$(DESIGN).png QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_splash flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
 
 # HAND-OFF VIEWS

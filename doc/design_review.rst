@@ -73,8 +73,8 @@ First review
        resets every register.
      - serious
      - ``test_mode`` bypasses both reset synchronizers.
-     - Scan shift simulation through all eight chains (open until the routed
-       netlist exists).
+     - Scan shift simulation through all eight chains of the routed netlist
+       (``make scan-shift``), with patterns through the synchronizers.
    * - R7
      - Chains stitched by placement cross between ``clk`` and ``pclk`` and are
        timed at the nearest edges.
@@ -96,7 +96,7 @@ First review
      - Not changed: the block is the top of this project, whose grid the
        requirements put on met5. The feed points are the met5 strap ends on the
        west and east edges.
-     - Sign-off ``ir`` with those feed points.
+     - Sign-off ``ir`` with those feed points (0.53% in run 007).
    * - R10
      - A 512-word macro flush with the west core edge puts its port-0 control
        pins on the boundary.

@@ -345,3 +345,29 @@ stage. Clock gates are ``sky130_fd_sc_hd__sdlclkp`` behind ``clock_gate``,
 with ``scan_en`` on the test enable. The SRAMs are not in the chains.
 
 .. include:: floorplan.rst
+
+RTL freeze
+----------
+
+The base revision's RTL is frozen at commit ``d91033d``. The whole sign-off
+run on the routed base (run 007) asked for no further RTL change: its three
+failures were ignored inputs to be listed, port entries missing from the
+locked limits, and figures not yet recorded. From here on an RTL change needs a
+reason from a report, a review or a failing test.
+
+At freeze, 43% utilization on the measured area gives this outline, derived in
+the Floorplan and power grid section:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Die
+     - 3550.28 x 1833.28 um, 6,508,657 um2
+   * - Core
+     - 3530.04 x 1811.52 um, 6,394,738 um2
+   * - Aspect, width over height
+     - 1.94 (die), 1.95 (core)
+   * - Utilization, SRAMs counted (run 007)
+     - 43.7%

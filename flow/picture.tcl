@@ -9,4 +9,4 @@ set options {}
 foreach layer {li1 mcon met1 via met2 via2 met3 via3 via4} {
     lappend options -display_option [list Layers/$layer false]
 }
-save_image -width 1600 {*}$options $::env(PICTURE_PNG)
+save_image -width 900 {*}$options $::env(PICTURE_PNG)
