@@ -284,3 +284,92 @@ the strap ends, with 6 mW in every SRAM and the logic at a toggle rate of 0.1
 (0.64%) on VGND. Both figures rest on the SRAMs' typical view and on an
 assumed activity, so they are estimates. The drop is judged by sign-off's ir
 check at the same feed points, which has not been run yet.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at its pin in the middle of the south edge and clocks 8,722
+registers and 13 SRAM clock pins (``clk0`` of every SRAM and ``clk1`` of the
+four sample buffers). Two thirds of the registers sit behind the 23 clock
+gates, which are instances of ``clock_gate`` (``sky130_fd_sc_hd__sdlclkp``).
+The APB registers take ``pclk`` or, in test mode, ``clk`` through
+``u_apb_clock_mux``, and have a branch of their own behind it.
+
+.. list-table:: Gated branches
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+   * - ``u_rls_engine.u_datapath_clock_gate``
+     - 2,815
+   * - ``u_correlator.u_accumulators`` (accumulate, close and dump)
+     - 3 x 384
+   * - ``u_steering.u_datapath_gate``
+     - 389
+   * - ``u_correlator.u_despread.u_hold_gate``
+     - 211
+   * - ``u_steering.u_attitude.u_active_gate``
+     - 144
+   * - ``u_steering.u_vector_gate``
+     - 128
+   * - ``u_steering.u_attitude`` shadow gates
+     - 3 x 48
+   * - ``u_result_output`` FIFO entry gates
+     - 12 x 64
+
+The RLS datapath branch sets the depth of the tree. Its registers cover the
+east of the middle band, and the gate is reached about 1.8 ns after the pin
+at ss with its registers 2.1 ns later. Every other branch is balanced to
+that arrival.
+
+The tree is built with these settings:
+
+* ``sky130_fd_sc_hd__clkbuf_16`` at the root and clkbuf_4, _8 and _16 in the
+  tree.
+* Leaf clusters of at most 20 sinks within 80 um. With the builder's own
+  clusters, about 12 registers to a leaf buffer, the tree was four levels
+  deeper (run 009).
+* A skew bound of 0.24 ns. Registers on port paths must lie within 2% of the
+  period (0.244 ns) or 300 ps of the mean arrival, and the bound keeps the
+  whole tree inside the tighter figure. With 0.15 ns and the same clusters
+  the tree was 0.5 ns longer.
+* The non-default rule (double width and spacing) on the root nets only. On
+  half of the levels it took global routing capacity and gave no shorter
+  delay.
+
+The SRAMs stay on the builder's macro tree, balanced to the registers. Their
+read data leaves after the falling edge and is captured by the wrapper
+registers at the next rising edge, which leaves 3.7 ns of setup at ss in
+the flow's timing. The writes into them keep 1.3 ns, and their inputs meet
+hold after repair. An offset of the SRAM clock would move slack from the
+writes to the reads, which do not need it. Clocking them one stage early
+saved 8 of 1,118 hold buffers (run 009). The tree step lists each SRAM clock pin against the register mean in
+``cts_sram_clocks.rpt``. In run 009 every pin was within 0.08 ns of it at the
+tree step and within 0.27 ns after routing.
+
+The builder balances the gated branches against the free ones. At the tree
+step of run 009 the mean arrival of every gated group lay between 3.94 and
+4.04 ns, against 3.96 ns for all registers. No branch is delayed on purpose.
+The worst setup paths run from the RLS control registers into the datapath
+branch with 0.7 ns to spare, and the worst hold paths are the scan links
+between FIFO entries, which repair covers.
+
+.. list-table:: Tree figures, run 009
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Levels, root to register
+     - 9 to 13
+   * - Clock buffers
+     - 1,360
+   * - Mean ``clk`` latency at ss, tt, ff, by sign-off (ns)
+     - 3.871, 2.155, 1.439
+   * - Clock skew, by sign-off (ns)
+     - 0.387
+   * - Port skew, by sign-off (ns)
+     - 0.242
+   * - Clock slew at typical, by sign-off (ps)
+     - 103
+   * - Clock power at typical, activity 0.1 (mW)
+     - 9.5

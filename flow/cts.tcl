@@ -5,9 +5,14 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # CLOCK TREES
+# The skew bound is 2% of the period, the spread that sign-off allows at the
+# port registers. The wide rule stays on the root nets, because on half of
+# the levels it cost routing capacity and saved no delay.
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-    -max_skew 0.15
+    -sink_clustering_size 20 -sink_clustering_max_diameter 80 \
+    -apply_ndr root_only \
+    -max_skew 0.24
 set_propagated_clock [all_clocks]
 
 # The port budgets count from the mean clock arrival, which exists only now,
@@ -39,5 +44,26 @@ puts $summary "hold_wns_ns [format %.3f [sta::worst_slack -min -corner fast]]"
 puts $summary "shift_setup_wns_ns [format %.3f [sta::worst_slack -max -corner shift_slow]]"
 puts $summary "shift_hold_wns_ns [format %.3f [sta::worst_slack -min -corner shift_fast]]"
 close $summary
+
+# SRAM CLOCK PINS
+# The SRAMs are left balanced to the registers, and each clock pin is listed
+# against the mean register arrival at the slow corner.
+set arrivals {}
+foreach pin [all_registers -clock clk -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e3 && ![string match *.u_macro/* [get_full_name $pin]]} {
+        lappend arrivals $arrival
+    }
+}
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set report [open $out/reports/cts_sram_clocks.rpt w]
+puts $report [format "register mean %.3f ns over %d pins" $mean [llength $arrivals]]
+foreach pin [get_pins -hierarchical *.u_macro/clk*] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e3} {
+        puts $report [format "%-45s %.3f %+.3f" [get_full_name $pin] $arrival [expr {$arrival - $mean}]]
+    }
+}
+close $report
 
 save_stage cts

@@ -1,13 +1,14 @@
-Run 008: clock plan
+Run 009: clock plan
 ===================
 
 The tree of run 007 came from the builder's own settings, with buffers
 named and skew bounded at 0.15 ns. It met timing, but it clocked the
 registers 5.09 ns after the ``clk`` pin at ss, through 13 to 17 levels, and
 spread them over 0.69 ns. We read the tree branch by branch and tried the
-changes below, each on the placement of run 007, through the clock tree and
-routing steps. Sign-off's timing checks (``--only timing``) were run on the
-routed layouts of the old tree, the plan and two of the trials.
+changes below on one placement, through the clock tree and routing steps.
+The old tree rebuilt on that placement gave exactly the sign-off figures of
+run 007. Sign-off's timing checks (``--only timing``) were run on the routed
+layouts of the old tree, the plan and two of the trials.
 
 The old tree
 ------------
@@ -23,8 +24,8 @@ to the same arrival::
                     to a tree with skew on purpose (they mostly add less), which takes up the limit of 150 ps.
 
 The 0.15 ns bound left the builder no skew of its own once it had reserved
-387 ps for routing. The leaf clusters it chose drove about 12 registers each
-over a wide span. The gated branches arrived within 0.08 ns of each other.
+387 ps for routing. The leaf clusters it chose drove about 12 registers
+each. The gated branches arrived within 0.08 ns of each other.
 
 Trials
 ------
@@ -130,9 +131,7 @@ What we learned from them:
   Timing repair after the tree sized 13 of them back to x1, and the tree was
   built to the same depth.
 * The skew bound alone changed nothing, and the clusters alone took 0.6 ns
-  off the latency. Together they took 1.1 ns and four levels off. Small leaf
-  clusters give short leaf nets, and the wider bound lets the builder keep
-  them instead of padding the early branches.
+  off the latency. Together they took 1.1 ns and four levels off.
 * Clusters of 30 within 100 um left 239 ps of slew at a register at ss, and
   clusters of 20 within 120 um or 12 within 60 um gave a deeper tree.
 * A bound of 0.30 ns gave a shorter tree and fewer hold buffers, but its
@@ -147,9 +146,10 @@ What we learned from them:
 * The non-default rule on half of the levels, which the builder applies by
   default, left 278 gcell edges over capacity after global routing. With the
   rule on the root nets only there were 150, at the same latency.
-* The flow's setup figure moved by up to 0.3 ns between trials with alike
-  trees, because repair then takes other paths. We judged the trees on
-  latency, spread, hold buffers and sign-off's figures.
+* The flow's setup figure moved by up to 0.2 ns between trials whose trees
+  differed only a little, because repair then takes other paths, and for the
+  plan it lay 0.21 ns under sign-off's. We judged the trees on latency,
+  spread, hold buffers and sign-off's figures.
 
 Result
 ------
@@ -160,35 +160,58 @@ Result
    * - Figure
      - Run 007 tree
      - Plan
+     - Plan with the rule on half the levels
      - Plan with bound 0.30 ns
    * - Mean ``clk`` latency, ss (ns)
      - 5.092
-     - SIGN_LAT
+     - 3.871
+     - 3.874
      - 3.637
    * - Mean ``clk`` latency, ff (ns)
      - 1.879
-     - SIGN_LATFF
+     - 1.439
+     - 1.442
      - 1.353
    * - Clock skew (ns)
      - 0.691
-     - SIGN_SKEW
+     - 0.387
+     - 0.397
      - 0.444
    * - Port skew (ns)
      - 0.365
-     - SIGN_PORT
+     - 0.242
+     - 0.250
      - 0.298
    * - Clock slew at typical (ps)
      - 105
-     - SIGN_SLEW
+     - 103
+     - 105
      - 125
    * - Setup slack, ss (ns)
      - +0.618
-     - SIGN_SETUP
+     - +0.929
+     - +0.903
      - +0.743
    * - Hold slack, ff (ns)
      - +0.066
-     - SIGN_HOLD
+     - +0.093
+     - +0.086
      - +0.122
+
+Sign-off's timing group passed the same items on all four layouts
+(parasitics, electrical, corners, slack, constrained, clocks and
+exceptions). Its sdc item stays open on the port entries that the locked
+limits lack, as in run 007::
+
+    old tree  figures: period_ns=12.218 setup_slack_ns=0.61823 hold_slack_ns=0.066475
+    plan      figures: period_ns=12.218 setup_slack_ns=0.92861 hold_slack_ns=0.092663
+
+The plan was run twice more through make, from synthesis in new build
+folders, and gave the same routed DEF both times. Its port skew is inside 2% of the period (0.244 ns) as well as
+the 300 ps bound. The shift mode kept its margins (+7.086 ns setup at ss,
++0.093 ns hold at ff). The run table gives the plan's sign-off slack, and
+its overflow counts the edges over capacity in the congestion report of the
+first global route.
 
 .. list-table:: Flow figures of the routed layout
    :header-rows: 1
