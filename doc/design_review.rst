@@ -1,10 +1,10 @@
 Atwater-BF design review
 ========================
 
-The plan was reviewed before design work by reviewers who had no part in it and
-had only the requirements and the plan. Each case below was worked through the
-plan step by step and showed a fault. The fixes are in the specification. A
-second reading of the plan after the first RTL found the cases S1 to S5.
+The plan was checked before design work against the requirements alone. Each
+case below was worked through the plan step by step and showed a fault, and
+the fixes are in the specification. A second reading of the plan found the
+cases S1 to S5.
 
 The last column names the testbench run (``+test=NAME``) or the flow run that
 covers the case. Where it is still open, the row says so.

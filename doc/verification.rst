@@ -2,8 +2,8 @@ Atwater-BF verification
 =======================
 
 We verify the block at its ports with one self-checking testbench, written
-from the interface document and the specification by engineers who did not
-write the RTL. Every run drives samples, commands, APB transfers, ``res_ready``
+from the interface document and the specification alone, apart from the
+RTL. Every run drives samples, commands, APB transfers, ``res_ready``
 and the two resets from a case prepared by the reference model, and compares
 every result beat bit for bit with the model's. The testbench also checks the
 handshake rules of every port in every cycle.
