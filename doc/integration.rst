@@ -56,8 +56,8 @@ Clocks and ports
   runs on ``clk``.
 * Port budgets are given in the interface document's Ports table and count
   from the mean clock arrival at the block's registers. The routed block's
-  mean ``clk`` arrival is 5.09 ns at ss, 2.83 ns at tt and 1.88 ns at ff
-  (run 007), and the registers at ports lie within 0.365 ns of it.
+  mean ``clk`` arrival is 3.87 ns at ss, 2.15 ns at tt and 1.44 ns at ff
+  (run 010), and the registers at ports lie within 0.242 ns of it.
 * Inputs are assumed to be driven by ``sky130_fd_sc_hd__buf_2`` and outputs
   to load 20 fF. Every port has a buffer inside the block.
 * ``res_ready`` drives the output register's load enable directly and has
@@ -77,14 +77,14 @@ Test
 ``test_mode`` and ``scan_en`` are 0 in operation. For scan shift both are 1,
 ``rst_n`` and ``presetn`` are held high, and ``clk`` runs at 25 MHz. There are
 eight chains from ``scan_in[i]`` to ``scan_out[i]``, of 1,090 and 1,091
-registers (run 007 netlist, ``make scan-shift``). The SRAMs are not in the
+registers (run 010 netlist, ``make scan-shift``). The SRAMs are not in the
 chains.
 
 Power
 -----
 
-The block drew 104.9 mW on the sustained workload at the typical corner,
-78.0 mW of it the nine SRAMs at the specified 6 mW each (run 007). Its static
+The block drew 104.4 mW on the sustained workload at the typical corner,
+78.0 mW of it the nine SRAMs at the specified 6 mW each (run 010). Its static
 drop from the met5 strap ends is 0.53% of 1.8 V on the worse rail, so the top
 level's grid may take up to 2.47% before the 3% that the specification allows
 for the two levels together. These figures rest on the SRAMs' typical view and

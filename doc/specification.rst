@@ -350,9 +350,9 @@ RTL freeze
 ----------
 
 The base revision's RTL is frozen at commit ``d91033d``. The whole sign-off
-run on the routed base (run 007) asked for no further RTL change: its three
-failures were ignored inputs to be listed, port entries missing from the
-locked limits, and figures not yet recorded. From here on an RTL change needs a
+runs on the routed base (runs 007, 008 and 010) asked for no further RTL
+change: their failures were ignored inputs to be listed, port entries missing
+from the locked limits, and figures not yet recorded. From here on an RTL change needs a
 reason from a report, a review or a failing test.
 
 At freeze, 43% utilization on the measured area gives this outline, derived in
@@ -369,5 +369,5 @@ the Floorplan and power grid section:
      - 3530.04 x 1811.52 um, 6,394,738 um2
    * - Aspect, width over height
      - 1.94 (die), 1.95 (core)
-   * - Utilization, SRAMs counted (run 007)
+   * - Utilization, SRAMs counted (run 010)
      - 43.7%
