@@ -22,7 +22,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # DESIGN
-read_rtl -top $top {*}$env(RTL_FILES)
+read_rtl -top $top -include rtl {*}$env(RTL_FILES)
 read_sdc -read_dir $env(SDC_HELPER_DIR) $env(SDC_FUNC)
 
 # Instantiated clock gates stay, also one whose enable is constant.

@@ -36,4 +36,4 @@ SIM_THREADS ?= 2
 KIT_VERILOG := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 SIM_CELL_MODELS := -DFUNCTIONAL -DUNIT_DELAY= -nospecify -v $(KIT_VERILOG)/primitives.v -v $(KIT_VERILOG)/sky130_fd_sc_hd.v
 
-sim_command = $(SIM) sim --threads $(SIM_THREADS) --top $(1) $(SIM_CELL_MODELS) $(2) > $(3) 2>&1
+sim_command = $(SIM) sim --threads $(SIM_THREADS) --top $(1) +incdir+rtl $(SIM_CELL_MODELS) $(2) > $(3) 2>&1
