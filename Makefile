@@ -3,6 +3,7 @@ BUILD   ?= build
 THREADS ?= 8
 
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+RTL_INCLUDES := $(sort $(wildcard rtl/*.vh))
 SDC_FUNC  := constraints/$(DESIGN)_func.sdc
 SDC_SHIFT := constraints/$(DESIGN)_shift.sdc
 SDC_HELPER_DIR := /opt/signoff
@@ -69,7 +70,7 @@ $(BUILD)/kit/%.lef: $(SRAM_DIR)/lef/%.lef
 	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
 
 # SYNTHESIS
-$(eval $(call stamp,synth,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk $(SLOW_LIBS) $(SRAM_LEFS),$(DONT_USE_CELLS)))
+$(eval $(call stamp,synth,$(RTL_FILES) $(RTL_INCLUDES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk $(SLOW_LIBS) $(SRAM_LEFS),$(DONT_USE_CELLS)))
 
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/stamps/synth
 	@mkdir -p $(@D) $(BUILD)/logs

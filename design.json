@@ -37,7 +37,9 @@
     "rtl/tap_access.v",
     "rtl/atwater_bf.v"
   ],
-  "inc": [],
+  "inc": [
+    "rtl"
+  ],
   "clocks": [
     {
       "port": "clk",

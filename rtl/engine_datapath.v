@@ -39,18 +39,7 @@ module engine_datapath (
     output wire [17:0] newton_estimate
 );
 
-    // PRELOAD AND DESTINATION CODES
-    localparam [1:0] PRELOAD_DIAGONAL = 2'd1;
-    localparam [1:0] PRELOAD_ENTRY    = 2'd2;
-    localparam [1:0] PRELOAD_TWO      = 2'd3;
-
-    localparam [3:0] DEST_DIAGONAL = 4'd2;
-    localparam [3:0] DEST_ENTRY    = 4'd3;
-    localparam [3:0] DEST_GAIN     = 4'd4;
-    localparam [3:0] DEST_WEIGHT   = 4'd5;
-    localparam [3:0] DEST_COMBINE  = 4'd6;
-    localparam [3:0] DEST_SCALE    = 4'd7;
-    localparam [3:0] DEST_NORM     = 4'd8;
+    `include "engine_codes.vh"
 
     // OPERAND REGISTERS
     reg [31:0] operand_a_re;

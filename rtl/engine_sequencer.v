@@ -82,39 +82,7 @@ module engine_sequencer (
     output wire         datapath_enable
 );
 
-    // SOURCE, PRELOAD AND DESTINATION CODES
-    localparam [3:0] A_ENTRY       = 4'd1;
-    localparam [3:0] A_VECTOR      = 4'd2;
-    localparam [3:0] A_EARLY       = 4'd3;
-    localparam [3:0] A_SCALE       = 4'd6;
-    localparam [3:0] A_DENOMINATOR = 4'd7;
-    localparam [3:0] A_ERROR       = 4'd8;
-
-    localparam [2:0] B_SNAPSHOT   = 3'd1;
-    localparam [2:0] B_GAIN       = 3'd2;
-    localparam [2:0] B_STEERING   = 3'd3;
-    localparam [2:0] B_FORGETTING = 3'd4;
-    localparam [2:0] B_ESTIMATE   = 3'd5;
-    localparam [2:0] B_BYPASS     = 3'd6;
-
-    localparam [1:0] PRELOAD_ZERO     = 2'd0;
-    localparam [1:0] PRELOAD_DIAGONAL = 2'd1;
-    localparam [1:0] PRELOAD_ENTRY    = 2'd2;
-    localparam [1:0] PRELOAD_TWO      = 2'd3;
-
-    localparam [3:0] DEST_NONE       = 4'd0;
-    localparam [3:0] DEST_VECTOR     = 4'd1;
-    localparam [3:0] DEST_DIAGONAL   = 4'd2;
-    localparam [3:0] DEST_ENTRY      = 4'd3;
-    localparam [3:0] DEST_GAIN       = 4'd4;
-    localparam [3:0] DEST_WEIGHT     = 4'd5;
-    localparam [3:0] DEST_COMBINE    = 4'd6;
-    localparam [3:0] DEST_SCALE      = 4'd7;
-    localparam [3:0] DEST_NORM       = 4'd8;
-    localparam [3:0] DEST_ERROR      = 4'd9;
-    localparam [3:0] DEST_ESTIMATE   = 4'd10;
-    localparam [3:0] DEST_QUADRATIC  = 4'd11;
-    localparam [3:0] DEST_CONSTRAINT = 4'd12;
+    `include "engine_codes.vh"
 
     // PROGRAM STEPS
     // The steps follow the datapath latency: a sum is readable five steps
@@ -465,6 +433,22 @@ module engine_sequencer (
         end
     endfunction
 
+    // COVARIANCE TIMES A VECTOR
+    // The gain step (P x) and the weight direction (P a) differ only in the
+    // vector. Row offset[3:2] of P is taken against element offset[1:0], with
+    // the lower triangle read as the conjugate of the upper.
+    function [24:0] covariance_product;
+        input [7:0] position;
+        input [2:0] vector_source;
+        reg         lower;
+        begin
+            lower = position[3:2] > position[1:0];
+            covariance_product = {A_ENTRY, entry(position[3:2], position[1:0]), vector_source, position[1:0], lower,
+                                  lower, position[1:0] == 2'd0, position[1:0] == 2'd3, DEST_VECTOR,
+                                  {2'b00, position[3:2]}};
+        end
+    endfunction
+
     // Upper entries of the update, in word order: 01 02 03 12 13 23.
     reg [1:0] pair_row;
     reg [1:0] pair_column;
@@ -525,18 +509,10 @@ module engine_sequencer (
 
             // GAIN
             if (pc >= PC_GAIN && pc < PC_GAIN + 8'd16) begin
-                offset               = pc - PC_GAIN;
-                decode_issue         = 1'b1;
-                decode_a_source      = A_ENTRY;
-                decode_a_index       = entry(offset[3:2], offset[1:0]);
-                decode_b_source      = B_SNAPSHOT;
-                decode_b_index       = offset[1:0];
-                decode_b_conjugate   = offset[3:2] > offset[1:0];
-                decode_acc_conjugate = offset[3:2] > offset[1:0];
-                decode_acc_first     = offset[1:0] == 2'd0;
-                decode_acc_last      = offset[1:0] == 2'd3;
-                decode_dest          = DEST_VECTOR;
-                decode_dest_index    = {2'b00, offset[3:2]};
+                decode_issue = 1'b1;
+                {decode_a_source, decode_a_index, decode_b_source, decode_b_index, decode_b_conjugate,
+                 decode_acc_conjugate, decode_acc_first, decode_acc_last, decode_dest,
+                 decode_dest_index} = covariance_product(pc - PC_GAIN, B_SNAPSHOT);
             end
 
             // QUADRATIC FORM
@@ -620,18 +596,10 @@ module engine_sequencer (
 
             // WEIGHT DIRECTION
             if (pc >= PC_DIRECTION && pc < PC_DIRECTION + 8'd16) begin
-                offset               = pc - PC_DIRECTION;
-                decode_issue         = 1'b1;
-                decode_a_source      = A_ENTRY;
-                decode_a_index       = entry(offset[3:2], offset[1:0]);
-                decode_b_source      = B_STEERING;
-                decode_b_index       = offset[1:0];
-                decode_b_conjugate   = offset[3:2] > offset[1:0];
-                decode_acc_conjugate = offset[3:2] > offset[1:0];
-                decode_acc_first     = offset[1:0] == 2'd0;
-                decode_acc_last      = offset[1:0] == 2'd3;
-                decode_dest          = DEST_VECTOR;
-                decode_dest_index    = {2'b00, offset[3:2]};
+                decode_issue = 1'b1;
+                {decode_a_source, decode_a_index, decode_b_source, decode_b_index, decode_b_conjugate,
+                 decode_acc_conjugate, decode_acc_first, decode_acc_last, decode_dest,
+                 decode_dest_index} = covariance_product(pc - PC_DIRECTION, B_STEERING);
             end
 
             // CONSTRAINT

@@ -1,3 +1,4 @@
++incdir+rtl
 rtl/clock_gate.v
 rtl/sram_512x32.v
 rtl/rls_engine.v
