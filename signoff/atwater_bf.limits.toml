@@ -42,44 +42,50 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.37]
 
-# PORTS, FUNCTIONAL MODE
+# PORTS
+# The stream and APB ports keep their budgets in both modes, so no port is
+# left untimed while the chains shift.
 [[timing.port]]
 name = "res_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 6.7]
 output_ns = [0.0, 6.7]
-driver = "sky130_fd_sc_hd__buf_2"
-load_ff = 20
 
 [[timing.port]]
 name = "smp_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 5.5]
-driver = "sky130_fd_sc_hd__buf_2"
-load_ff = 20
 
 [[timing.port]]
 name = "cmd_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 6.1]
 output_ns = [0.0, 6.1]
-driver = "sky130_fd_sc_hd__buf_2"
-load_ff = 20
 
 [[timing.port]]
 name = "apb_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 8.0]
 output_ns = [0.0, 8.0]
-driver = "sky130_fd_sc_hd__buf_2"
-load_ff = 20
 
-# PORTS, SCAN SHIFT MODE
+# SCAN PORTS
+# The tester drives them at 25 MHz in shift. In func they carry no traffic and
+# are held only to a nominal 2 ns outside the block.
 [[timing.port]]
-name = "scan_*"
+name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# EVERY PORT, CLOCKS, RESETS AND TEST CONTROLS INCLUDED
+[[timing.port]]
+name = "*"
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 20
 
@@ -101,3 +107,10 @@ max = 5
 figure = "channels_per_lane"
 value = "bench_channels_per_window / bench_samples_per_cycle"
 min = 6
+
+# OUTLINE
+# Set at base RTL freeze: die 3550.28 x 1833.28 um, 43% utilization with the
+# SRAMs counted. The final revision keeps it.
+[[goal]]
+figure = "die_area_um2"
+max = 6510000
