@@ -15,6 +15,9 @@ synth_command = DESIGN=$(DESIGN) SYNTH_DIR=$(1) THREADS=$(THREADS) \
 	$(SYNTH) tools/synth.tcl
 
 # LAYOUT
+# The router's own repair on extracted wires is a hook of the routing stage.
+ROUTED_REPAIR_HOOK := tools/hooks/routed_repair.tcl
+
 # $(call pnr_command,SCRIPT,LOG)
 pnr_command = $(PNR) -threads $(THREADS) -no_splash -exit -log $(2) $(1)
 
