@@ -40,7 +40,7 @@ export DONT_USE_CELLS SDC_FUNC SDC_SHIFT RC_RULES_DIR RTL_FILES
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route final gds signoff ci ci-bench ci-flow check-floorplan check-floorplan-bad equivalence early picture handoff checks scan-shift scan-shift-bad xcheck xcheck-bad check-targets clean FORCE
+.PHONY: all synth floorplan place cts route eco final gds signoff ci ci-bench ci-flow check-floorplan check-floorplan-bad equivalence early picture handoff checks scan-shift scan-shift-bad xcheck xcheck-bad check-targets clean FORCE
 FORCE:
 
 all: place
@@ -110,15 +110,34 @@ $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/stamps/cts
 cts: $(BUILD)/cts/$(DESIGN).odb
 
 # ROUTING
-$(eval $(call stamp,route,$(BUILD)/cts/$(DESIGN).odb flow/setup.tcl flow/route.tcl $(SDC_FUNC) $(SDC_SHIFT)))
+$(eval $(call stamp,route,$(BUILD)/cts/$(DESIGN).odb flow/setup.tcl flow/route.tcl $(ROUTED_REPAIR_HOOK) $(SDC_FUNC) $(SDC_SHIFT)))
 
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/stamps/route
-	$(call pnr_command,flow/route.tcl,$(BUILD)/logs/route.log)
+	ROUTED_REPAIR_HOOK=$(ROUTED_REPAIR_HOOK) $(call pnr_command,flow/route.tcl,$(BUILD)/logs/route.log)
 	@tools/summary.sh layout $(BUILD)/logs/route.log
 
 route: $(BUILD)/route/$(DESIGN).odb
 
-final: $(BUILD)/route/$(DESIGN).odb
+# POST-ROUTE ECO
+# Timing at the slow and fast corners on extracted wires with the sign-off
+# constraints. What misses is repaired in place and routed again, and
+# reports/eco_changes.rpt lists every cell added or resized.
+$(eval $(call stamp,eco,$(BUILD)/route/$(DESIGN).odb flow/setup.tcl flow/eco.tcl $(SDC_FUNC) $(SDC_SHIFT)))
+
+$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/stamps/eco
+	$(call pnr_command,flow/eco.tcl,$(BUILD)/logs/eco.log)
+	@tail -1 $(BUILD)/reports/eco_changes.rpt
+
+eco: $(BUILD)/eco/$(DESIGN).odb
+
+# FILL, EXTRACTION AND FINAL VIEWS
+$(eval $(call stamp,final,$(BUILD)/eco/$(DESIGN).odb flow/setup.tcl flow/final.tcl $(SDC_FUNC) $(SDC_SHIFT)))
+
+$(BUILD)/final/$(DESIGN).odb: $(BUILD)/stamps/final
+	$(call pnr_command,flow/final.tcl,$(BUILD)/logs/final.log)
+	@tools/summary.sh layout $(BUILD)/logs/final.log
+
+final: $(BUILD)/final/$(DESIGN).odb
 
 # GDS
 # KLayout reads the LEFs named in its technology file relative to the DEF, so
@@ -129,7 +148,7 @@ $(BUILD)/kit/klayout.lyt: $(PLATFORM_DIR)/sky130hd.lyt $(SRAM_LEFS)
 	@mkdir -p $(@D)
 	sed 's|<lef-files>merged.lef</lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEFS),<lef-files>$(abspath $(lef))</lef-files>)|' $< > $@
 
-$(BUILD)/final/$(DESIGN).gds: $(BUILD)/route/$(DESIGN).odb $(BUILD)/kit/klayout.lyt
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb $(BUILD)/kit/klayout.lyt
 	klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/final/$(DESIGN).def \
 	    -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$@ \
 	    -rd tech_file=$(BUILD)/kit/klayout.lyt -rd layer_map="" \
@@ -170,7 +189,7 @@ SCAN_DIR    := $(BUILD)/checks/scan_shift
 SRAM_MODELS := $(SRAM_MACROS:%=tb/models/%.v)
 SHIFT_FILES := $(SRAM_MODELS) $(BUILD)/final/$(DESIGN).v tb/scan_shift_tb.sv
 
-scan-shift: $(BUILD)/route/$(DESIGN).odb
+scan-shift: $(BUILD)/final/$(DESIGN).odb
 	@mkdir -p $(SCAN_DIR)
 	python3 scripts/scan_shift.py $(BUILD)/final/$(DESIGN).v \
 	    --lengths $(SCAN_DIR)/lengths.hex --chains $(SCAN_DIR)/chains.txt
@@ -180,7 +199,7 @@ scan-shift: $(BUILD)/route/$(DESIGN).odb
 	@grep -q "^SCAN SHIFT PASS" $(SCAN_DIR)/shift.log
 
 # The bench must refuse chain 3 when it expects one register too many.
-scan-shift-bad: $(BUILD)/route/$(DESIGN).odb
+scan-shift-bad: $(BUILD)/final/$(DESIGN).odb
 	@mkdir -p $(SCAN_DIR)/bad
 	python3 scripts/scan_shift.py $(BUILD)/final/$(DESIGN).v --offset 3:1 \
 	    --lengths $(SCAN_DIR)/bad/lengths.hex --chains $(SCAN_DIR)/bad/chains.txt
@@ -216,7 +235,7 @@ xcheck-bad:
 	@echo "the four-state check refused a res_valid without reset, as it must"
 
 # TARGETS OF THE ROUTED DESIGN
-check-targets: $(BUILD)/route/$(DESIGN).odb
+check-targets: $(BUILD)/final/$(DESIGN).odb
 	@mkdir -p $(BUILD)/checks
 	$(CHECK_ENV) CHECK_DEF=$(BUILD)/final/$(DESIGN).def CHECK_SPEF=$(BUILD)/final/$(DESIGN).slow.spef \
 	    openroad -threads 2 -exit -no_splash scripts/check_targets.tcl > $(BUILD)/checks/targets.log 2>&1; \
@@ -243,7 +262,7 @@ ci: ci-bench ci-flow equivalence early
 
 # PICTURE
 # The routed layout's picture is committed as doc/atwater_bf.png.
-picture: $(BUILD)/route/$(DESIGN).odb
+picture: $(BUILD)/final/$(DESIGN).odb
 	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" PICTURE_DEF=$(BUILD)/final/$(DESIGN).def \
 	    PICTURE_PNG=$(abspath doc)/$(DESIGN).png QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_splash flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
