@@ -13,8 +13,13 @@ for lib in $LIB_SLOW $SRAM_LIBS; do
     libs="$libs --lib $lib"
 done
 
+defines=""
+for define in $RTL_DEFINES; do
+    defines="$defines -D $define"
+done
+
 # Reference, without the scan outputs that stitching adds
-$SYNTH ref --top $DESIGN $libs --remove-port scan_out -o "$folder/in/ref.v" $RTL_FILES
+$SYNTH ref --top $DESIGN $libs $defines --remove-port scan_out -o "$folder/in/ref.v" $RTL_FILES
 
 # Placed netlist, without the scan outputs
 cat > "$folder/in/strip.tcl" <<TCL

@@ -22,7 +22,11 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # DESIGN
-read_rtl -top $top -include rtl {*}$env(RTL_FILES)
+set defines {}
+foreach define $env(RTL_DEFINES) {
+    lappend defines -define $define
+}
+read_rtl -top $top -include rtl {*}$defines {*}$env(RTL_FILES)
 read_sdc -read_dir $env(SDC_HELPER_DIR) $env(SDC_FUNC)
 
 # Instantiated clock gates stay, also one whose enable is constant.

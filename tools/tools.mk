@@ -8,7 +8,7 @@ EQUIV  := eqcheck
 
 # SYNTHESIS
 # The environment carries the design's settings into tools/synth.tcl.
-synth_command = DESIGN=$(DESIGN) SYNTH_DIR=$(1) THREADS=$(THREADS) \
+synth_command = DESIGN=$(DESIGN) SYNTH_DIR=$(1) THREADS=$(THREADS) RTL_DEFINES="$(RTL_DEFINES)" \
 	SYNTH_LIBS="$(SLOW_LIBS)" TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
 	DONT_USE_CELLS="$(DONT_USE_CELLS)" RTL_FILES="$(RTL_FILES)" \
 	SDC_FUNC=$(SDC_FUNC) SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
@@ -39,4 +39,4 @@ SIM_THREADS ?= 2
 KIT_VERILOG := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 SIM_CELL_MODELS := -DFUNCTIONAL -DUNIT_DELAY= -nospecify -v $(KIT_VERILOG)/primitives.v -v $(KIT_VERILOG)/sky130_fd_sc_hd.v
 
-sim_command = $(SIM) sim --threads $(SIM_THREADS) --top $(1) +incdir+rtl $(SIM_CELL_MODELS) $(2) > $(3) 2>&1
+sim_command = $(SIM) sim --threads $(SIM_THREADS) --top $(1) +incdir+rtl $(RTL_DEFINES:%=+define+%) $(SIM_CELL_MODELS) $(2) > $(3) 2>&1
