@@ -1,13 +1,34 @@
 DESIGN  := atwater_bf
-BUILD   ?= build
 THREADS ?= 8
+
+# REVISION
+# One source tree builds both revisions. The final one adds the
+# discriminators' fourth result beat and is laid on the base revision's
+# frozen floorplan.
+REVISION ?= base
+ifeq ($(REVISION),base)
+RTL_DEFINES      :=
+SIGNOFF_CONFIG   := signoff/$(DESIGN).toml
+FLOORPLAN_SCRIPT := flow/floorplan.tcl
+else ifeq ($(REVISION),final)
+RTL_DEFINES      := FINAL_REVISION
+SIGNOFF_CONFIG   := signoff/$(DESIGN)_final.toml
+FLOORPLAN_SCRIPT := flow/floorplan_frozen.tcl
+else
+$(error REVISION is base or final)
+endif
+BUILD ?= build/$(REVISION)
 
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 RTL_INCLUDES := $(sort $(wildcard rtl/*.vh))
 SDC_FUNC  := constraints/$(DESIGN)_func.sdc
 SDC_SHIFT := constraints/$(DESIGN)_shift.sdc
 SDC_HELPER_DIR := /opt/signoff
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+# FROZEN FLOORPLAN
+# Written from the base revision's floorplan by make frozen-floorplan and
+# committed. The final revision's flow reads it.
+FROZEN_FLOORPLAN := floorplan/$(DESIGN)_base.def.gz
 
 # KIT
 PDK_ROOT  ?= /opt/pdk
@@ -22,10 +43,11 @@ SRAM_MACROS  := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x51
 LIB_SLOW     := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
 LIB_FAST     := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 LIB_TYPICAL  := $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
-SRAM_LIBS    := $(SRAM_MACROS:%=$(BUILD)/kit/%_TT_1p8V_25C.lib)
+KIT          := build/kit
+SRAM_LIBS    := $(SRAM_MACROS:%=$(KIT)/%_TT_1p8V_25C.lib)
 SLOW_LIBS    := $(LIB_SLOW) $(SRAM_LIBS)
 TECH_LEF     := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
-SRAM_LEFS    := $(SRAM_MACROS:%=$(BUILD)/kit/%.lef)
+SRAM_LEFS    := $(SRAM_MACROS:%=$(KIT)/%.lef)
 CELL_LEFS    := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS)
 RC_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
 
@@ -36,11 +58,11 @@ DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_
 
 OUT := $(BUILD)
 export DESIGN OUT THREADS PLATFORM_DIR TECH_LEF CELL_LEFS LIB_SLOW LIB_FAST LIB_TYPICAL SRAM_LIBS
-export DONT_USE_CELLS SDC_FUNC SDC_SHIFT RC_RULES_DIR RTL_FILES
+export DONT_USE_CELLS SDC_FUNC SDC_SHIFT RC_RULES_DIR RTL_FILES RTL_DEFINES
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route eco final gds signoff ci ci-bench ci-flow check-floorplan check-floorplan-bad equivalence early picture handoff checks scan-shift scan-shift-bad xcheck xcheck-bad check-targets clean FORCE
+.PHONY: frozen-floorplan check-frozen check-frozen-bad all synth floorplan place cts route eco final gds signoff ci ci-bench ci-flow check-floorplan check-floorplan-bad equivalence early picture handoff checks scan-shift scan-shift-bad xcheck xcheck-bad check-targets clean FORCE
 FORCE:
 
 all: place
@@ -59,18 +81,18 @@ endef
 # RUN-TIME VIEWS
 # The SRAM Liberty copies drop the 0.04 ns slew limit on address and mask
 # pins, which no cell meets. The SDC sets the limit that applies instead.
-$(BUILD)/kit/%_TT_1p8V_25C.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
+$(KIT)/%_TT_1p8V_25C.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
 	@mkdir -p $(@D)
 	sed '/max_transition *: *0.04 *;/d' $< > $@
 
 # The SRAM LEFs give their input pins no gate area, so nets into them could
 # break the antenna rule unseen. The copies give each input pin 0.06 um2.
-$(BUILD)/kit/%.lef: $(SRAM_DIR)/lef/%.lef
+$(KIT)/%.lef: $(SRAM_DIR)/lef/%.lef
 	@mkdir -p $(@D)
 	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
 
 # SYNTHESIS
-$(eval $(call stamp,synth,$(RTL_FILES) $(RTL_INCLUDES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk $(SLOW_LIBS) $(SRAM_LEFS),$(DONT_USE_CELLS)))
+$(eval $(call stamp,synth,$(RTL_FILES) $(RTL_INCLUDES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk $(SLOW_LIBS) $(SRAM_LEFS),$(DONT_USE_CELLS) $(RTL_DEFINES)))
 
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/stamps/synth
 	@mkdir -p $(@D) $(BUILD)/logs
@@ -80,11 +102,14 @@ $(BUILD)/synth/$(DESIGN).v: $(BUILD)/stamps/synth
 synth: $(BUILD)/synth/$(DESIGN).v
 
 # FLOORPLAN AND POWER GRID
-$(eval $(call stamp,floorplan,$(BUILD)/synth/$(DESIGN).v flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SRAM_LIBS) $(SRAM_LEFS)))
+FLOORPLAN_INPUTS.base  := flow/floorplan.tcl flow/pdn.tcl
+FLOORPLAN_INPUTS.final := flow/floorplan_frozen.tcl $(FROZEN_FLOORPLAN)
+$(eval $(call stamp,floorplan,$(BUILD)/synth/$(DESIGN).v flow/setup.tcl $(FLOORPLAN_INPUTS.$(REVISION)) $(SDC_FUNC) $(SDC_SHIFT) $(SRAM_LIBS) $(SRAM_LEFS)))
 
 $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/stamps/floorplan
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
-	SYNTH_NETLIST=$(BUILD)/synth/$(DESIGN).v $(call pnr_command,flow/floorplan.tcl,$(BUILD)/logs/floorplan.log)
+	SYNTH_NETLIST=$(BUILD)/synth/$(DESIGN).v FROZEN_FLOORPLAN=$(FROZEN_FLOORPLAN) \
+	    $(call pnr_command,$(FLOORPLAN_SCRIPT),$(BUILD)/logs/floorplan.log)
 	@tools/summary.sh layout $(BUILD)/logs/floorplan.log
 
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
@@ -144,14 +169,14 @@ final: $(BUILD)/final/$(DESIGN).odb
 # a run-time copy names them by their full paths.
 GDS_FILES := $(wildcard $(PLATFORM_DIR)/gds/*.gds) $(SRAM_MACROS:%=$(SRAM_DIR)/gds/%.gds)
 
-$(BUILD)/kit/klayout.lyt: $(PLATFORM_DIR)/sky130hd.lyt $(SRAM_LEFS)
+$(KIT)/klayout.lyt: $(PLATFORM_DIR)/sky130hd.lyt $(SRAM_LEFS)
 	@mkdir -p $(@D)
 	sed 's|<lef-files>merged.lef</lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEFS),<lef-files>$(abspath $(lef))</lef-files>)|' $< > $@
 
-$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb $(BUILD)/kit/klayout.lyt
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb $(KIT)/klayout.lyt
 	klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/final/$(DESIGN).def \
 	    -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$@ \
-	    -rd tech_file=$(BUILD)/kit/klayout.lyt -rd layer_map="" \
+	    -rd tech_file=$(KIT)/klayout.lyt -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/gds.log 2>&1 || { tail $(BUILD)/logs/gds.log; exit 1; }
 
 gds: $(BUILD)/final/$(DESIGN).gds
@@ -181,6 +206,39 @@ check-floorplan-bad: $(BUILD)/place/$(DESIGN).odb
 	    echo "the floorplan check passed a pin on the north edge"; exit 1; fi
 	@grep -q "FAIL  signal pins off the south edge" $(BUILD)/reports/floorplan_bad.txt
 	@echo "the floorplan check refused a signal pin on the north edge, as it must"
+
+# FROZEN FLOORPLAN
+# The base revision's floorplan is written without its standard cells and
+# compressed without a time stamp, so an unchanged floorplan gives the same
+# file. The reference is committed, and check-frozen holds every revision's
+# routed layout to its die, macros and grid.
+frozen-floorplan: $(BUILD)/floorplan/$(DESIGN).odb
+	@test "$(REVISION)" = base || { echo "the frozen floorplan is written from the base revision"; exit 1; }
+	@mkdir -p $(BUILD)/frozen $(dir $(FROZEN_FLOORPLAN))
+	FROZEN_DEF=$(BUILD)/frozen/$(DESIGN)_base.def $(call pnr_command,flow/freeze.tcl,$(BUILD)/logs/freeze.log) > /dev/null
+	gzip -n -9 -c $(BUILD)/frozen/$(DESIGN)_base.def > $(FROZEN_FLOORPLAN)
+
+# Sign-off's frozen check reads the reference uncompressed.
+$(BUILD)/frozen/reference.def: $(FROZEN_FLOORPLAN)
+	@mkdir -p $(@D)
+	gzip -d -c $< > $@
+
+check-frozen: $(BUILD)/final/$(DESIGN).odb
+	python3 scripts/check_frozen.py $(FROZEN_FLOORPLAN) $(BUILD)/final/$(DESIGN).def
+
+# The check must refuse the layout with one SRAM moved a site east, and with
+# one met5 strap moved a track north.
+check-frozen-bad: $(BUILD)/final/$(DESIGN).odb
+	@mkdir -p $(BUILD)/cases/frozen_bad
+	python3 tests/cases/frozen_bad/make_bad.py $(BUILD)/final/$(DESIGN).def \
+	    $(BUILD)/cases/frozen_bad/moved_macro.def $(BUILD)/cases/frozen_bad/moved_strap.def
+	@if python3 scripts/check_frozen.py $(FROZEN_FLOORPLAN) $(BUILD)/cases/frozen_bad/moved_macro.def \
+	    > $(BUILD)/cases/frozen_bad/moved_macro.txt; then echo "the frozen check passed a moved macro"; exit 1; fi
+	@grep -q "^FAIL  macro u_covariance.u_macro at" $(BUILD)/cases/frozen_bad/moved_macro.txt
+	@if python3 scripts/check_frozen.py $(FROZEN_FLOORPLAN) $(BUILD)/cases/frozen_bad/moved_strap.def \
+	    > $(BUILD)/cases/frozen_bad/moved_strap.txt; then echo "the frozen check passed a moved strap"; exit 1; fi
+	@grep -q "^FAIL  grid VPWR: 1 frozen shapes missing, 1 shapes added" $(BUILD)/cases/frozen_bad/moved_strap.txt
+	@echo "the frozen check refused a moved macro and a moved strap, as it must"
 
 # SCAN SHIFT
 # The chains are traced in the routed netlist, and the simulator then shifts
@@ -241,7 +299,7 @@ check-targets: $(BUILD)/final/$(DESIGN).odb
 	    openroad -threads 2 -exit -no_splash scripts/check_targets.tcl > $(BUILD)/checks/targets.log 2>&1; \
 	    status=$$?; grep -v "^\[INFO" $(BUILD)/checks/targets.log; exit $$status
 
-checks: scan-shift scan-shift-bad xcheck xcheck-bad check-targets
+checks: scan-shift scan-shift-bad xcheck xcheck-bad check-targets check-frozen check-frozen-bad
 
 equivalence: $(BUILD)/place/$(DESIGN).odb
 	$(call equiv_command,$(BUILD)/equivalence,$(BUILD)/place/$(DESIGN).odb)

@@ -373,3 +373,30 @@ between FIFO entries, which repair covers.
      - 103
    * - Clock power at typical, activity 0.1 (mW)
      - 9.5
+
+Frozen floorplan
+----------------
+
+The final revision keeps the base revision's outline, pins, macro placement
+and power grid exactly. We write them once from the base floorplan with
+``make frozen-floorplan`` (``flow/freeze.tcl`` drops the standard cells and
+writes the rest as DEF), and commit the compressed result as
+``floorplan/atwater_bf_base.def.gz``. It holds the die and core, the rows and
+tracks, all 400 pin shapes (268 signal pins and the 132 met5 supply pin ends),
+the nine SRAM origins and orientations, the six soft blockages of the macro
+channels and every shape of the VPWR and VGND grid. The file is generated and
+must not be edited by hand. It is compressed without a time stamp, so an
+unchanged base floorplan writes the same bytes.
+
+The final revision's floorplan step (``flow/floorplan_frozen.tcl``) reads the
+file instead of building a floorplan, then places the taps as the base does
+and connects the supplies. Placement, clock tree, routing and the ECO stage
+then run as for the base.
+
+``make check-frozen`` compares a revision's routed layout with the reference:
+the die, each SRAM's origin and orientation, the grid's via definitions and
+every special-wire shape of both supplies, shape for shape. ``make
+check-frozen-bad`` shows it failing on a copy of the layout with the covariance
+SRAM moved one site east and on one with a VPWR met5 strap moved one track
+north. Sign-off's own frozen check holds ports, pins, pin order and outline of
+the final revision to the same reference.
