@@ -62,7 +62,7 @@ export DONT_USE_CELLS SDC_FUNC SDC_SHIFT RC_RULES_DIR RTL_FILES RTL_DEFINES
 
 include tools/tools.mk
 
-.PHONY: frozen-floorplan check-frozen check-frozen-bad all synth floorplan place cts route eco final gds signoff ci ci-bench ci-flow check-floorplan check-floorplan-bad equivalence early picture handoff checks scan-shift scan-shift-bad xcheck xcheck-bad check-targets clean FORCE
+.PHONY: views frozen-floorplan check-frozen check-frozen-bad all synth floorplan place cts route eco final gds signoff ci ci-bench ci-flow check-floorplan check-floorplan-bad equivalence early picture handoff checks scan-shift scan-shift-bad xcheck xcheck-bad check-targets clean FORCE
 FORCE:
 
 all: place
@@ -186,7 +186,7 @@ gds: $(BUILD)/final/$(DESIGN).gds
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
 SIGNOFF_FLAGS ?=
 
-signoff: gds
+signoff: gds handoff
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; $(MAKE) checks && exit $$status
 
 # CHECKS
@@ -354,7 +354,18 @@ handoff: $(CORNERS:%=$(HANDOFF)/$(DESIGN)_%.lib) $(HANDOFF)/$(DESIGN).lef
 	cp $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).v $(HANDOFF)/
 	cp $(CORNERS:%=$(BUILD)/final/$(DESIGN).%.spef) $(HANDOFF)/
 	cp $(SDC_FUNC) $(SDC_SHIFT) $(HANDOFF)/
+	cd $(HANDOFF) && sha256sum $(DESIGN).gds $(DESIGN).v $(CORNERS:%=$(DESIGN).%.spef) > SHA256SUMS
 	@ls -l $(HANDOFF)
+
+# COMMITTED VIEWS
+# The abstract, the three timing views and both modes' constraints of each
+# revision are committed in views/REVISION, and sign-off's rebuilt check
+# compares them with the ones that the run has just built.
+VIEWS := views/$(REVISION)
+
+views: handoff
+	@mkdir -p $(VIEWS)
+	cp $(HANDOFF)/$(DESIGN).lef $(CORNERS:%=$(HANDOFF)/$(DESIGN)_%.lib) $(SDC_FUNC) $(SDC_SHIFT) $(VIEWS)/
 
 clean:
 	rm -rf $(BUILD)/*
