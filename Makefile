@@ -186,7 +186,10 @@ gds: $(BUILD)/final/$(DESIGN).gds
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
 SIGNOFF_FLAGS ?=
 
-signoff: gds handoff
+SIGNOFF_INPUTS.base  :=
+SIGNOFF_INPUTS.final := $(BUILD)/frozen/reference.def
+
+signoff: gds handoff $(SIGNOFF_INPUTS.$(REVISION))
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; $(MAKE) checks && exit $$status
 
 # CHECKS
@@ -304,7 +307,7 @@ checks: scan-shift scan-shift-bad xcheck xcheck-bad check-targets check-frozen c
 equivalence: $(BUILD)/place/$(DESIGN).odb
 	$(call equiv_command,$(BUILD)/equivalence,$(BUILD)/place/$(DESIGN).odb)
 
-early: $(BUILD)/place/$(DESIGN).odb
+early: $(BUILD)/place/$(DESIGN).odb $(SIGNOFF_INPUTS.$(REVISION))
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def
 
 ci-flow: place check-floorplan check-floorplan-bad
