@@ -21,6 +21,15 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# HIERARCHY
+# The sizing builds keep every module, either closed at its borders or
+# optimized across them and then grouped back into the modules.
+if {$env(SYNTH_HIERARCHY) eq "kept"} {
+    set_keep_hierarchy -all
+} elseif {$env(SYNTH_HIERARCHY) eq "grouped"} {
+    set_keep_hierarchy -all -across
+}
+
 # DESIGN
 set defines {}
 foreach define $env(RTL_DEFINES) {
@@ -35,7 +44,11 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sd
 # BUILD
 synthesize -stages $out/stages
 write_hints $out/hints
-write_netlist -flat $out/$top.v
+if {$env(SYNTH_HIERARCHY) eq "flat"} {
+    write_netlist -flat $out/$top.v
+} else {
+    write_netlist $out/$top.v
+}
 
 # REPORTS
 report_results

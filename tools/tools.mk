@@ -8,10 +8,13 @@ EQUIV  := eqcheck
 
 # SYNTHESIS
 # The environment carries the design's settings into tools/synth.tcl.
+# $(call synth_command,FOLDER[,HIERARCHY,CONSTRAINTS]): HIERARCHY is flat
+# (the default), kept or grouped.
 synth_command = DESIGN=$(DESIGN) SYNTH_DIR=$(1) THREADS=$(THREADS) RTL_DEFINES="$(RTL_DEFINES)" \
+	SYNTH_HIERARCHY=$(if $(2),$(2),flat) \
 	SYNTH_LIBS="$(SLOW_LIBS)" TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
 	DONT_USE_CELLS="$(DONT_USE_CELLS)" RTL_FILES="$(RTL_FILES)" \
-	SDC_FUNC=$(SDC_FUNC) SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
+	SDC_FUNC=$(if $(3),$(3),$(SDC_FUNC)) SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
 	$(SYNTH) tools/synth.tcl
 
 # LAYOUT
