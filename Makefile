@@ -62,7 +62,7 @@ export DONT_USE_CELLS SDC_FUNC SDC_SHIFT RC_RULES_DIR RTL_FILES RTL_DEFINES
 
 include tools/tools.mk
 
-.PHONY: views frozen-floorplan check-frozen check-frozen-bad all synth floorplan place cts route eco final gds signoff ci ci-bench ci-flow check-floorplan check-floorplan-bad equivalence early picture handoff checks scan-shift scan-shift-bad xcheck xcheck-bad check-targets clean FORCE
+.PHONY: sizing ci-revision check-frozen-placed views frozen-floorplan check-frozen check-frozen-bad all synth floorplan place cts route eco final gds signoff ci ci-bench ci-flow check-floorplan check-floorplan-bad equivalence early picture handoff checks scan-shift scan-shift-bad xcheck xcheck-bad check-targets clean FORCE
 FORCE:
 
 all: place
@@ -100,6 +100,25 @@ $(BUILD)/synth/$(DESIGN).v: $(BUILD)/stamps/synth
 	@tools/summary.sh synth $(BUILD)/logs/synth.log
 
 synth: $(BUILD)/synth/$(DESIGN).v
+
+# SIZING
+# Two builds that keep the modules give the cells, area and flip-flops of
+# each unit (runs/sizing.csv). The crossing exceptions name registers by
+# flat path, so these builds read a copy of the constraints with the module
+# borders written as hierarchy separators.
+SIZING := $(BUILD)/sizing
+
+sizing: $(BUILD)/synth/$(DESIGN).v
+	@mkdir -p $(SIZING)
+	sed -E '/get_cells/{:a; s/(u_[a-z0-9_]*)\./\1\//; ta}' $(SDC_FUNC) > $(SIZING)/$(DESIGN)_func.sdc
+	$(call synth_command,$(SIZING)/kept,kept,$(SIZING)/$(DESIGN)_func.sdc) > $(SIZING)/kept.log 2>&1
+	$(call synth_command,$(SIZING)/grouped,grouped,$(SIZING)/$(DESIGN)_func.sdc) > $(SIZING)/grouped.log 2>&1
+	python3 scripts/unit_sizes.py --netlist $(SIZING)/kept/$(DESIGN).v \
+	    --grouped $(SIZING)/grouped/$(DESIGN).v --flat $(BUILD)/synth/$(DESIGN).v --top $(DESIGN) \
+	    --liberty $(SLOW_LIBS) \
+	    --expand u_correlator u_rls_engine u_rls_engine.u_datapath u_steering u_apb_config \
+	    > $(SIZING)/sizing.csv
+	@echo "$(SIZING)/sizing.csv written"
 
 # FLOORPLAN AND POWER GRID
 FLOORPLAN_INPUTS.base  := flow/floorplan.tcl flow/pdn.tcl
@@ -229,6 +248,9 @@ $(BUILD)/frozen/reference.def: $(FROZEN_FLOORPLAN)
 check-frozen: $(BUILD)/final/$(DESIGN).odb
 	python3 scripts/check_frozen.py $(FROZEN_FLOORPLAN) $(BUILD)/final/$(DESIGN).def
 
+check-frozen-placed: $(BUILD)/place/$(DESIGN).odb
+	python3 scripts/check_frozen.py $(FROZEN_FLOORPLAN) $(BUILD)/place/$(DESIGN).def
+
 # The check must refuse the layout with one SRAM moved a site east, and with
 # one met5 strap moved a track north.
 check-frozen-bad: $(BUILD)/final/$(DESIGN).odb
@@ -319,7 +341,16 @@ ci-flow: place check-floorplan check-floorplan-bad
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
-ci: ci-bench ci-flow equivalence early
+# Each revision gets the same steps; the final one also holds its placed
+# layout to the frozen floorplan.
+CI_REVISIONS ?= base
+CI_FLOW.base  :=
+CI_FLOW.final := check-frozen-placed
+
+ci:
+	for revision in $(CI_REVISIONS); do $(MAKE) REVISION=$$revision ci-revision || exit 1; done
+
+ci-revision: ci-bench ci-flow $(CI_FLOW.$(REVISION)) equivalence early
 
 # PICTURE
 # The routed layout's picture is committed as doc/atwater_bf.png.

@@ -56,6 +56,89 @@ Only SPC 4 is built. SPC 3 needs a realigning register that reads three words
 in four cycles, and SPC 5 needs port 0 of the sample buffers as a second read
 port. Neither is in the RTL.
 
+Cell count
+~~~~~~~~~~
+
+The synthesized base revision at SPC 4 has 42,482 standard cells of
+424,491 um2, 8,722 of them flip-flops, beside the nine SRAM macros of
+2,185,543 um2. That is 8,482 cells above the planned 34,000 and 57% of the
+ceiling of 74,000 in the specification's limits. The engine holds 55% of the
+cells, 8,966 of them in its register file, which keeps every operand of a run
+(tap sums, covariance, vectors at full accumulator width, gains, weights and
+scalars, 1,950 bits). Every other unit together stays 1,600 cells below its
+planned figure. The figures per unit below are the flat netlist's cells
+grouped by unit, which move a few hundred cells between neighbouring units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Planned
+     - Synthesized
+     - Flip-flops
+   * - ``rls_engine``
+     - 12,500
+     - 23,324
+     - 3,401
+   * - ``correlator``
+     - 9,500
+     - 9,150
+     - 2,266
+   * - ``steering``
+     - 3,000
+     - 2,877
+     - 826
+   * - ``result_output``
+     - 2,000
+     - 1,807
+     - 846
+   * - ``tap_access`` with the tap wrappers
+     - 1,200
+     - 1,337
+     - 168
+   * - ``apb_config``
+     - 2,000
+     - 1,175
+     - 384
+   * - ``command_input``
+     - 900
+     - 1,075
+     - 401
+   * - ``sample_input``
+     - 1,200
+     - 506
+     - 232
+   * - ``channel_state``
+     - 800
+     - 440
+     - 34
+   * - ``sample_buffer`` (x4)
+     - 200
+     - 128
+     - 128
+   * - Other wrappers and top level
+     -
+     - 663
+     - 36
+   * - Total
+     - 33,300
+     - 42,482
+     - 8,722
+
+Only the correlator's lanes (wipe-off, lane sums, both NCOs, code generator,
+5,516 cells at SPC 4) and the per-channel flags scale with SPC. Scaled from
+the SPC-4 units, with the realigning register of SPC 3 and the second read
+port of SPC 5 added, SPC 3 comes to about 41,800 cells and SPC 5 to about
+45,100, each within about 700 cells (run 011). SPC 3 is nearer 34,000 than SPC
+4 by about 700 cells, which is no more than that uncertainty, and SPC 5 is
+farther. No accepted SPC comes near 34,000, because the excess over the plan is
+in the engine, which does not scale with SPC.
+
+The engine's epoch queue has 32 slots for 24 channels, so 96 of its flip-flops
+(slots 24 to 31 of the entries and of the queued, overrun, restart and start
+count flags) hold their reset value and serve no function. They stay, because
+removing them changes the signed-off base netlist under the RTL freeze.
+
 Units
 -----
 

@@ -9,3 +9,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizati
 008-signoff-open,2026-12-23,a9a7d9b,signoff (whole run),0.618,0.000,0.066,229,0,541467,43.7,14.5
 009-clock-plan,2026-12-23,uncommitted,route (sign-off timing),0.929,0.000,0.093,150,0,540004,43.7,14.4
 010-signoff-clock-plan,2026-12-23,3e62ae9,signoff (whole run),0.929,0.000,0.093,150,0,540004,43.7,14.4
+011-sizing,2026-12-23,b9610b3,synth (flat and two hierarchical builds),,,,,,424491,,
