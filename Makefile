@@ -62,7 +62,7 @@ export DONT_USE_CELLS SDC_FUNC SDC_SHIFT RC_RULES_DIR RTL_FILES RTL_DEFINES
 
 include tools/tools.mk
 
-.PHONY: sizing ci-revision check-frozen-placed views frozen-floorplan check-frozen check-frozen-bad all synth floorplan place cts route eco final gds signoff ci ci-bench ci-flow check-floorplan check-floorplan-bad equivalence early picture handoff checks scan-shift scan-shift-bad xcheck xcheck-bad check-targets clean FORCE
+.PHONY: pin-table sizing ci-revision check-frozen-placed views frozen-floorplan check-frozen check-frozen-bad all synth floorplan place cts route eco final gds signoff ci ci-bench ci-flow check-floorplan check-floorplan-bad equivalence early picture handoff checks scan-shift scan-shift-bad xcheck xcheck-bad check-targets clean FORCE
 FORCE:
 
 all: place
@@ -228,6 +228,12 @@ check-floorplan-bad: $(BUILD)/place/$(DESIGN).odb
 	    echo "the floorplan check passed a pin on the north edge"; exit 1; fi
 	@grep -q "FAIL  signal pins off the south edge" $(BUILD)/reports/floorplan_bad.txt
 	@echo "the floorplan check refused a signal pin on the north edge, as it must"
+
+# PIN TABLE
+# The integration notes include doc/atwater_bf_pins.csv, which is written from
+# the committed abstract. Both revisions have the same pins.
+pin-table: views/base/$(DESIGN).lef
+	python3 scripts/pin_table.py $< > doc/$(DESIGN)_pins.csv
 
 # FROZEN FLOORPLAN
 # The base revision's floorplan is written without its standard cells and
