@@ -32,6 +32,10 @@ equiv_command = SYNTH=$(SYNTH) PNR=$(PNR) SYNTH_DIR=$(BUILD)/synth PLACED_DB=$(2
 	tools/eqcheck_job.sh $(1) > $(BUILD)/logs/eqcheck_job.log 2>&1 \
 	&& cd $$(cd $(1) && pwd -P) && $(EQUIV) --config job.yaml
 
+# $(call netlist_equiv_command,FOLDER,REFERENCE,NETLIST) proves two
+# synthesized netlists equal.
+netlist_equiv_command = tools/eqcheck_netlists.sh $(1) $(2) $(3)
+
 # SIMULATION
 # $(call sim_command,TOP,FILES AND PLUSARGS,LOG) runs in four states from X
 # and exits non-zero on $error, $fatal or a failed assertion. The kit's cell
