@@ -62,7 +62,7 @@ export DONT_USE_CELLS SDC_FUNC SDC_SHIFT RC_RULES_DIR RTL_FILES RTL_DEFINES
 
 include tools/tools.mk
 
-.PHONY: pin-table sizing ci-revision check-frozen-placed views frozen-floorplan check-frozen check-frozen-bad all synth floorplan place cts route eco final gds signoff ci ci-bench ci-flow check-floorplan check-floorplan-bad equivalence early picture handoff checks scan-shift scan-shift-bad xcheck xcheck-bad check-targets clean FORCE
+.PHONY: equivalence-signed-off equivalence-signed-off-bad pin-table sizing ci-revision check-frozen-placed views frozen-floorplan check-frozen check-frozen-bad all synth floorplan place cts route eco final gds signoff ci ci-bench ci-flow check-floorplan check-floorplan-bad equivalence early picture handoff checks scan-shift scan-shift-bad xcheck xcheck-bad check-targets clean FORCE
 FORCE:
 
 all: place
@@ -330,10 +330,40 @@ check-targets: $(BUILD)/final/$(DESIGN).odb
 	    openroad -threads 2 -exit -no_splash scripts/check_targets.tcl > $(BUILD)/checks/targets.log 2>&1; \
 	    status=$$?; grep -v "^\[INFO" $(BUILD)/checks/targets.log; exit $$status
 
-checks: scan-shift scan-shift-bad xcheck xcheck-bad check-targets check-frozen check-frozen-bad
+CHECKS.base  := equivalence-signed-off equivalence-signed-off-bad
+CHECKS.final :=
+
+checks: scan-shift scan-shift-bad xcheck xcheck-bad check-targets check-frozen check-frozen-bad $(CHECKS.$(REVISION))
 
 equivalence: $(BUILD)/place/$(DESIGN).odb
 	$(call equiv_command,$(BUILD)/equivalence,$(BUILD)/place/$(DESIGN).odb)
+
+# SIGNED-OFF BASE
+# The base revision's synthesized netlist must stay equal to the one of its
+# signed-off run (run 012). The sources of that commit are synthesized again
+# in the build folder, and the checker proves both netlists equal. The check
+# must refuse a copy of the netlist with one gate changed.
+SIGNED_OFF_BASE := fd3db32
+SIGNED_OFF      := $(BUILD)/signed_off
+
+$(SIGNED_OFF)/build/synth/$(DESIGN).v:
+	@test "$(REVISION)" = base || { echo "the signed-off netlist is the base revision's"; exit 1; }
+	rm -rf $(SIGNED_OFF) && mkdir -p $(SIGNED_OFF)/source
+	git archive $(SIGNED_OFF_BASE) | tar -x -C $(SIGNED_OFF)/source
+	$(MAKE) -C $(SIGNED_OFF)/source synth BUILD=$(abspath $(SIGNED_OFF))/build THREADS=$(THREADS) > $(SIGNED_OFF)/synth.log 2>&1
+
+equivalence-signed-off: $(BUILD)/synth/$(DESIGN).v $(SIGNED_OFF)/build/synth/$(DESIGN).v
+	sha256sum $(SIGNED_OFF)/build/synth/$(DESIGN).v $(BUILD)/synth/$(DESIGN).v
+	$(call netlist_equiv_command,$(SIGNED_OFF)/equivalence,$(SIGNED_OFF)/build/synth/$(DESIGN).v,$(BUILD)/synth/$(DESIGN).v)
+
+equivalence-signed-off-bad: $(BUILD)/synth/$(DESIGN).v $(SIGNED_OFF)/build/synth/$(DESIGN).v
+	@mkdir -p $(SIGNED_OFF)/bad
+	sed '0,/sky130_fd_sc_hd__and2_1 /s//sky130_fd_sc_hd__or2_1 /' $(BUILD)/synth/$(DESIGN).v > $(SIGNED_OFF)/bad/$(DESIGN).v
+	@! cmp -s $(BUILD)/synth/$(DESIGN).v $(SIGNED_OFF)/bad/$(DESIGN).v || { echo "no gate to change"; exit 1; }
+	@if $(call netlist_equiv_command,$(SIGNED_OFF)/bad_equivalence,$(SIGNED_OFF)/build/synth/$(DESIGN).v,$(SIGNED_OFF)/bad/$(DESIGN).v) \
+	    > $(SIGNED_OFF)/bad.txt 2>&1; then echo "the netlist check passed a changed gate"; exit 1; fi
+	@grep -qE "Verdict: (NOT EQUIVALENT|INCONCLUSIVE .*differs)" $(SIGNED_OFF)/bad_equivalence/run.log
+	@echo "the netlist check refused a netlist with one gate changed, as it must"
 
 early: $(BUILD)/place/$(DESIGN).odb $(SIGNOFF_INPUTS.$(REVISION))
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def
