@@ -4,7 +4,8 @@ Atwater-BF design review
 The plan was checked before design work against the requirements alone. Each
 case below was worked through the plan step by step and showed a fault, and
 the fixes are in the specification. A second reading of the plan found the
-cases S1 to S5.
+cases S1 to S5, and the review of the final revision's plan the cases F1 to
+F8.
 
 The last column names the testbench run (``+test=NAME``) or the flow run that
 covers the case. Where it is still open, the row says so.
@@ -194,3 +195,109 @@ Second review
        registers without reset that change only with no handshake outstanding.
      - Bench ``resets``: ``presetn`` during a write that the core is capturing,
        and ``rst_n`` during a read.
+
+Review of the final revision
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - The receiver holds ``res_ready`` low for about 1.1 ms. A queued
+       channel's run then starts within about 25 cycles of that channel's
+       next wrap. It reads a mixed snapshot under the older header, or the
+       newer epoch with the older one lost, with no overrun flag, and the
+       newer epoch is delivered a second time.
+     - serious
+     - No RTL change, because the base netlist is signed off and the final
+       revision keeps its queue. The interface document bounds ``res_ready``
+       low to 60,000 cycles in any 81,840. The specification derives that a
+       run then reads its epoch about 13,000 cycles before the next closing,
+       which comes at least 77,863 cycles after ``epoch_valid`` and not
+       81,840. Beyond the bound, and around a ``START``, whose first closing
+       can come 3,953 cycles after the previous epoch, the failure stays a
+       known limit of both revisions.
+     - Bench ``result_stream``: ``res_ready`` low for 60,000 of every 81,840
+       cycles with all channels tracking, every epoch delivered once and no
+       overrun counted.
+   * - F2
+     - All 24 channels wrap in group 106. Each final run waits 8 cycles for
+       its tap reads and takes 173 cycles, more than a slot, so the latency
+       rises to 197 cycles and the last result leaves 4,107 cycles after the
+       first epoch, not 4,100. The 8-cycle wait occurs in groups 106 to 127,
+       not in the last 15. The stated maxima of all waits added up to 227
+       cycles.
+     - minor
+     - Figures and group range corrected, with a table of the aligned case by
+       wrap group. The load step waits for the later of its tap and state
+       reads, steering and the channel-state writes add nothing, so a run
+       that starts with the engine idle is within 176 cycles (base) or 190
+       (final) of its epoch.
+     - Bench ``latency``: all 24 channels aligned in group 106, results 190,
+       193 and 196 cycles and then 197 after their epochs, the last 4,107
+       cycles after channel 0's epoch. Unit bench ``engine_tb``: 163 cycles
+       from ``epoch_valid``.
+   * - F3
+     - ``START`` in 16 consecutive windows with no result. The first result
+       after them carries the start count of the last delivered result, with
+       the stored flag set and no overrun, so header bit 0 is set and the
+       frequency comes from an unrelated prompt.
+     - minor
+     - In the final revision the stored flag is cleared when the correlator
+       takes a start of the channel, and a run that sees a start does not set
+       it. The first result after any start has bit 0 clear.
+     - Bench ``resets``: a channel brought back to its kept start count by 16
+       starts, its next result with bit 0 clear. Unit bench ``engine_tb``:
+       starts between runs and around a run's header.
+   * - F4
+     - ``COVARIANCE_RESET`` at epoch k. A jammer dominates the prompt of run k
+       while the previous prompt is the nulled beam, and bit 0 is set. After
+       the covariance limit, bit 52 marks run k - 1 and run k starts from the
+       reset state with no mark.
+     - minor
+     - Bit 0 is cleared in the run that applies a covariance reset and in the
+       channel's run after a result that reached the limit. The limit flag is
+       a register for each channel in ``rls_engine``, with no memory word.
+     - Bench ``covariance_limit``: the result after each limit and the run
+       that applies a commanded reset with bit 0 clear. Unit bench
+       ``engine_tb``.
+   * - F5
+     - The engine section gave steering 59 cycles and the vector by cycle 65,
+       the steering section 71 cycles, which puts the vector at cycle 77.
+     - minor
+     - The bound is stated once, as 71, in the Steering section. The engine
+       section shows that the weight step never waits for the vector, also
+       when the engine's first reads wait.
+     - Bench ``steering``: line-of-sight commands during the steering reads,
+       every timed result within 190 cycles.
+   * - F6
+     - The channel-state word table listed word 11 as unused, and the
+       Memories table left out the covariance scale that the engine keeps
+       there.
+     - minor
+     - Word 11 is listed as the scale, written by the engine.
+     - Unit bench ``engine_tb``: word 11 checked after each channel's runs.
+   * - F7
+     - A channel wraps in group 0 and its weight writes meet the next
+       channel's fetch reads. Whether these writes stall the program was not
+       stated, so the capture and push cycles could not be predicted.
+     - minor
+     - Stated from the RTL: the writes are posted, the program never waits
+       for them, and only the run's end waits for their grants, which come by
+       cycle 147. The model grants them the same way.
+     - Bench ``latency``: a channel wrapping in group 0, latency 182 cycles.
+       Unit bench ``engine_tb``: random channel-state grants.
+   * - F8
+     - The floorplan's clock-tree section gives only the base revision's
+       figures. The final revision has 16 FIFO entry gates (27 in all), 1,024
+       FIFO registers and the discriminator registers on the engine's branch.
+     - minor
+     - Not changed yet: the figures come from the final revision's layout and
+       are added with it.
+     - Clock-tree run of the final revision.

@@ -6,7 +6,8 @@ channel's inverse covariance ``P`` by recursive least squares with the prompt
 sums of the four elements as the snapshot, forms minimum-variance weights
 toward the steering vector from the updated ``P``, combines the early, prompt
 and late sums with them, writes the weights to the channel state and pushes a
-three-beat result.
+result of three beats, or four in the final revision, whose discriminators are
+described in the next section.
 
 The datapath does one complex multiply-accumulate a cycle. Its operands are a
 32-bit complex value ``A`` and an 18-bit complex value ``B``, and its four real
@@ -101,8 +102,14 @@ own run is queued normally.
 A run sends its first reads in the cycle after ``epoch_valid`` when the engine
 is idle and its queue empty. Otherwise the next channel leaves the queue in the
 cycle after the previous run ends, and its reads follow one cycle later. A run
-without waits occupies the engine for 151 cycles, so 24 aligned epochs take
-3,624 cycles.
+without waits occupies the engine for 151 cycles in the base revision and 165
+in the final one, so 24 epochs that queue at once take 3,624 or 3,960 cycles.
+With aligned channels, whose epochs close one slot (170 cycles) apart, a base
+run always ends before the next channel's ``epoch_valid``, even with the
+8-cycle tap wait of an idle start. A final run with that wait takes 173
+cycles, so for wraps in groups 106 to 127 the runs of aligned channels fall 3
+cycles a slot behind until their wait drops to 5 cycles. The resulting
+figures are in Schedule.
 
 A core reset empties the queue, clears every flag and count and abandons a run
 in progress. That run may leave part of its covariance and channel-state words
@@ -129,7 +136,9 @@ The inverse covariance is held as an integer matrix ``M`` and a positive
 scale ``Q``, with ``P = M / Q`` in units of tap sums to the power -2. ``M`` is
 Hermitian, and its upper triangle is stored in the channel's 16 words of
 ``u_covariance``. The scale needs a word of its own, and it is kept in
-channel-state word 11, which no other unit uses.
+channel-state word 11, which no other unit uses. The final revision also keeps
+each channel's last combined prompt in ``u_covariance``, in word ``{4'b1111,
+channel}`` (see Discriminators).
 
 .. list-table:: Covariance words of one channel
    :header-rows: 1
@@ -344,8 +353,9 @@ Results
 
 The weights go to channel-state words 12 to 15 (element ``e`` in word ``12 +
 e``, real part in bits 31 to 16 and imaginary part in bits 15 to 0), and the
-stored scale to word 11, in the same run. The result has three beats, in the
-layout of the interface document's Results section.
+stored scale to word 11, in the same run. The result has three beats, or four
+in the final revision, in the layout of the interface document's Results
+section.
 
 .. list-table:: Header fields
    :header-rows: 1
@@ -455,40 +465,202 @@ So the last beat is pushed 149 cycles after ``epoch_valid``, and the weights
 are written by cycle 140. Tap access raises ``epoch_valid`` 17 cycles after the
 correlator's epoch (Tap access timing in the Correlator section), so the base
 revision pushes its last beat 166 cycles after the epoch. The result FIFO's own
-cycles to the pins come on top of that. This leaves about 50 cycles of the
-specification's 220-cycle bound for the final revision's 40 cycles of
-discriminators.
+two cycles to the pins come on top of that.
+
+The final revision runs the same program up to the combine and adds the steps
+below, whose resources are listed in the Discriminators section. Its output
+step waits for the fourth beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - Step
+     - Cycles
+     - Work
+   * - Prompt read
+     - 20, 22
+     - Covariance read of the stored prompt in 20, when the channel has one,
+       and ``P'`` in 22
+   * - Previous phase
+     - 23 to 40
+     - CORDIC on ``P'``, beside the gain and update steps
+   * - Envelopes
+     - 141 to 150
+     - ``env(E)`` in 141 and 142, ``env(L)`` in 149 and 150
+   * - Power
+     - 146 to 151
+     - One product ``P P*`` issued in 146, formatted in 151
+   * - Prompt write
+     - 146
+     - ``P`` to the prompt word
+   * - Phase and frequency
+     - 145 to 162
+     - CORDIC on ``P``, the frequency in 162
+   * - Code discriminator
+     - 151 to 161
+     - Sum and difference, shift, eight cycles of division, rounding
+   * - Output
+     - 137 to 163
+     - Weights to words 12 to 15 in 137 to 140, beats pushed in 160, 161,
+       162 and 163
+
+The final revision therefore pushes its last beat 163 cycles after
+``epoch_valid`` and 180 cycles after the epoch, 14 cycles later than the base.
+It adds no access to a shared port and so no wait. With the result FIFO's two
+cycles to the pins, a run without waits gives 168 cycles in the base revision
+and 182 in the final one. The worst wait of a run that starts with the engine
+idle is 8 cycles (see Waits), which gives the 176 cycles that the testbench
+measured for the base revision (``FIGURE engine_latency_cycles``) and 190 for
+the final revision, 30 cycles inside the specification's 220-cycle bound.
+
+With all 24 channels aligned the base revision's last result leaves 4,086
+cycles after the first channel's epoch, as measured. In the final revision the
+figures depend on the group in which the channels wrap, because from group 106
+on the runs take 173 cycles and fall behind the slots (see Epoch queue):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrap group
+     - Latency of each result to the pins
+     - Last result after the first epoch
+   * - 0 to 105
+     - 182
+     - 4,092
+   * - 106
+     - 190, 193, 196, then 197 from channel 3 on
+     - 4,107
+   * - 107 to 112
+     - 190 for channel 0, then at most 196 (group 107) down to 191 (group 112)
+     - 4,106 down to 4,101
+   * - 113 to 127
+     - 190
+     - 4,100
+
+A simulation of the group-106 case on the final revision's RTL gave exactly
+that row. Every figure stays inside the 220-cycle bound and the 8,184 cycles
+of the navigation filter's window.
 
 Waits
 ~~~~~
 
-The engine has second priority on the channel-state and tap ports, and each
-wait adds its cycles to the latency above.
+The engine has second priority on the channel-state and tap ports. A wait of
+the load step moves every later step of the program, a wait for the steering
+vector every step from the weight direction on, and a wait for FIFO space only
+the pushes and the end of the run. Channel-state writes never stall the
+program.
 
 * Tap reads. Tap access uses the port for at most 16 consecutive cycles (a
-  sequence with reads) and the worst burst around an epoch is a closing
-  followed by the dump of the same channel (16 cycles, one free cycle, then 8).
-  The eight reads therefore wait at most 24 cycles. When the wrap falls in one
-  of the last 15 groups of a window, the dump of the same channel runs right
-  after the closing, and the run's reads wait 8 cycles.
-* Channel-state reads and writes. The engine uses the port in groups of at
-  most four accesses (the four reads, word 11, words 12 to 15) with free cycles
-  between the groups. The correlator holds the port for at most seven
-  consecutive cycles, so each group waits at most 7 cycles, and the correlator
-  and the engine together never hold the port for more than the 11
-  consecutive cycles that steering allows.
+  sequence with reads). A run that starts with the engine idle reads right
+  after its own closing and can meet only the dump of the same window, which
+  writes in eight consecutive cycles from slot cycle 151, or from the cycle
+  after the closing ends when that is later. Its reads then wait 8 cycles when
+  the wrap falls in groups 106 to 127 of the window (22 groups), and not at all
+  in groups 0 to 105. A queued run can meet another channel's closing followed
+  by the dump of that channel (16 cycles, one free cycle, then 8), so its reads
+  wait at most 24 cycles.
+* Channel-state reads. The correlator holds the port for at most seven
+  consecutive cycles, so the four reads (words 10, 0, 9 and 11) wait at most 7
+  cycles. The program starts only when the eighth tap word is in, which is
+  four cycles after the fourth state word without waits, so a wait of the
+  state reads moves the program only by what exceeds 4 cycles.
 * Steering. The weight-direction step waits until ``steer_valid`` has been high
   for a cycle with a tag equal to ``{channel, word 10 bits 3 to 0, word 10 bits
   15 to 8}``. While it waits, a vector with another tag is discarded with
-  ``steer_taken``. The request goes out in cycle 6 and steering needs at most
-  59 cycles, so the vector is there by cycle 65, long before the step is due in
-  cycle 81. The vector is taken in cycle 105, after the last product that reads
-  it.
+  ``steer_taken``. The request goes out in cycle 6, so with the Steering
+  section's bound the vector is valid by cycle 77, and the step, decoded in
+  cycle 80 and issued in 81, finds it. A wait of the reads of words 10 and 0
+  moves the request by its whole length and the step only by what exceeds 4
+  cycles, so up to 2 cycles of it leave the step in time. A longer wait comes
+  only from the correlator's fetch reads or its write-back, after which the
+  correlator leaves the port free for at least 12 cycles, so steering's reads
+  then wait only for a line-of-sight pair and the vector comes within 37 + 12
+  cycles of the request. The step therefore never waits for steering. The
+  vector is taken in cycle 105, after the last product that reads it.
+* Channel-state writes. Word 11 is requested in cycle 75 and words 12 to 15
+  from cycle 137. The writes are posted: the program goes on while they wait,
+  and only the end of the run waits for their grants. Each group waits at most
+  7 cycles, so the last write is granted by cycle 147, before the run ends (in
+  cycle 150 in the base revision and 164 in the final one). A write wait
+  therefore moves no capture, push or end. The correlator and the engine
+  together never hold the port for more than the 11 consecutive cycles that
+  steering allows.
 * Result FIFO. The header is pushed only when ``result_space`` was at least 3
-  in the cycle before, and the three beats then go in consecutive cycles.
+  (4 in the final revision) in the cycle before, and the beats then go in
+  consecutive cycles.
 
-A run ends when its last beat is pushed and its channel-state writes are
-granted.
+The run ends in the cycle after its last beat is pushed, once its channel-state
+writes are granted.
+
+The load step waits for the later of its tap and state reads, so in one run
+these waits do not add. For a run that starts with the engine idle the load
+waits at most 8 cycles (the tap wait, against at most 3 from the state reads),
+steering and the writes add nothing, and the latency to the pins is at most 176
+cycles in the base revision and 190 in the final one. A queued run waits in
+addition for the runs ahead of it, which is contention and outside the
+220-cycle bound, and its own load waits at most 24 cycles.
+
+Result back-pressure
+~~~~~~~~~~~~~~~~~~~~
+
+A run waits at its output step until the result FIFO has room, so a receiver
+that holds ``res_ready`` low stops the engine, and the epoch queue then holds
+its channels. A queued channel's sums stay in the tap memories only until that
+channel's next closing. The interface document therefore limits ``res_ready``
+low to 60,000 cycles in any interval of 81,840 cycles (one nominal epoch), and
+we derive here that this keeps every run ahead of its channel's next closing.
+
+* A run leaves the queue after at most 24 other runs, the one in progress and
+  at most 23 queued, since each channel is queued once. Without back-pressure
+  a run takes at most 165 + 24 = 189 cycles from one take to the next, and a
+  released FIFO lets the engine push about 5 cycles after ``res_ready`` rises.
+  We count 200 cycles a run.
+* Each cycle with ``res_ready`` low delays the engine by at most one cycle.
+* A queued run therefore leaves the queue at most 24 x 200 + 60,000 = 64,800
+  cycles after its ``epoch_valid``, and its last tap read is granted at most 32
+  cycles later (8 reads and the 24-cycle wait).
+* The correlator processes the wrapping sample ``i`` of a window ``8 (511 - i)
+  + floor(i / 4)`` cycles plus a constant after its strobe, a spread of 3,961
+  cycles over the window. Two epochs of a running channel ``N`` samples apart
+  are therefore processed at least ``8 N - 3,961`` cycles apart, which is
+  77,879 cycles for the nominal 10,230 samples, not 81,840. The next closing
+  writes the epoch record one cycle after its epoch, so at least 77,879 - 17 +
+  1 = 77,863 cycles after the previous ``epoch_valid``.
+
+So every run has read its epoch about 13,000 cycles before the channel's next
+closing, and the margin holds for code rates up to 18% above the nominal 0.1
+chip per sample. Within the bound no ``epoch_valid`` of a running channel meets
+that channel in the queue, so no overrun occurs.
+
+A ``START`` shortens the interval. The epoch closed before the start's mark is
+delivered, and the start's first closing can come one window later, 3,953
+cycles after that epoch's ``epoch_valid``. Without back-pressure a queued run
+leaves the queue at most 572 cycles after its ``epoch_valid``: 189 - 170 = 19
+cycles for each of at most 23 runs ahead, whose epochs came at least a slot
+apart, and 135 cycles for one shift of the wrap group. A stall of more than
+about 3,200 cycles around a ``START`` can therefore reach the failure below.
+The 60,000-cycle bound does not cover that case, and the interface document
+asks the receiver for at most about 3,000 cycles there.
+
+Beyond the bound a run can leave the queue in the cycles around its channel's
+next closing, from 7 cycles before the epoch to 17 cycles after it (after a
+restart closing, from the epoch to 10 cycles after it):
+
+* If its reads straddle the closing, the result mixes the tap words of the two
+  epochs under one header, and its rank-one update is written to the
+  covariance memory.
+* If it reads the newer epoch whole, the older epoch is lost without an
+  overrun flag and without a count in ``RESULT_OVERRUNS``.
+* In both cases the channel has left the queue by its next ``epoch_valid``,
+  which queues it again without an overrun, and a second run
+  delivers the newer epoch once more. In the final revision the first result
+  then has header bit 0 set and a frequency over two epochs, and the second has
+  bit 0 set and a frequency near 0.
+
+This is a known limit of both revisions. When the run leaves the queue later
+than that, the channel is still queued at its next ``epoch_valid``, and the
+overrun is flagged as the interface document's Ordering table says.
 
 Accuracy
 ~~~~~~~~

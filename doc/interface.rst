@@ -201,9 +201,33 @@ Results
 -------
 
 A result is three beats in order: the header, then the early and prompt
-combination, then the late combination. A beat is taken in a cycle with
+combination, then the late combination. In the final revision a fourth beat
+follows with the channel's discriminators. A beat is taken in a cycle with
 ``res_valid`` and ``res_ready`` both high. Results leave in the order in which
 the engine finished them, and a result is never interleaved with another.
+
+The block buffers four results, 12 beats in the base revision and 16 in the
+final one, and the engine starts a result only when the buffer has room for
+all of its beats. A reader tells the revisions apart by the ``ID`` register
+(revision 1 or 2) and by header bit 1, which is set in every result of the
+final revision.
+
+The receiver must hold ``res_ready`` low for at most 60,000 ``clk`` cycles in
+any interval of 81,840 cycles (one nominal epoch). Within this bound the
+engine takes every epoch of a running channel before that channel's next
+closing, so every epoch is delivered once and in order and none is overrun
+(derived in the specification's Result back-pressure section). A ``START``
+brings the channel's next closing much closer, so from 8,000 cycles before a
+``START`` until the channel's first result after it the receiver should hold
+``res_ready`` low for at most about 3,000 cycles in all. That figure is an
+estimate, not a proven bound.
+
+Beyond the bound a channel's run can start while that channel's next epoch is
+closing. Its result then either mixes the sums of the two epochs under one
+header, or carries the newer epoch while the older one is lost with no overrun
+flag and no count in ``RESULT_OVERRUNS``. In both cases the newer epoch is
+delivered a second time by the next run of the channel. This is a known limit
+of both revisions.
 
 .. list-table:: Beat 0, header
    :header-rows: 1
@@ -230,10 +254,14 @@ the engine finished them, and a result is never interleaved with another.
      - index of the wrapping sample in its window
    * - 17:2
      - code chip fraction of the wrapping sample, 16 most significant bits
-   * - 1:0
-     - zero
+   * - 1
+     - discriminator beat: 1 in the final revision, whose beat 3 follows; 0 in
+       the base revision
+   * - 0
+     - frequency valid (final revision): beat 3 carries the change of phase
+       since the channel's previous result; 0 in the base revision
 
-.. list-table:: Beats 1 and 2
+.. list-table:: Beats 1 to 3
    :header-rows: 1
 
    * - Beat
@@ -251,9 +279,40 @@ the engine finished them, and a result is never interleaved with another.
      - late, imaginary
      - weight normalization
      -
+   * - 3 (final revision)
+     - code discriminator
+     - carrier phase
+     - frequency
+     - prompt power
 
 The combined values and the normalization are defined in the specification's
-RLS engine section.
+RLS engine section, and the discriminators in its Discriminators section.
+
+.. list-table:: Beat 3 fields
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Field
+     - Format and special values
+   * - code discriminator
+     - ``(|E| - |L|) / (|E| + |L|)`` with envelopes estimated by
+       alpha-max-plus-beta-min, signed, 2^-14 units, -16384 to 16384.
+       -32768 when early and late are both 0.
+   * - carrier phase
+     - Angle of the combined prompt, signed, turns times 2^16. -180 degrees
+       reads as -32768. 0 when the prompt is 0.
+   * - frequency
+     - Change of the prompt's phase since the channel's previous result,
+       signed, turns per epoch times 2^16, wrapping at half a turn. 0 when
+       header bit 0 is clear, which is the case for the first result after a
+       start is taken (whatever its start count), the first after ``rst_n``,
+       a result with the overrun flag, the result of a run that applies a
+       covariance reset, the result after one that reached the covariance
+       limit, and a result whose prompt or previous prompt is 0.
+   * - prompt power
+     - ``Pr^2 + Pi^2`` of the combined prompt as bfloat16 (the upper 16 bits
+       of an IEEE single, rounded toward zero), in tap sums squared. 0 only
+       when the prompt is 0.
 
 APB registers
 -------------
@@ -276,8 +335,9 @@ core reset returns them to their reset values and an APB reset does not.
    * - 0x000
      - ``ID``
      - RO
-     - 0x41420001
-     - Block and revision (1 for the base revision)
+     - 0x41420001 (base), 0x41420002 (final)
+     - ``[31:16]`` block, 0x4142. ``[15:0]`` revision, 1 for the base
+       revision and 2 for the final one
    * - 0x004
      - ``SAMPLE_DROPS``
      - RO
@@ -367,6 +427,17 @@ as follows.
      - The engine takes channels in the order in which their epochs became
        ready. A channel whose previous epoch was not yet taken keeps its place,
        its sums are overwritten, and its next result is flagged as overrun.
+       With ``res_ready`` within the bound of Results this does not happen to
+       a running channel.
+   * - ``res_ready`` low beyond the bound of Results
+     - A run that starts within about 25 cycles of its channel's next epoch
+       gives a result with mixed sums, or loses the older epoch without an
+       overrun flag, and the newer epoch is delivered twice. Known limit of
+       both revisions.
+   * - ``START`` against the engine's run of that channel (final revision)
+     - A start taken by the correlator before the run's header is pushed
+       clears the channel's stored prompt, so that result and the first
+       result of the new start have header bit 0 clear.
    * - Two sample strobes closer than eight cycles
      - The second is dropped and counted. The window is not shifted.
    * - Result FIFO full

@@ -6,7 +6,10 @@ four-element GPS L1 C/A receiver. It takes 4-bit I/Q samples from four antenna
 elements, correlates them for every tracked channel, and at every 1 ms code
 epoch forms minimum-variance weights toward each satellite and returns the
 combined early, prompt and late correlations to the navigation processor. It is
-one flat block, ``atwater_bf``, on sky130hd with nine sky130 SRAM macros.
+one flat block, ``atwater_bf``, on sky130hd with nine sky130 SRAM macros. The
+final revision also returns four discriminators of each channel. One source
+tree builds both revisions: the Verilog define ``FINAL_REVISION`` selects the
+final one, and without it the design is the base revision.
 
 The ports, commands, result beats and APB registers are in the Atwater-BF
 interface document. This document gives the units, their timing and formats,
@@ -168,9 +171,11 @@ Units
        sine and cosine
    * - ``rls_engine``
      - Epoch queue, complex multiply-accumulate datapath, reciprocal, register
-       file, sequencer, covariance memory access, result formatting
+       file, sequencer, covariance memory access, result formatting, and in the
+       final revision the discriminators (``engine_discriminator``)
    * - ``result_output``
-     - Four-result FIFO and the output register of the result stream
+     - Four-result FIFO (12 beats, or 16 in the final revision) and the output
+       register of the result stream
    * - ``command_input``
      - Skid buffer, command queue and decoder, pending marks, attitude rows
    * - ``apb_config``
@@ -197,10 +202,12 @@ Memories
      - Running and last-epoch sums of one tap
    * - ``u_channel_state``
      - ``sky130_sram_2kbyte_1rw1r_32x512_8``
-     - NCOs, code state, start word, line of sight, epoch record, weights
+     - NCOs, code state, start word, line of sight, epoch record, covariance
+       scale, weights
    * - ``u_covariance``
      - ``sky130_sram_2kbyte_1rw1r_32x512_8``
-     - Inverse covariance of each channel
+     - Inverse covariance of each channel, and in the final revision the last
+       combined prompt of each channel in word ``{4'b1111, channel}``
 
 Every wrapper registers read data at the rising edge after the macro drives it,
 with nothing in front of the register. A read requested in cycle ``t`` is
@@ -267,8 +274,9 @@ Sample buffer word ``{bank, index[8:2]}`` holds samples ``index`` to ``index +
        ``[15:8]`` epoch count, ``[3:0]`` start count
      - correlator
    * - 11
-     - Unused
-     -
+     - Scale of the inverse covariance: ``[31:23]`` exponent, ``[22:0]``
+       fraction (see RLS engine, Stored state)
+     - engine
    * - 12 to 15
      - Weight of element ``e`` (word ``12 + e``): ``[31:16]`` real,
        ``[15:0]`` imaginary
@@ -373,6 +381,8 @@ cycles, and tap access leaves the port free whenever it has no work.
 .. include:: steering.rst
 
 .. include:: engine.rst
+
+.. include:: discriminators.rst
 
 Clocks, resets and modes
 ------------------------

@@ -204,9 +204,8 @@ cycles. The correlator and the engine must never hold the channel-state port
 for more than 11 consecutive cycles. Each read then waits at most 11 cycles
 behind them. The first read can also wait for a line-of-sight pair of the
 command input that has already written word 7, which needs at most 12 more
-cycles to write word 8. The latency is therefore at most 71 cycles. The engine
-takes the vector no earlier than 74 cycles after its request, so the wait
-costs it nothing.
+cycles to write word 8. The latency is therefore at most 71 cycles. The RLS
+engine section's Waits shows that its weight step never waits for the vector.
 
 Attitude matrix
 ~~~~~~~~~~~~~~~
