@@ -16,7 +16,9 @@ Scenario
 Commands and registers
     ``command_beat`` and the ``*_beat`` helpers encode commands as the
     interface document lays them out. ``RESET_VALUES`` and ``WRITABLE`` give
-    the APB registers' reset values and writable bits.
+    the APB registers' reset values and writable bits, and
+    ``reset_values(revision)`` the reset values of one revision (``ID``
+    differs).
 
 Timing
     ``Timeline(origin, offset)`` maps samples, windows, slots and epochs of one
@@ -25,13 +27,16 @@ Timing
     ``origin + offset + 8 n``.
 
 Chain
-    ``Chain(samples, timeline, windows)`` takes timed commands
+    ``Chain(samples, timeline, windows, revision=BASE)`` takes timed commands
     (``command(cycle, beat)``), APB writes (``apb_write``) and stretches of
     ``res_ready`` low or random (``stall``), and ``run()`` returns a list of
     ``Result``: channel, the three beats, the epoch, ``epoch_valid``, engine
     start, start-count check and end cycles, window count and index, and
     whether the result was free of contention. ``overruns`` and
-    ``command_errors`` give the expected counters. A case that puts a request
+    ``command_errors`` give the expected counters. With ``revision=FINAL``
+    every result has the final revision's four beats, with its timing and its
+    16-beat result FIFO, and ``Result.discriminators`` holds the fields of
+    beat 3; with ``BASE`` the chain is the base revision's. A case that puts a request
     where the documents leave the outcome open raises ``CaseError``.
 """
 
@@ -41,8 +46,13 @@ from dataclasses import dataclass
 import numpy as np
 
 import correlator
+import discriminator
 import engine
 import steering
+
+BASE = "base"
+FINAL = "final"
+REVISIONS = (BASE, FINAL)
 
 SAMPLE_RATE = 10.23e6
 CHIP_RATE = 1.023e6
@@ -370,6 +380,7 @@ FORGETTING_FACTOR = 0x020
 INITIAL_COVARIANCE = 0x024
 COVARIANCE_LIMIT = 0x028
 ID_VALUE = 0x41420001
+ID_VALUE_FINAL = 0x41420002
 
 
 def lever_arm_address(element, component):
@@ -389,6 +400,18 @@ RESET_VALUES = {
 for _element in range(ELEMENTS):
     for _component in range(3):
         RESET_VALUES[lever_arm_address(_element, _component)] = 0
+
+
+def id_value(revision=BASE):
+    return ID_VALUE_FINAL if revision == FINAL else ID_VALUE
+
+
+def reset_values(revision=BASE):
+    values = dict(RESET_VALUES)
+    values[ID] = id_value(revision)
+    return values
+
+
 WRITABLE = {FORGETTING_FACTOR: 0xFFFF, INITIAL_COVARIANCE: 0xFFFFFFFF, COVARIANCE_LIMIT: 0xFFFFFFFF}
 for _element in range(ELEMENTS):
     for _component in range(3):
@@ -403,17 +426,25 @@ FIRST_ACCUMULATE = 20
 WRITE_BACK_CYCLES = (150, 151, 152, 153)
 
 # Engine run, counted from its first reads (the cycle after epoch_valid when
-# the engine is idle)
+# the engine is idle). A run occupies the engine from the cycle in which its
+# channel leaves the queue, the cycle before its first reads, for
+# ENGINE_RUN_CYCLES cycles.
 ENGINE_CHECK_AFTER_WORD0 = 3
 ENGINE_STEERING_REQUEST = 5
+ENGINE_LOAD_READS = 8             # the program waits for the later of the last tap and state reads
+ENGINE_DROP_CYCLES = 20           # a dropped run ends when its covariance reads are in
 ENGINE_WORD11_WRITE = 74
-ENGINE_WEIGHT_WRITES = (136, 137, 138, 139)
+ENGINE_WEIGHT_WRITE = 136         # first request of the four weight writes
 ENGINE_HEADER_PUSH = 146
 ENGINE_RUN_CYCLES = 151
+# The final revision pushes four beats, the header 13 cycles later
+ENGINE_HEADER_PUSH_FINAL = 159
+ENGINE_RUN_CYCLES_FINAL = 165
 CLOSING_TO_EPOCH_VALID = 17
 ENGINE_CHECK_AFTER_EPOCH = CLOSING_TO_EPOCH_VALID + 2 + ENGINE_CHECK_AFTER_WORD0
 STEERING_LATENCY = 37
 RESULT_FIFO_BEATS = 12
+RESULT_FIFO_BEATS_FINAL = 16
 
 # Command input, counted from the cycle in which a command is taken at the pins
 COMMAND_MARK_DELAY = 4
@@ -477,6 +508,7 @@ class Result:
     index: int
     measured: bool = False
     waited: int = 0
+    discriminators: object = None
 
 
 @dataclass
@@ -518,7 +550,15 @@ class Chain:
     0 of window 0.
     """
 
-    def __init__(self, samples, timeline, windows, reset_values=None):
+    def __init__(self, samples, timeline, windows, reset_values=None, revision=BASE):
+        if revision not in REVISIONS:
+            raise ValueError("revision must be %s or %s" % REVISIONS)
+        self.revision = revision
+        self.final = revision == FINAL
+        self.beats = 4 if self.final else 3
+        self.fifo_beats = RESULT_FIFO_BEATS_FINAL if self.final else RESULT_FIFO_BEATS
+        self.header_push = ENGINE_HEADER_PUSH_FINAL if self.final else ENGINE_HEADER_PUSH
+        self.run_cycles = ENGINE_RUN_CYCLES_FINAL if self.final else ENGINE_RUN_CYCLES
         self.samples = np.asarray(samples)
         self.timeline = timeline
         self.windows = windows
@@ -528,6 +568,7 @@ class Chain:
         self.ready_changes = []
         self.beats_in_fifo = []
         self.registers = dict(RESET_VALUES)
+        self.registers[ID] = id_value(revision)
         if reset_values:
             self.registers.update(reset_values)
         self.command_errors = 0
@@ -596,7 +637,7 @@ class Chain:
                     tap.append((at(accumulate + 1), 'close', slot.close_restart))
                 if slot.dump is not None:
                     replace = slot.dump_restart or slot.record is not None
-                    tap.append((at(149), 'dump', replace))
+                    tap.append((at(150), 'dump', replace))
         tap_used = set()
         free_from = -(1 << 62)
         for raised, kind, no_reads in sorted(tap, key=lambda item: item[0]):
@@ -634,10 +675,10 @@ class Chain:
         """Cycle in which the header can be pushed, and the beats' departures."""
         while True:
             waiting = sum(1 for arrival, departure in self.beats_in_fifo if arrival <= header < departure)
-            if waiting <= RESULT_FIFO_BEATS - 3:
+            if waiting <= self.fifo_beats - self.beats:
                 break
             header = min(departure for arrival, departure in self.beats_in_fifo if departure > header)
-        for beat in range(3):
+        for beat in range(self.beats):
             arrival = header + beat
             previous = self.beats_in_fifo[-1][1] if self.beats_in_fifo else -(1 << 62)
             departure = self._depart(max(arrival + 1, previous + 1))
@@ -788,6 +829,13 @@ class Chain:
                 words[(channel, word)].write(granted, value)
         epochs.sort(key=lambda epoch: epoch[0])
 
+        # Starts taken by the correlator, at slot cycle 1 of the fetch that applies them
+        starts_taken = {channel: [] for channel in range(32)}
+        for window, slots in enumerate(run.windows):
+            for channel, slot in slots.items():
+                if slot.mode == 'start':
+                    starts_taken[channel].append(timeline.slot(window, channel, 1))
+
         # Pending covariance resets and attitude commands, in time order
         reset_marks = sorted((mark, channel) for mark, opcode, channel, _ in self.marks
                              if opcode == COVARIANCE_RESET)
@@ -838,12 +886,21 @@ class Chain:
         self.overruns = 0
         self.beats_in_fifo = []
         epoch_info = {}
+        # Final revision: the combined prompt of each channel's last delivered
+        # result, the header cycle of the result that set the channel's stored
+        # flag, and whether that result reached the covariance limit
+        self.stored_prompts = {}
+        self.stored_since = {}
+        self.limit_reset = set()
+        self.starts_taken = starts_taken
         while position < len(epochs) or queue:
             next_valid = epochs[position][0] if position < len(epochs) else None
             if queue:
                 queued_channel, queued_valid = queue[0]
                 start = max(idle_from + 1, queued_valid + 1)
-                if next_valid is None or start <= next_valid:
+                # The channel leaves the queue in the cycle before its reads,
+                # ahead of an epoch_valid in that cycle
+                if next_valid is None or start - 1 <= next_valid:
                     queue.pop(0)
                     end = self._one_run(queued_channel, queued_valid, start, words, closings, epoch_info,
                                         port_used, tap_used, overrun, restart, last_start_count, cleared,
@@ -889,11 +946,12 @@ class Chain:
             granted = self._grant(tap_used, request)
             tap_grants.append(granted)
             request = granted + 1
-        delay = max(0, grants[-1] - (start + 3), tap_grants[-1] - (start + 7))
+        last_load = max(grants[-1], tap_grants[-1])
+        delay = max(0, last_load - (start + ENGINE_LOAD_READS - 1))
 
         if (word10 & 0xF) != ((word0 >> 22) & 0xF):
             restart[channel] = True
-            end = grants[-1] + 2
+            end = max(start + ENGINE_DROP_CYCLES - 1, last_load + 3)
             self.runs.append(EngineRun(channel, valid, start, check, end, True, None, tuple(grants)))
             return end
 
@@ -908,9 +966,11 @@ class Chain:
             raise CaseError("engine run of channel %d at cycle %d finds no closing" % (channel, start))
 
         # Covariance reset at the start-count check
+        fresh = channel in self.limit_reset
         if pending_reset(channel, check, cleared):
             cleared[channel] = check
             state, word11 = None, None
+            fresh = True
         else:
             state, word11 = covariance.get(channel, (None, None))
 
@@ -926,8 +986,16 @@ class Chain:
         computations.append((request + 1, vector_valid - 1))
         vector = steering.steering_vector(line_of_sight, attitude, self.lever_arms_at(request + 14))
 
-        header = self._push_slot(start + ENGINE_HEADER_PUSH + delay)
-        end = header + ENGINE_RUN_CYCLES - 1 - ENGINE_HEADER_PUSH
+        # Channel-state writes are posted: the program goes on while they wait,
+        # and only the run's end waits for their grants
+        writes = [self._grant(port_used, start + ENGINE_WORD11_WRITE + delay)]
+        request = start + ENGINE_WEIGHT_WRITE + delay
+        for _ in range(4):
+            writes.append(self._grant(port_used, request))
+            request = writes[-1] + 1
+
+        header = self._push_slot(start + self.header_push + delay)
+        end = max(header + self.run_cycles - 2 - self.header_push, writes[-1] + 1)
         self._register_quiet(start, end)
         result = engine.run_epoch(taps[0], taps[1], taps[2], state, word11, vector,
                                   self.register_at(FORGETTING_FACTOR, start),
@@ -935,16 +1003,39 @@ class Chain:
                                   self.register_at(COVARIANCE_LIMIT, start))
         covariance[channel] = (result.covariance, result.word11)
         first = engine.first_epoch(word10, last_start_count[channel])
-        beats = engine.result_beats(channel, word9, word10, overrun[channel], restart[channel], first, result)
+        fields = None
+        if self.final:
+            # The stored flag is set by a header when no start of the channel
+            # was taken during its run, and cleared by the next start taken
+            taken = self.starts_taken[channel]
+            since = self.stored_since.get(channel)
+            stored = since is not None and not any(since < cycle < header for cycle in taken)
+            previous = None
+            if stored and last_start_count[channel] == word10 & 0xF and not overrun[channel] and not fresh:
+                previous = self.stored_prompts[channel]
+            beats = discriminator.result_beats(channel, word9, word10, overrun[channel], restart[channel],
+                                               first, result, previous)
+            early, prompt, late = result.combined
+            fields = discriminator.discriminators(early, prompt, late, previous)
+            self.stored_prompts[channel] = prompt
+            if any(start - 1 <= cycle <= header for cycle in taken):
+                self.stored_since.pop(channel, None)
+            else:
+                self.stored_since[channel] = header
+            if result.limit:
+                self.limit_reset.add(channel)
+            else:
+                self.limit_reset.discard(channel)
+        else:
+            beats = engine.result_beats(channel, word9, word10, overrun[channel], restart[channel], first, result)
         overrun[channel] = False
         restart[channel] = False
         last_start_count[channel] = word10 & 0xF
 
-        measured = start == valid + 1 and previous_end < valid - 4 and not stalled(epoch_cycle - 300, end + 40)
+        # Timed only when the engine was idle from five cycles before epoch_valid
+        measured = start == valid + 1 and previous_end + 1 < valid - 4 and not stalled(epoch_cycle - 300, end + 40)
         self.results.append(Result(channel, beats, epoch_cycle, valid, start, check, end,
-                                   (word9 >> 16) & 0xFFFF, word9 & 0x1FF, measured, delay))
-        writes = [start + ENGINE_WORD11_WRITE + delay]
-        writes += [start + cycle + delay for cycle in ENGINE_WEIGHT_WRITES]
+                                   (word9 >> 16) & 0xFFFF, word9 & 0x1FF, measured, delay, fields))
         self.runs.append(EngineRun(channel, valid, start, check, end, False, self.results[-1],
                                    tuple(grants + [read7, read8] + writes)))
         return end
