@@ -40,6 +40,18 @@ module atwater_bf #(
     output wire [7:0]  scan_out
 );
 
+    // REVISION
+    // FINAL_REVISION builds the final revision: discriminators in a fourth
+    // result beat, a 16-beat result FIFO and revision 2 in ID.
+`ifdef FINAL_REVISION
+    localparam FINAL = 1;
+`else
+    localparam FINAL = 0;
+`endif
+
+    localparam RESULT_DEPTH = FINAL ? 16 : 12;
+    localparam [15:0] REVISION = FINAL ? 16'd2 : 16'd1;
+
     // CLOCKS AND RESETS
     wire apb_clk;
     wire core_rst_n;
@@ -338,7 +350,9 @@ module atwater_bf #(
     wire [31:0]  covariance_limit;
     wire [15:0]  overrun_count;
 
-    apb_config u_apb_config (
+    apb_config #(
+        .REVISION (REVISION)
+    ) u_apb_config (
         .pclk                (apb_clk),
         .presetn             (apb_rst_n),
         .clk                 (clk),
@@ -403,7 +417,8 @@ module atwater_bf #(
     wire [4:0]  result_space;
 
     rls_engine #(
-        .CHANNELS (CHANNELS)
+        .CHANNELS (CHANNELS),
+        .FINAL    (FINAL)
     ) u_rls_engine (
         .clk                      (clk),
         .rst_n                    (core_rst_n),
@@ -435,6 +450,8 @@ module atwater_bf #(
         .covariance_reset_pending (covariance_reset_pending),
         .covariance_reset_taken   (covariance_reset_taken),
         .covariance_reset_channel (covariance_reset_channel),
+        .start_taken              (start_taken),
+        .start_channel            (taken_channel),
         .forgetting_factor        (forgetting_factor),
         .initial_covariance       (initial_covariance),
         .covariance_limit         (covariance_limit),
@@ -454,7 +471,9 @@ module atwater_bf #(
     );
 
     // RESULT OUTPUT
-    result_output u_result_output (
+    result_output #(
+        .DEPTH (RESULT_DEPTH)
+    ) u_result_output (
         .clk       (clk),
         .rst_n     (core_rst_n),
         .scan_en   (scan_en),

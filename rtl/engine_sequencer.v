@@ -1,5 +1,7 @@
 // Run control of the engine: loads, the fixed program on the datapath, write-back and result output.
-module engine_sequencer (
+module engine_sequencer #(
+    parameter FINAL = 0
+) (
     input  wire         clk,
     input  wire         rst_n,
 
@@ -25,6 +27,11 @@ module engine_sequencer (
     output wire         covariance_write,
     output wire [8:0]   covariance_address,
 
+    // PREVIOUS PROMPT, FINAL REVISION
+    input  wire         prompt_stored,
+    output wire         prompt_read,       // decided here, the port reads in the next cycle when stored
+    output wire         prompt_write,
+
     // CHANNEL-STATE PORT
     output wire         state_request,
     output wire         state_write,
@@ -43,6 +50,7 @@ module engine_sequencer (
     // COVARIANCE RESET
     input  wire [31:0]  covariance_reset_pending,
     output wire         covariance_reset_taken,
+    output wire         reset_applied,     // this run starts from the reset state
 
     // REGISTER FILE LOADS
     output wire         tap_capture,
@@ -104,8 +112,16 @@ module engine_sequencer (
     localparam [7:0] PC_NORM          = 8'd120;
     localparam [7:0] PC_COMBINE       = 8'd121;
     localparam [7:0] PC_WEIGHT_WRITE  = 8'd125;
-    localparam [7:0] PC_PUSH          = 8'd136;
-    localparam [7:0] PC_END           = 8'd139;
+
+    // The final revision reads the stored prompt after the covariance loads,
+    // writes the new one when the combined prompt is out, and waits for its
+    // fourth beat.
+    localparam [7:0] PC_PROMPT_READ   = 8'd8;
+    localparam [7:0] PC_PROMPT_WRITE  = 8'd134;
+    localparam [7:0] PC_PUSH          = FINAL ? 8'd149 : 8'd136;
+    localparam [7:0] BEATS            = FINAL ? 8'd4 : 8'd3;
+    localparam [7:0] PC_END           = PC_PUSH + BEATS;
+    localparam [4:0] RESULT_BEATS     = BEATS[4:0];
 
     // RUN STATE
     reg        busy;
@@ -218,6 +234,7 @@ module engine_sequencer (
 
     assign covariance_reset_taken = reset_now;
     assign reset_load             = reset_now;
+    assign reset_applied          = use_reset;
     assign restart_set            = check_now & ~same_start;
     assign steer_tag              = {channel, epoch_start_count, epoch_count};
 
@@ -237,6 +254,32 @@ module engine_sequencer (
     wire covariance_reading = busy & ~covariance_requests[4];
     wire writeback_active   = running & (pc >= PC_WRITEBACK) & (pc < PC_WRITEBACK + 8'd16);
 
+    wire       port_enable_next;
+    wire       port_write_next;
+    wire [8:0] port_address_next;
+    wire [8:0] run_address = {channel, writeback_active ? writeback_index : covariance_requests[3:0]};
+
+    // The prompt word of the final revision is {4'b1111, channel}, a word of
+    // the channels that are never built.
+    generate
+        if (FINAL) begin : g_prompt
+            wire prompt_access;
+
+            assign prompt_read       = running & (pc == PC_PROMPT_READ);
+            assign prompt_write      = running & (pc == PC_PROMPT_WRITE);
+            assign prompt_access     = (prompt_read & prompt_stored) | prompt_write;
+            assign port_enable_next  = covariance_reading | writeback_active | prompt_access;
+            assign port_write_next   = writeback_active | prompt_write;
+            assign port_address_next = prompt_access ? {4'b1111, channel} : run_address;
+        end else begin : g_no_prompt
+            assign prompt_read       = 1'b0;
+            assign prompt_write      = 1'b0;
+            assign port_enable_next  = covariance_reading | writeback_active;
+            assign port_write_next   = writeback_active;
+            assign port_address_next = run_address;
+        end
+    endgenerate
+
     assign writeback_index    = pc[3:0] - PC_WRITEBACK[3:0];
     assign covariance_enable  = covariance_enable_port;
     assign covariance_write   = covariance_write_port;
@@ -249,9 +292,9 @@ module engine_sequencer (
             covariance_address_port <= 9'd0;
             covariance_valid_pipe   <= 3'b000;
         end else begin
-            covariance_enable_port  <= covariance_reading | writeback_active;
-            covariance_write_port   <= writeback_active;
-            covariance_address_port <= {channel, writeback_active ? writeback_index : covariance_requests[3:0]};
+            covariance_enable_port  <= port_enable_next;
+            covariance_write_port   <= port_write_next;
+            covariance_address_port <= port_address_next;
             covariance_valid_pipe   <= {covariance_valid_pipe[1:0], covariance_reading};
         end
     end
@@ -289,7 +332,7 @@ module engine_sequencer (
             space_ready <= 1'b0;
         end else begin
             steer_ready <= steer_match & ~steer_taken;
-            space_ready <= (result_space >= 5'd3) & ~result_push;
+            space_ready <= (result_space >= RESULT_BEATS) & ~result_push;
         end
     end
 
@@ -303,7 +346,7 @@ module engine_sequencer (
     assign steer_taken = running & ((pc == PC_STEER_TAKEN) | ((pc == PC_DIRECTION) & steer_valid & ~steer_match));
 
     // RESULT OUTPUT
-    wire pushing = running & ~stall & (pc >= PC_PUSH) & (pc < PC_PUSH + 8'd3);
+    wire pushing = running & ~stall & (pc >= PC_PUSH) & (pc < PC_PUSH + BEATS);
 
     assign result_push = pushing;
     assign beat_select = pc[1:0] - PC_PUSH[1:0];

@@ -1,6 +1,7 @@
 // RLS weight engine: inverse covariance update, minimum-variance weights and beam combination per epoch.
 module rls_engine #(
-    parameter CHANNELS = 24
+    parameter CHANNELS = 24,
+    parameter FINAL    = 0      // 1 adds the discriminators and their fourth beat
 ) (
     input  wire         clk,
     input  wire         rst_n,
@@ -45,6 +46,10 @@ module rls_engine #(
     output wire         covariance_reset_taken,
     output wire [4:0]   covariance_reset_channel,
 
+    // STARTS TAKEN BY THE CORRELATOR
+    input  wire         start_taken,
+    input  wire [4:0]   start_channel,
+
     // CONFIGURATION
     input  wire [15:0]  forgetting_factor,
     input  wire [31:0]  initial_covariance,
@@ -52,7 +57,7 @@ module rls_engine #(
 
     // RESULTS
     output wire         result_push,
-    output reg  [63:0]  result_beat,
+    output wire [63:0]  result_beat,
     input  wire [4:0]   result_space,
     output wire [15:0]  overrun_count
 );
@@ -128,8 +133,14 @@ module rls_engine #(
     wire [3:0]  dest_index;
     wire [1:0]  beat_select;
     wire [63:0] header;
+    wire        prompt_stored;
+    wire        prompt_read;
+    wire        prompt_write;
+    wire        reset_applied;
 
-    engine_sequencer u_sequencer (
+    engine_sequencer #(
+        .FINAL (FINAL)
+    ) u_sequencer (
         .clk                      (clk),
         .rst_n                    (rst_n),
         .queue_available          (queue_available),
@@ -148,6 +159,9 @@ module rls_engine #(
         .covariance_enable        (covariance_enable),
         .covariance_write         (covariance_write),
         .covariance_address       (covariance_address),
+        .prompt_stored            (prompt_stored),
+        .prompt_read              (prompt_read),
+        .prompt_write             (prompt_write),
         .state_request            (state_request),
         .state_write              (state_write),
         .state_address            (state_address),
@@ -161,6 +175,7 @@ module rls_engine #(
         .steer_taken              (steer_taken),
         .covariance_reset_pending (covariance_reset_pending),
         .covariance_reset_taken   (covariance_reset_taken),
+        .reset_applied            (reset_applied),
         .tap_capture              (tap_capture),
         .tap_index                (tap_index),
         .covariance_capture       (covariance_capture),
@@ -227,6 +242,7 @@ module rls_engine #(
     wire [63:0] early_prompt_beat;
     wire [31:0] late_combined;
     wire [31:0] normalization;
+    wire [31:0] writeback_data;
 
     engine_register_file u_register_file (
         .clk                  (datapath_clk),
@@ -278,7 +294,7 @@ module rls_engine #(
         .gain_shift           (gain_shift),
         .weight_shift         (weight_shift),
         .writeback_index      (writeback_index),
-        .writeback_data       (covariance_write_data),
+        .writeback_data       (writeback_data),
         .scale_word           (scale_word),
         .limit                (limit),
         .weight_index         (weight_index),
@@ -289,21 +305,34 @@ module rls_engine #(
     );
 
     // DATAPATH
+    wire        datapath_issue;
+    wire [31:0] datapath_a_re;
+    wire [31:0] datapath_a_im;
+    wire [17:0] datapath_b_re;
+    wire [17:0] datapath_b_im;
+    wire        datapath_acc_first;
+    wire        datapath_acc_last;
+    wire        datapath_acc_subtract;
+    wire        datapath_acc_conjugate;
+    wire [1:0]  datapath_preload_select;
+    wire [3:0]  datapath_dest;
+    wire [3:0]  datapath_dest_index;
+
     engine_datapath u_datapath (
         .clk             (datapath_clk),
         .rst_n           (rst_n),
-        .issue           (issue),
-        .a_re            (a_re),
-        .a_im            (a_im),
-        .b_re            (b_re),
-        .b_im            (b_im),
-        .acc_first       (acc_first),
-        .acc_last        (acc_last),
-        .acc_subtract    (acc_subtract),
-        .acc_conjugate   (acc_conjugate),
-        .preload_select  (preload_select),
-        .dest            (dest),
-        .dest_index      (dest_index),
+        .issue           (datapath_issue),
+        .a_re            (datapath_a_re),
+        .a_im            (datapath_a_im),
+        .b_re            (datapath_b_re),
+        .b_im            (datapath_b_im),
+        .acc_first       (datapath_acc_first),
+        .acc_last        (datapath_acc_last),
+        .acc_subtract    (datapath_acc_subtract),
+        .acc_conjugate   (datapath_acc_conjugate),
+        .preload_select  (datapath_preload_select),
+        .dest            (datapath_dest),
+        .dest_index      (datapath_dest_index),
         .preload_index   (preload_index),
         .preload_re      (preload_re),
         .preload_im      (preload_im),
@@ -343,12 +372,137 @@ module rls_engine #(
     // OUTPUTS
     assign state_write_data = state_write_weight ? weight_word : scale_word;
 
+    reg [63:0] base_beat;
+
     always @(*) begin
         case (beat_select)
-            2'd0:    result_beat = header;
-            2'd1:    result_beat = early_prompt_beat;
-            default: result_beat = {late_combined, normalization};
+            2'd0:    base_beat = header;
+            2'd1:    base_beat = early_prompt_beat;
+            default: base_beat = {late_combined, normalization};
         endcase
     end
+
+    // DISCRIMINATORS
+    generate
+        if (FINAL) begin : g_discriminator
+            localparam [3:0] DEST_POWER = 4'd13;
+
+            wire        power_issue;
+            wire [17:0] power_conjugate;
+            wire [31:0] prompt_word;
+            wire        frequency_valid;
+            wire [63:0] discriminator_beat;
+            reg         prompt_port;
+
+            // CHANNEL FLAGS
+            // They run on the ungated clock, because a start can be taken
+            // while the engine is idle.
+            reg  [CHANNELS-1:0] stored;         // prompt word holds the last result's prompt
+            reg  [CHANNELS-1:0] limit_reset;    // last result reached the covariance limit
+            reg                 start_in_run;   // a start of the run's channel was taken
+            wire [31:0]         stored_all      = {{(32 - CHANNELS){1'b0}}, stored};
+            wire [31:0]         limit_reset_all = {{(32 - CHANNELS){1'b0}}, limit_reset};
+            integer             slot;
+
+            // A run that sees a start of its channel belongs to the old start,
+            // so its header leaves the stored flag clear.
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    stored       <= {CHANNELS{1'b0}};
+                    limit_reset  <= {CHANNELS{1'b0}};
+                    start_in_run <= 1'b0;
+                end else begin
+                    if (queue_take)
+                        start_in_run <= start_taken & (start_channel == queue_channel);
+                    else if (start_taken && start_channel == run_channel)
+                        start_in_run <= 1'b1;
+
+                    for (slot = 0; slot < CHANNELS; slot = slot + 1) begin
+                        if (start_taken && start_channel == slot[4:0])
+                            stored[slot] <= 1'b0;
+                        else if (deliver && run_channel == slot[4:0] && !start_in_run)
+                            stored[slot] <= 1'b1;
+
+                        if (deliver && run_channel == slot[4:0])
+                            limit_reset[slot] <= limit;
+                    end
+                end
+            end
+
+            assign prompt_stored = stored_all[run_channel];
+
+            engine_discriminator u_discriminator (
+                .clk                  (datapath_clk),
+                .rst_n                (rst_n),
+                .prompt_stored        (prompt_stored),
+                .fresh_covariance     (reset_applied | limit_reset_all[run_channel]),
+                .prompt_read          (prompt_read),
+                .covariance_read_data (covariance_read_data),
+                .prompt_word          (prompt_word),
+                .out_valid            (out_valid),
+                .out_dest             (out_dest),
+                .out_index            (out_index[1:0]),
+                .out_re               (out_re[15:0]),
+                .out_im               (out_im[15:0]),
+                .out_acc_re           (out_acc_re[31:0]),
+                .power_issue          (power_issue),
+                .power_conjugate      (power_conjugate),
+                .deliver              (deliver),
+                .start_count          (deliver_start_count),
+                .last_start_count     (last_start_count),
+                .overrun_flag         (overrun_flag),
+                .frequency_valid      (frequency_valid),
+                .beat                 (discriminator_beat)
+            );
+
+            // The power product P P* goes two cycles after the combine's last
+            // issue, when the sequencer issues nothing. Its operands come from
+            // registers, so only the last mux level is added to the operand
+            // paths.
+            assign datapath_issue          = issue | power_issue;
+            assign datapath_a_re           = power_issue ? {{16{prompt_word[31]}}, prompt_word[31:16]} : a_re;
+            assign datapath_a_im           = power_issue ? {{16{prompt_word[15]}}, prompt_word[15:0]} : a_im;
+            assign datapath_b_re           = power_issue ? {{2{prompt_word[31]}}, prompt_word[31:16]} : b_re;
+            assign datapath_b_im           = power_issue ? power_conjugate : b_im;
+            assign datapath_acc_first      = acc_first | power_issue;
+            assign datapath_acc_last       = acc_last | power_issue;
+            assign datapath_acc_subtract   = acc_subtract & ~power_issue;
+            assign datapath_acc_conjugate  = acc_conjugate & ~power_issue;
+            assign datapath_preload_select = power_issue ? 2'd0 : preload_select;
+            assign datapath_dest           = power_issue ? DEST_POWER : dest;
+            assign datapath_dest_index     = power_issue ? 4'd0 : dest_index;
+
+            // The prompt write follows the sequencer's registered port by one
+            // cycle, so its data select is registered beside it.
+            always @(posedge datapath_clk or negedge rst_n) begin
+                if (!rst_n)
+                    prompt_port <= 1'b0;
+                else
+                    prompt_port <= prompt_write;
+            end
+
+            assign covariance_write_data = prompt_port ? prompt_word : writeback_data;
+
+            assign result_beat = (beat_select == 2'd0) ? {header[63:2], 1'b1, frequency_valid}
+                               : (beat_select == 2'd3) ? discriminator_beat
+                               : base_beat;
+        end else begin : g_base
+            assign prompt_stored           = 1'b0;
+            assign datapath_issue          = issue;
+            assign datapath_a_re           = a_re;
+            assign datapath_a_im           = a_im;
+            assign datapath_b_re           = b_re;
+            assign datapath_b_im           = b_im;
+            assign datapath_acc_first      = acc_first;
+            assign datapath_acc_last       = acc_last;
+            assign datapath_acc_subtract   = acc_subtract;
+            assign datapath_acc_conjugate  = acc_conjugate;
+            assign datapath_preload_select = preload_select;
+            assign datapath_dest           = dest;
+            assign datapath_dest_index     = dest_index;
+            assign covariance_write_data   = writeback_data;
+            assign result_beat             = base_beat;
+        end
+    endgenerate
 
 endmodule

@@ -3,6 +3,10 @@
 
 module engine_tb;
 
+    // FINAL = 1 runs the final revision's engine, with four beats a result.
+    parameter FINAL = 0;
+    localparam LAST_BEAT = FINAL ? 3 : 2;
+
     // CLOCK AND RESET
     reg     clk = 1'b0;
     reg     rst_n = 1'b0;
@@ -52,12 +56,16 @@ module engine_tb;
     reg  [31:0]  covariance_reset_pending = 32'd0;
     wire         covariance_reset_taken;
     wire [4:0]   covariance_reset_channel;
+    reg          start_taken = 1'b0;
+    reg  [4:0]   start_channel = 5'd0;
     wire         result_push;
     wire [63:0]  result_beat;
     reg  [4:0]   result_space = 5'd16;
     wire [15:0]  overrun_count;
 
-    rls_engine u_dut (
+    rls_engine #(
+        .FINAL (FINAL)
+    ) u_dut (
         .clk                      (clk),
         .rst_n                    (rst_n),
         .scan_en                  (1'b0),
@@ -88,6 +96,8 @@ module engine_tb;
         .covariance_reset_pending (covariance_reset_pending),
         .covariance_reset_taken   (covariance_reset_taken),
         .covariance_reset_channel (covariance_reset_channel),
+        .start_taken              (start_taken),
+        .start_channel            (start_channel),
         .forgetting_factor        (forgetting_factor),
         .initial_covariance       (initial_covariance),
         .covariance_limit         (covariance_limit),
@@ -229,7 +239,7 @@ module engine_tb;
                 end
                 void'(expected.pop_front());
             end
-            if (beat_number == 2) begin
+            if (beat_number == LAST_BEAT) begin
                 beat_number = 0;
                 results_seen = results_seen + 1;
                 if (latency_start >= 0) begin
@@ -250,6 +260,7 @@ module engine_tb;
     reg [127:0] value0, value1, value2, value3, value4;
     integer    timeout;
     integer    operations = 0;
+    string     path;
 
     task automatic wait_drained;
         begin
@@ -268,9 +279,11 @@ module engine_tb;
     endtask
 
     initial begin
-        file = $fopen("tests/cases/unit_engine/engine_cases.txt", "r");
+        if (!$value$plusargs("cases=%s", path))
+            path = "tests/cases/unit_engine/engine_cases.txt";
+        file = $fopen(path, "r");
         if (file == 0) begin
-            $error("cannot open the case file");
+            $error("cannot open the case file %0s", path);
             $finish;
         end
 
@@ -305,6 +318,13 @@ module engine_tb;
                 "tap":   tap_memory[{value0[4:0], 1'b1, value1[2:0]}] = {value4[31:0], value3[31:0], value2[31:0]};
                 "vector": vectors[value0[4:0]] = value1;
                 "stale": stale_next = 1'b1;
+                "start": begin
+                    @(negedge clk);
+                    start_taken   = 1'b1;
+                    start_channel = value0[4:0];
+                    @(negedge clk);
+                    start_taken = 1'b0;
+                end
                 "pending": begin
                     @(negedge clk);
                     pending_set = 32'd1 << value0[4:0];
@@ -357,6 +377,8 @@ module engine_tb;
                     expected.push_back(value0[63:0]);
                     expected.push_back(value1[63:0]);
                     expected.push_back(value2[63:0]);
+                    if (FINAL)
+                        expected.push_back(value3[63:0]);
                 end
                 "latency": latency_target = value0;
                 "check_state": begin

@@ -8,6 +8,9 @@ rtl/engine_register_file.v
 rtl/engine_datapath.v
 rtl/engine_multiplier.v
 rtl/engine_reciprocal.v
+rtl/engine_discriminator.v
+rtl/engine_cordic.v
+rtl/engine_code_discriminator.v
 tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v
 tb/models/sky130_fd_sc_hd__sdlclkp_1.v
 tests/unit/engine/engine_tb.sv
