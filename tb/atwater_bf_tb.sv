@@ -18,10 +18,12 @@ module atwater_bf_tb;
     localparam logic [7:0] EVENT_APB_READ     = 8'd7;
     localparam logic [7:0] EVENT_END          = 8'd8;
     localparam logic [7:0] EVENT_PROCEDURE    = 8'd9;
+    localparam logic [7:0] EVENT_PROBE        = 8'd10;
 
     localparam int READY_HIGH   = 0;
     localparam int READY_RANDOM = 1;
     localparam int READY_LOW    = 2;
+    localparam int READY_HOLD   = 3;
 
     // expected.hex flags, bits 127:120
     localparam int FLAG_FIRST   = 120;
@@ -44,8 +46,21 @@ module atwater_bf_tb;
     localparam int CORE_RESET_MIN_CYCLES = 7;      // clk cycles, 85.5 ns
     localparam int APB_RESET_MIN_CYCLES  = 2;      // pclk cycles, 40 ns
     localparam int LATENCY_BOUND = 220;
+    localparam int BATCH_BOUND   = 8184;  // 100 us navigation filter window
     localparam int APB_TIMEOUT   = 64;    // APB clock cycles in the access phase
-    localparam int RESULT_BEATS  = 3;
+
+    // REVISION
+    // The final revision's cases sit beside the base revision's, in files
+    // with a suffix.
+`ifdef FINAL_REVISION
+    localparam int          RESULT_BEATS = 4;
+    localparam string       CASE_SUFFIX  = "_final";
+    localparam logic [31:0] ID_VALUE     = 32'h4142_0002;
+`else
+    localparam int          RESULT_BEATS = 3;
+    localparam string       CASE_SUFFIX  = "";
+    localparam logic [31:0] ID_VALUE     = 32'h4142_0001;
+`endif
 
     // PORTS
     logic        clk = 1'b0;
@@ -191,7 +206,11 @@ module atwater_bf_tb;
 
     // RESULT MONITOR STATE
     int          ready_mode = READY_HIGH;
-    int          ready_percent = 50;
+    int          ready_percent = 50;      // or hold cycles in READY_HOLD
+    logic [3:0]  hold_positions = '0;
+    int          hold_count = 0;
+    int          held_beats [0:3] = '{default: 0};
+    int          port_probes = 0;
     int          beat_pointer = 0;
     bit          held_valid = 1'b0;
     logic [63:0] held_data = '0;
@@ -225,9 +244,10 @@ module atwater_bf_tb;
 
     // FILES
     task automatic load_case();
+        string sample_file;
         case_directory = {"tests/cases/", test_name};
         for (int index = 0; index < PARAM_COUNT; index++) parameters[index] = '0;
-        $readmemh({case_directory, "/parameters.hex"}, parameters);
+        $readmemh({case_directory, "/parameters", CASE_SUFFIX, ".hex"}, parameters);
         sample_count = int'(parameters[0]);
         event_count = int'(parameters[1]);
         beat_count = int'(parameters[2]);
@@ -244,29 +264,35 @@ module atwater_bf_tb;
             fail($sformatf("case %s has no script in %s", test_name, case_directory));
             watchdog_cycles = 1000;
         end
-        if (sample_count > 0) $readmemh({case_directory, "/samples.hex"}, sample_words, 0, sample_count - 1);
-        if (event_count > 0) $readmemh({case_directory, "/events.hex"}, events, 0, event_count - 1);
-        if (beat_count > 0) $readmemh({case_directory, "/expected.hex"}, expected, 0, beat_count - 1);
+        // Word 6 is set where the final revision's case has samples of its own
+        sample_file = parameters[6][0] ? {"/samples", CASE_SUFFIX, ".hex"} : "/samples.hex";
+        if (sample_count > 0) $readmemh({case_directory, sample_file}, sample_words, 0, sample_count - 1);
+        if (event_count > 0) $readmemh({case_directory, "/events", CASE_SUFFIX, ".hex"}, events, 0, event_count - 1);
+        if (beat_count > 0) $readmemh({case_directory, "/expected", CASE_SUFFIX, ".hex"}, expected, 0, beat_count - 1);
         for (int index = 0; index < BEAT_MAX; index++) beat_presented[index] = 1'b0;
         for (int channel = 0; channel < 32; channel++) begin
             channel_results[channel] = 0;
             channel_mismatches[channel] = 0;
         end
-        $display("case %s: %0d samples, %0d events, %0d expected beats, watchdog at cycle %0d",
-                 test_name, sample_count, event_count, beat_count, watchdog_cycles);
+        $display("case %s%s: %0d samples, %0d events, %0d expected beats, watchdog at cycle %0d",
+                 test_name, CASE_SUFFIX, sample_count, event_count, beat_count, watchdog_cycles);
     endtask
 
     // BEAT REPORTS
     function automatic string header_text(logic [63:0] beat);
-        return $sformatf("channel %0d start %0d overrun %0d restart %0d limit %0d first %0d epoch %0d window %0d index %0d fraction 0x%04h zero %0d",
+        return $sformatf("channel %0d start %0d overrun %0d restart %0d limit %0d first %0d epoch %0d window %0d index %0d fraction 0x%04h discriminators %0d frequency valid %0d",
                          beat[63:59], beat[58:55], beat[54], beat[53], beat[52], beat[51],
-                         beat[50:43], beat[42:27], beat[26:18], beat[17:2], beat[1:0]);
+                         beat[50:43], beat[42:27], beat[26:18], beat[17:2], beat[1], beat[0]);
     endfunction
 
     function automatic string values_text(int position, logic [63:0] beat);
         if (position == 1) begin
             return $sformatf("early %0d %0d prompt %0d %0d", $signed(beat[63:48]), $signed(beat[47:32]),
                              $signed(beat[31:16]), $signed(beat[15:0]));
+        end
+        if (position == 3) begin
+            return $sformatf("code %0d phase %0d frequency %0d power 0x%04h", $signed(beat[63:48]),
+                             $signed(beat[47:32]), $signed(beat[31:16]), beat[15:0]);
         end
         return $sformatf("late %0d %0d normalization %0d low 0x%04h", $signed(beat[63:48]),
                          $signed(beat[47:32]), $signed(beat[31:16]), beat[15:0]);
@@ -276,6 +302,32 @@ module atwater_bf_tb;
         int index = pointer;
         while (index > 0 && !expected[index][FLAG_FIRST]) index--;
         return index;
+    endfunction
+
+    // Position in its result of the beat that the port should be holding
+    function automatic int port_position();
+        if (beat_pointer >= beat_count) return 0;
+        return beat_pointer - first_of(beat_pointer);
+    endfunction
+
+    // A probe from the case: the port holds the given beat of a result of
+    // the given channel, with the expected data, in this cycle.
+    function automatic void probe_port(int position, int channel);
+        int first;
+        port_probes++;
+        if (res_valid !== 1'b1 || beat_pointer >= beat_count) begin
+            fail($sformatf("probe at cycle %0d: no beat on the port, expected beat %0d of channel %0d",
+                           cycle, position, channel));
+            return;
+        end
+        first = first_of(beat_pointer);
+        if (beat_pointer - first != position || int'(expected[first][63:59]) != channel) begin
+            fail($sformatf("probe at cycle %0d: the port holds beat %0d of channel %0d, expected beat %0d of channel %0d",
+                           cycle, beat_pointer - first, expected[first][63:59], position, channel));
+        end else if (res_data !== expected[beat_pointer][63:0]) begin
+            fail($sformatf("probe at cycle %0d: beat %0d of channel %0d is %016h, expected %016h",
+                           cycle, position, channel, res_data, expected[beat_pointer][63:0]));
+        end
     endfunction
 
     // RESULT CHECK
@@ -368,6 +420,11 @@ module atwater_bf_tb;
                 EVENT_READY: begin
                     ready_mode = int'(entry[71:64]);
                     ready_percent = int'(entry[79:72]);
+                    hold_positions = entry[83:80];
+                    hold_count = 0;
+                end
+                EVENT_PROBE: begin
+                    probe_port(int'(entry[66:64]), int'(entry[71:67]));
                 end
                 EVENT_CORE_RESET: begin
                     core_reset_left = int'(entry[79:64]);
@@ -492,17 +549,26 @@ module atwater_bf_tb;
                                cycle, held_data, res_data));
             end
         end
+        // READY_HOLD keeps res_ready low for a number of cycles on each beat
+        // whose position in its result is in the mask, then takes it.
         case (ready_mode)
             READY_HIGH:   res_ready = 1'b1;
             READY_LOW:    res_ready = 1'b0;
+            READY_HOLD:   res_ready = !(rst_n && cycle >= 0 && res_valid === 1'b1 && hold_count < ready_percent
+                                        && hold_positions[port_position()]);
             default:      res_ready = (next_random() % 100) < ready_percent;
         endcase
         if (!res_ready) ready_low_since = cycle;
+        if (!res_ready && ready_mode == READY_HOLD) begin
+            if (hold_count == 0) held_beats[port_position()]++;
+            hold_count++;
+        end
         if (rst_n && cycle >= 0 && res_valid === 1'b1) begin
             note_presented();
             if (res_ready) begin
                 compare_beat(res_data);
                 beats_taken = beats_taken + 1;
+                hold_count = 0;
             end
         end
         held_valid = rst_n && cycle >= 0 && res_valid === 1'b1 && !res_ready;
@@ -891,7 +957,7 @@ module atwater_bf_tb;
         repeat (4) @(negedge clk);
 
         apb_simple(1'b0, 12'h000, 0, read_data, error);
-        if (error || read_data !== 32'h4142_0001) begin
+        if (error || read_data !== ID_VALUE) begin
             fail($sformatf("test mode: ID read 0x%08h, pslverr %0d", read_data, error));
         end
         apb_simple(1'b1, 12'h020, 32'h0000_9ABC, read_data, error);
@@ -946,6 +1012,10 @@ module atwater_bf_tb;
         if (apb_head < apb_tail) fail($sformatf("%0d APB transfers never made", apb_tail - apb_head));
         $display("beats taken %0d (%0d mismatched), commands taken %0d, APB transfers %0d, strobes %0d, core resets %0d, results timed %0d",
                  beats_taken, mismatched_beats, commands_taken, apb_transfers, strobes_sent, core_resets, latency_count);
+        if (held_beats[0] + held_beats[1] + held_beats[2] + held_beats[3] > 0) begin
+            $display("beats held on the port by position %0d %0d %0d %0d, port probes %0d", held_beats[0],
+                     held_beats[1], held_beats[2], held_beats[3], port_probes);
+        end
         if (latency_count > 0) $display("FIGURE engine_latency_cycles %0d", worst_latency);
 
         if (figure_flags[0]) begin
@@ -975,6 +1045,10 @@ module atwater_bf_tb;
                 fail($sformatf("%0d channels matched the model, expected 6 x %0d", matched_channels, samples_per_cycle));
             end
             if (batch_last_cycle < 0) fail("no aligned batch was seen");
+            else if (batch_last_cycle - batch_first_epoch > BATCH_BOUND) begin
+                fail($sformatf("the aligned batch took %0d cycles, bound %0d", batch_last_cycle - batch_first_epoch,
+                               BATCH_BOUND));
+            end
         end
 
         if (error_count == 0) $display("BENCH PASS");
