@@ -374,6 +374,40 @@ between FIFO entries, which repair covers.
    * - Clock power at typical, activity 0.1 (mW)
      - 9.5
 
+The final revision's tree is built with the same settings on the frozen
+floorplan. It clocks 9,540 registers. Its result FIFO has 16 entry gates of
+64 registers (1,024), so there are 27 clock gates, and most of the discriminator's
+registers sit behind the RLS datapath gate, the branch that already set the
+depth of the tree.
+
+.. list-table:: Tree figures of both revisions, by sign-off
+   :header-rows: 1
+
+   * - Figure
+     - Base, run 012
+     - Final, run 013
+   * - Clock gates
+     - 23
+     - 27
+   * - Clock buffers
+     - 1,361
+     - 1,460
+   * - Mean ``clk`` latency at ss, tt, ff (ns)
+     - 3.871, 2.155, 1.439
+     - 4.349, 2.418, 1.614
+   * - Clock skew (ns)
+     - 0.387
+     - 0.360
+   * - Port skew (ns)
+     - 0.242
+     - 0.224
+   * - Clock slew at typical (ps)
+     - 103
+     - 99
+   * - Clock power on the workload, typical (mW)
+     - 9.3
+     - 10.9
+
 Frozen floorplan
 ----------------
 
