@@ -223,9 +223,11 @@ Review of the final revision
        81,840. Beyond the bound, and around a ``START``, whose first closing
        can come 3,953 cycles after the previous epoch, the failure stays a
        known limit of both revisions.
-     - Bench ``result_stream``: ``res_ready`` low for 60,000 of every 81,840
-       cycles with all channels tracking, every epoch delivered once and no
-       overrun counted.
+     - Bench ``result_stream``: ``res_ready`` low for 60,000 cycles from
+       window 63, with no other low cycle within 81,840 and all 24 channels
+       tracking. Each channel's epochs are delivered once and in order with
+       no overrun flag, and ``RESULT_OVERRUNS`` reads the same during and
+       after the stall.
    * - F2
      - All 24 channels wrap in group 106. Each final run waits 8 cycles for
        its tap reads and takes 173 cycles, more than a slot, so the latency
@@ -239,10 +241,11 @@ Review of the final revision
        reads, steering and the channel-state writes add nothing, so a run
        that starts with the engine idle is within 176 cycles (base) or 190
        (final) of its epoch.
-     - Bench ``latency``: all 24 channels aligned in group 106, results 190,
-       193 and 196 cycles and then 197 after their epochs, the last 4,107
-       cycles after channel 0's epoch. Unit bench ``engine_tb``: 163 cycles
-       from ``epoch_valid``.
+     - Bench ``latency``: all 24 channels started again to wrap in group 106
+       of window 26, each result at exactly 190, 193, 196 and then 197 cycles
+       (176 in the base revision) and the last 4,107 cycles (4,086) after
+       channel 0's epoch. Unit bench ``engine_tb``: 163 cycles from
+       ``epoch_valid``.
    * - F3
      - ``START`` in 16 consecutive windows with no result. The first result
        after them carries the start count of the last delivered result, with
@@ -252,9 +255,11 @@ Review of the final revision
      - In the final revision the stored flag is cleared when the correlator
        takes a start of the channel, and a run that sees a start does not set
        it. The first result after any start has bit 0 clear.
-     - Bench ``resets``: a channel brought back to its kept start count by 16
-       starts, its next result with bit 0 clear. Unit bench ``engine_tb``:
-       starts between runs and around a run's header.
+     - Bench ``resets``: channels 0 and 1 brought back to their kept start
+       counts by 16 starts, their next results with bit 0 clear. Bench
+       ``restart``: first results after restarts with and without a stored
+       prompt, bit 0 clear. Unit bench ``engine_tb``: starts between runs and
+       around a run's header.
    * - F4
      - ``COVARIANCE_RESET`` at epoch k. A jammer dominates the prompt of run k
        while the previous prompt is the nulled beam, and bit 0 is set. After
@@ -264,9 +269,11 @@ Review of the final revision
      - Bit 0 is cleared in the run that applies a covariance reset and in the
        channel's run after a result that reached the limit. The limit flag is
        a register for each channel in ``rls_engine``, with no memory word.
-     - Bench ``covariance_limit``: the result after each limit and the run
-       that applies a commanded reset with bit 0 clear. Unit bench
-       ``engine_tb``.
+     - Bench ``restart``: channels 20 and 21 apply a commanded reset with a
+       stored prompt, bit 0 clear and frequency 0, while 22 and 23, whose
+       marks come after the check, keep theirs. Bench ``covariance_limit``:
+       channels 0, 12 and 18 in the epoch after the limit, bit 0 clear with
+       both prompts nonzero. Unit bench ``engine_tb``.
    * - F5
      - The engine section gave steering 59 cycles and the vector by cycle 65,
        the steering section 71 cycles, which puts the vector at cycle 77.
@@ -274,8 +281,12 @@ Review of the final revision
      - The bound is stated once, as 71, in the Steering section. The engine
        section shows that the weight step never waits for the vector, also
        when the engine's first reads wait.
-     - Bench ``steering``: line-of-sight commands during the steering reads,
-       every timed result within 190 cycles.
+     - Bench ``latency``: every result of an idle engine at exactly 168 or
+       176 cycles (182 or 190 in the final revision), which leaves no cycle
+       for a wait on the vector. In the final revision's aligned batch the
+       state reads of channels 2 and 3 also wait, 4 and 1 cycles, and their
+       results are still at exactly 196 and 197. Unit bench ``engine_tb``:
+       random steering waits.
    * - F6
      - The channel-state word table listed word 11 as unused, and the
        Memories table left out the covariance scale that the engine keeps
@@ -283,6 +294,9 @@ Review of the final revision
      - minor
      - Word 11 is listed as the scale, written by the engine.
      - Unit bench ``engine_tb``: word 11 checked after each channel's runs.
+       At the ports, every later epoch of a channel without a covariance
+       reset (``workload``, ``covariance_limit``) depends on the word that the
+       run before wrote, through its prior term and normalization.
    * - F7
      - A channel wraps in group 0 and its weight writes meet the next
        channel's fetch reads. Whether these writes stall the program was not
@@ -291,8 +305,10 @@ Review of the final revision
      - Stated from the RTL: the writes are posted, the program never waits
        for them, and only the run's end waits for their grants, which come by
        cycle 147. The model grants them the same way.
-     - Bench ``latency``: a channel wrapping in group 0, latency 182 cycles.
-       Unit bench ``engine_tb``: random channel-state grants.
+     - Bench ``latency``: channels 0, 2, 4 and 6 wrap in group 0 (lanes 0 to
+       3) while the next channel fetches, each result at exactly 182 cycles
+       (168 in the base revision). Unit bench ``engine_tb``: random
+       channel-state grants.
    * - F8
      - The floorplan's clock-tree section gives only the base revision's
        figures. The final revision has 16 FIFO entry gates (27 in all), 1,024

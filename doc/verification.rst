@@ -3,20 +3,24 @@ Atwater-BF verification
 
 We verify the block at its ports with one self-checking testbench, written
 from the interface document and the specification alone, apart from the
-RTL. Every run drives samples, commands, APB transfers, ``res_ready``
-and the two resets from a case prepared by the reference model, and compares
-every result beat bit for bit with the model's. The testbench also checks the
-handshake rules of every port in every cycle.
+RTL. The same testbench serves both revisions. With ``FINAL_REVISION``
+defined it expects four beats a result, the final revision's ``ID`` and the
+final revision's case files. Every run drives samples, commands, APB
+transfers, ``res_ready`` and the two resets from a case prepared by the
+reference model, and compares every result beat bit for bit with the
+model's. The testbench also checks the handshake rules of every port in
+every cycle, and a few rules of the documents on the headers themselves.
 
 Reference model
 ---------------
 
 The top-level model chains the unit models in the order of the data: sample
 input, correlator and tap access, then steering and the RLS engine for each
-epoch. It also generates the signals:
+epoch, and in the final revision the discriminators. It also generates the
+signals:
 
-* GPS L1 C/A signals of up to 24 PRNs, each with its own code phase, Doppler
-  (with the matching code Doppler) and line of sight
+* GPS L1 C/A signals of up to 24 satellites (PRNs 1 to 32), each with its
+  own code phase, Doppler (with the matching code Doppler) and line of sight
 * a continuous-wave or narrowband jammer 13 to 15 dB above the noise, from a
   low elevation
 * independent noise on each element, and optionally one element held at zero
@@ -29,20 +33,21 @@ into the 32 ``smp_data`` bit planes as the interface document lays them out.
 The unit models give values. The top-level model adds the timing that decides
 which values meet: the slot of each channel, the cycle in which each command
 reaches the channel-state memory or sets its pending mark, the port waits of
-the engine and the command input, the engine's queue, and the result FIFO when
-``res_ready`` is low. Where a case would put a request at a cycle whose outcome
-the documents leave open, the model stops with an error instead of guessing.
+the engine and the command input, the engine's queue, and the result FIFO
+(12 or 16 beats) when ``res_ready`` is low. Where a case would put a request
+at a cycle whose outcome the documents leave open, the model stops with an
+error instead of guessing.
 
 The command latencies come from the specification's Command input section
 (a write requested from the third cycle after the beat is taken, a start mark
 set in the cycle after its start word is granted, and so on), and the restart
 and commands runs pin each of them down to the cycle.
 
-As the specification's section on resets and the APB crossing has it, the logic behind a reset leaves
-it at the second edge of its own clock after the pin rises, and the testbench
-counts "the first cycle after a reset" from there. Resets at their minimum
-length are held for 7 ``clk`` cycles (``rst_n``) and 2 ``pclk`` cycles
-(``presetn``).
+As the specification's section on resets and the APB crossing has it, the
+logic behind a reset leaves it at the second edge of its own clock after the
+pin rises, and the testbench counts "the first cycle after a reset" from
+there. Resets at their minimum length are held for 7 ``clk`` cycles
+(``rst_n``) and 2 ``pclk`` cycles (``presetn``).
 
 Every run starts with both resets high for eight cycles, then asserts them
 together for 40 cycles of ``clk``, so that every reset net sees a falling edge
@@ -52,29 +57,116 @@ as it would after power-up. ``rst_n`` rises at cycle 0 and ``presetn`` two
 Cases
 -----
 
-``tests/cases/generate.py`` writes one folder per run under ``tests/cases/``.
-Each folder holds four files for ``$readmemh``, and each begins with a comment
-line naming the script. Cycle numbers count from the first rising edge of
-``clk`` at which ``rst_n`` is high.
+``tests/cases/generate.py`` writes one folder per run under ``tests/cases/``,
+with the files of both revisions side by side. Each file is read with
+``$readmemh`` and begins with a comment line naming the script. Cycle numbers
+count from the first rising edge of ``clk`` at which ``rst_n`` is high.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 30 70
 
    * - File
      - Contents
-   * - ``parameters.hex``
-     - Sample, event and beat counts, the watchdog cycle, the figure flags and
-       the cycle of the first strobe
-   * - ``samples.hex``
-     - One ``smp_data`` word for each sample, strobed every eight cycles
-   * - ``events.hex``
-     - 128-bit lines ``{cycle, kind, argument, data}``: commands, APB reads
-       and writes with their expected data or ``pslverr``, ``res_ready``
-       modes, resets, extra strobes, directed procedures and the end
-   * - ``expected.hex``
-     - 128-bit lines ``{flags, epoch cycle, beat}``, three for each result in
-       the order the block must return them
+   * - ``parameters.hex``, ``parameters_final.hex``
+     - Words 0 to 5: sample, event and expected-line counts, the watchdog
+       cycle, the figure flags and the cycle of the first strobe. Word 6 is
+       set when the final revision's case has samples of its own. Word 7,
+       where present, is the specification's span of the aligned batch.
+   * - ``samples.hex``, ``samples_final.hex``
+     - One ``smp_data`` word for each sample, strobed every eight cycles. The
+       final revision's file exists only where its samples differ (resets,
+       small_sums).
+   * - ``events.hex``, ``events_final.hex``
+     - 128-bit lines ``{cycle[31:0], kind[7:0], argument[23:0], data[63:0]}``
+       in cycle order
+   * - ``expected.hex``, ``expected_final.hex``
+     - 128-bit lines ``{flags[7:0], latency[7:0], epoch cycle[47:0],
+       beat[63:0]}``, one for each beat in the order the block must return
+       them. Flags, latency and epoch are set on the header's line.
+
+.. list-table:: Event kinds
+   :header-rows: 1
+   :widths: 6 18 76
+
+   * - Kind
+     - Name
+     - Argument and data
+   * - 1
+     - Command
+     - Data is the beat. With argument bit 0 set it must be taken in exactly
+       that cycle, and without it it waits for ``cmd_ready``.
+   * - 2
+     - Ready
+     - Mode of ``res_ready`` from that cycle: high, low, random with a
+       percentage, or held low for a number of cycles on each beat whose
+       position in its result is in a mask
+   * - 3
+     - Core reset
+     - ``rst_n`` low for a number of ``clk`` cycles, optionally with
+       ``presetn`` and its length. Data gives the first sample and strobe
+       offset of the segment that follows.
+   * - 4
+     - APB reset
+     - ``presetn`` low for a number of ``pclk`` cycles
+   * - 5
+     - Extra strobe
+     - One ``smp_valid`` outside the eight-cycle pattern, with data on
+       ``smp_data``
+   * - 6
+     - APB write
+     - Address, and whether ``pslverr`` or no wait state is expected. Data is
+       the value.
+   * - 7
+     - APB read
+     - Address, expected value and mask, ``pslverr``, no wait state, or a
+       probe number for the channel-number figure
+   * - 8
+     - End
+     - The script is over. The run ends once every expected beat, command and
+       APB transfer is done.
+   * - 9
+     - Procedure
+     - Directed tasks of the testbench: reset sweeps across APB transfers,
+       accesses right after ``rst_n``, transfers in test mode
+   * - 10
+     - Probe
+     - The port must hold a given beat of a result of a given channel in that
+       cycle
+
+.. list-table:: Flags of a header's line
+   :header-rows: 1
+   :widths: 6 22 72
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - First
+     - First beat of a result
+   * - 1
+     - Measured
+     - Free of contention by the model: timed for the figure and held to the
+       220-cycle bound
+   * - 2
+     - Batch
+     - Part of the aligned batch whose span is measured
+   * - 3
+     - Lossy
+     - May be lost to the core reset that follows
+   * - 4
+     - Last
+     - Last beat of a result (set on that beat's line)
+   * - 5
+     - Bounded
+     - Delivered while the receiver keeps to its ``res_ready`` bound
+   * - 6
+     - No frequency
+     - Run that starts from the reset covariance with every other condition
+       of a valid frequency met
+
+The latency byte of a header's line is the specification's latency of that
+result, or 0 where the specification gives only a bound.
 
 To regenerate every case, or a few:
 
@@ -84,16 +176,19 @@ To regenerate every case, or a few:
    python3 tests/cases/generate.py restart commands
 
 The script needs Python 3 and NumPy only, and is deterministic. It prints each
-case's samples, results and events. A change of a model or of the timing above
-must be followed by a regeneration and a commit of the changed folders.
+case's samples, results and events, and a line for any latency where the
+specification and the model disagree (none at present). A change of a model
+or of the timing above must be followed by a regeneration and a commit of the
+changed folders.
 
 Checks in every run
 -------------------
 
 * Every beat taken is compared with the next expected beat. A header mismatch
   is reported field by field (channel, start count, flags, epoch count, window
-  count, index, code fraction) and a data mismatch as the early, prompt and
-  late values and the normalization.
+  count, index, code fraction, and in the final revision bits 1 and 0), a
+  data mismatch as the early, prompt and late values and the normalization,
+  and a mismatch of beat 3 as its four fields.
 * While ``res_valid`` is high and ``res_ready`` low, ``res_valid`` stays high
   and ``res_data`` does not change.
 * ``cmd_valid`` and ``cmd_data`` are held until taken. Commands that a case
@@ -101,13 +196,40 @@ Checks in every run
 * ``cmd_ready`` and ``res_valid`` are low while ``rst_n`` is low.
   ``cmd_ready`` is low in the first cycle after ``rst_n`` ends and high in the
   second.
-* Every APB transfer completes within 64 ``pclk`` cycles, with the expected
-  ``pslverr`` and read data. An access while the core is in reset must
-  complete in its access cycle.
-* A measured result must present its last beat within 220 cycles of its epoch.
-* A watchdog ends the run with ``BENCH FAIL`` if the script has not finished
-  by the cycle in ``parameters.hex``. A second guard stops it after 1 s of
-  simulated time.
+* Every APB transfer completes with the expected ``pslverr`` and read data.
+* A header flagged as bounded must have its overrun bit clear, and its epoch
+  count must be one above that of the channel's last header of the same
+  start count. A repeated count is reported as an epoch delivered twice.
+* A header flagged as having no frequency must have bit 0 clear, and its
+  beat 3 a frequency of 0.
+
+The bench fails on these bounds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Quantity
+     - Bound
+   * - Last beat of a measured result after its epoch
+     - 220 cycles
+   * - Last beat of a result with a latency byte
+     - Exactly that latency, and 220 cycles
+   * - Aligned batch of the workload, first epoch to last beat
+     - 8,184 cycles (the navigation filter's 100 us)
+   * - Aligned batch of a case with word 7
+     - Exactly that span
+   * - APB access phase
+     - 64 cycles of the APB clock, or no wait state where the case asks for
+       none (an access during a core reset)
+   * - Run length
+     - The watchdog cycle of the case, and 1 s of simulated time
+
+The latency runs from the epoch, the cycle in which the correlator processes
+the wrapping sample (``s + 23 + 170 c + floor(i / 4)`` for the strobe ``s``
+that completed the window, channel ``c`` and index ``i``), to the first cycle
+in which the result's last beat is on ``res_data``. A measured result counts
+only when ``res_ready`` has been high since its epoch.
 
 The last line of every run is ``BENCH PASS`` or ``BENCH FAIL`` with the error
 count and the first error.
@@ -115,135 +237,162 @@ count and the first error.
 Test plan
 ---------
 
-Each run is selected with ``+test=NAME``. All twelve together simulate in
-about 7 s in Verilator on one thread.
+Each run is selected with ``+test=NAME``. An optional ``+seed=N`` moves the
+phase of ``pclk`` against ``clk`` and the random ``res_ready`` pattern. The
+twelve runs took 7.5 s (base) and 10.3 s (final) of simulation together in
+Verilator on one thread, in the last bench check of sign-off.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 34 34 18
+   :widths: 13 30 30 27
 
    * - Run
      - Drives
      - Checks
-     - Covers
+     - Final revision
    * - ``workload``
-     - All 24 channels under a CW jammer for three epochs (a part epoch and two
-       whole ones), the whole epochs aligned in windows 23 and 43 in the last
-       groups of the window; ``res_ready`` random at first, then high; a
+     - All 24 channels under a CW jammer for three epochs (a part epoch and
+       two whole ones), the whole epochs aligned in windows 23 and 43 in the
+       last group of the window. ``res_ready`` random at first, then high. A
        ``CARRIER_RATE`` to every channel number 0 to 31 with
-       ``COMMAND_ERRORS`` read after each
-     - Every beat; the four figures; ``channels_per_window`` equal to 6 x
-       ``samples_per_cycle``
-     - Requirement 1, R4, R5, S4, sustained activity for power
+       ``COMMAND_ERRORS`` read after each.
+     - Every beat and the four figures. ``channels_per_window`` equal to 6 x
+       ``samples_per_cycle``.
+     - Same drive. Each result comes 14 cycles later, so the batch spans
+       4,100 cycles instead of 4,086.
    * - ``wraps``
      - Whole epochs ending at lanes 0 to 3 of the first and the last group of
        a window, channel ``c`` in its last group and ``c + 1`` in its first,
-       the rest at random lanes; engine registers left at their reset values
+       the rest at random lanes. Engine registers left at their reset values.
      - Every beat, so each 10,230-sample epoch sum through the combined values
-     - R1, S3
+     - Same
    * - ``latency``
-     - Even channels wrap alone at lane and window edges while odd channels
-       run and fetch around the engine's runs
-     - Latency of every measured result, at most 220
-     - R5, R14
+     - Even channels wrap alone at lane and window edges in window 23 while
+       odd channels run and fetch around the engine's runs. Every channel is
+       then started again in window 24, with the signal moved to match, so
+       that all 24 wrap together in group 106 of window 26.
+     - Each even channel's result at exactly 168 cycles (wrap below group
+       106) or 176. Those wrapping in group 0 meet the next channel's fetch
+       with their weight writes. Each aligned result at 176 cycles and the
+       last 4,086 cycles after channel 0's epoch.
+     - Even channels at 182 or 190 cycles. Aligned results at 190, 193, 196
+       and then 197 cycles, the last 4,107 cycles after channel 0's epoch.
    * - ``result_stream``
      - ``res_ready`` random, then low for 80,000 cycles across the next
-       epochs, random again, low for 2,500 cycles and high; a ``START`` of a
-       queued channel during the stall
-     - Every beat once and in order; overrun flags and ``RESULT_OVERRUNS``;
-       the dropped epoch and the restart flag
-     - R2, Ordering (epochs of several channels, result FIFO full)
+       epochs, random again, low for 2,500 cycles and high, with a ``START``
+       of a queued channel during the stall. From window 63, ``res_ready``
+       low for 60,000 cycles with all 24 channels tracking, each closing an
+       epoch in the stall, and no other low cycle in any interval of 81,840
+       cycles that holds it.
+     - Every beat once and in order, overrun flags and ``RESULT_OVERRUNS``,
+       the dropped epoch and its restart flag. Within the bound, each
+       channel's epochs delivered once and in order with no overrun flag, and
+       ``RESULT_OVERRUNS`` read unchanged during and after the stall.
+     - Channel 5 at 0.73 chip per sample, overrun after a delivered result,
+       then back at its nominal rate before the bounded stall. Channel 4
+       restarted while its result waits whole in the full FIFO. ``res_ready``
+       low for 3 cycles before beats 1 to 3. Channel 22 restarted while its
+       beat 3 is held on the port.
    * - ``restart``
      - 160 ``START`` commands of running channels, one in each slot cycle from
        -4 to 155, with wraps placed on both sides of the closing and of the
-       engine's start-count check; four ``COVARIANCE_RESET`` commands around
-       the check of a run in progress; a ``START`` of channel 0 whose mark
-       appears in window 22 just after the closing of that start window
-       (index 496)
+       engine's start-count check. Four ``COVARIANCE_RESET`` commands (channels
+       20 to 23) whose marks fall one cycle before, in, and one and three
+       cycles after the check of a run in progress. A ``START`` of channel 0
+       whose mark appears in window 22 just after the closing of that start
+       window (index 496).
      - Every beat, including the suppressed closings, start counts, first-epoch
-       flags, and the window, index and code fraction of each first epoch;
-       the closing of the discarded start window, raised before the second
+       flags, and the window, index and code fraction of each first epoch.
+       The closing of the discarded start window, raised before the second
        mark, is delivered with the first start's count, and the second start
-       counts on from it
-     - R3, S2, S4
+       counts on from it. Channels 20 and 21 start from the reset covariance
+       and 22 and 23 do not.
+     - The first results after a restart, with and without a stored prompt,
+       have bit 0 clear. Channels 20 and 21, which apply a commanded reset
+       with a stored prompt, have bit 0 clear and frequency 0, and 22 and 23
+       keep their frequency.
    * - ``commands``
      - A ``CARRIER_RATE`` in each cycle from slot cycle -10 to 13 and a
-       ``CODE_RATE`` from -9 to 14 (one channel each); a code rate of 0.73
+       ``CODE_RATE`` from -9 to 14 (one channel each). A code rate of 0.73
        chip per sample on channels 4 and 9 for windows 17 and 18, so that
-       lanes 2 and 3 reach offsets 2 and 3; ``STOP`` and ``START`` in both
-       orders before one fetch; commands with an unknown opcode, a channel
-       above 23 or a row above 2; a burst of 40 against ``cmd_ready``
+       lanes 2 and 3 reach offsets 2 and 3. ``STOP`` and ``START`` in both
+       orders before one fetch. Commands with an unknown opcode, a channel
+       above 23 or a row above 2. A burst of 40 against ``cmd_ready``.
      - Every beat, so the window in which each rate took effect and the early
-       and late chips of every lane offset; ``COMMAND_ERRORS`` after single
-       commands and after the burst
-     - R13, Commands, Ordering (start and stop)
+       and late chips of every lane offset. ``COMMAND_ERRORS`` after single
+       commands and after the burst.
+     - Same
    * - ``steering``
-     - The vehicle turns between two epochs and the new attitude is committed;
-       new lines of sight for half the channels; a lever arm moved by APB; a
-       commit, and a row written after it, during channel 12's steering
-       computation
+     - PRNs 9 to 32. The vehicle turns between two epochs and the new attitude
+       is committed. New lines of sight for half the channels, a lever arm
+       moved by APB, and a commit, with a row written after it, during channel
+       12's steering computation.
      - Every beat: each result uses its own epoch's line of sight, attitude
        and lever arms, and the held commit applies from channel 13
-     - S1, Ordering (attitude against steering)
+     - Same
    * - ``covariance_limit``
      - Element 2 held at zero, forgetting factor 0.5, initial covariance 4096
        and limit 1500 by APB
      - The limit flag in the second epoch, the reset state in the third
-     - R15
+     - Channels 0, 12 and 18, whose prompts are not 0, have bit 0 clear in
+       the epoch after the limit
    * - ``registers``
      - Every register read at reset, written and read back through both
-       address aliases; writes to read-only and accesses to unlisted
-       addresses; seven early strobes; ``WINDOW_COUNT`` in every window;
+       address aliases. Writes to read-only and accesses to unlisted
+       addresses. Seven early strobes. ``WINDOW_COUNT`` in every window.
        ``pclk`` stopped low and ``test_mode`` raised with ``scan_en`` low,
        then a read of ``ID`` and a write and read of ``FORGETTING_FACTOR``
-       clocked by ``clk``
+       clocked by ``clk``.
      - Reset values, masks, ``pslverr`` with no effect, ``SAMPLE_DROPS``,
-       ``WINDOW_COUNT``; in test mode the APB domain runs on ``clk``, so
-       each transfer completes within 64 ``clk`` cycles with its data
-     - APB registers, Samples, Test
+       ``WINDOW_COUNT``. In test mode the APB domain runs on ``clk``, so
+       each transfer completes within 64 ``clk`` cycles with its data.
+     - ``ID`` reads 0x41420002
    * - ``resets``
-     - ``presetn`` alone while results flow; ``rst_n`` alone at its minimum
-       length while results flow; a long ``rst_n`` with an APB read inside;
-       both resets together at their minimum length; traffic restarted after
-       each core reset, with a strobe and a command in the first cycle after
-       it ends
+     - ``presetn`` alone while results flow, ``rst_n`` alone at its minimum
+       length while results flow, a long ``rst_n`` with an APB read inside,
+       and both resets together at their minimum length. Traffic restarts
+       after each core reset, with a strobe and a command in the first cycle
+       after it ends.
      - Beats before each core reset (a result cut by it may be lost whole),
-       beats after it from window 0 again; configuration kept through
-       ``presetn`` and cleared by ``rst_n``; ``pslverr`` with no wait during
-       the core reset; ``cmd_ready`` after release
-     - Resets alone and together in mid-traffic, first-cycle accesses
+       beats after it from window 0 again. Configuration kept through
+       ``presetn`` and cleared by ``rst_n``, ``pslverr`` with no wait during
+       the core reset, ``cmd_ready`` after release.
+     - ``presetn`` while channel 3's beat 3 is held on the port, which keeps
+       it and delivers it after. ``rst_n`` while channel 7's beat 3 is on the
+       port, which loses it. In a last segment of 22 windows, sixteen starts
+       bring channel 0 back to start count 0 and channel 1 back to its own
+       count, and neither result carries a frequency.
    * - ``reset_sweeps``
      - ``presetn``, ``rst_n`` and both at their minimum length, asserted in
-       steps of 3.37 ns across an APB write or read, 80 steps each; a core
+       steps of 3.37 ns across an APB write or read, 80 steps each. A core
        reset followed by a write whose setup phase begins 0 to 100 ns after
-       the release, 24 steps
+       the release, 24 steps.
      - A write cut by ``presetn`` leaves the old or the new value, never a
        mix, and the next access, in the first cycle after ``presetn`` ends,
-       is served; a transfer during ``rst_n`` completes with ``pslverr``
+       is served. A transfer during ``rst_n`` completes with ``pslverr``
        unless its acknowledge can have left the core (112 ns before
        completion), and always when ``rst_n`` falls less than one core period
-       after the request rises; the register holds its reset value after
-       ``rst_n``; a write beginning in the first core cycle after ``rst_n``
+       after the request rises. The register holds its reset value after
+       ``rst_n``. A write beginning in the first core cycle after ``rst_n``
        ends is refused, one beginning after 72.2 ns is served, and either is
-       whole
-     - S5, Ordering (resets during a transfer)
+       whole.
+     - Same
    * - ``small_sums``
      - A stream that is zero but for one sample (element 1, I = -1) at the
-       end of window 3; 24 channels started in window 2, the odd ones wrapping
-       in window 3 and the even ones in window 4; ``INITIAL_COVARIANCE`` 1.0
-       and ``COVARIANCE_LIMIT`` 2^-10 by APB
+       end of window 3. 24 channels started in window 2, the odd ones
+       wrapping in window 3 and the even ones in window 4.
+       ``INITIAL_COVARIANCE`` 1.0 and ``COVARIANCE_LIMIT`` 2^-10 by APB.
      - Every beat: odd channels take a zero snapshot and the prior term
        alone, even channels a snapshot of a few units whose quadratic form
        (about 2^31) outweighs the prior term, through its normalization and
        reciprocal seed
-     - Engine arithmetic
-
-The plusargs entries are ``+test=workload``, ``+test=wraps``,
-``+test=latency``, ``+test=result_stream``, ``+test=restart``,
-``+test=commands``, ``+test=steering``, ``+test=covariance_limit``,
-``+test=registers``, ``+test=resets``, ``+test=reset_sweeps`` and
-``+test=small_sums``. An optional ``+seed=N`` moves the phase of ``pclk``
-against ``clk`` and the random ``res_ready`` pattern.
+     - Replaced by the discriminators' special values. Samples are placed so
+       that early, prompt or late of chosen channels are exactly 0 or real:
+       every field 0, a zero previous prompt, early and late both 0 or one of
+       them 0, a zero prompt, a prompt on the negative real axis followed by
+       a step of exactly half a turn, and a phase step that wraps. A prompt
+       of 45 + 1025j, a first result after a restart with no prompt stored,
+       and a saturated channel (power 0x4F00, envelope sum 2^21).
 
 Figures
 -------
@@ -255,14 +404,8 @@ Figures
    * - Line
      - Measurement
    * - ``FIGURE engine_latency_cycles N``
-     - Worst number of cycles from a channel's epoch to the cycle in which the
-       last beat of its result is first on ``res_data``, over the results of
-       the run that the model marks free of contention (the engine idle and
-       its queue empty at ``epoch_valid``) and that saw ``res_ready`` high
-       from the epoch on. The epoch is the cycle in which the correlator
-       processes the wrapping sample, ``s + 23 + 170 c + floor(i / 4)`` for
-       the strobe ``s`` that completed the window, channel ``c`` and index
-       ``i``. Every run that measures a result prints it.
+     - Worst latency over the measured results of the run. Every run that
+       measures a result prints it.
    * - ``FIGURE channels_per_window N``
      - Channels of the workload whose results, at least two each, all matched
        the model. Each result covers every window of its epoch, so every
@@ -271,8 +414,33 @@ Figures
      - Channel numbers that a ``CARRIER_RATE`` reaches without a
        ``COMMAND_ERRORS`` increment, divided by six.
    * - ``FIGURE aligned_batch_cycles N``
-     - Cycles from the first epoch of window 23, in which all 24 channels
-       wrap, to the last beat of the last of those results.
+     - Cycles from the first epoch of window 23 of the workload, in which all
+       24 channels wrap, to the last beat of the last of those results.
+
+The latency run prints its aligned batch as a plain line, so the figure stays
+the workload's.
+
+.. list-table:: Measured with the sign-off command's bench check
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Final
+   * - ``engine_latency_cycles`` (worst of all runs)
+     - 176
+     - 190
+   * - ``channels_per_window``
+     - 24
+     - 24
+   * - ``samples_per_cycle``
+     - 4
+     - 4
+   * - ``aligned_batch_cycles``
+     - 4,086
+     - 4,100
+   * - Aligned batch of the latency run
+     - 4,086
+     - 4,107
 
 Not tested at the ports
 -----------------------
@@ -293,6 +461,37 @@ Not tested at the ports
   not checked. The correlator model counts on from the discarded start,
   while word 0, whose write-back was suppressed, still holds the count
   before it. The ``restart`` case ends before that start's first epoch.
+* The receiver's ``res_ready`` bound is driven once, as one stall of 60,000
+  cycles. Its longest queue wait is about 59,100 cycles (58,800 in the final
+  revision), short of the 64,800 of the specification's derivation, which
+  one batch of channels a slot apart does not reach. Every run leaves the
+  queue at least 22,800 cycles before its channel's next ``epoch_valid``
+  in the case. A stall repeated in every interval of 81,840 cycles is not
+  driven.
+  The limit of about 3,000 cycles around a ``START`` is an estimate and is
+  not tested. The failure beyond the bound (mixed sums, or an epoch lost and
+  then delivered twice) is not driven either, because the model refuses a
+  case whose closing meets the engine's tap reads.
+* Aligned batches are driven in wrap groups 106 (latency) and 127
+  (workload). Groups 107 to 112, for which the specification gives only
+  bounds, are not.
+* A phase within half a unit below +180 degrees, which rounds to -32768, is
+  not driven. ``small_sums`` reaches the negative real axis only.
+* Both resets together while beat 3 is on the port, and a sweep of reset
+  timing across beat 3, are not driven. The ``resets`` run asserts each
+  reset alone at one point of beat 3.
+* In ``covariance_limit`` the beam leans on the dead element, so most
+  prompts are 0 or 1 unit and clear bit 0 by themselves. Only three results
+  there test the limit's own effect on bit 0, and the commanded reset is
+  tested in ``restart`` alone.
+* A weight normalization outside the single-precision range, which the
+  engine writes as 0 or 0x7F7FFFFF, is not driven. By the model an
+  ``INITIAL_COVARIANCE`` with exponent field 0 gives the first.
+* In the base revision no case drives prompt sums beyond 16 bits, a
+  negative shift of the gain or of the weight direction, or a constraint
+  below 1, so four branches of the engine's register file and reciprocal
+  stay unreached there. The final revision's
+  ``small_sums`` reaches them in the same engine RTL.
 
 Scan shift and four-state checks
 --------------------------------
@@ -319,13 +518,15 @@ refuse, and the check of the routed design's targets.
   length plus ``i``. Patterns pass through the reset synchronizers, so a
   broken bypass would show as a cleared chain.
 
-On the current layout the chains hold 1091, 1091 and six times 1090 of the
-8,722 scan registers, and every bit arrives as expected. ``scan-shift-bad``
-expects chain 3 to be one register longer, and must fail on chain 3 alone.
-The cell models have no delays, so the run checks order and connection. Shift
-timing is left to sign-off's shift mode, and capture is not simulated.
+On the base revision's layout the chains hold 1091, 1091 and six times 1090
+of the 8,722 scan registers, and every bit arrives as expected.
+``scan-shift-bad`` expects chain 3 to be one register longer, and must fail on
+chain 3 alone. The cell models have no delays, so the run checks order and
+connection. Shift timing is left to sign-off's shift mode, and capture is not
+simulated.
 
-``make xcheck`` runs the RTL with a bench of its own:
+``make xcheck`` runs the RTL with a bench of its own, and ``make xcheck
+REVISION=final`` runs it with ``FINAL_REVISION`` defined:
 
 * Both resets are high for eight cycles, then low together for 40 ``clk``
   cycles. ``presetn`` rises two ``pclk`` cycles after ``rst_n``.
@@ -333,23 +534,48 @@ timing is left to sign-off's shift mode, and capture is not simulated.
   random. Samples are strobed every eight cycles with random data.
 * 28 commands are sent: the attitude rows and commit, line of sight, rates,
   covariance reset and start for channels 0 to 3, a ``NOP``, an unknown opcode
-  and a ``STOP`` of channel 30, and later a ``STOP`` of channel 1. Eight APB transfers include a write to ``ID``
-  and a read of an unlisted address. The run ends 9,000 cycles later, after
-  two sample windows.
+  and a ``STOP`` of channel 30, and later a ``STOP`` of channel 1. Eight APB
+  transfers include a write to ``ID`` and a read of an unlisted address. The
+  run ends 9,000 cycles later, after two sample windows.
 * From the fourth cycle of the resets on, ``res_valid`` and ``cmd_ready`` must
   be 0 or 1 at every ``clk`` cycle, and ``apb_pready`` and ``apb_pslverr`` at
-  every ``pclk`` cycle. The read of ``ID`` must return 0x41420001.
+  every ``pclk`` cycle. The read of ``ID`` must return the revision's own
+  value, 0x41420001 or 0x41420002.
 
+Both revisions pass, with 12,122 ``clk`` and 7,406 ``pclk`` cycles checked.
 ``scan_out`` is tied low in the RTL and is not checked. No epoch ends in this
 run, so the engine and the result path stay idle. ``xcheck-bad`` removes the
 reset of ``res_valid`` in a copy of the result output and must fail, which
-the low ``res_ready`` after the release makes certain.
+the low ``res_ready`` after the release makes certain. It fails as it must in
+both revisions.
 
 Mutation check
 --------------
 
-Four kinds of change in the RTL survive the mutation check because no
-sequence at the ports can make them change an output:
+Sign-off's coverage and mutant checks run the twelve runs on the RTL of each
+revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Final
+   * - Lines covered
+     - 99.51% (1,832 of 1,841)
+     - 99.66% (2,042 of 2,049)
+   * - Branches covered
+     - 98.87% (964 of 975)
+     - 99.38% (1,128 of 1,135)
+   * - Mutants caught, all modules
+     - 29 of 30
+     - 29 of 30
+   * - Mutants caught, control logic
+     - 17 of 20, one more proved equivalent
+     - 17 of 20, one more proved equivalent
+
+The same four changes survive in both revisions, because no sequence at the
+ports can make them change an output:
 
 * ``close_done`` inverted at the correlator turns ``close_valid`` into a
   one-cycle pulse. Tap access starts a closing in the first cycle of
@@ -370,3 +596,9 @@ sequence at the ports can make them change an output:
   shifts at steps 25, 27, 29 and 31, which replace all 128 bits. The extra
   shifts fall while ``vector_valid`` is low, and the engine reads the vector
   only between ``steer_ready`` and ``steer_taken``.
+
+The lines left uncovered in both revisions are guards that no case reaches:
+the saturation of a diagonal entry at 2^30 - 1 and of a gain part at 18 bits,
+the two ends of the normalization's exponent range, and one arm of the
+correlator's capture of word 0. ``steering`` starts PRNs 9 to 32, so that the
+G2 start states of PRNs 25 to 32 are reached as well.

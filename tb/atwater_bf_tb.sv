@@ -26,11 +26,13 @@ module atwater_bf_tb;
     localparam int READY_HOLD   = 3;
 
     // expected.hex flags, bits 127:120
-    localparam int FLAG_FIRST   = 120;
-    localparam int FLAG_MEASURE = 121;
-    localparam int FLAG_BATCH   = 122;
-    localparam int FLAG_LOSSY   = 123;
-    localparam int FLAG_LAST    = 124;
+    localparam int FLAG_FIRST        = 120;
+    localparam int FLAG_MEASURE      = 121;
+    localparam int FLAG_BATCH        = 122;
+    localparam int FLAG_LOSSY        = 123;
+    localparam int FLAG_LAST         = 124;
+    localparam int FLAG_BOUNDED      = 125;
+    localparam int FLAG_NO_FREQUENCY = 126;
 
     // APB event argument bits
     localparam int APB_EXPECT_ERROR = 76;
@@ -224,6 +226,15 @@ module atwater_bf_tb;
     int          channel_mismatches [0:31];
     int          mismatched_beats = 0;
     longint      ready_low_since = -1;
+    int          exact_latencies = 0;
+    longint      batch_span = 0;
+
+    // Last header taken from each channel, for the epoch sequence
+    bit          header_seen [0:31];
+    logic [3:0]  header_start [0:31];
+    logic [7:0]  header_epoch [0:31];
+    int          bounded_results = 0;
+    int          cleared_frequencies = 0;
 
     // APB STATE
     logic [127:0] apb_queue [0:EVENT_MAX-1];
@@ -254,6 +265,7 @@ module atwater_bf_tb;
         watchdog_cycles = longint'(parameters[3]);
         figure_flags = int'(parameters[4]);
         strobe_offset = int'(parameters[5]);
+        batch_span = longint'(parameters[7]);
         if (sample_count > SAMPLE_MAX || event_count > EVENT_MAX || beat_count > BEAT_MAX) begin
             fail($sformatf("case %s is larger than the bench arrays", test_name));
             sample_count = 0;
@@ -273,6 +285,7 @@ module atwater_bf_tb;
         for (int channel = 0; channel < 32; channel++) begin
             channel_results[channel] = 0;
             channel_mismatches[channel] = 0;
+            header_seen[channel] = 1'b0;
         end
         $display("case %s%s: %0d samples, %0d events, %0d expected beats, watchdog at cycle %0d",
                  test_name, CASE_SUFFIX, sample_count, event_count, beat_count, watchdog_cycles);
@@ -330,6 +343,41 @@ module atwater_bf_tb;
         end
     endfunction
 
+    // HEADER RULES
+    // Checked on the header taken, beside the comparison with the model.
+    // Within the receiver's res_ready bound every epoch of a channel comes
+    // once and in order, with no overrun flag. A run that starts from the
+    // reset covariance has no valid frequency.
+    function automatic void check_header(logic [63:0] beat, logic [127:0] entry);
+        int channel;
+        channel = int'(beat[63:59]);
+        if (entry[FLAG_BOUNDED]) begin
+            bounded_results++;
+            if (beat[54]) begin
+                fail($sformatf("channel %0d epoch %0d: overrun flag within the res_ready bound", channel, beat[50:43]));
+            end
+            if (header_seen[channel] && beat[58:55] == header_start[channel]) begin
+                if (beat[50:43] == header_epoch[channel]) begin
+                    fail($sformatf("channel %0d: epoch %0d delivered twice within the res_ready bound",
+                                   channel, beat[50:43]));
+                end else if (beat[50:43] != header_epoch[channel] + 8'd1) begin
+                    fail($sformatf("channel %0d: epoch %0d follows epoch %0d within the res_ready bound", channel,
+                                   beat[50:43], header_epoch[channel]));
+                end
+            end
+        end
+        if (entry[FLAG_NO_FREQUENCY]) begin
+            cleared_frequencies++;
+            if (beat[0]) begin
+                fail($sformatf("channel %0d epoch %0d: frequency valid in a run from the reset covariance",
+                               channel, beat[50:43]));
+            end
+        end
+        header_seen[channel] = 1'b1;
+        header_start[channel] = beat[58:55];
+        header_epoch[channel] = beat[50:43];
+    endfunction
+
     // RESULT CHECK
     function automatic void compare_beat(logic [63:0] beat);
         logic [127:0] entry;
@@ -344,7 +392,14 @@ module atwater_bf_tb;
         first = first_of(beat_pointer);
         position = beat_pointer - first;
         channel = int'(expected[first][63:59]);
-        if (position == 0) channel_results[channel]++;
+        if (position == 0) begin
+            channel_results[channel]++;
+            check_header(beat, expected[first]);
+        end
+        if (position == 3 && expected[first][FLAG_NO_FREQUENCY] && beat[31:16] !== 16'd0) begin
+            fail($sformatf("result %0d channel %0d: frequency %0d, expected 0 in a run from the reset covariance",
+                           first / RESULT_BEATS, channel, $signed(beat[31:16])));
+        end
         if (beat !== entry[63:0]) begin
             mismatched_beats++;
             channel_mismatches[channel]++;
@@ -374,6 +429,14 @@ module atwater_bf_tb;
         first = first_of(beat_pointer);
         epoch_cycle = longint'(expected[first][111:64]);
         latency = cycle - epoch_cycle;
+        if (expected[first][119:112] != 8'd0) begin
+            exact_latencies++;
+            if (latency != longint'(expected[first][119:112]) || latency > LATENCY_BOUND) begin
+                fail($sformatf("result %0d channel %0d: last beat %0d cycles after its epoch at cycle %0d, the specification gives %0d",
+                               first / RESULT_BEATS, expected[first][63:59], latency, epoch_cycle,
+                               expected[first][119:112]));
+            end
+        end
         if (expected[first][FLAG_MEASURE] && ready_mode == READY_HIGH && ready_low_since < epoch_cycle) begin
             latency_count++;
             if (latency > worst_latency) worst_latency = latency;
@@ -482,6 +545,7 @@ module atwater_bf_tb;
             core_reset_active = 1'b1;
             held_valid = 1'b0;
             skip_lost_beats();
+            for (int channel = 0; channel < 32; channel++) header_seen[channel] = 1'b0;
             command_head = command_tail;
             samples_on = 1'b0;
             core_resets++;
@@ -1017,6 +1081,20 @@ module atwater_bf_tb;
                      held_beats[1], held_beats[2], held_beats[3], port_probes);
         end
         if (latency_count > 0) $display("FIGURE engine_latency_cycles %0d", worst_latency);
+        if (exact_latencies > 0) $display("results at the specification's latency %0d", exact_latencies);
+        if (bounded_results > 0) $display("results within the res_ready bound %0d", bounded_results);
+        if (cleared_frequencies > 0) $display("results with the frequency cleared by a reset %0d", cleared_frequencies);
+        if (batch_span > 0) begin
+            if (batch_last_cycle < 0) begin
+                fail("no aligned batch was seen");
+            end else begin
+                $display("aligned batch: last result %0d cycles after the first epoch", batch_last_cycle - batch_first_epoch);
+                if (batch_last_cycle - batch_first_epoch != batch_span) begin
+                    fail($sformatf("the aligned batch took %0d cycles, the specification gives %0d",
+                                   batch_last_cycle - batch_first_epoch, batch_span));
+                end
+            end
+        end
 
         if (figure_flags[0]) begin
             matched_channels = 0;

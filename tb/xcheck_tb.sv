@@ -7,6 +7,12 @@ module xcheck_tb;
     localparam int  RESET_CYCLES   = 40;
     localparam int  TRAFFIC_CYCLES = 9000;   // two sample windows and a part
 
+`ifdef FINAL_REVISION
+    localparam logic [31:0] ID_VALUE = 32'h4142_0002;
+`else
+    localparam logic [31:0] ID_VALUE = 32'h4142_0001;
+`endif
+
     // PORTS
     logic        clk = 1'b0;
     logic        rst_n;
@@ -225,9 +231,9 @@ module xcheck_tb;
             begin
                 logic [31:0] read_data;
                 apb_access(1'b0, 12'h000, 32'd0, read_data);
-                if (read_data !== 32'h4142_0001) begin
+                if (read_data !== ID_VALUE) begin
                     errors++;
-                    $display("ERROR: ID read %h", read_data);
+                    $display("ERROR: ID read %h, expected %h", read_data, ID_VALUE);
                 end
                 apb_access(1'b1, 12'h020, 32'h0000_fc00, read_data);
                 apb_access(1'b0, 12'h020, 32'd0, read_data);
@@ -252,7 +258,7 @@ module xcheck_tb;
             $display("XCHECK PASS");
         end else begin
             $display("XCHECK FAIL: %0d errors", errors);
-            $error("a control output was unknown");
+            $error("%0d errors in the four-state check", errors);
         end
         $finish;
     end

@@ -41,6 +41,8 @@ FLAG_MEASURE = 1 << 1
 FLAG_BATCH = 1 << 2
 FLAG_LOSSY = 1 << 3
 FLAG_LAST = 1 << 4
+FLAG_BOUNDED = 1 << 5
+FLAG_NO_FREQUENCY = 1 << 6
 
 APB_EXPECT_ERROR = 1 << 12
 APB_CHECK_DATA = 1 << 13
@@ -61,6 +63,10 @@ class Case:
         self.events = []
         self.figures = 0
         self.batch_window = None
+        self.batch_span = None
+        self.latencies = {}
+        self.bounded_from = None
+        self.no_frequency = set()
         self.segments = []
         self.new_segment(0, 0, offset)
 
@@ -185,20 +191,28 @@ class Case:
                 results.append((result, lossy))
         expected = []
         for result, lossy in results:
+            key = (result.channel, result.window)
             for position, beat in enumerate(result.beats):
                 flags = 0
+                latency = 0
+                epoch = 0
                 if position == 0:
                     flags |= FLAG_FIRST
                     if result.measured:
                         flags |= FLAG_MEASURE
                     if result.window == self.batch_window:
                         flags |= FLAG_BATCH
+                    if self.bounded_from is not None and result.epoch_cycle >= self.bounded_from:
+                        flags |= FLAG_BOUNDED
+                    if key in self.no_frequency:
+                        flags |= FLAG_NO_FREQUENCY
+                    latency = self.latencies.get(key, 0)
+                    epoch = result.epoch_cycle
                 if position == len(result.beats) - 1:
                     flags |= FLAG_LAST
                 if lossy:
                     flags |= FLAG_LOSSY
-                epoch = result.epoch_cycle if position == 0 else 0
-                expected.append("%02x00%012x%016x" % (flags, epoch, beat))
+                expected.append("%02x%02x%012x%016x" % (flags, latency, epoch, beat))
         events = sorted(self.events)
         lines = ["%08x%02x%06x%016x" % (cycle, kind, argument, data)
                  for cycle, _, kind, argument, data in events]
@@ -227,8 +241,10 @@ class Case:
         else:
             write_hex(directory / "samples.hex", sample_lines)
         values = [count, len(lines), len(expected), watchdog, self.figures, self.segments[0]["offset"]]
-        if suffix:
+        if suffix or self.batch_span:
             values.append(own_samples)
+        if self.batch_span:
+            values.append(self.batch_span)
         write_hex(directory / ("parameters" + suffix + ".hex"), ["%08x" % value for value in values])
         write_hex(directory / ("events" + suffix + ".hex"), lines)
         write_hex(directory / ("expected" + suffix + ".hex"), expected)
@@ -349,14 +365,21 @@ def first_wrap_sample(full_window, index, start_window=2):
 
 
 def tracking_case(name, wrap_samples, windows, seed, revision, start_window=2, jammer=True, dead_elements=(),
-                  doppler_limit=300.0, attitude=None, channels=None, engine_registers=True):
-    """Channels tracking satellites whose first wraps fall at ``wrap_samples[channel]``."""
+                  doppler_limit=300.0, attitude=None, channels=None, engine_registers=True, moved=None):
+    """Channels tracking satellites whose first wraps fall at ``wrap_samples[channel]``.
+
+    ``moved`` is ``(sample, wraps)``: from that sample on, every satellite's
+    code is moved to wrap at ``wraps[channel]``, and the moved satellites are
+    kept in ``case.moved_satellites`` for the STARTs that follow them.
+    """
     rng = np.random.default_rng(seed)
     satellites = []
+    geometry = []
     for channel in range(model.CHANNELS):
         doppler = float(rng.uniform(-doppler_limit, doppler_limit))
         azimuth = float(rng.uniform(0.0, 360.0))
         elevation = float(rng.uniform(15.0, 80.0))
+        geometry.append((doppler, azimuth, elevation))
         satellites.append(satellite_for_wrap(channel + 1, wrap_samples[channel], doppler, azimuth, elevation))
     interference = model.Jammer(azimuth_deg=250.0, elevation_deg=5.0, offset_hz=-2300.0, power_db=14.0,
                                 bandwidth_hz=20000.0) if jammer else None
@@ -365,7 +388,15 @@ def tracking_case(name, wrap_samples, windows, seed, revision, start_window=2, j
     scenario = model.Scenario(satellites, interference, attitude=attitude, noise_sigma=0.6, seed=seed,
                               dead_elements=dead_elements)
     samples = scenario.generate(model.WINDOW_SAMPLES * windows)
+    moved_satellites = None
+    if moved is not None:
+        first, wraps = moved
+        moved_satellites = [satellite_for_wrap(channel + 1, wraps[channel], *geometry[channel])
+                            for channel in range(model.CHANNELS)]
+        scenario.satellites = moved_satellites
+        samples[first:] = scenario.generate(model.WINDOW_SAMPLES * windows)[first:]
     case = Case(name, samples, windows, revision=revision)
+    case.moved_satellites = moved_satellites
     cycle = configure(case, 40, attitude=attitude, engine_registers=engine_registers)
     for channel in (range(model.CHANNELS) if channels is None else channels):
         cycle = track(case, cycle, channel, satellites[channel], start_window)
@@ -386,27 +417,95 @@ def wraps(directory, revision):
     return case
 
 
+# Latency to the pins of each channel's result, from the engine section's
+# Schedule and Waits. A run that starts with the engine idle and waits for
+# nothing takes 168 cycles (base) or 182 (final). Aligned channels that wrap
+# in group 106 all wait 8 cycles for their tap reads, and the final revision's
+# runs then fall 3 cycles a slot behind until the wait drops to 5.
+IDLE_LATENCY = {model.BASE: 168, model.FINAL: 182}
+ALIGNED_GROUP = 106
+ALIGNED_LATENCY = {model.BASE: [176] * model.CHANNELS,
+                   model.FINAL: [190, 193, 196] + [197] * (model.CHANNELS - 3)}
+ALIGNED_SPAN = {model.BASE: 4086, model.FINAL: 4107}
+
+
+def port_latency(case, result):
+    """Cycles from the epoch to the first cycle in which the result's last beat is on res_data, by the model."""
+    chain = case.chain
+    number = chain.results.index(result)
+    _, departure = chain.beats_in_fifo[chain.beats * number + chain.beats - 1]
+    return departure + 1 - result.epoch_cycle
+
+
 def latency(directory, revision):
-    """Even channels wrap alone at lane and window edges while odd channels switch around them."""
+    """Even channels wrap alone at lane and window edges while odd channels switch around them, then all 24
+    channels are started again to wrap together in group 106."""
     targets = [0, 1, 2, 3, 508, 509, 510, 511, 200, 333, 127, 384]
     full_window = 23
+    aligned_window = 26
     samples = []
     for channel in range(model.CHANNELS):
         if channel % 2 == 0:
             samples.append(first_wrap_sample(full_window, targets[channel // 2]))
         else:
             samples.append(model.WINDOW_SAMPLES * 8 + 64 + 16 * channel)
-    case, _, _ = tracking_case("latency", samples, full_window + 2, 31, revision, engine_registers=False)
-    case.end(case.timeline.slot(full_window, model.CHANNELS - 1, 169) + 400)
+    aligned = [model.WINDOW_SAMPLES * aligned_window + 4 * ALIGNED_GROUP + channel % 4
+               for channel in range(model.CHANNELS)]
+    case, _, _ = tracking_case("latency", samples, aligned_window + 2, 31, revision, engine_registers=False,
+                               moved=(model.WINDOW_SAMPLES * (full_window + 1), aligned))
+    timeline = case.timeline
+
+    # Every channel started again in window 24, so that the fetch of window
+    # 25 applies the start and the first epoch closes in group 106 of window
+    # 26. The signal moves with the starts at the beginning of window 24.
+    for channel in range(model.CHANNELS):
+        satellite = case.moved_satellites[channel]
+        chip, fraction = start_for_wrap(satellite, aligned_window - 1, aligned[channel])
+        case.command(timeline.slot(aligned_window - 2, channel, 60),
+                     model.start_beat(channel, satellite.prn, chip, fraction))
+    case.end(timeline.slot(aligned_window, model.CHANNELS - 1, 169) + 400)
+    case.write(directory)
+
+    # Exact figures where the specification gives them. Each even channel
+    # wraps alone with the engine idle, so its run waits 8 cycles for its tap
+    # reads in groups 106 to 127 and not at all below. No state read waits,
+    # because no wrap of these falls in groups 109 to 115, whose engine reads
+    # would meet the channel's own write-back. Those wrapping in group 0 meet
+    # the next channel's fetch with their weight writes, which must not stall.
+    results = {(result.channel, result.window): result for result in case.results}
+    for channel in range(0, model.CHANNELS, 2):
+        group = targets[channel // 2] // 4
+        assert not 109 <= group <= 115
+        case.latencies[(channel, full_window)] = IDLE_LATENCY[revision] + (8 if group >= ALIGNED_GROUP else 0)
+    for channel in range(model.CHANNELS):
+        case.latencies[(channel, aligned_window)] = ALIGNED_LATENCY[revision][channel]
+    case.batch_window = aligned_window
+    case.batch_span = ALIGNED_SPAN[revision]
+    for key, figure in sorted(case.latencies.items()):
+        predicted = port_latency(case, results[key])
+        if predicted != figure:
+            print("latency (%s): channel %d window %d, the specification gives %d cycles and the model %d"
+                  % (revision, key[0], key[1], figure, predicted))
+    batch = [results[(channel, aligned_window)] for channel in range(model.CHANNELS)]
+    span = max(result.epoch_cycle + port_latency(case, result) for result in batch) - batch[0].epoch_cycle
+    if span != case.batch_span:
+        print("latency (%s): the aligned batch takes %d cycles by the specification and %d by the model"
+              % (revision, case.batch_span, span))
     case.write(directory)
     return case
 
 
+# The receiver's bound on res_ready low, from the interface document's Results
+READY_LOW_BOUND = 60000
+READY_BOUND_INTERVAL = 81840
+
+
 def result_stream(directory, revision):
-    """res_ready high, random and low for long stretches, one of them past the next epochs."""
+    """res_ready high, random and low for long stretches, one of them past the next epochs, and one at the
+    receiver's bound."""
     index = 100
     samples = [first_wrap_sample(23, index + 8 * (channel % 3)) for channel in range(model.CHANNELS)]
-    windows = 45
+    windows = 85
     case, satellites, _ = tracking_case("result_stream", samples, windows, 41, revision)
     timeline = case.timeline
     first_batch = timeline.epoch(3, 0, 0)
@@ -423,13 +522,46 @@ def result_stream(directory, revision):
     # A restart while the channel's epoch waits in the queue, so the engine drops it
     chip, fraction = start_for_wrap(satellites[20], 11, model.WINDOW_SAMPLES * 30 + 200)
     case.command(timeline.slot(10, 20, 160), model.start_beat(20, satellites[20].prn, chip, fraction))
-    final = timeline.slot(43, model.CHANNELS - 1, 169) + 600
     if revision == model.FINAL:
-        final = fourth_beat_restarts(case, satellites)
+        fourth_beat_restarts(case, satellites)
+
+    # res_ready low for the bound's 60,000 cycles from the start of window
+    # 63's slots, with every channel tracking and no START near. Every
+    # channel closes an epoch during the stall, and every epoch must be
+    # delivered once, with no overrun. Channel 5 of the final revision gets
+    # its nominal code rate back first, because the bound holds only near it.
+    bounded_first = timeline.slot(63, 0, 0)
+    bounded_last = bounded_first + READY_LOW_BOUND - 1
+    if revision == model.FINAL:
+        nominal = model.code_rate_word(satellites[5].doppler_hz)
+        case.command(timeline.slot(46, 5, 60), model.code_rate_beat(5, nominal))
+    case.ready(bounded_first, READY_LOW, until=bounded_last)
+    case.ready(bounded_last + 1, READY_HIGH)
+    case.bounded_from = timeline.window_done(47)
+    final = timeline.slot(83, model.CHANNELS - 1, 169) + 600
     case.end(final)
     case.write(directory)
-    case.apb_read(final - 200, model.RESULT_OVERRUNS, expected=case.chain.overruns)
+    overruns = case.chain.overruns
+    case.apb_read(bounded_first + 100, model.RESULT_OVERRUNS, expected=overruns)
+    case.apb_read(bounded_last + 8000, model.RESULT_OVERRUNS, expected=overruns)
+    case.apb_read(final - 200, model.RESULT_OVERRUNS, expected=overruns)
     case.write(directory)
+
+    # Earlier low stretches stay out of every interval that holds this one
+    earlier = [last for first, last, _ in case.chain.ready_changes if last < bounded_first]
+    assert max(earlier) < bounded_last - READY_BOUND_INTERVAL
+    last_epoch = {}
+    for result in case.results:
+        header = result.beats[0]
+        key = (header >> 55 & 0xF, header >> 43 & 0xFF)
+        if result.epoch_cycle >= case.bounded_from:
+            assert not header >> 54 & 1
+            previous = last_epoch.get(result.channel)
+            assert previous is None or previous[0] != key[0] or (previous[1] + 1) & 0xFF == key[1]
+        last_epoch[result.channel] = key
+    bounded = [result for result in case.results if bounded_first <= result.epoch_cycle <= bounded_last]
+    assert sorted(result.channel for result in bounded) == list(range(model.CHANNELS))
+
     if revision == model.FINAL:
         results = [result for result in case.results if result.channel == 5]
         overrun = next(number for number, result in enumerate(results) if result.beats[0] >> 54 & 1)
@@ -466,7 +598,6 @@ def fourth_beat_restarts(case, satellites):
     case.probe(held + 10, 3, 22)
     chip, fraction = start_for_wrap(satellites[22], 44, model.WINDOW_SAMPLES * 44 + 340)
     case.command(held + 10, model.start_beat(22, satellites[22].prn, chip, fraction))
-    return timeline.slot(44, model.CHANNELS - 1, 169) + 600
 
 
 def start_for_wrap(satellite, start_window, wrap_sample):
@@ -477,6 +608,53 @@ def start_for_wrap(satellite, start_window, wrap_sample):
     chip = int(math.floor(phase))
     fraction = int(math.floor((phase - chip) * 65536.0)) & 0xFFFF
     return chip, fraction
+
+
+def mark_reset_runs(case):
+    """Flags the results of the final revision that must have header bit 0 clear only because their run starts
+    from the reset covariance, after a COVARIANCE_RESET or a result that reached the limit.
+
+    The other conditions of a valid frequency are taken from the
+    Discriminators section: a previous result of the channel with the same
+    start count and no START of the channel since, no overrun flag, and a
+    prompt and a previous prompt that are not 0. Every result that meets
+    them must have bit 0 set unless its run starts from the reset covariance.
+    Returns the flagged (channel, window) pairs.
+    """
+    resets = {}
+    starts = {}
+    for cycle, _, kind, _, data in case.events:
+        opcode, channel, _ = model.decode_command(data)
+        if kind == EVENT_COMMAND and opcode == model.COVARIANCE_RESET:
+            resets.setdefault(channel, []).append(cycle + model.COMMAND_MARK_DELAY)
+        if kind == EVENT_COMMAND and opcode == model.START:
+            starts.setdefault(channel, []).append(cycle)
+    previous = {}
+    flagged = set()
+    for result in case.results:
+        header = result.beats[0]
+        before = previous.get(result.channel)
+        previous[result.channel] = result
+        if before is None:
+            continue
+        stored = not any(before.epoch_cycle - 2 * model.WINDOW_CYCLES <= cycle <= result.end_cycle
+                         for cycle in starts.get(result.channel, []))
+        same_start = (before.beats[0] >> 55 & 0xF) == (header >> 55 & 0xF)
+        nonzero = prompt_of(before) != (0, 0) and prompt_of(result) != (0, 0)
+        if not (stored and same_start and nonzero and not header >> 54 & 1):
+            continue
+        commanded = any(before.check_cycle < mark <= result.check_cycle for mark in resets.get(result.channel, []))
+        fresh = commanded or before.beats[0] >> 52 & 1
+        assert (header & 1) == (not fresh)
+        if fresh:
+            flagged.add((result.channel, result.window))
+    case.no_frequency = flagged
+    return flagged
+
+
+def prompt_of(result):
+    beat = result.beats[1]
+    return model.signed16(beat >> 16), model.signed16(beat)
 
 
 def restart(directory, revision):
@@ -528,13 +706,6 @@ def restart(directory, revision):
             case.command(timeline.slot(window, channel, slot_cycle),
                          model.start_beat(channel, satellites[channel].prn, chip, fraction))
 
-    # Covariance resets around the engine's start-count check
-    accumulate = model.FIRST_ACCUMULATE + 290 // 4
-    for channel, offset in zip(range(trial_channels, model.CHANNELS), (0, -2, 1, 3)):
-        check = accumulate + model.ENGINE_CHECK_AFTER_EPOCH
-        case.command(timeline.slot(full_window, channel, check - model.COMMAND_MARK_DELAY + offset),
-                     model.command_beat(model.COVARIANCE_RESET, channel))
-
     # Two STARTs of channel 0: the first makes window 22 a start window, and
     # the mark of the second appears just after that window's closing. The
     # window's write-back is suppressed, but the closing was raised before the
@@ -552,7 +723,20 @@ def restart(directory, revision):
     case.command(timeline.slot(window, channel, accumulate - model.COMMAND_MARK_DELAY + 1),
                  model.start_beat(channel, satellites[channel].prn, chip, fraction))
     case.end(timeline.slot(full_window, model.CHANNELS - 1, 169) + 400)
+
+    # Covariance resets whose marks fall one cycle before, in and one and
+    # three cycles after the start-count check of a run in progress. A
+    # reset changes no port use, so the checks are taken from a run of the
+    # model without them. The first two runs apply theirs.
+    checks = {result.channel: result.check_cycle for result in case.chain.run() if result.window == full_window}
+    for reset_channel, offset in zip(range(trial_channels, model.CHANNELS), (-1, 0, 1, 3)):
+        case.command(checks[reset_channel] - model.COMMAND_MARK_DELAY + offset,
+                     model.command_beat(model.COVARIANCE_RESET, reset_channel))
     case.write(directory)
+    if revision == model.FINAL:
+        cleared = mark_reset_runs(case)
+        assert {channel for channel, window in cleared} == {trial_channels, trial_channels + 1}
+        case.write(directory)
     slot = case.chain.correlator_run.windows[window][channel]
     assert slot.mode == 'start' and slot.discarded and slot.record is not None
     delivered = [result for result in case.results if result.channel == channel and result.window == window]
@@ -643,9 +827,11 @@ def steering(directory, revision):
     final = model.attitude_matrix(170.0, 8.0, 1.0)
     turn_sample = model.WINDOW_SAMPLES * 10
     rng = np.random.default_rng(71)
+
+    # PRNs 9 to 32, since the other cases start only PRNs 1 to 24
     satellites = []
     for channel in range(model.CHANNELS):
-        satellites.append(satellite_for_wrap(channel + 1, samples[channel], float(rng.uniform(-300, 300)),
+        satellites.append(satellite_for_wrap(channel + 9, samples[channel], float(rng.uniform(-300, 300)),
                                              float(rng.uniform(0, 360)), float(rng.uniform(15, 80))))
     jammer = model.Jammer(azimuth_deg=120.0, elevation_deg=8.0, offset_hz=900.0, power_db=14.0)
     scenario = model.Scenario(satellites, jammer, attitude=first_attitude, noise_sigma=0.6, seed=71,
@@ -695,6 +881,14 @@ def covariance_limit(directory, revision):
     case.apb_read(cycle + 280, model.COVARIANCE_LIMIT, expected=engine.from_float(1500.0))
     case.end(case.timeline.slot(43, model.CHANNELS - 1, 169) + 400)
     case.write(directory)
+
+    # Most prompts here are 0 or nearly, since the beam leans on the dead
+    # element. Those results after a limit whose prompts are not 0 must have
+    # bit 0 clear for the limit alone.
+    if revision == model.FINAL:
+        cleared = mark_reset_runs(case)
+        assert cleared and all(window == 43 for _, window in cleared)
+        case.write(directory)
     return case
 
 
