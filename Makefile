@@ -379,7 +379,7 @@ ci-bench:
 
 # Each revision gets the same steps; the final one also holds its placed
 # layout to the frozen floorplan.
-CI_REVISIONS ?= base
+CI_REVISIONS ?= base final
 CI_FLOW.base  :=
 CI_FLOW.final := check-frozen-placed
 
