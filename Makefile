@@ -341,7 +341,8 @@ equivalence: $(BUILD)/place/$(DESIGN).odb
 # SIGNED-OFF BASE
 # The base revision's synthesized netlist must stay equal to the one of its
 # signed-off run (run 012). The sources of that commit are synthesized again
-# in the build folder, and the checker proves both netlists equal. The check
+# in the build folder, with this make's file list kept out of their make, and
+# the checker proves both netlists equal. The check
 # must refuse a copy of the netlist with one gate changed.
 SIGNED_OFF_BASE := fd3db32
 SIGNED_OFF      := $(BUILD)/signed_off
@@ -350,7 +351,8 @@ $(SIGNED_OFF)/build/synth/$(DESIGN).v:
 	@test "$(REVISION)" = base || { echo "the signed-off netlist is the base revision's"; exit 1; }
 	rm -rf $(SIGNED_OFF) && mkdir -p $(SIGNED_OFF)/source
 	git archive $(SIGNED_OFF_BASE) | tar -x -C $(SIGNED_OFF)/source
-	$(MAKE) -C $(SIGNED_OFF)/source synth BUILD=$(abspath $(SIGNED_OFF))/build THREADS=$(THREADS) > $(SIGNED_OFF)/synth.log 2>&1
+	env -u RTL_FILES -u RTL_DEFINES $(MAKE) -C $(SIGNED_OFF)/source synth BUILD=$(abspath $(SIGNED_OFF))/build \
+	    THREADS=$(THREADS) > $(SIGNED_OFF)/synth.log 2>&1 || { tail $(SIGNED_OFF)/synth.log; exit 1; }
 
 equivalence-signed-off: $(BUILD)/synth/$(DESIGN).v $(SIGNED_OFF)/build/synth/$(DESIGN).v
 	sha256sum $(SIGNED_OFF)/build/synth/$(DESIGN).v $(BUILD)/synth/$(DESIGN).v
