@@ -314,6 +314,6 @@ Review of the final revision
        figures. The final revision has 16 FIFO entry gates (27 in all), 1,024
        FIFO registers and the discriminator registers on the engine's branch.
      - minor
-     - Not changed yet: the figures come from the final revision's layout and
-       are added with it.
-     - Clock-tree run of the final revision.
+     - The floorplan's clock-tree section gives both revisions' figures from
+       their sign-off runs: 27 gates and 1,460 clock buffers in the final.
+     - Sign-off runs 013 and 014, ``clocks`` of the final revision.

@@ -3,27 +3,82 @@ Atwater-BF integration notes
 
 These notes are for the integration of ``atwater_bf`` into the receiver's top
 level. The block is a hard macro with its own power grid on met1 to met5,
-signal pins on met2 along its south edge and supply pins at the ends of its
-met5 straps. ``make handoff`` writes every view into ``build/handoff``.
+signal pins on met2 along its south edge and its supply grid on met5. Two
+revisions come from one source tree. They have the same outline, pins, macro
+placement and power grid, and differ only in the result stream's fourth beat.
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - Final
+   * - Built by
+     - ``make handoff REVISION=base``
+     - ``make handoff REVISION=final``
+   * - Result beats
+     - 3 (header, early and prompt, late and normalization)
+     - 4, the fourth holding the discriminators
+   * - Header bits 1 and 0
+     - always 0
+     - discriminator beat follows, frequency valid
+   * - ``ID`` register
+     - 0x41420001
+     - 0x41420002
+   * - Result FIFO
+     - 12 beats
+     - 16 beats
+   * - Worst engine latency, epoch to last beat, bench
+     - 176 cycles
+     - 190 cycles
+   * - Cells after synthesis
+     - 42,482
+     - 46,367
+   * - Scan chain lengths
+     - 1,090 and 1,091
+     - 1,192 and 1,193
+   * - Sign-off
+     - SIGNOFF PASS, run 014
+     - SIGNOFF PASS, run 014
+
+Everything else is the same in both: the ports and their order, every pin
+shape, the die and core, the nine SRAMs' places and orientations, the power
+grid, the clocks, modes, resets, port budgets and scan ports. The final
+revision's layout reads the base revision's frozen floorplan
+(``floorplan/atwater_bf_base.def.gz``). Sign-off holds its ports, pins, pin
+order and outline to that floorplan, and ``make check-frozen`` holds its
+macros and every grid shape to it.
 
 Views
 -----
+
+``make handoff REVISION=NAME`` writes the views into
+``build/NAME/handoff``. The abstract, the timing views and the constraints of
+each revision are committed in ``views/NAME`` and compared with a fresh build
+by sign-off. The GDS, netlist and SPEF are not committed; their checksums
+for the release are in the release record.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File in ``build/handoff``
+     - File
      - Notes
    * - Layout
      - ``atwater_bf.gds``
      - Merged with the sky130_fd_sc_hd cells and the SRAM macros' GDS
    * - Abstract
      - ``atwater_bf.lef``
-     - 270 pins: 268 signals and the two supplies
+     - 268 signal pins on met2, and each met5 strap of VPWR and VGND as a
+       port of its supply pin. Obstructions cover met1 to met4 over the whole
+       block. met5 has none.
    * - Timing
      - ``atwater_bf_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - One session a corner, from the functional SDC without driving cells
+     - ss 1.60 V 100 C, tt 1.80 V 25 C, ff 1.95 V -40 C, each written in a
+       session of its own from the functional SDC without driving cells
    * - Netlist
      - ``atwater_bf.v``
      - Routed netlist with scan, clock tree and repair cells
@@ -37,58 +92,128 @@ Views
 Outline and pins
 ----------------
 
-The die is 3550.28 x 1833.28 um with the core at (10.12, 10.88) um. All 268
-signal pins are on met2 on the south edge at a pitch of 13.07 um, in the order
-of the interface document's port table from the west: results, samples,
-``clk`` and ``rst_n``, commands, APB, test. No signal or clock wire of the
-block is above met4.
+The die is 3550.28 x 1833.28 um (6,508,657 um2) with the core at (10.12,
+10.88) um, 3530.04 x 1811.52 um. All 268 signal pins are 0.28 x 2.0 um
+rectangles on met2 at the south edge (centers at y = 1.0 um), at a pitch of
+about 13.07 um snapped to the met2 tracks, in this order from the west:
+results, samples (interleaved by element and bit), ``clk`` and ``rst_n``,
+commands, APB, test. No signal or clock wire of the block is above met4.
 
-The supply pins are the 4 um ends of the 33 met5 straps of each rail on the
-west and east die edges. VPWR straps start 65.28 um and VGND straps 38.08 um
-above the south edge, at a pitch of 54.4 um, 3.2 um wide. The top level's
-grid should join every strap end, as sign-off's drop analysis assumes.
+The supply grid's 33 VPWR and 33 VGND straps on met5 are 3.2 um wide and
+cross the whole die. VPWR straps are centered 65.28 um and VGND straps 38.08
+um above the south edge, at a pitch of 54.4 um. The abstract gives every
+strap as a port.
 
-Clocks and ports
-----------------
+The full pin table, with each pin's layer, center and size, is generated from
+the committed abstract by ``make pin-table``. It is the same for both
+revisions.
 
-* ``clk`` is 81.84 MHz (12.218 ns) in operation and 25 MHz in scan shift.
-  ``pclk`` is 50 MHz and asynchronous to ``clk``. In test mode the APB domain
-  runs on ``clk``.
-* Port budgets are given in the interface document's Ports table and count
-  from the mean clock arrival at the block's registers. The routed block's
-  mean ``clk`` arrival is 3.87 ns at ss, 2.15 ns at tt and 1.44 ns at ff
-  (run 010), and the registers at ports lie within 0.242 ns of it.
-* Inputs are assumed to be driven by ``sky130_fd_sc_hd__buf_2`` and outputs
-  to load 20 fF. Every port has a buffer inside the block.
-* ``res_ready`` drives the output register's load enable directly and has
-  only its 6.7 ns budget. Every other input goes to a port register.
+.. csv-table:: Pins
+   :file: atwater_bf_pins.csv
+   :header-rows: 1
 
-Resets
-------
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Modes
+   * - Core
+     - ``clk``
+     - 12.218 ns (81.84 MHz)
+     - ``func``
+   * - APB, asynchronous to ``clk``
+     - ``pclk``
+     - 20 ns (50 MHz)
+     - ``func``
+   * - Scan shift
+     - ``clk``
+     - 40 ns (25 MHz)
+     - ``shift``
+
+In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift`` both are 1,
+the APB domain runs on ``clk``, and ``rst_n`` and ``presetn`` are held high.
+Setup uncertainty is 0.37 ns and hold uncertainty 50 ps in every mode.
 
 ``rst_n`` must stay low for at least 85.5 ns (seven ``clk`` or five ``pclk``
 cycles) and ``presetn`` for at least 40 ns, with both clocks running. Either
 reset may come alone. The outcome of each reset during traffic is in the
 interface document's Ordering table and the specification's Resets section.
 
-Test
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the block's registers, as the
+interface document's Ports table gives them. Every input is assumed to be
+driven by ``sky130_fd_sc_hd__buf_2`` and every output to load 20 fF, and
+every port has a buffer inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - ``func``
+     - ``shift``
+   * - ``res_*``, in and out
+     - 6.7 ns
+     - 6.7 ns
+   * - ``smp_*``, in
+     - 5.5 ns
+     - 5.5 ns
+   * - ``cmd_*``, in and out
+     - 6.1 ns
+     - 6.1 ns
+   * - ``apb_*``, in and out
+     - 8.0 ns
+     - 8.0 ns
+   * - ``scan_in*``, ``scan_out*``
+     - 2.0 ns
+     - 10.0 ns
+
+The mean ``clk`` arrival of the routed block at ss, tt and ff is 3.87, 2.15
+and 1.44 ns in the base and 4.35, 2.42 and 1.61 ns in the final (run 014).
+The registers at ports lie within 0.242 ns (base) and 0.224 ns (final) of
+it. ``res_ready`` drives the output register's load enable directly and has only
+its 6.7 ns budget. Every other input goes to a port register. The receiver
+must keep ``res_ready`` low for at most 60,000 ``clk`` cycles in any 81,840
+(the interface document's Results section).
+
+Scan
 ----
 
-``test_mode`` and ``scan_en`` are 0 in operation. For scan shift both are 1,
-``rst_n`` and ``presetn`` are held high, and ``clk`` runs at 25 MHz. There are
-eight chains from ``scan_in[i]`` to ``scan_out[i]``, of 1,090 and 1,091
-registers (run 010 netlist, ``make scan-shift``). The SRAMs are not in the
-chains.
+There are eight chains, from ``scan_in[i]`` to ``scan_out[i]``, all on
+``clk`` with ``scan_en`` as the shift enable. The SRAMs are not in the
+chains. Chain lengths, from the routed netlists (``make scan-shift``), are
+1,090 and 1,091 registers in the base and 1,192 and 1,193 in the final
+(run 014).
 
 Power
 -----
 
-The block drew 104.4 mW on the sustained workload at the typical corner,
-78.0 mW of it the nine SRAMs at the specified 6 mW each (run 010). Its static
-drop from the met5 strap ends is 0.53% of 1.8 V on the worse rail, so the top
-level's grid may take up to 2.47% before the 3% that the specification allows
-for the two levels together. These figures rest on the SRAMs' typical view and
-are estimates.
+The supplies are fed at both ends of every met5 strap, on the west and east
+die edges, where sign-off's drop analysis places its 66 sources per rail.
+With 6 mW in every SRAM (54 mW for the nine), as the specification states:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base, run 014
+     - Final, run 014
+   * - Power on the sustained workload, tt
+     - 104.4 mW, 78.0 of it the SRAMs
+     - 106.5 mW, 78.0 of it the SRAMs
+   * - Static drop, worse rail
+     - 0.53% (9.6 mV)
+     - 0.53% (9.6 mV)
+
+The top level's grid may therefore take up to 2.47% of 1.8 V before the
+3% that the specification allows for the two levels together. These figures
+rest on the SRAMs' typical view and the stated 6 mW, and are estimates.
 
 Cautions
 --------
@@ -96,9 +221,9 @@ Cautions
 * The SDC files source the sign-off command's helper (``/opt/signoff/sdc.tcl``)
   for ``at_mean_arrival``. A top level that reads them needs that file or its
   own definition.
-* ``write_timing_model`` leaves out exceptions with ``-to`` or ``-through``, so
-  the crossing bounds inside the block are not in the Liberty views. The views
-  are therefore tighter than the block on those paths.
+* The timing views leave out exceptions with ``-to`` or ``-through``, so the
+  crossing bounds inside the block are not in them. The views are therefore
+  tighter than the block on those paths.
 * The GDS keeps pin shapes on the flow's pin datatype only. A top level whose
   router or DRC expects the drawing datatype must copy them.
 * The SRAMs have only a typical timing view. Paths through them are timed

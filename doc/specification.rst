@@ -448,6 +448,14 @@ change: their failures were ignored inputs to be listed, port entries missing
 from the locked limits, and figures not yet recorded. From here on an RTL change needs a
 reason from a report, a review or a failing test.
 
+Since the freeze the base revision's RTL changed only in form: the engine's
+codes moved into one include and the two covariance products into one
+decode function (commit ``fa496d6``), and its synthesized netlist stayed
+byte-identical. The final revision's RTL adds the discriminators under the
+``FINAL_REVISION`` define, with the changes that the review of its plan asked
+for (findings F3 and F4), and leaves the base revision's netlist unchanged,
+which ``make equivalence-signed-off`` proves against run 012.
+
 At freeze, 43% utilization on the measured area gives this outline, derived in
 the Floorplan and power grid section:
 
