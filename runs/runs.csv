@@ -12,3 +12,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizati
 011-sizing,2026-12-23,b9610b3,synth (flat and two hierarchical builds),,,,,,424491,,
 012-signoff-pass,2026-12-23,fd3db32,signoff (whole run),0.929,0.000,0.093,150,0,540004,43.7,14.4
 013-final-signoff,2026-12-23,451b46d,signoff (whole run; final revision),0.597,0.000,0.097,286,0,589012,44.4,15.6
+014-release,2026-12-23,ee0cd46,signoff --release (base),0.929,0.000,0.093,150,0,540004,43.7,14.4
+014-release,2026-12-23,ee0cd46,signoff --release (final),0.597,0.000,0.097,286,0,589012,44.4,15.6
