@@ -13,8 +13,8 @@ verdict::
     SIGNOFF PASS atwater_bf: 28 passed; not applicable: lock, frozen,
             rebuilt, levels, faults, record
 
-``lock`` reads "there is no ../shared/lock, so nothing was compared", because
-the clone lay outside the project's own folder. ``make checks`` passed on the
+``lock`` found no locked limits to compare with, because the clone lay
+outside the project's own folder. The release run (run 014) passed it. ``make checks`` passed on the
 same build: all eight chains flushed (``SCAN SHIFT PASS``), no unknown control
 output (``XCHECK PASS``), every target check, and each check failed on its bad
 input. ``runs/signoff.csv`` was written again by the run and came out
