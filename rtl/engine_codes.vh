@@ -38,3 +38,4 @@ localparam [3:0] DEST_ERROR      = 4'd9;
 localparam [3:0] DEST_ESTIMATE   = 4'd10;
 localparam [3:0] DEST_QUADRATIC  = 4'd11;
 localparam [3:0] DEST_CONSTRAINT = 4'd12;
+localparam [3:0] DEST_POWER      = 4'd13;  // final revision, the prompt power

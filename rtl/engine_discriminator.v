@@ -33,8 +33,7 @@ module engine_discriminator (
     output wire [63:0] beat
 );
 
-    localparam [3:0] DEST_COMBINE = 4'd6;
-    localparam [3:0] DEST_POWER   = 4'd13;
+    `include "engine_codes.vh"
 
     // OUTPUT STAGE COPY
     // The output stage carries the engine's longest path, so its values load

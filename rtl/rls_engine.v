@@ -62,6 +62,8 @@ module rls_engine #(
     output wire [15:0]  overrun_count
 );
 
+    `include "engine_codes.vh"
+
     // DATAPATH CLOCK
     wire datapath_enable;
     wire datapath_clk;
@@ -351,9 +353,6 @@ module rls_engine #(
     );
 
     // RECIPROCAL
-    localparam [3:0] DEST_QUADRATIC  = 4'd11;
-    localparam [3:0] DEST_CONSTRAINT = 4'd12;
-
     engine_reciprocal u_reciprocal (
         .clk                  (datapath_clk),
         .rst_n                (rst_n),
@@ -385,8 +384,6 @@ module rls_engine #(
     // DISCRIMINATORS
     generate
         if (FINAL) begin : g_discriminator
-            localparam [3:0] DEST_POWER = 4'd13;
-
             wire        power_issue;
             wire [17:0] power_conjugate;
             wire [31:0] prompt_word;
