@@ -187,6 +187,10 @@ the events around a channel do:
      - None. A later start clears the stored flag.
    * - Dropped epoch (restart)
      - None. The dropped run neither reads nor writes the word.
+   * - Epoch lost to a closing during the run's reads (epoch guard)
+     - None. The dropped run neither reads nor writes the word. The channel's
+       next result carries the overrun flag, so it has no valid frequency,
+       and its prompt is stored and used by the result after it.
    * - ``COVARIANCE_RESET``
      - The run that applies it has no valid frequency. Its prompt is stored
        and used by the next result.

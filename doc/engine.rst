@@ -606,10 +606,19 @@ Result back-pressure
 
 A run waits at its output step until the result FIFO has room, so a receiver
 that holds ``res_ready`` low stops the engine, and the epoch queue then holds
-its channels. A queued channel's sums stay in the tap memories only until that
-channel's next closing. The interface document therefore limits ``res_ready``
-low to 60,000 cycles in any interval of 81,840 cycles (one nominal epoch), and
-we derive here that this keeps every run ahead of its channel's next closing.
+its channels. A queued channel's sums and its epoch record (channel-state
+words 9 and 10) stay in the memories only until that channel's next closing.
+The next closing raises ``close_valid`` in the cycle after its wrap, writes
+word 9 in that cycle and word 10 in the next, writes the tap words while
+``close_valid`` is high, and ends with ``epoch_valid`` one cycle after its
+last write: 17 cycles after the wrap, or 10 after a restart closing, which
+only writes.
+
+In the base revision nothing guards a run against that closing, so the
+interface document limits ``res_ready`` low to 60,000 cycles in any interval
+of 81,840 cycles (one nominal epoch). In the final revision the epoch guard
+below makes every ``res_ready`` pattern safe, and the same bound tells only
+when no epoch is lost. We derive the bound here.
 
 * A run leaves the queue after at most 24 other runs, the one in progress and
   at most 23 queued, since each channel is queued once. Without back-pressure
@@ -628,10 +637,10 @@ we derive here that this keeps every run ahead of its channel's next closing.
   writes the epoch record one cycle after its epoch, so at least 77,879 - 17 +
   1 = 77,863 cycles after the previous ``epoch_valid``.
 
-So every run has read its epoch about 13,000 cycles before the channel's next
-closing, and the margin holds for code rates up to 18% above the nominal 0.1
-chip per sample. Within the bound no ``epoch_valid`` of a running channel meets
-that channel in the queue, so no overrun occurs.
+So within the bound every run has read its epoch about 13,000 cycles before
+the channel's next closing, and the margin holds for code rates up to 18%
+above the nominal 0.1 chip per sample. No ``epoch_valid`` of a running channel
+then meets that channel in the queue, so no overrun occurs.
 
 A ``START`` shortens the interval. The epoch closed before the start's mark is
 delivered, and the start's first closing can come one window later, 3,953
@@ -639,28 +648,120 @@ cycles after that epoch's ``epoch_valid``. Without back-pressure a queued run
 leaves the queue at most 572 cycles after its ``epoch_valid``: 189 - 170 = 19
 cycles for each of at most 23 runs ahead, whose epochs came at least a slot
 apart, and 135 cycles for one shift of the wrap group. A stall of more than
-about 3,200 cycles around a ``START`` can therefore reach the failure below.
-The 60,000-cycle bound does not cover that case, and the interface document
-asks the receiver for at most about 3,000 cycles there.
+about 3,200 cycles around a ``START`` can therefore reach the next closing.
+That figure is an estimate, not a proven bound.
 
-Beyond the bound a run can leave the queue in the cycles around its channel's
-next closing, from 7 cycles before the epoch to 17 cycles after it (after a
-restart closing, from the epoch to 10 cycles after it):
+Without the guard (base revision) a run that leaves the queue in the cycles
+around its channel's next closing, from 7 cycles before the wrap to 17 cycles
+after it (after a restart closing, from the wrap to 10 cycles after it), fails
+in one of two ways. If its reads straddle the closing, the result mixes the
+tap words of two epochs under one header and its rank-one update is written
+to the covariance memory. If it reads the newer epoch whole, the older epoch
+is lost without an overrun flag and without a count in ``RESULT_OVERRUNS``.
+In both cases the channel has left the queue by the newer ``epoch_valid``,
+which queues it again without an overrun, and a second run delivers the newer
+epoch once more. This is a known limit of the base revision. When the run
+leaves the queue later than that, the channel is still queued at the newer
+``epoch_valid``, and the overrun is flagged as the interface document's
+Ordering table says.
 
-* If its reads straddle the closing, the result mixes the tap words of the two
-  epochs under one header, and its rank-one update is written to the
-  covariance memory.
-* If it reads the newer epoch whole, the older epoch is lost without an
-  overrun flag and without a count in ``RESULT_OVERRUNS``.
-* In both cases the channel has left the queue by its next ``epoch_valid``,
-  which queues it again without an overrun, and a second run
-  delivers the newer epoch once more. In the final revision the first result
-  then has header bit 0 set and a frequency over two epochs, and the second has
-  bit 0 set and a frequency near 0.
+Epoch guard (final revision)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-This is a known limit of both revisions. When the run leaves the queue later
-than that, the channel is still queued at its next ``epoch_valid``, and the
-overrun is flagged as the interface document's Ordering table says.
+The final revision's sequencer marks a run whose channel closes while the run
+reads its epoch. The run is marked when either of these holds:
+
+* In the cycle in which the run takes its channel from the queue,
+  ``epoch_valid`` names the same channel. The queue then takes the channel
+  back in, as it always has. A run that starts with the queue empty takes its
+  own ``epoch_valid`` in that cycle, and this is not a mark.
+* In a cycle in which the run still requests a channel-state or tap read,
+  from the cycle after the take up to and including the cycle in which its
+  last read is granted, ``close_valid`` with ``close_channel`` or
+  ``epoch_valid`` with ``epoch_channel`` names the run's channel.
+
+A read sees the writes of earlier cycles. A closing that writes a word before
+the run's last read has ``close_valid`` high in a cycle of the second kind,
+and a closing whose ``epoch_valid`` comes after the take queues the channel
+again, so the run can neither mix two epochs nor deliver the newer one
+twice without being marked. A closing whose first write falls in the cycle
+of the run's last grant also marks it, one cycle more than is needed.
+
+The decision is made in the cycle in which the run's last load word has been
+captured, three cycles after the last read grant, which is the cycle in which
+the program starts. An unmarked run starts its program in that cycle as
+before, so a run whose channel does not close during its reads loses no
+cycle, and without back-pressure no run is ever marked (its reads end about
+77,000 cycles before the next closing). A marked run is dropped in that cycle:
+
+* It writes nothing to the covariance memory or the channel state, pushes no
+  result, and neither reads nor writes the stored prompt.
+* The channel's overrun flag is set for bit 54 of its next result, and
+  ``RESULT_OVERRUNS`` counts one, in the decision cycle.
+* A covariance reset that the run took at its start-count check is given back
+  to the pending marks in the decision cycle, so the next run of the channel
+  applies it. A mark set by a command meanwhile stays set.
+* The steering vector that the run requested is still taken. The run ends in
+  the first cycle in which ``steer_valid`` is high, about 70 cycles after its
+  start, and the next run takes its channel in the cycle after.
+
+The start-count check comes first: a run whose start counts differ is dropped
+for the restart, as in the base revision, whether it is marked or not.
+
+A marked run's epoch is lost, and the newer epoch, which queued the channel
+again, is delivered once by the channel's next run, with the overrun flag set.
+Its fourth beat then has no valid frequency (the Discriminators section), and
+its first-epoch flag stays clear if the lost epoch was the first of a start.
+Each order of a closing against a run of its channel, with the wrap of the
+newer epoch in cycle ``W``, its ``epoch_valid`` in cycle ``V`` (``W + 17``, or
+``W + 10`` after a restart closing, when the tap port is free), the run's take
+in cycle ``T`` and its last read granted in cycle ``G``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Order
+     - Outcome (final revision)
+   * - ``G <= W``: the reads end before the closing writes
+     - The run delivers the older epoch. The newer ``epoch_valid`` queues the
+       channel again, and the next run delivers the newer epoch. No overrun.
+   * - ``G >= W + 1`` and ``T <= V - 1``
+     - The run is marked and dropped. The older epoch is lost, flagged and
+       counted once. The newer epoch is queued by its ``epoch_valid`` and
+       delivered once, with the overrun flag.
+   * - ``T = V``: the newer ``epoch_valid`` in the take cycle
+     - Marked in the take cycle and dropped, with the same outcome.
+   * - ``T >= V + 1``: the channel is still queued at the newer
+       ``epoch_valid``
+     - The queue flags and counts the overrun at ``epoch_valid``. The run
+       reads the newer epoch whole and delivers it with the overrun flag.
+   * - Two closings of a queued channel during one stall
+     - Each ``epoch_valid`` that finds the channel queued counts one overrun,
+       and the run delivers the newest epoch. A closing during that run's
+       reads drops it, and counts one more.
+   * - An older epoch from before a ``START``, the restart closing during the
+       run's reads
+     - If the run read word 10 before the restart closing wrote it, the start
+       counts differ and the run is dropped for the restart (bit 53, no
+       count). Otherwise it is marked and counted as an overrun. The first
+       result of the start is delivered once either way.
+   * - ``COVARIANCE_RESET`` or ``START`` during the stall
+     - The reset stays pending until an unmarked run of the channel starts
+       its program, and that run starts from the initial covariance. A marked
+       run that took the reset at its check gives it back.
+   * - ``rst_n`` during the stall or during a marked run
+     - The queue, the flags, ``RESULT_OVERRUNS`` and the run are cleared as
+       after any core reset, and the channel must be started again.
+   * - ``presetn`` during the stall
+     - No effect on the engine. ``RESULT_OVERRUNS`` is read again once the APB
+       domain is out of reset.
+
+The guard costs one flag and its gating in the sequencer, a compare of
+``close_channel`` and ``epoch_channel`` with the run's channel, and the
+hand-back of the covariance reset. The schedule above is unchanged: engine
+latency 190 cycles and the aligned batch 4,100 cycles in the final revision,
+against the limits of 220 and 8,184.
 
 Accuracy
 ~~~~~~~~

@@ -212,22 +212,28 @@ all of its beats. A reader tells the revisions apart by the ``ID`` register
 (revision 1 or 2) and by header bit 1, which is set in every result of the
 final revision.
 
-The receiver must hold ``res_ready`` low for at most 60,000 ``clk`` cycles in
-any interval of 81,840 cycles (one nominal epoch). Within this bound the
-engine takes every epoch of a running channel before that channel's next
-closing, so every epoch is delivered once and in order and none is overrun
-(derived in the specification's Result back-pressure section). A ``START``
-brings the channel's next closing much closer, so from 8,000 cycles before a
-``START`` until the channel's first result after it the receiver should hold
-``res_ready`` low for at most about 3,000 cycles in all. That figure is an
-estimate, not a proven bound.
+In the base revision the receiver must hold ``res_ready`` low for at most
+60,000 ``clk`` cycles in any interval of 81,840 cycles (one nominal epoch).
+Within this bound the engine takes every epoch of a running channel before
+that channel's next closing, so every epoch is delivered once and in order
+and none is overrun (derived in the specification's Result back-pressure
+section). A ``START`` brings the channel's next closing much closer, so from
+8,000 cycles before a ``START`` until the channel's first result after it the
+receiver should hold ``res_ready`` low for at most about 3,000 cycles in all.
+That figure is an estimate, not a proven bound. Beyond the bound a base run
+can start while its channel's next epoch is closing. Its result then either
+mixes the sums of two epochs under one header, or carries the newer epoch
+while the older one is lost with no overrun flag and no count in
+``RESULT_OVERRUNS``, and in both cases the newer epoch is delivered a second
+time. This is a known limit of the base revision.
 
-Beyond the bound a channel's run can start while that channel's next epoch is
-closing. Its result then either mixes the sums of the two epochs under one
-header, or carries the newer epoch while the older one is lost with no overrun
-flag and no count in ``RESULT_OVERRUNS``. In both cases the newer epoch is
-delivered a second time by the next run of the channel. This is a known limit
-of both revisions.
+The final revision accepts any ``res_ready`` pattern. No result reads the sums
+of two epochs, no covariance update is built from them, and every epoch of a
+running channel is delivered at most once. An epoch that is not delivered
+sets the overrun flag (bit 54) of the channel's next result and counts once
+in ``RESULT_OVERRUNS``. The same bounds then tell when no epoch is lost. The
+engine detects a closing of the run's channel during the run's reads and
+drops that run (the specification's Epoch guard section).
 
 .. list-table:: Beat 0, header
    :header-rows: 1
@@ -239,7 +245,8 @@ of both revisions.
    * - 58:55
      - start count of the channel, modulo 16
    * - 54
-     - overrun: an epoch of this channel was overwritten before the engine read it
+     - overrun: an epoch of this channel was overwritten before the engine read it,
+       or, in the final revision, closed again while the engine read it
    * - 53
      - restart: an epoch from before a restart was dropped since the last result
    * - 52
@@ -347,7 +354,7 @@ core reset returns them to their reset values and an APB reset does not.
      - ``RESULT_OVERRUNS``
      - RO
      - 0
-     - ``[15:0]`` epochs overwritten before the engine read them
+     - ``[15:0]`` epochs lost, as flagged by header bit 54
    * - 0x00C
      - ``COMMAND_ERRORS``
      - RO
@@ -414,7 +421,8 @@ as follows.
    * - ``COVARIANCE_RESET`` against the engine's run of that channel
      - Pending until the engine next loads the channel, which then starts from
        the initial covariance. A run in progress is not disturbed. A ``START``
-       also requests a covariance reset.
+       also requests a covariance reset. In the final revision a run that the
+       epoch guard drops gives the reset back, so it stays pending.
    * - ``ATTITUDE_ROW`` and ``ATTITUDE_COMMIT`` against a steering computation
      - A commit applies to every steering computation that starts after it and
        never to one in progress. A commit during a computation is held and
@@ -429,11 +437,18 @@ as follows.
        its sums are overwritten, and its next result is flagged as overrun.
        With ``res_ready`` within the bound of Results this does not happen to
        a running channel.
-   * - ``res_ready`` low beyond the bound of Results
+   * - ``res_ready`` low beyond the bound of Results (base revision)
      - A run that starts within about 25 cycles of its channel's next epoch
        gives a result with mixed sums, or loses the older epoch without an
        overrun flag, and the newer epoch is delivered twice. Known limit of
-       both revisions.
+       the base revision.
+   * - A closing of a channel during its run's reads (final revision)
+     - The run is dropped. It writes nothing and pushes no result, and a
+       covariance reset that it took stays pending. The lost epoch sets the
+       overrun flag of the channel's next result and counts once in
+       ``RESULT_OVERRUNS``. The newer epoch queues the channel again and is
+       delivered once. The outcome of each order is tabled in the
+       specification's Epoch guard section.
    * - ``START`` against the engine's run of that channel (final revision)
      - A start taken by the correlator before the run's header is pushed
        clears the channel's stored prompt, so that result and the first
