@@ -33,7 +33,8 @@ Chain
     ``Result``: channel, the three beats, the epoch, ``epoch_valid``, engine
     start, start-count check and end cycles, window count and index, and
     whether the result was free of contention. ``overruns`` and
-    ``command_errors`` give the expected counters. With ``revision=FINAL``
+    ``command_errors`` give the expected counters, and ``overruns_at(cycle)``
+    the overrun count that ``RESULT_OVERRUNS`` reads after a cycle. With ``revision=FINAL``
     every result has the final revision's four beats, with its timing and its
     16-beat result FIFO, and ``Result.discriminators`` holds the fields of
     beat 3; with ``BASE`` the chain is the base revision's. A case that puts a request
@@ -799,6 +800,10 @@ class Chain:
         self.tap_used = tap_used
         return self.results
 
+    def overruns_at(self, cycle):
+        """RESULT_OVERRUNS after the counts of cycles up to and including cycle."""
+        return min(0xFFFF, sum(1 for counted in self.overrun_cycles if counted <= cycle))
+
     # ENGINE, STEERING AND RESULTS
     def _engine(self, run, port_used, tap_used):
         timeline = self.timeline
@@ -884,6 +889,7 @@ class Chain:
         self.runs = []
         self.results = []
         self.overruns = 0
+        self.overrun_cycles = []
         self.beats_in_fifo = []
         epoch_info = {}
         # Final revision: the combined prompt of each channel's last delivered
@@ -915,6 +921,7 @@ class Chain:
             if any(queued == channel for queued, _ in queue):
                 overrun[channel] = True
                 self.overruns += 1
+                self.overrun_cycles.append(valid)
                 for index, (queued, queued_valid) in enumerate(queue):
                     if queued == channel:
                         epoch_info[(channel, queued_valid)] = (epoch_cycle, window, record)
@@ -953,6 +960,29 @@ class Chain:
             restart[channel] = True
             end = max(start + ENGINE_DROP_CYCLES - 1, last_load + 3)
             self.runs.append(EngineRun(channel, valid, start, check, end, True, None, tuple(grants)))
+            return end
+
+        # Epoch guard of the final revision: a closing of the channel that
+        # raises close_valid or epoch_valid while the run still reads, or an
+        # epoch_valid in the take cycle, drops the run three cycles after its
+        # last grant. The run still takes its steering vector.
+        take = start - 1
+        marked = self.final and any(
+            closing_valid > valid and (closing_valid == take or (written <= last_load and closing_valid >= start))
+            for written, closing_valid, _ in closings[channel])
+        if marked:
+            decision = last_load + 3
+            overrun[channel] = True
+            self.overruns += 1
+            self.overrun_cycles.append(decision)
+            request = start + ENGINE_STEERING_REQUEST + (check - (start + 4))
+            read7 = self._grant(port_used, request + 1)
+            read8 = self._grant(port_used, read7 + 1)
+            vector_valid = request + STEERING_LATENCY + (read8 - (request + 2))
+            computations.append((request + 1, vector_valid - 1))
+            end = max(decision + 1, vector_valid, start + ENGINE_DROP_CYCLES - 1)
+            self.runs.append(EngineRun(channel, valid, start, check, end, True, None,
+                                       tuple(grants + [read7, read8])))
             return end
 
         # Tap words of the last closing written before the reads
