@@ -198,6 +198,7 @@ module atwater_bf #(
     wire        stop_taken;
     wire [4:0]  taken_channel;
     wire        covariance_reset_taken;
+    wire        covariance_reset_restore;
     wire [4:0]  covariance_reset_channel;
     wire        attitude_write;
     wire [1:0]  attitude_row;
@@ -224,6 +225,7 @@ module atwater_bf #(
         .stop_taken               (stop_taken),
         .taken_channel            (taken_channel),
         .covariance_reset_taken   (covariance_reset_taken),
+        .covariance_reset_restore (covariance_reset_restore),
         .covariance_reset_channel (covariance_reset_channel),
         .attitude_write           (attitude_write),
         .attitude_row             (attitude_row),
@@ -425,6 +427,8 @@ module atwater_bf #(
         .scan_en                  (scan_en),
         .epoch_valid              (epoch_valid),
         .epoch_channel            (epoch_channel),
+        .closing_valid            (close_valid),
+        .closing_channel          (close_channel),
         .tap_read                 (engine_tap_read),
         .tap_address              (engine_tap_address),
         .tap_grant                (engine_tap_grant),
@@ -449,6 +453,7 @@ module atwater_bf #(
         .steer_taken              (steer_taken),
         .covariance_reset_pending (covariance_reset_pending),
         .covariance_reset_taken   (covariance_reset_taken),
+        .covariance_reset_restore (covariance_reset_restore),
         .covariance_reset_channel (covariance_reset_channel),
         .start_taken              (start_taken),
         .start_channel            (taken_channel),

@@ -24,6 +24,7 @@ module command_input #(
     input  wire        stop_taken,
     input  wire [4:0]  taken_channel,
     input  wire        covariance_reset_taken,
+    input  wire        covariance_reset_restore,   // a dropped run gives its reset back
     input  wire [4:0]  covariance_reset_channel,
 
     // ATTITUDE
@@ -300,8 +301,9 @@ module command_input #(
                                        !(start_taken && taken_channel == channel[4:0]);
             stop_next[channel]       = stop_mark[channel] &&
                                        !(stop_taken && taken_channel == channel[4:0]);
-            covariance_next[channel] = covariance_mark[channel] &&
-                                       !(covariance_reset_taken && covariance_reset_channel == channel[4:0]);
+            covariance_next[channel] = (covariance_mark[channel] &&
+                                        !(covariance_reset_taken && covariance_reset_channel == channel[4:0])) ||
+                                       (covariance_reset_restore && covariance_reset_channel == channel[4:0]);
 
             if (mark_channel == channel[4:0]) begin
                 if (mark_start) begin

@@ -1,6 +1,7 @@
 // Queue of channels whose epochs wait for the engine, with their overrun and restart flags.
 module engine_epoch_queue #(
-    parameter CHANNELS = 24
+    parameter CHANNELS = 24,
+    parameter GUARD    = 0      // 1 takes the epochs lost by the final revision's guard
 ) (
     input  wire        clk,
     input  wire        rst_n,
@@ -13,10 +14,12 @@ module engine_epoch_queue #(
     output wire        available,
     output wire [4:0]  head_channel,
     input  wire        take,
+    output wire        take_collision,  // the taken channel's next epoch_valid comes in the same cycle
     input  wire [4:0]  run_channel,
     input  wire        restart_set,
     input  wire        deliver,
     input  wire [3:0]  deliver_start_count,
+    input  wire        lost,
     output wire        overrun_flag,
     output wire        restart_flag,
     output wire [3:0]  last_start_count,
@@ -47,6 +50,8 @@ module engine_epoch_queue #(
     wire already_queued = queued[epoch_channel] & ~(pop && head_channel == epoch_channel);
     wire push    = epoch_valid & ~bypass & ~already_queued;
     wire overrun = epoch_valid & already_queued;
+
+    assign take_collision = pop & epoch_valid & (head_channel == epoch_channel);
 
     wire [POINTER_WIDTH-1:0] write_next = (write_pointer == LAST_ENTRY) ? {POINTER_WIDTH{1'b0}}
                                                                          : write_pointer + 1'b1;
@@ -93,7 +98,7 @@ module engine_epoch_queue #(
                     queued[channel] <= 1'b0;
 
                 // A new overrun wins over the clearing by a delivered result.
-                if (overrun && epoch_channel == channel[4:0])
+                if ((overrun && epoch_channel == channel[4:0]) || (GUARD && lost && run_channel == channel[4:0]))
                     overrun_flags[channel] <= 1'b1;
                 else if (deliver && run_channel == channel[4:0])
                     overrun_flags[channel] <= 1'b0;
@@ -114,11 +119,26 @@ module engine_epoch_queue #(
     assign last_start_count = last_start[run_channel];
 
     // OVERRUN COUNT
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            overrun_count <= 16'd0;
-        else if (overrun && overrun_count != 16'hFFFF)
-            overrun_count <= overrun_count + 16'd1;
-    end
+    // With the guard, an overrun and a lost epoch of another channel can
+    // count in the same cycle.
+    generate
+        if (GUARD) begin : g_lost_count
+            wire [16:0] count_sum = {1'b0, overrun_count} + overrun + lost;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    overrun_count <= 16'd0;
+                else
+                    overrun_count <= count_sum[16] ? 16'hFFFF : count_sum[15:0];
+            end
+        end else begin : g_count
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    overrun_count <= 16'd0;
+                else if (overrun && overrun_count != 16'hFFFF)
+                    overrun_count <= overrun_count + 16'd1;
+            end
+        end
+    endgenerate
 
 endmodule

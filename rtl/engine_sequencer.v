@@ -17,6 +17,14 @@ module engine_sequencer #(
     input  wire         restart_flag,
     input  wire [3:0]   last_start_count,
 
+    // EPOCH GUARD, FINAL REVISION
+    input  wire         queue_collision,
+    input  wire         closing_valid,
+    input  wire [4:0]   closing_channel,
+    input  wire         epoch_valid,
+    input  wire [4:0]   epoch_channel,
+    output wire         epoch_lost,
+
     // TAP PORT
     output wire         tap_read,
     output wire [8:0]   tap_address,
@@ -50,6 +58,7 @@ module engine_sequencer #(
     // COVARIANCE RESET
     input  wire [31:0]  covariance_reset_pending,
     output wire         covariance_reset_taken,
+    output wire         covariance_reset_restore,
     output wire         reset_applied,     // this run starts from the reset state
 
     // REGISTER FILE LOADS
@@ -313,8 +322,57 @@ module engine_sequencer #(
     // never wait, so every word arrives before the first product that needs it.
     wire loads_done = (tap_captures == 4'd8) & (state_captures == 3'd4)
                     & (covariance_requests == 5'd16) & (covariance_valid_pipe == 3'b000);
-    wire start_program = loading & checked & proceed & (tap_captures == 4'd8) & (state_captures == 3'd4);
+    wire guard_hold;
+    wire start_program = loading & checked & proceed & ~guard_hold & (tap_captures == 4'd8) & (state_captures == 3'd4);
     wire drop_done     = loading & checked & ~proceed & loads_done;
+
+    // EPOCH GUARD
+    // A closing of the run's channel while the run still reads could leave
+    // it with words of two epochs, and its epoch_valid after the take queues
+    // the channel again. Such a run is marked and dropped where its program
+    // would start. It still takes its steering vector, because steering
+    // accepts no new request while it holds one.
+    wire guard_drop;
+    wire discard_end;
+
+    generate
+        if (FINAL) begin : g_guard
+            reg  marked;
+            reg  discarding;
+            wire reads_open    = tap_read | state_reading;
+            wire closing_match = (closing_valid & (closing_channel == channel))
+                               | (epoch_valid & (epoch_channel == channel));
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    marked     <= 1'b0;
+                    discarding <= 1'b0;
+                end else begin
+                    if (queue_take)
+                        marked <= queue_collision;
+                    else if (reads_open & closing_match)
+                        marked <= 1'b1;
+
+                    if (guard_drop)
+                        discarding <= 1'b1;
+                    else if (discard_end)
+                        discarding <= 1'b0;
+                end
+            end
+
+            assign guard_hold  = marked;
+            assign guard_drop  = loading & checked & proceed & marked & ~discarding
+                               & (tap_captures == 4'd8) & (state_captures == 3'd4);
+            assign discard_end = discarding & steer_valid & loads_done;
+        end else begin : g_no_guard
+            assign guard_hold  = 1'b0;
+            assign guard_drop  = 1'b0;
+            assign discard_end = 1'b0;
+        end
+    endgenerate
+
+    assign epoch_lost               = guard_drop;
+    assign covariance_reset_restore = guard_drop & use_reset;
     wire executing     = running | start_program;
 
     // Both waits use registered conditions, to keep the compares out of the
@@ -343,7 +401,8 @@ module engine_sequencer #(
     assign snapshot_update = executing & (pc == 8'd0);
     assign renormalize     = running & (pc == PC_RENORMALIZE);
 
-    assign steer_taken = running & ((pc == PC_STEER_TAKEN) | ((pc == PC_DIRECTION) & steer_valid & ~steer_match));
+    assign steer_taken = (running & ((pc == PC_STEER_TAKEN) | ((pc == PC_DIRECTION) & steer_valid & ~steer_match)))
+                       | discard_end;
 
     // RESULT OUTPUT
     wire pushing = running & ~stall & (pc >= PC_PUSH) & (pc < PC_PUSH + BEATS);
@@ -428,7 +487,7 @@ module engine_sequencer #(
                 if (advance)
                     pc <= pc + 8'd1;
 
-                if (drop_done || finished) begin
+                if (drop_done || finished || discard_end) begin
                     busy    <= 1'b0;
                     running <= 1'b0;
                 end

@@ -10,6 +10,8 @@ module rls_engine #(
     // EPOCHS
     input  wire         epoch_valid,
     input  wire [4:0]   epoch_channel,
+    input  wire         closing_valid,     // a closing is writing its epoch
+    input  wire [4:0]   closing_channel,
 
     // TAP MEMORIES
     output wire         tap_read,
@@ -44,6 +46,7 @@ module rls_engine #(
     // COVARIANCE RESET
     input  wire [31:0]  covariance_reset_pending,
     output wire         covariance_reset_taken,
+    output wire         covariance_reset_restore,
     output wire [4:0]   covariance_reset_channel,
 
     // STARTS TAKEN BY THE CORRELATOR
@@ -86,9 +89,12 @@ module rls_engine #(
     wire       overrun_flag;
     wire       restart_flag;
     wire [3:0] last_start_count;
+    wire       take_collision;
+    wire       epoch_lost;
 
     engine_epoch_queue #(
-        .CHANNELS (CHANNELS)
+        .CHANNELS (CHANNELS),
+        .GUARD    (FINAL)
     ) u_epoch_queue (
         .clk                 (clk),
         .rst_n               (rst_n),
@@ -97,10 +103,12 @@ module rls_engine #(
         .available           (queue_available),
         .head_channel        (queue_channel),
         .take                (queue_take),
+        .take_collision      (take_collision),
         .run_channel         (run_channel),
         .restart_set         (restart_set),
         .deliver             (deliver),
         .deliver_start_count (deliver_start_count),
+        .lost                (epoch_lost),
         .overrun_flag        (overrun_flag),
         .restart_flag        (restart_flag),
         .last_start_count    (last_start_count),
@@ -155,6 +163,12 @@ module rls_engine #(
         .overrun_flag             (overrun_flag),
         .restart_flag             (restart_flag),
         .last_start_count         (last_start_count),
+        .queue_collision          (take_collision),
+        .closing_valid            (closing_valid),
+        .closing_channel          (closing_channel),
+        .epoch_valid              (epoch_valid),
+        .epoch_channel            (epoch_channel),
+        .epoch_lost               (epoch_lost),
         .tap_read                 (tap_read),
         .tap_address              (tap_address),
         .tap_grant                (tap_grant),
@@ -177,6 +191,7 @@ module rls_engine #(
         .steer_taken              (steer_taken),
         .covariance_reset_pending (covariance_reset_pending),
         .covariance_reset_taken   (covariance_reset_taken),
+        .covariance_reset_restore (covariance_reset_restore),
         .reset_applied            (reset_applied),
         .tap_capture              (tap_capture),
         .tap_index                (tap_index),
