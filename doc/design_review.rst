@@ -4,8 +4,8 @@ Atwater-BF design review
 The plan was checked before design work against the requirements alone. Each
 case below was worked through the plan step by step and showed a fault, and
 the fixes are in the specification. A second reading of the plan found the
-cases S1 to S5, and the review of the final revision's plan the cases F1 to
-F8.
+cases S1 to S5, the review of the final revision's plan the cases F1 to
+F8, and the review of the final revision's epoch guard the cases G1 to G4.
 
 The last column names the testbench run (``+test=NAME``) or the flow run that
 covers the case. Where it is still open, the row says so.
@@ -215,19 +215,19 @@ Review of the final revision
        newer epoch with the older one lost, with no overrun flag, and the
        newer epoch is delivered a second time.
      - serious
-     - No RTL change, because the base netlist is signed off and the final
-       revision keeps its queue. The interface document bounds ``res_ready``
-       low to 60,000 cycles in any 81,840. The specification derives that a
-       run then reads its epoch about 13,000 cycles before the next closing,
-       which comes at least 77,863 cycles after ``epoch_valid`` and not
-       81,840. Beyond the bound, and around a ``START``, whose first closing
-       can come 3,953 cycles after the previous epoch, the failure stays a
-       known limit of both revisions.
-     - Bench ``result_stream``: ``res_ready`` low for 60,000 cycles from
-       window 63, with no other low cycle within 81,840 and all 24 channels
-       tracking. Each channel's epochs are delivered once and in order with
-       no overrun flag, and ``RESULT_OVERRUNS`` reads the same during and
-       after the stall.
+     - Final revision: the epoch guard (specification, Epoch guard) marks a
+       run whose channel raises ``close_valid`` or ``epoch_valid`` while the
+       run reads, or ``epoch_valid`` in its take cycle, and drops it where its
+       program would start. The lost epoch sets the overrun flag and counts
+       once, a covariance reset that the run took stays pending, and the
+       newer epoch is delivered once. Base revision: no change, because its
+       netlist is signed off. The interface document keeps the bound of
+       60,000 cycles low in any 81,840 as a limit of the base revision, and
+       the failure beyond it stays a known limit there.
+     - Bench ``result_stream`` in both revisions: ``res_ready`` low for
+       60,000 cycles from window 63, with all 24 channels tracking, every
+       epoch delivered once with no overrun. Final revision: the ``guard_*``
+       runs listed in the verification plan.
    * - F2
      - All 24 channels wrap in group 106. Each final run waits 8 cycles for
        its tap reads and takes 173 cycles, more than a slot, so the latency
@@ -317,3 +317,68 @@ Review of the final revision
      - The floorplan's clock-tree section gives both revisions' figures from
        their sign-off runs: 27 gates and 1,460 clock buffers in the final.
      - Sign-off runs 013 and 014, ``clocks`` of the final revision.
+
+Review of the epoch guard
+-------------------------
+
+The epoch guard of the final revision, the fix of F1, was checked against
+the requirements and the specification with the change, case by case: the
+edge cycles of the window for an ordinary and a restart closing, two
+channels closing in one stall, two closings of one channel in one stall,
+``START`` and ``COVARIANCE_RESET`` during the stall, both resets during a
+stall and during the fourth beat of a flagged result, a late steering vector,
+the schedule, and the fourth beat after a lost epoch. No case found a result
+that reads two epochs or an epoch delivered twice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - A run of channel A waits at its output with the FIFO full. A's next
+       epoch queues A again, and the one after finds A queued and sets the
+       overrun flag. The waiting result then takes bit 54, although its own
+       epoch was whole, and the next result (two epochs on) has bit 54
+       clear and a valid frequency across two epochs.
+     - serious
+     - In the final revision a run takes the overrun flag with its channel
+       and clears it there. A run that ends without a result gives it back,
+       so an overrun during a run goes to the channel's next result. The
+       model already took the flag at the take, so no bench case had met
+       the difference.
+     - Bench ``guard_stall``: ``res_ready`` low for 100,000 cycles with all
+       24 channels tracking, against the model.
+   * - G2
+     - The guard's inputs and the hand-back of a covariance reset appeared in
+       no port table, so a unit bench of the engine written from the tables
+       could not drive a closing or see the hand-back.
+     - minor
+     - ``closing_valid``, ``closing_channel`` and
+       ``covariance_reset_restore`` are in the engine's port table, and the
+       pending marks in the unit interfaces and the Resets section.
+     - Bench ``guard_resets``: ``COVARIANCE_RESET`` between a marked run's
+       check and its decision.
+   * - G3
+     - A pre-restart epoch whose run takes its channel one cycle before the
+       restart wrap reads the old word 10 and is dropped for the restart
+       (bit 53, no count), against the sentence that every epoch not
+       delivered sets bit 54 and counts once. The first row of the order
+       table was also wrong for a restart closing.
+     - wording
+     - The sentence excepts restart drops, and the first row points to the
+       ``START`` row.
+     - Bench ``guard_window``: takes in each cycle around a restart closing.
+   * - G4
+     - The guard section gave the aligned batch as 4,100 cycles (the
+       Schedule table gives up to 4,107) and said that a run's reads end
+       about 77,000 cycles before the next closing, which is false after a
+       ``START``.
+     - wording
+     - Figures corrected: at most 572 + 32 cycles after ``epoch_valid``
+       against a closing at least 3,953 cycles later.
+     - Bench ``latency``: 4,107 cycles.

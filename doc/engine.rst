@@ -73,6 +73,13 @@ Ports
    * - ``covariance_reset_taken``, ``covariance_reset_channel[4:0]``
      - out
      - Clears the channel's pending mark
+   * - ``covariance_reset_restore``
+     - out
+     - Sets the channel's pending mark again (final revision, epoch guard)
+   * - ``closing_valid``, ``closing_channel[4:0]``
+     - in
+     - The correlator's ``close_valid`` and ``close_channel``: a closing is
+       writing the channel's epoch (final revision, epoch guard)
    * - ``forgetting_factor[15:0]``, ``initial_covariance[31:0]``,
        ``covariance_limit[31:0]``
      - in
@@ -95,7 +102,9 @@ channels in the order in which they entered. The queue holds each channel at
 most once. When ``epoch_valid`` arrives for a channel that is already queued,
 the queue is left as it is, the channel's overrun flag is set and
 ``overrun_count`` is incremented. The overrun flag is reported in bit 54 of the
-channel's next result and cleared with it. A channel leaves the queue in the
+channel's next result and cleared with it. In the final revision a run takes
+the flag with its channel, so an overrun that arrives while that run waits at
+its output goes to the following result. A channel leaves the queue in the
 cycle in which its run starts, so an epoch that arrives during the channel's
 own run is queued normally.
 
@@ -368,7 +377,11 @@ section.
    * - 58:55
      - Word 10 bits 3 to 0
    * - 54, 53
-     - The channel's overrun and restart flags, cleared by this result
+     - The channel's overrun and restart flags, cleared by this result. In
+       the final revision the run takes the overrun flag when it takes its
+       channel from the queue, so an overrun during the run goes to the
+       channel's next result, and a run that ends without a result gives the
+       flag back
    * - 52
      - Covariance limit reached in this run
    * - 51
@@ -691,8 +704,9 @@ The decision is made in the cycle in which the run's last load word has been
 captured, three cycles after the last read grant, which is the cycle in which
 the program starts. An unmarked run starts its program in that cycle as
 before, so a run whose channel does not close during its reads loses no
-cycle, and without back-pressure no run is ever marked (its reads end about
-77,000 cycles before the next closing). A marked run is dropped in that cycle:
+cycle. Without back-pressure no run is ever marked: its reads end at most
+572 + 32 cycles after its ``epoch_valid``, and the channel's next closing
+comes at least 3,953 cycles after it (after a ``START``), or 77,863 otherwise. A marked run is dropped in that cycle:
 
 * It writes nothing to the covariance memory or the channel state, pushes no
   result, and neither reads nor writes the stored prompt.
@@ -723,7 +737,8 @@ in cycle ``T`` and its last read granted in cycle ``G``:
 
    * - Order
      - Outcome (final revision)
-   * - ``G <= W``: the reads end before the closing writes
+   * - ``G <= W``: the reads end before the closing writes (an ordinary
+       closing; before a restart closing see the ``START`` row)
      - The run delivers the older epoch. The newer ``epoch_valid`` queues the
        channel again, and the next run delivers the newer epoch. No overrun.
    * - ``G >= W + 1`` and ``T <= V - 1``
@@ -760,7 +775,8 @@ in cycle ``T`` and its last read granted in cycle ``G``:
 The guard costs one flag and its gating in the sequencer, a compare of
 ``close_channel`` and ``epoch_channel`` with the run's channel, and the
 hand-back of the covariance reset. The schedule above is unchanged: engine
-latency 190 cycles and the aligned batch 4,100 cycles in the final revision,
+latency at most 190 cycles with the engine idle, and at most 4,107 cycles
+from the first to the last epoch of an aligned batch in the final revision,
 against the limits of 220 and 8,184.
 
 Accuracy

@@ -273,7 +273,10 @@ which a beat is taken at the pins, with the queue empty:
 
 A mark is cleared by ``start_taken``, ``stop_taken`` (with
 ``taken_channel``) or ``covariance_reset_taken`` (with
-``covariance_reset_channel``). When a command and a take meet on one mark in
+``covariance_reset_channel``). In the final revision
+``covariance_reset_restore`` (with ``covariance_reset_channel``) sets a
+covariance-reset mark again, for a run that the epoch guard drops after it
+took the mark. When a command and a take meet on one mark in
 the same cycle, the command wins and the mark ends set or cleared as the
 command says, because the taker acted on the mark as it stood before.
 

@@ -333,7 +333,9 @@ Pending marks
    ``command_input`` holds a start, a stop and a covariance-reset mark for each
    channel. The correlator clears a start or stop mark with ``start_taken`` or
    ``stop_taken`` and the channel, and the engine a covariance-reset mark with
-   ``covariance_reset_taken``.
+   ``covariance_reset_taken``. In the final revision the engine sets that mark
+   again with ``covariance_reset_restore`` when the epoch guard drops a run
+   that took it.
 
 Engine to result output
    The engine pushes one beat a cycle with ``result_push``. ``result_space`` is

@@ -20,6 +20,7 @@ module engine_epoch_queue #(
     input  wire        deliver,
     input  wire [3:0]  deliver_start_count,
     input  wire        lost,
+    input  wire        dropped,         // the run ends without a result
     output wire        overrun_flag,
     output wire        restart_flag,
     output wire [3:0]  last_start_count,
@@ -79,6 +80,7 @@ module engine_epoch_queue #(
 
     // FLAGS
     reg [SLOTS-1:0] overrun_flags;
+    reg             run_overrun;
     reg [SLOTS-1:0] restart_flags;
     reg [3:0]       last_start [0:SLOTS-1];
     integer            channel;
@@ -98,9 +100,13 @@ module engine_epoch_queue #(
                     queued[channel] <= 1'b0;
 
                 // A new overrun wins over the clearing by a delivered result.
-                if ((overrun && epoch_channel == channel[4:0]) || (GUARD && lost && run_channel == channel[4:0]))
+                // With the guard, the run takes its channel's flag when it
+                // takes the channel, and gives it back if it ends without a
+                // result, so an overrun during the run goes to the next one.
+                if ((overrun && epoch_channel == channel[4:0])
+                    || (GUARD && (lost || (dropped && run_overrun)) && run_channel == channel[4:0]))
                     overrun_flags[channel] <= 1'b1;
-                else if (deliver && run_channel == channel[4:0])
+                else if (GUARD ? (take && head_channel == channel[4:0]) : (deliver && run_channel == channel[4:0]))
                     overrun_flags[channel] <= 1'b0;
 
                 if (restart_set && run_channel == channel[4:0])
@@ -114,7 +120,23 @@ module engine_epoch_queue #(
         end
     end
 
-    assign overrun_flag     = overrun_flags[run_channel];
+    // RUN FLAG
+    generate
+        if (GUARD) begin : g_run_flag
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    run_overrun <= 1'b0;
+                else if (take)
+                    run_overrun <= overrun_flags[head_channel];
+            end
+
+            assign overrun_flag = run_overrun;
+        end else begin : g_queue_flag
+            always @(*) run_overrun = 1'b0;
+
+            assign overrun_flag = overrun_flags[run_channel];
+        end
+    endgenerate
     assign restart_flag     = restart_flags[run_channel];
     assign last_start_count = last_start[run_channel];
 

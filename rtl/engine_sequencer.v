@@ -24,6 +24,7 @@ module engine_sequencer #(
     input  wire         epoch_valid,
     input  wire [4:0]   epoch_channel,
     output wire         epoch_lost,
+    output wire         run_dropped,
 
     // TAP PORT
     output wire         tap_read,
@@ -372,6 +373,7 @@ module engine_sequencer #(
     endgenerate
 
     assign epoch_lost               = guard_drop;
+    assign run_dropped              = FINAL ? drop_done : 1'b0;
     assign covariance_reset_restore = guard_drop & use_reset;
     wire executing     = running | start_program;
 

@@ -91,6 +91,7 @@ module rls_engine #(
     wire [3:0] last_start_count;
     wire       take_collision;
     wire       epoch_lost;
+    wire       run_dropped;
 
     engine_epoch_queue #(
         .CHANNELS (CHANNELS),
@@ -109,6 +110,7 @@ module rls_engine #(
         .deliver             (deliver),
         .deliver_start_count (deliver_start_count),
         .lost                (epoch_lost),
+        .dropped             (run_dropped),
         .overrun_flag        (overrun_flag),
         .restart_flag        (restart_flag),
         .last_start_count    (last_start_count),
@@ -169,6 +171,7 @@ module rls_engine #(
         .epoch_valid              (epoch_valid),
         .epoch_channel            (epoch_channel),
         .epoch_lost               (epoch_lost),
+        .run_dropped              (run_dropped),
         .tap_read                 (tap_read),
         .tap_address              (tap_address),
         .tap_grant                (tap_grant),
