@@ -42,17 +42,18 @@ module engine_code_discriminator (
     end
 
     // ENVELOPES
-    // Stage 2: max(32 M + 6 m, 27 M + 18 m). The second segment is the larger
-    // exactly when 12 m > 5 M, which is found beside the two sums instead of
-    // after them.
-    wire [20:0] wide_larger  = {4'd0, larger};
-    wire [20:0] wide_smaller = {4'd0, smaller};
-    wire [20:0] segment0 = (wide_larger << 5) + (wide_smaller << 2) + (wide_smaller << 1);
-    wire [20:0] segment1 = (wide_larger << 5) - (wide_larger << 2) - wide_larger + (wide_smaller << 4)
-                         + (wide_smaller << 1);
-    wire [20:0] twelve_smaller = (wide_smaller << 3) + (wide_smaller << 2);
-    wire [20:0] five_larger    = (wide_larger << 2) + wide_larger;
-    wire [20:0] envelope       = (twelve_smaller > five_larger) ? segment1 : segment0;
+    // Stage 2: max(32 M + 6 m, 27 M + 18 m), formed as 32 M + 6 m plus the
+    // excess 12 m - 5 M of the second segment where it is positive. Both
+    // terms are built on 3 m, so that the equivalence proof can follow the
+    // envelope bits through the synthesized adders. With the two segments
+    // and a comparator of 12 m and 5 M, bits 11 to 20 were left unproved.
+    wire [20:0] wide_larger   = {4'd0, larger};
+    wire [20:0] wide_smaller  = {4'd0, smaller};
+    wire [20:0] three_smaller = (wide_smaller << 1) + wide_smaller;
+    wire [20:0] five_larger   = (wide_larger << 2) + wide_larger;
+    wire [20:0] half_segment0 = (wide_larger << 4) + three_smaller;
+    wire [21:0] excess        = {1'b0, three_smaller << 2} - {1'b0, five_larger};
+    wire [20:0] envelope      = (half_segment0 << 1) + (excess[21] ? 21'd0 : excess[20:0]);
 
     reg [20:0] early_envelope;
     reg [20:0] late_envelope;
