@@ -675,10 +675,10 @@ class Chain:
     def _push_slot(self, header):
         """Cycle in which the header can be pushed, and the beats' departures."""
         while True:
-            waiting = sum(1 for arrival, departure in self.beats_in_fifo if arrival <= header < departure)
+            waiting = sum(1 for arrival, departure in self.beats_in_fifo if arrival <= header <= departure)
             if waiting <= self.fifo_beats - self.beats:
                 break
-            header = min(departure for arrival, departure in self.beats_in_fifo if departure > header)
+            header = min(departure for arrival, departure in self.beats_in_fifo if departure >= header) + 1
         for beat in range(self.beats):
             arrival = header + beat
             previous = self.beats_in_fifo[-1][1] if self.beats_in_fifo else -(1 << 62)
