@@ -94,3 +94,20 @@ the standard cells but not either absolute count on this outline.
 The mutant survivors are the base's four, whose reasons are in the
 verification plan. The power is 2.1 mW above the base's, 1.6 mW of it the
 clock tree.
+
+Correction, added with release 1.1
+----------------------------------
+
+This record left out the notes that qualify the final revision's PASS. Its
+``rtl`` item passed with the note "not a full proof: 20 of 29243 compare
+points rest on 20000 random cycles
+(u_rls_engine.g_discriminator.u_discriminator.u_code.early_envelope[11],
+...early_envelope[12], ...early_envelope[13] and 17 more)", that is, bits 11
+to 20 of the code discriminator's two envelope registers were checked by
+simulation and not proved. The other notes of the final revision's run were
+the usual ones: ``equiv`` and ``rtl`` compared with ``scan_en`` and
+``test_mode`` at 0 and without the scan outputs; power and IR drop estimates
+on the SRAMs' typical view; SRAM paths timed from a typical view; ``drc`` and
+``lvs`` with the SRAMs as black boxes and density not checked; ``crossings``
+by structure only, with ``rst_n`` listed and not verified. Release 1.1 makes
+the proof full (runs 015 and 016).
