@@ -70,7 +70,8 @@ count from the first rising edge of ``clk`` at which ``rst_n`` is high.
      - Contents
    * - ``parameters.hex``, ``parameters_final.hex``
      - Words 0 to 5: sample, event and expected-line counts, the watchdog
-       cycle, the figure flags and the cycle of the first strobe. Word 6 is
+       cycle, the run flags (bit 0 for the workload's figures, bit 1 for the
+       epoch checks) and the cycle of the first strobe. Word 6 is
        set when the final revision's case has samples of its own. Word 7,
        where present, is the specification's span of the aligned batch.
    * - ``samples.hex``, ``samples_final.hex``
@@ -120,7 +121,8 @@ count from the first rising edge of ``clk`` at which ``rst_n`` is high.
    * - 7
      - APB read
      - Address, expected value and mask, ``pslverr``, no wait state, or a
-       probe number for the channel-number figure
+       probe number for the channel-number figure. Argument bit 16 holds a
+       read of ``RESULT_OVERRUNS`` to the epochs that the headers show lost.
    * - 8
      - End
      - The script is over. The run ends once every expected beat, command and
@@ -164,6 +166,11 @@ count from the first rising edge of ``clk`` at which ``rst_n`` is high.
      - No frequency
      - Run that starts from the reset covariance with every other condition
        of a valid frequency met
+   * - 7
+     - Witness
+     - First result of a channel after an epoch that no result delivers,
+       whose beats would differ had the covariance memory kept that epoch's
+       update or lost a pending covariance reset
 
 The latency byte of a header's line is the specification's latency of that
 result, or 0 where the specification gives only a bound.
@@ -202,6 +209,29 @@ Checks in every run
   start count. A repeated count is reported as an epoch delivered twice.
 * A header flagged as having no frequency must have bit 0 clear, and its
   beat 3 a frequency of 0.
+* A mismatch in a witness result is reported as a covariance memory that
+  differs from the model's after a lost epoch. The testbench cannot read the
+  covariance SRAM, so this is where the memory is checked.
+
+Cases with the epoch checks flag add checks that use no model. Each channel's
+headers since the last core reset are kept:
+
+* No epoch (start count, epoch count, window) is delivered twice, and
+  windows rise from one header to the next.
+* Within a start, and with no ``START`` taken since the channel's last
+  header, a jump of the epoch count by ``n`` must carry the overrun flag
+  exactly when ``n`` is above 1, and counts ``n - 1`` lost epochs. The first
+  header of a start counts its epoch count as lost epochs. A flagged first
+  header of epoch 0 counts one, because the number lost from the earlier
+  start cannot be seen.
+* A ``RESULT_OVERRUNS`` read with argument bit 16 must have risen since the
+  last such read by the lost epochs counted in between. The generator sets
+  the bit only where no header and no count fall near the read and the
+  model's count equals the headers'.
+
+``+checker_fault=N`` feeds these checks a wrong header, so that each can be
+seen to fail: 1 clears the overrun flag, 2 checks each header twice, and 3
+counts one lost epoch too many.
 
 The bench fails on these bounds:
 
@@ -237,10 +267,15 @@ count and the first error.
 Test plan
 ---------
 
-Each run is selected with ``+test=NAME``. An optional ``+seed=N`` moves the
-phase of ``pclk`` against ``clk`` and the random ``res_ready`` pattern. The
-twelve runs took 7.5 s (base) and 10.3 s (final) of simulation together in
-Verilator on one thread, in the last bench check of sign-off.
+Each run is selected with ``+test=NAME``, or with several names separated
+by commas, which runs the cases one after another. Each case then starts
+from both resets as the first does, and the memories keep what the case
+before left. Sign-off allows twelve runs, so the final revision's list runs
+``registers`` and ``reset_sweeps`` together and the five epoch guard cases
+together. An optional ``+seed=N`` moves the phase of ``pclk`` against ``clk``
+and the random ``res_ready`` pattern. The twelve runs took 7.5 s (base) and
+10.3 s (final) of simulation together in Verilator on one thread, in the
+last bench check of sign-off before the epoch guard cases were added.
 
 .. list-table::
    :header-rows: 1
@@ -393,6 +428,43 @@ Verilator on one thread, in the last bench check of sign-off.
        a step of exactly half a turn, and a phase step that wraps. A prompt
        of 45 + 1025j, a first result after a restart with no prompt stored,
        and a saturated channel (power 0x4F00, envelope sum 2^21).
+   * - ``guard_stall``
+     - ``res_ready`` low for 100,000 cycles with all 24 channels tracking,
+       whose second epochs close in four windows, after each has delivered
+       its first
+     - Every beat, the epoch checks, ``RESULT_OVERRUNS`` against the
+       headers, and a witness after each of the 19 lost epochs
+     - Final revision only
+   * - ``guard_window``
+     - 24 channels at 0.73 chip per sample in one stall that releases one
+       result at a time, so that a queued run leaves the queue in every cycle
+       from 9 before to 18 after its channel's next wrap, and from 1 before to
+       11 after a restart wrap placed by a ``START``
+     - Every beat and the epoch checks. The generator prints the offsets
+       covered and those whose run was dropped, and refuses a case that
+       misses one.
+     - Final revision only
+   * - ``guard_start``
+     - Stalls of about 5,100, 7,600 and 9,800 cycles over groups of eight
+       tracking channels that close together, with a ``START`` of each of
+       the three queued channels of a group
+     - Every beat: a run dropped by the guard, one dropped for the restart,
+       an older epoch delivered and a queue overrun
+     - Final revision only
+   * - ``guard_twice``
+     - One stall across two closings of a channel whose run waits at its
+       output, then a closing during the reads of the run that takes the
+       newest epoch
+     - The waiting run's result without the overrun flag, the next with it
+     - Final revision only
+   * - ``guard_resets``
+     - ``COVARIANCE_RESET`` marked in a stall, before the check of a run
+       that the guard drops and between the check and the decision of
+       another, ``presetn`` in the stall, then ``rst_n`` in a stall, in a
+       dropped run and on the fourth beat of a result with the overrun flag
+     - Every beat, the commanded resets applied by the next run that is not
+       dropped, and the epoch checks in each of the four segments
+     - Final revision only
 
 Figures
 -------
@@ -470,8 +542,12 @@ Not tested at the ports
   driven.
   The limit of about 3,000 cycles around a ``START`` is an estimate and is
   not tested. The failure beyond the bound (mixed sums, or an epoch lost and
-  then delivered twice) is not driven either, because the model refuses a
-  case whose closing meets the engine's tap reads.
+  then delivered twice) is not driven in the base revision, because the
+  model refuses a case whose closing meets the engine's tap reads. The final
+  revision's guard cases drive it.
+* After a ``START``, the headers cannot tell how many epochs of the earlier
+  start were lost, so ``guard_window``, which restarts 13 channels in its
+  stall, holds ``RESULT_OVERRUNS`` to the headers only before its stall.
 * Aligned batches are driven in wrap groups 106 (latency) and 127
   (workload). Groups 107 to 112, for which the specification gives only
   bounds, are not.
@@ -553,7 +629,9 @@ Mutation check
 --------------
 
 Sign-off's coverage and mutant checks run the twelve runs on the RTL of each
-revision.
+revision. The final revision's figures below are from a run of ``coverage``
+and ``mutants`` with the epoch guard and its five cases (release 1.1, run
+015); its draw differs from release 1.0's because the RTL changed.
 
 .. list-table::
    :header-rows: 1
@@ -563,10 +641,10 @@ revision.
      - Final
    * - Lines covered
      - 99.51% (1,832 of 1,841)
-     - 99.66% (2,042 of 2,049)
+     - 99.66% (2,060 of 2,067)
    * - Branches covered
      - 98.87% (964 of 975)
-     - 99.38% (1,128 of 1,135)
+     - 99.30% (1,138 of 1,146)
    * - Mutants caught, all modules
      - 29 of 30
      - 29 of 30
@@ -574,8 +652,10 @@ revision.
      - 17 of 20, one more proved equivalent
      - 17 of 20, one more proved equivalent
 
-The same four changes survive in both revisions, because no sequence at the
-ports can make them change an output:
+Two of the final revision's draw fall in the epoch guard, the read-open term
+of the mark and the discard state, and the guard cases catch both. The same
+four changes survive in both revisions, because no sequence at the ports can
+make them change an output:
 
 * ``close_done`` inverted at the correlator turns ``close_valid`` into a
   one-cycle pulse. Tap access starts a closing in the first cycle of
@@ -601,4 +681,7 @@ The lines left uncovered in both revisions are guards that no case reaches:
 the saturation of a diagonal entry at 2^30 - 1 and of a gain part at 18 bits,
 the two ends of the normalization's exponent range, and one arm of the
 correlator's capture of word 0. ``steering`` starts PRNs 9 to 32, so that the
-G2 start states of PRNs 25 to 32 are reached as well.
+G2 start states of PRNs 25 to 32 are reached as well. Every branch of the
+epoch guard is covered except one in the final revision: the saturation of
+``RESULT_OVERRUNS`` at 0xFFFF, which needs 65,535 lost epochs, about 200
+million cycles of stall with 24 channels. It is not driven.

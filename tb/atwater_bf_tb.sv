@@ -33,12 +33,18 @@ module atwater_bf_tb;
     localparam int FLAG_LAST         = 124;
     localparam int FLAG_BOUNDED      = 125;
     localparam int FLAG_NO_FREQUENCY = 126;
+    localparam int FLAG_WITNESS      = 127;
 
     // APB event argument bits
     localparam int APB_EXPECT_ERROR = 76;
     localparam int APB_CHECK_DATA   = 77;
     localparam int APB_NO_WAIT      = 78;
     localparam int APB_PROBE        = 79;
+    localparam int APB_LOST_EPOCHS  = 80;   // without APB_PROBE
+
+    // parameters.hex word 4
+    localparam int RUN_WORKLOAD_FIGURES = 0;
+    localparam int RUN_EPOCH_CHECKS     = 1;
 
     // BLOCK FIGURES
     // A reset ends, for the logic behind it, this many cycles of its own
@@ -219,6 +225,7 @@ module atwater_bf_tb;
     longint      beats_taken = 0;
     longint      worst_latency = -1;
     int          latency_count = 0;
+    int          case_first_timed = 0;
     longint      batch_first_epoch = -1;
     longint      batch_last_cycle = -1;
     bit          beat_presented [0:BEAT_MAX-1];
@@ -233,6 +240,20 @@ module atwater_bf_tb;
     bit          header_seen [0:31];
     logic [3:0]  header_start [0:31];
     logic [7:0]  header_epoch [0:31];
+    logic [15:0] header_window [0:31];
+
+    // Epochs delivered and lost since the last core reset
+    localparam int KEPT_KEYS = 128;
+    bit          epoch_checks = 1'b0;
+    logic [27:0] delivered_keys [0:31][0:KEPT_KEYS-1];
+    int          delivered_count [0:31];
+    bit          start_since_header [0:31];
+    longint      lost_epochs = 0;
+    longint      lost_at_read = 0;
+    logic [15:0] overruns_at_read = '0;
+    int          overrun_reads = 0;
+    int          witness_results = 0;
+    int          checker_fault = 0;   // +checker_fault=N feeds the epoch checks a wrong header, to show that they fail
     int          bounded_results = 0;
     int          cleared_frequencies = 0;
 
@@ -287,6 +308,11 @@ module atwater_bf_tb;
             channel_mismatches[channel] = 0;
             header_seen[channel] = 1'b0;
         end
+        epoch_checks = figure_flags[RUN_EPOCH_CHECKS];
+        clear_epoch_sequence();
+        overrun_reads = 0;
+        witness_results = 0;
+        case_first_timed = latency_count;
         $display("case %s%s: %0d samples, %0d events, %0d expected beats, watchdog at cycle %0d",
                  test_name, CASE_SUFFIX, sample_count, event_count, beat_count, watchdog_cycles);
     endtask
@@ -343,6 +369,86 @@ module atwater_bf_tb;
         end
     endfunction
 
+    // EPOCH SEQUENCE
+    // Checked on every header taken, apart from the model. No epoch of a
+    // channel is delivered twice or out of window order. Every epoch of a
+    // start that is not delivered sets the overrun flag of the channel's next
+    // result, which counts it in lost_epochs. Across a START the number lost
+    // from the earlier start is not known from the headers, and a flagged
+    // first result of a start counts one.
+    function automatic void clear_epoch_sequence();
+        for (int channel = 0; channel < 32; channel++) begin
+            delivered_count[channel] = 0;
+            start_since_header[channel] = 1'b0;
+        end
+        lost_epochs = 0;
+        lost_at_read = 0;
+        overruns_at_read = '0;
+    endfunction
+
+    function automatic void check_epoch_sequence(logic [63:0] beat);
+        int          channel;
+        int          lost;
+        bit          overrun;
+        logic [3:0]  start;
+        logic [7:0]  epoch;
+        logic [7:0]  step;
+        logic [15:0] window;
+        logic [27:0] key;
+        channel = int'(beat[63:59]);
+        start = beat[58:55];
+        epoch = beat[50:43];
+        window = beat[42:27];
+        overrun = beat[54] && checker_fault != 1;
+        key = {start, epoch, window};
+        for (int index = 0; index < delivered_count[channel]; index++) begin
+            if (delivered_keys[channel][index] == key) begin
+                fail($sformatf("channel %0d: start %0d epoch %0d of window %0d delivered twice", channel, start, epoch,
+                               window));
+            end
+        end
+        if (header_seen[channel] && window <= header_window[channel]) begin
+            fail($sformatf("channel %0d: epoch of window %0d delivered after that of window %0d", channel, window,
+                           header_window[channel]));
+        end
+
+        step = epoch - header_epoch[channel];
+        if (header_seen[channel] && start == header_start[channel]
+                && (!start_since_header[channel] || (step != 8'd0 && step < 8'd128))) begin
+            lost = 0;
+            if (step == 8'd0 || step >= 8'd128) begin
+                fail($sformatf("channel %0d: epoch %0d of start %0d follows epoch %0d", channel, epoch, start,
+                               header_epoch[channel]));
+            end else begin
+                lost = int'(step) - 1;
+            end
+            if (lost > 0 && !overrun) begin
+                fail($sformatf("channel %0d: epoch %0d of start %0d follows epoch %0d without the overrun flag",
+                               channel, epoch, start, header_epoch[channel]));
+            end
+            if (lost == 0 && overrun) begin
+                fail($sformatf("channel %0d: epoch %0d of start %0d has the overrun flag and follows epoch %0d",
+                               channel, epoch, start, header_epoch[channel]));
+            end
+        end else begin
+            lost = int'(epoch);
+            if (lost > 0 && !overrun) begin
+                fail($sformatf("channel %0d: first result of start %0d is epoch %0d, without the overrun flag",
+                               channel, start, epoch));
+            end
+            if (lost == 0 && overrun) lost = 1;
+        end
+        if (checker_fault == 3 && overrun) lost++;
+        lost_epochs += lost;
+
+        if (delivered_count[channel] < KEPT_KEYS) begin
+            delivered_keys[channel][delivered_count[channel]] = key;
+            delivered_count[channel]++;
+        end
+        header_window[channel] = window;
+        start_since_header[channel] = 1'b0;
+    endfunction
+
     // HEADER RULES
     // Checked on the header taken, beside the comparison with the model.
     // Within the receiver's res_ready bound every epoch of a channel comes
@@ -351,6 +457,11 @@ module atwater_bf_tb;
     function automatic void check_header(logic [63:0] beat, logic [127:0] entry);
         int channel;
         channel = int'(beat[63:59]);
+        if (epoch_checks) begin
+            check_epoch_sequence(beat);
+            if (checker_fault == 2) check_epoch_sequence(beat);
+        end
+        if (entry[FLAG_WITNESS]) witness_results++;
         if (entry[FLAG_BOUNDED]) begin
             bounded_results++;
             if (beat[54]) begin
@@ -403,6 +514,10 @@ module atwater_bf_tb;
         if (beat !== entry[63:0]) begin
             mismatched_beats++;
             channel_mismatches[channel]++;
+            if (expected[first][FLAG_WITNESS] && position > 0) begin
+                fail($sformatf("result %0d channel %0d beat %0d differs in a result that reads the covariance left by a lost epoch",
+                               first / RESULT_BEATS, channel, position));
+            end
             if (position == 0) begin
                 fail($sformatf("result %0d header: expected %s, got %s",
                                first / RESULT_BEATS, header_text(entry[63:0]), header_text(beat)));
@@ -546,6 +661,7 @@ module atwater_bf_tb;
             held_valid = 1'b0;
             skip_lost_beats();
             for (int channel = 0; channel < 32; channel++) header_seen[channel] = 1'b0;
+            clear_epoch_sequence();
             command_head = command_tail;
             samples_on = 1'b0;
             core_resets++;
@@ -599,6 +715,7 @@ module atwater_bf_tb;
                     fail($sformatf("command %016h taken at cycle %0d, the case needs it at cycle %0d",
                                    command_queue[command_head], cycle, command_stamp[command_head]));
                 end
+                if (cmd_data[63:60] == 4'd1) start_since_header[cmd_data[59:55]] = 1'b1;
                 command_head = command_head + 1;
                 commands_taken = commands_taken + 1;
             end
@@ -645,7 +762,7 @@ module atwater_bf_tb;
             fail($sformatf("watchdog at cycle %0d: %0d of %0d beats, %0d of %0d events, %0d commands waiting, %0d APB transfers waiting",
                            cycle, beat_pointer, beat_count, event_pointer, event_count,
                            command_tail - command_head, apb_tail - apb_head));
-            finish_run();
+            finish_case();
         end
     end
 
@@ -732,6 +849,17 @@ module atwater_bf_tb;
         if (!write && entry[APB_CHECK_DATA] && ((read_data ^ entry[31:0]) & mask) != 0) begin
             fail($sformatf("APB read of 0x%03h at cycle %0d: 0x%08h, expected 0x%08h under mask 0x%08h",
                            address, cycle, read_data, entry[31:0], mask));
+        end
+        // RESULT_OVERRUNS rises by exactly the epochs that the headers taken
+        // since the last such read have shown lost.
+        if (!write && entry[APB_LOST_EPOCHS] && !entry[APB_PROBE]) begin
+            overrun_reads++;
+            if (read_data[15:0] - overruns_at_read != 16'(lost_epochs - lost_at_read)) begin
+                fail($sformatf("RESULT_OVERRUNS read %0d at cycle %0d, %0d before, while the headers lost %0d epochs",
+                               read_data[15:0], cycle, overruns_at_read, lost_epochs - lost_at_read));
+            end
+            overruns_at_read = read_data[15:0];
+            lost_at_read = lost_epochs;
         end
         if (!write && entry[APB_PROBE] && probe_count < PROBE_MAX) begin
             probe_values[probe_count] = read_data;
@@ -1062,8 +1190,14 @@ module atwater_bf_tb;
         end
     endtask
 
+    // A run may name several cases, separated by commas. Each starts as the
+    // first does, from both resets, with the bench's state cleared. The
+    // memories keep what the last case left, as after any core reset.
+    string test_names [0:7];
+    int    test_count = 0;
+
     // FIGURES AND VERDICT
-    task automatic finish_run();
+    task automatic finish_case();
         int matched_channels;
         int accepted_channels;
         int samples_per_cycle;
@@ -1075,15 +1209,20 @@ module atwater_bf_tb;
         if (command_head < command_tail) fail($sformatf("%0d commands never taken", command_tail - command_head));
         if (apb_head < apb_tail) fail($sformatf("%0d APB transfers never made", apb_tail - apb_head));
         $display("beats taken %0d (%0d mismatched), commands taken %0d, APB transfers %0d, strobes %0d, core resets %0d, results timed %0d",
-                 beats_taken, mismatched_beats, commands_taken, apb_transfers, strobes_sent, core_resets, latency_count);
+                 beats_taken, mismatched_beats, commands_taken, apb_transfers, strobes_sent, core_resets,
+                 latency_count - case_first_timed);
         if (held_beats[0] + held_beats[1] + held_beats[2] + held_beats[3] > 0) begin
             $display("beats held on the port by position %0d %0d %0d %0d, port probes %0d", held_beats[0],
                      held_beats[1], held_beats[2], held_beats[3], port_probes);
         end
-        if (latency_count > 0) $display("FIGURE engine_latency_cycles %0d", worst_latency);
         if (exact_latencies > 0) $display("results at the specification's latency %0d", exact_latencies);
         if (bounded_results > 0) $display("results within the res_ready bound %0d", bounded_results);
         if (cleared_frequencies > 0) $display("results with the frequency cleared by a reset %0d", cleared_frequencies);
+        if (epoch_checks) begin
+            $display("epochs lost by the headers %0d since the last core reset, RESULT_OVERRUNS read against them %0d times",
+                     lost_epochs, overrun_reads);
+        end
+        if (witness_results > 0) $display("results read from the covariance after a lost epoch %0d", witness_results);
         if (batch_span > 0) begin
             if (batch_last_cycle < 0) begin
                 fail("no aligned batch was seen");
@@ -1096,7 +1235,7 @@ module atwater_bf_tb;
             end
         end
 
-        if (figure_flags[0]) begin
+        if (figure_flags[RUN_WORKLOAD_FIGURES]) begin
             matched_channels = 0;
             for (int channel = 0; channel < 32; channel++) begin
                 if (channel_results[channel] >= 2 && channel_mismatches[channel] == 0) matched_channels++;
@@ -1129,29 +1268,105 @@ module atwater_bf_tb;
             end
         end
 
+    endtask
+
+    // The worst latency is taken over every case of the run.
+    task automatic finish_run();
+        finish_case();
+        if (test_count > 1) $display("%0d cases run", test_count);
+        if (latency_count > 0) $display("FIGURE engine_latency_cycles %0d", worst_latency);
         if (error_count == 0) $display("BENCH PASS");
         else $display("BENCH FAIL %0d errors, first: %s", error_count, first_error);
         $finish;
     endtask
 
+    task automatic split_tests(input string list);
+        int first;
+        first = 0;
+        test_count = 0;
+        for (int index = 0; index <= list.len(); index++) begin
+            if ((index == list.len() || list.getc(index) == ",") && index > first && test_count < 8) begin
+                test_names[test_count] = list.substr(first, index - 1);
+                test_count++;
+            end
+            if (index < list.len() && list.getc(index) == ",") first = index + 1;
+        end
+    endtask
+
+    task automatic restart_bench();
+        @(posedge clk);
+        #1;
+        cycle = -48;
+        segment_origin = 0;
+        segment = 0;
+        core_release_cycle = 0;
+        core_reset_scripted = 1'b0;
+        core_reset_active = 1'b1;
+        reset_seen = 1'b0;
+        scripted_release = -1;
+        core_reset_left = 0;
+        core_resets = 0;
+        samples_on = 1'b0;
+        sample_index = 0;
+        sample_base = 0;
+        extra_strobe = 1'b0;
+        strobes_sent = 0;
+        command_head = 0;
+        command_tail = 0;
+        commands_taken = 0;
+        ready_mode = READY_HIGH;
+        ready_percent = 50;
+        hold_positions = '0;
+        hold_count = 0;
+        held_beats = '{default: 0};
+        port_probes = 0;
+        beat_pointer = 0;
+        held_valid = 1'b0;
+        beats_taken = 0;
+        batch_first_epoch = -1;
+        batch_last_cycle = -1;
+        mismatched_beats = 0;
+        ready_low_since = -1;
+        exact_latencies = 0;
+        bounded_results = 0;
+        cleared_frequencies = 0;
+        apb_head = 0;
+        apb_tail = 0;
+        apb_reset_request = 0;
+        probe_count = 0;
+        apb_transfers = 0;
+        event_pointer = 0;
+        end_seen = 1'b0;
+        procedure_request = 0;
+        finished = 1'b0;
+    endtask
+
     // RUN DISPATCH
     initial begin
-        if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+        string list;
+        if (!$value$plusargs("test=%s", list)) list = "workload";
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
+        if (!$value$plusargs("checker_fault=%d", checker_fault)) checker_fault = 0;
         random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
         if (random_state == 0) random_state = 1;
-        load_case();
-        apb_reset_left = 0;
-        wait (cycle >= 0);
-        repeat (2) @(negedge pclk);
-        presetn = 1'b1;
+        split_tests(list);
         fork
             run_procedures();
         join_none
-        wait (end_seen);
-        wait ((beat_pointer >= beat_count && apb_head >= apb_tail && command_head >= command_tail
-               && procedure_request == 0) || finished);
-        repeat (8) @(negedge clk);
+        for (int number = 0; number < test_count; number++) begin
+            test_name = test_names[number];
+            if (number > 0) restart_bench();
+            load_case();
+            apb_reset_left = 0;
+            wait (cycle >= 0);
+            repeat (2) @(negedge pclk);
+            presetn = 1'b1;
+            wait (end_seen);
+            wait ((beat_pointer >= beat_count && apb_head >= apb_tail && command_head >= command_tail
+                   && procedure_request == 0) || finished);
+            repeat (8) @(negedge clk);
+            finish_case();
+        end
         finish_run();
     end
 

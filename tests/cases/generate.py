@@ -43,13 +43,16 @@ FLAG_LOSSY = 1 << 3
 FLAG_LAST = 1 << 4
 FLAG_BOUNDED = 1 << 5
 FLAG_NO_FREQUENCY = 1 << 6
+FLAG_WITNESS = 1 << 7
 
 APB_EXPECT_ERROR = 1 << 12
 APB_CHECK_DATA = 1 << 13
 APB_NO_WAIT = 1 << 14
 APB_PROBE = 1 << 15
+APB_LOST_EPOCHS = 1 << 16
 
 FIGURES_WORKLOAD = 1 << 0
+EPOCH_CHECKS = 1 << 1
 
 
 class Case:
@@ -67,6 +70,7 @@ class Case:
         self.latencies = {}
         self.bounded_from = None
         self.no_frequency = set()
+        self.witnesses = set()
         self.segments = []
         self.new_segment(0, 0, offset)
 
@@ -101,8 +105,10 @@ class Case:
             self.chain.apb_write(cycle, address, value)
 
     def apb_read(self, cycle, address, expected=None, mask=0xFFFFFFFF, expect_error=False,
-                 no_wait=False, probe=None):
+                 no_wait=False, probe=None, lost_epochs=False):
         argument = address
+        if lost_epochs:
+            argument |= APB_LOST_EPOCHS
         data = 0
         if expected is not None:
             argument |= APB_CHECK_DATA
@@ -181,16 +187,20 @@ class Case:
     # FILES
     def write(self, directory, watchdog=None):
         results = []
-        for segment in self.segments:
-            chain_results = segment["chain"].run()
-            for result in chain_results:
+        for number, segment in enumerate(self.segments):
+            chain = segment["chain"]
+            chain_results = chain.run()
+            for index, result in enumerate(chain_results):
                 last_beat = result.end_cycle + 8
                 if segment["end"] is not None and result.epoch_cycle >= segment["end"]:
                     continue
-                lossy = segment is not self.segments[-1] and last_beat + 400 >= segment["end"]
-                results.append((result, lossy))
+                # A result still in the FIFO of a stalled port is lost too
+                leaves = chain.beats_in_fifo[chain.beats * index + chain.beats - 1][1]
+                lossy = segment is not self.segments[-1] and (last_beat + 400 >= segment["end"]
+                                                               or leaves + 20 >= segment["end"])
+                results.append((result, lossy, number))
         expected = []
-        for result, lossy in results:
+        for result, lossy, number in results:
             key = (result.channel, result.window)
             for position, beat in enumerate(result.beats):
                 flags = 0
@@ -206,6 +216,8 @@ class Case:
                         flags |= FLAG_BOUNDED
                     if key in self.no_frequency:
                         flags |= FLAG_NO_FREQUENCY
+                    if (number,) + key in self.witnesses:
+                        flags |= FLAG_WITNESS
                     latency = self.latencies.get(key, 0)
                     epoch = result.epoch_cycle
                 if position == len(result.beats) - 1:
@@ -248,7 +260,7 @@ class Case:
         write_hex(directory / ("parameters" + suffix + ".hex"), ["%08x" % value for value in values])
         write_hex(directory / ("events" + suffix + ".hex"), lines)
         write_hex(directory / ("expected" + suffix + ".hex"), expected)
-        self.results = [result for result, _ in results]
+        self.results = [result for result, _, _ in results]
         return self.results
 
 
@@ -1299,6 +1311,933 @@ def reset_sweeps(directory, revision):
     return case
 
 
+# EPOCH GUARD OF THE FINAL REVISION
+
+# Take cycle minus wrap cycle around the next closing of the run's channel, an
+# ordinary closing (epoch_valid at wrap + 17) or a restart closing (wrap + 10)
+GUARD_ORDINARY = range(-9, 19)
+GUARD_RESTART = range(-1, 12)
+
+# res_ready is raised for four cycles to let out one result, so the run
+# waiting at its output pushes and ends, and the next channel leaves the
+# queue a few cycles after the rise, as the model has it.
+RELEASE_CYCLES = 4
+FILLER_CYCLES = 180
+RESTART_SLOT_CYCLE = 162
+
+
+class FastSatellite(model.Satellite):
+    """A signal whose code runs at the fast code rate, so that its epochs close about every 2.7 windows."""
+
+    @property
+    def code_rate(self):
+        return FAST_CODE_RATE / 2.0 ** 32
+
+
+def fast_scenario(windows, seed, wraps):
+    """Samples of 24 fast signals, the first of each wrapping at ``wraps[channel]``."""
+    rng = np.random.default_rng(seed)
+    rate = FAST_CODE_RATE / 2.0 ** 32
+    satellites = []
+    for channel in range(model.CHANNELS):
+        phase = (-(wraps[channel] - 0.5) * rate) % model.CODE_LENGTH
+        satellites.append(FastSatellite(channel + 1, phase, float(rng.uniform(-300.0, 300.0)),
+                                        float(rng.uniform(0.0, 360.0)), float(rng.uniform(15.0, 80.0)), 50.0))
+    attitude = model.attitude_matrix(float(rng.uniform(0.0, 360.0)), 3.0, 1.0)
+    jammer = model.Jammer(azimuth_deg=250.0, elevation_deg=5.0, offset_hz=-2300.0, power_db=14.0,
+                          bandwidth_hz=20000.0)
+    scenario = model.Scenario(satellites, jammer, attitude=attitude, noise_sigma=0.6, seed=seed)
+    return scenario.generate(model.WINDOW_SAMPLES * windows), satellites, attitude
+
+
+def fast_traffic(case, cycle, satellites, attitude, channels=range(model.CHANNELS), start_window=2):
+    """Configuration, the fast code rate and a START that tracks each signal from ``start_window``."""
+    cycle = configure(case, cycle, attitude=attitude)
+    for channel in channels:
+        satellite = satellites[channel]
+        case.command(cycle, model.carrier_rate_beat(channel, model.carrier_rate_word(satellite.doppler_hz)))
+        case.command(cycle + 8, model.code_rate_beat(channel, FAST_CODE_RATE))
+        case.command(cycle + 16, model.line_of_sight_beat(channel, line_of_sight_fields(satellite)))
+        chip, fraction = model.start_phase(satellite, model.WINDOW_SAMPLES * start_window)
+        case.command(case.timeline.slot(start_window - 1, channel, 60),
+                     model.start_beat(channel, satellite.prn, chip, fraction))
+        cycle += 24
+    return cycle
+
+
+def restart_phase(timeline, channel, window, wrap):
+    """START chip and fraction of a fast channel that wraps in cycle ``wrap`` of the window that applies it, in
+    lane 1 of the group."""
+    index = 4 * (wrap - timeline.slot(window, channel, model.FIRST_ACCUMULATE)) + 1
+    phase = (-(index - 0.5) * FAST_CODE_RATE / 2.0 ** 32) % model.CODE_LENGTH
+    chip = int(math.floor(phase))
+    return chip, int(math.floor((phase - chip) * 65536.0)) & 0xFFFF
+
+
+def fast_restart(case, satellite, channel, window, wrap):
+    """A START of a fast channel that applies at the fetch of ``window`` and wraps in that window at ``wrap``."""
+    timeline = case.timeline
+    chip, fraction = restart_phase(timeline, channel, window, wrap)
+    case.command(timeline.slot(window - 1, channel, RESTART_SLOT_CYCLE),
+                 model.start_beat(channel, satellite.prn, chip, fraction))
+
+
+def release_pulses(case, first, pulses, last=None):
+    """res_ready low from ``first``, high for one result at each pulse, and high for good from ``last``."""
+    low_from = first
+    for pulse in pulses:
+        case.ready(low_from, READY_LOW, until=pulse - 1)
+        case.ready(pulse, READY_HIGH)
+        low_from = pulse + RELEASE_CYCLES
+    if last is not None:
+        case.ready(low_from, READY_LOW, until=last - 1)
+        case.ready(last, READY_HIGH)
+
+
+class Closing:
+    def __init__(self, wrap, valid, restart, window, start_count):
+        self.wrap = wrap
+        self.valid = valid
+        self.restart = restart
+        self.window = window
+        self.start_count = start_count
+
+
+def channel_closings(chain):
+    """Each channel's closings, and the start counts written into its word 0, from the correlator's run."""
+    timeline = chain.timeline
+    closings = {channel: [] for channel in range(model.CHANNELS)}
+    word0 = {channel: [] for channel in range(model.CHANNELS)}
+    for window, slots in enumerate(chain.correlator_run.windows):
+        done = timeline.window_done(window)
+        for channel, slot in slots.items():
+            if slot.record is not None:
+                closings[channel].append(Closing(done + slot.record.cycle, done + slot.record.valid_cycle,
+                                                 slot.close_restart, window, slot.record.start_count))
+            if slot.start_word0 is not None:
+                word0[channel].append((timeline.slot(window, channel, 9), slot.start_word0 >> 22 & 0xF))
+    return closings, word0
+
+
+def near_closings(closings, channel, queued_valid, take):
+    """Take minus wrap, and whether the closing restarts, for the channel's closings near the take."""
+    return [(take - closing.wrap, closing.restart) for closing in closings[channel]
+            if closing.valid > queued_valid and -40 <= take - closing.wrap <= 40]
+
+
+def guard_runs(chain):
+    """Each run with its take cycle, what became of it and the closings near its take."""
+    closings, _ = channel_closings(chain)
+    found = []
+    for run in chain.runs:
+        take = run.start_cycle - 1
+        if not run.dropped:
+            outcome = "delivered"
+        elif len(run.port_cycles) == 6:
+            outcome = "marked"
+        else:
+            outcome = "restart"
+        found.append((run, take, outcome, near_closings(closings, run.channel, run.valid_cycle, take)))
+    return found
+
+
+def window_coverage(chain):
+    """{(restart, offset): [(channel, take, outcome)]} over every take near a closing of its channel."""
+    coverage = {}
+    for run, take, outcome, near in guard_runs(chain):
+        for offset, restart in near:
+            coverage.setdefault((restart, offset), []).append((run.channel, take, outcome))
+    return coverage
+
+
+def grant_cycles(used, first, count):
+    grants = []
+    cycle = first
+    for _ in range(count):
+        while cycle in used:
+            cycle += 1
+        grants.append(cycle)
+        cycle += 1
+    return grants
+
+
+class RunOutcome:
+    """What becomes of a run taken in a given cycle, by the Waits and Epoch guard rules and the correlator's
+    port use, which does not depend on the engine."""
+
+    def __init__(self, port, tap, closings, word0):
+        self.port = port
+        self.tap = tap
+        self.closings = closings
+        self.word0 = word0
+
+    def __call__(self, channel, queued_valid, take):
+        """('restart' or 'marked', end cycle) or ('output', cycle in which its header can be pushed)."""
+        start = take + 1
+        grants = grant_cycles(self.port, start, 4)
+        last_load = max(grants[-1], grant_cycles(self.tap, start, model.ENGINE_LOAD_READS)[-1])
+        records = [closing for closing in self.closings[channel] if closing.wrap + 2 < grants[0]]
+        counts = [count for written, count in self.word0[channel] if written < grants[1]]
+        if records and counts and records[-1].start_count != counts[-1]:
+            return "restart", max(start + model.ENGINE_DROP_CYCLES - 1, last_load + 3)
+        if any(closing.valid > queued_valid and (closing.valid == take or (closing.wrap + 1 <= last_load
+                                                                          and closing.valid >= start))
+               for closing in self.closings[channel]):
+            check = grants[1] + model.ENGINE_CHECK_AFTER_WORD0
+            request = start + model.ENGINE_STEERING_REQUEST + (check - (start + 4))
+            read8 = grant_cycles(self.port, request + 1, 2)[1]
+            vector_valid = request + model.STEERING_LATENCY + (read8 - (request + 2))
+            return "marked", max(last_load + 4, vector_valid, start + model.ENGINE_DROP_CYCLES - 1)
+        delay = max(0, last_load - (start + model.ENGINE_LOAD_READS - 1))
+        return "output", start + model.ENGINE_HEADER_PUSH_FINAL + delay
+
+
+class QueueReplay:
+    """The engine's epoch queue, fed by the closings' epoch_valid."""
+
+    def __init__(self, closings):
+        self.events = sorted((closing.valid, channel, closing) for channel, items in closings.items()
+                             for closing in items)
+        self.pointer = 0
+        self.queue = []
+        self.reached = -(1 << 62)
+
+    def rebuild(self, closings):
+        later = sorted((closing.valid, channel, closing) for channel, items in closings.items()
+                       for closing in items if closing.valid >= self.reached)
+        self.events = self.events[:self.pointer] + later
+
+    def advance(self, cycle):
+        """Takes in every epoch_valid before the cycle."""
+        self.reached = max(self.reached, cycle)
+        while self.pointer < len(self.events) and self.events[self.pointer][0] < cycle:
+            valid, channel, _ = self.events[self.pointer]
+            self.pointer += 1
+            if not any(queued == channel for queued, _ in self.queue):
+                self.queue.append((channel, valid))
+
+    def next_valid(self):
+        return self.events[self.pointer][0] if self.pointer < len(self.events) else None
+
+    def take(self, cycle):
+        self.advance(cycle)
+        if not self.queue:
+            self.advance(cycle + 1)
+        return self.queue.pop(0) if self.queue else None
+
+
+def restart_option(timeline, closings, channel, queued, following, reach, offsets):
+    """Earliest take at one of ``offsets`` from a restart closing that a START of the queued channel can place.
+
+    The START is sent after the window of the queued closing and applies at
+    the fetch of a window no later than that of the channel's next closing,
+    and its first wrap falls in that window, after its first group."""
+    if not offsets:
+        return None
+    queued_window = next(closing.window for closing in closings[channel] if closing.valid == queued)
+    last_window = following[0].window if following else queued_window + 3
+    for window in range(queued_window + 1, last_window + 1):
+        first = timeline.slot(window, channel, model.FIRST_ACCUMULATE + 1)
+        last = timeline.slot(window, channel, model.FIRST_ACCUMULATE + 127)
+        options = [(max(first, reach - offset) + offset, max(first, reach - offset)) for offset in offsets
+                   if max(first, reach - offset) <= last]
+        if options:
+            take, wrap = min(options)
+            return take, (window, wrap)
+    return None
+
+
+def restart_closings(timeline, closings, word0, ports, channel, window, wrap, known=None):
+    """The channel's closings once a START applies at the window's fetch and wraps at ``wrap``, and the port
+    use of its closings, taken from a model run with that START where there is one."""
+    port, tap = ports
+    count = (word0[channel][-1][1] + 1) & 0xF if word0[channel] else 1
+    kept = [closing for closing in closings[channel] if closing.window < window]
+    if known is not None:
+        kept += [closing for closing in known if closing.window >= window]
+    else:
+        for closing in closings[channel]:
+            if closing.window >= window:
+                port.difference_update((closing.wrap + 1, closing.wrap + 2))
+                tap.difference_update(range(closing.wrap + 1, closing.wrap + 17))
+        port.update((wrap + 1, wrap + 2))
+        tap.update(range(wrap + 2, wrap + 10))
+        kept.append(Closing(wrap, wrap + 10, True, window, count))
+        chip, fraction = restart_phase(timeline, channel, window, wrap)
+        phase = (chip << 32) + (fraction << 16)
+        for number in range(2, 5):
+            samples = -((phase - number * model.CODE_LENGTH * (1 << 32)) // FAST_CODE_RATE)
+            later_window, index = divmod(model.WINDOW_SAMPLES * window + samples, model.WINDOW_SAMPLES)
+            later = timeline.slot(later_window, channel, model.FIRST_ACCUMULATE + index // 4)
+            kept.append(Closing(later, later + model.CLOSING_TO_EPOCH_VALID, False, later_window, count))
+            port.update((later + 1, later + 2))
+            tap.update(range(later + 1, later + 17))
+    closings[channel][:] = kept
+    word0[channel].append((timeline.slot(window, channel, 9), count))
+    word0[channel].sort()
+
+
+def plan_releases(chain, needed, horizon, release_to_take, channels=None, known=None, ports=None,
+                  not_before=0):
+    """Release pulses, one result each, and STARTs that put takes at the needed offsets.
+
+    ``chain`` has run with res_ready low from before the planned stretch
+    and no release. ``needed`` maps False (ordinary closings) and True
+    (restart closings) to offsets. The queue's head is released when it or
+    a channel behind it can reach a needed offset, and otherwise at once.
+    Returns the pulses, the STARTs as (channel, window, wrap), the predicted
+    takes and the offsets left. ``known`` and ``ports`` are the closings of
+    STARTs and the port use from a model run with the STARTs of a plan before.
+    """
+    closings, word0 = channel_closings(chain)
+    ports = (set(ports[0]), set(ports[1])) if ports else (set(chain.port_used), set(chain.tap_used))
+    outcome = RunOutcome(ports[0], ports[1], closings, word0)
+    replay = QueueReplay(closings)
+    runs = sorted(chain.runs, key=lambda run: run.start_cycle)
+    waiting = next(run for run in runs if run.end_cycle > horizon)
+    for run in runs[:runs.index(waiting) + 1]:
+        channel, queued = replay.take(run.start_cycle - 1)
+        assert channel == run.channel
+    kind, ready = outcome(waiting.channel, queued, waiting.start_cycle - 1)
+    assert kind == "output"
+    needed = {restart: set(offsets) for restart, offsets in needed.items()}
+    pulses, starts, takes = [], [], []
+    while any(needed.values()):
+        earliest = max(ready + RELEASE_CYCLES, not_before) + release_to_take
+        replay.advance(earliest)
+        if not replay.queue:
+            valid = replay.next_valid()
+            if valid is None or valid > horizon:
+                break
+            earliest = valid + 1
+            replay.advance(earliest)
+        best = None
+        for position, (channel, queued) in enumerate(replay.queue):
+            if channels is not None and channel not in channels:
+                continue
+            reach = earliest + FILLER_CYCLES * position
+            following = [closing for closing in closings[channel] if closing.valid > queued]
+            for closing in following:
+                if closing.wrap + max(GUARD_ORDINARY) < reach:
+                    continue
+                options = [closing.wrap + offset for offset in needed[closing.restart]
+                           if closing.wrap + offset >= reach]
+                if options and (best is None or min(options) < best[0]):
+                    best = (min(options), position, None)
+                break
+            restart = restart_option(chain.timeline, closings, channel, queued, following, reach, needed[True])
+            if restart is not None and (best is None or restart[0] < best[0]):
+                best = (restart[0], position, restart[1])
+        take = earliest
+        if best is not None and best[1] == 0:
+            take = best[0]
+            if best[2] is not None:
+                channel = replay.queue[0][0]
+                window, wrap = best[2]
+                starts.append((channel, window, wrap))
+                restart_closings(chain.timeline, closings, word0, ports, channel, window, wrap,
+                                 (known or {}).get((channel, window, wrap)))
+                replay.rebuild(closings)
+        if take > horizon:
+            break
+        pulses.append(take - release_to_take)
+
+        # A run that is dropped ends early, and the next channel is taken at once
+        while True:
+            channel, queued = replay.take(take)
+            kind, ready = outcome(channel, queued, take)
+            near = near_closings(closings, channel, queued, take)
+            takes.append((channel, take, kind, near))
+            for offset, restart in near:
+                needed[restart].discard(offset)
+            if kind == "output":
+                break
+            take = ready + 1
+            replay.advance(take)
+            if not replay.queue:
+                ready = horizon
+                break
+    return pulses, starts, takes, needed
+
+
+def release_delay(build, chain, horizon):
+    """Cycles from a release to the take of the next queued channel, by the model, once the run that waits at
+    its output has waited a while."""
+    runs = sorted(chain.runs, key=lambda run: run.start_cycle)
+    waiting = next(run for run in runs if run.end_cycle > horizon)
+    queued = runs[runs.index(waiting) + 1]
+    release = max(waiting.start_cycle + 400, queued.valid_cycle + 10)
+    probe = build([release], [])
+    probe.chain.run()
+    return min(run.start_cycle - 1 for run in probe.chain.runs if run.start_cycle - 1 > release) - release
+
+
+def planned_stall(build, needed, horizon, channels=None, tries=4, not_before=0):
+    """Plans the releases against a model run, and plans again from the model's closings of the STARTs until
+    every needed offset is taken. Returns the case built with them."""
+    base = build([], [])
+    base.chain.run()
+    if callable(horizon):
+        horizon = horizon(base)
+    release_to_take = release_delay(build, base.chain, horizon)
+    known = None
+    ports = None
+    fewest = None
+    for _ in range(tries):
+        pulses, starts, _, left = plan_releases(base.chain, needed, horizon, release_to_take, channels, known,
+                                                ports, not_before)
+        if any(left.values()):
+            raise model.CaseError("no release reaches offsets %s" % sorted(left[False] | left[True]))
+        case = build(pulses, starts)
+        case.chain.run()
+        coverage = window_coverage(case.chain)
+        missing = [(restart, offset) for restart, offsets in needed.items() for offset in offsets
+                   if (restart, offset) not in coverage]
+        if not missing:
+            return case, pulses
+        if fewest is None or len(missing) < len(fewest):
+            fewest = missing
+        closings, _ = channel_closings(case.chain)
+        known = {(channel, window, wrap): closings[channel] for channel, window, wrap in starts}
+        ports = (case.chain.port_used, case.chain.tap_used)
+    missing = ["%d (%s closing)" % (offset, "restart" if restart else "ordinary") for restart, offset in fewest]
+    raise model.CaseError("no plan takes a run at %s" % ", ".join(missing))
+
+
+def print_coverage(name, chain, needed):
+    coverage = window_coverage(chain)
+    for restart, offsets in sorted(needed.items()):
+        kind = "a restart" if restart else "an ordinary"
+        covered = [offset for offset in offsets if (restart, offset) in coverage]
+        marked = [offset for offset in covered if any(outcome == "marked" for _, _, outcome in coverage[(restart, offset)])]
+        dropped = [offset for offset in covered
+                   if any(outcome == "restart" for _, _, outcome in coverage[(restart, offset)])]
+        print("%s: take minus wrap around %s closing, covered %s, marked %s, dropped for the restart %s"
+              % (name, kind, span_text(covered), span_text(marked), span_text(dropped)))
+        missing = sorted(set(offsets) - set(covered))
+        if missing:
+            raise model.CaseError("%s: offsets %s around %s closing not covered" % (name, missing, kind))
+
+
+def span_text(values):
+    values = sorted(values)
+    if not values:
+        return "none"
+    spans = []
+    first = previous = values[0]
+    for value in values[1:] + [None]:
+        if value is not None and value == previous + 1:
+            previous = value
+            continue
+        spans.append("%d" % first if first == previous else "%d to %d" % (first, previous))
+        if value is not None:
+            first = previous = value
+    return ", ".join(spans)
+
+
+def epoch_inputs(chain):
+    """The arguments and outcome of the RLS update behind each result of the chain, in order."""
+    calls = []
+    original = engine.run_epoch
+
+    def recording(*arguments):
+        outcome = original(*arguments)
+        calls.append((arguments, outcome))
+        return outcome
+
+    engine.run_epoch = recording
+    try:
+        chain.run()
+    finally:
+        engine.run_epoch = original
+    return calls[len(calls) - len(chain.results):]
+
+
+def covariance_witnesses(case, number=-1):
+    """Flags, in one segment, the first result of a channel after each epoch that no result delivers when its
+    beats show the covariance memory as that loss left it.
+
+    Such a result would differ had the lost epoch's update been written
+    (when the run keeps the stored covariance), or had the pending
+    covariance reset been lost (when the run applies one). Every run that
+    the guard drops must be followed by a flagged result. Returns the
+    flagged results of each kind.
+    """
+    number = number % len(case.segments)
+    segment = case.segments[number]
+    chain = segment["chain"]
+    calls = epoch_inputs(chain)
+    results = chain.results
+    end = segment["end"] if segment["end"] is not None else 1 << 62
+    delivered = {(result.channel, result.window) for result in results}
+    kinds = {"update": 0, "reset": 0}
+    witnessed = []
+    for window, slots in enumerate(chain.correlator_run.windows):
+        for channel, slot in slots.items():
+            if slot.record is None or (channel, window & 0xFFFF) in delivered:
+                continue
+            valid = chain.timeline.window_done(window) + slot.record.valid_cycle
+            later = [index for index, result in enumerate(results)
+                     if result.channel == channel and result.start_cycle > valid and result.end_cycle < end - 400]
+            if not later:
+                continue
+            arguments, outcome = calls[later[0]]
+            early, prompt, late, covariance, word11 = arguments[:5]
+            rest = arguments[5:]
+            if covariance is not None:
+                kind = "update"
+                written = original_epoch(slot.last_epoch, covariance, word11, rest)
+                again = engine.run_epoch(early, prompt, late, written.covariance, written.word11, *rest)
+            else:
+                kind = "reset"
+                earlier = [index for index, result in enumerate(results)
+                           if result.channel == channel and result.end_cycle < valid]
+                if not earlier:
+                    continue
+                kept = calls[earlier[-1]][1]
+                again = engine.run_epoch(early, prompt, late, kept.covariance, kept.word11, *rest)
+            if (again.combined, again.normalization) != (outcome.combined, outcome.normalization):
+                key = (number, channel, results[later[0]].window)
+                if key not in case.witnesses:
+                    kinds[kind] += 1
+                case.witnesses.add(key)
+                witnessed.append((channel, valid))
+    for run in chain.runs:
+        if run.dropped and len(run.port_cycles) == 6 and run.end_cycle < end - 400:
+            if not any(channel == run.channel and valid >= run.valid_cycle for channel, valid in witnessed):
+                raise model.CaseError("no result shows the covariance of channel %d after its run dropped at cycle %d"
+                                      % (run.channel, run.start_cycle))
+    return kinds
+
+
+def original_epoch(taps, covariance, word11, rest):
+    return engine.run_epoch(taps[0], taps[1], taps[2], covariance, word11, *rest)
+
+
+def header_losses(case, number=-1):
+    """Epochs that each header shows lost, by the testbench's own rules, with the cycle in which its header leaves
+    the result FIFO."""
+    segment = case.segments[number]
+    chain = segment["chain"]
+    end = segment["end"] if segment["end"] is not None else 1 << 62
+    starts = {}
+    for cycle, _, kind, _, data in case.events:
+        if kind == EVENT_COMMAND and model.decode_command(data)[0] == model.START and segment["origin"] <= cycle < end:
+            starts.setdefault(model.decode_command(data)[1], []).append(cycle)
+    previous = {}
+    losses = []
+    for index, result in enumerate(chain.results):
+        taken = chain.beats_in_fifo[chain.beats * index][1]
+        if taken >= end:
+            break
+        header = result.beats[0]
+        start, epoch, overrun = header >> 55 & 0xF, header >> 43 & 0xFF, header >> 54 & 1
+        before = previous.get(result.channel)
+        step = (epoch - before[1]) & 0xFF if before else 0
+        restarted = before is not None and any(before[2] < cycle <= taken for cycle in starts.get(result.channel, []))
+        if before is not None and start == before[0] and (not restarted or 0 < step < 128):
+            assert 0 < step < 128 and (step > 1) == bool(overrun), (result.channel, header)
+            lost = step - 1
+        else:
+            assert (epoch > 0) <= bool(overrun), (result.channel, header)
+            lost = epoch or overrun
+        losses.append((taken, lost))
+        previous[result.channel] = (start, epoch, taken)
+    return losses
+
+
+def overrun_read(case, cycle, number=-1, quiet=200):
+    """A read of RESULT_OVERRUNS at the first cycle from ``cycle`` with no header and no count near it. The
+    testbench also holds it to the headers' lost epochs where those add up to the count."""
+    chain = case.segments[number]["chain"]
+    losses = header_losses(case, number)
+    busy = sorted([taken for taken, _ in losses] + list(chain.overrun_cycles))
+    moved = True
+    while moved:
+        moved = False
+        for when in busy:
+            if cycle - 20 <= when <= cycle + quiet:
+                cycle = when + 21
+                moved = True
+    expected = chain.overruns_at(cycle)
+    shown = sum(lost for taken, lost in losses if taken < cycle)
+    case.apb_read(cycle, model.RESULT_OVERRUNS, expected=expected, lost_epochs=shown == expected)
+    return cycle, expected, shown == expected
+
+
+def guard_window(directory, revision):
+    """A queued run taken in every cycle around its channel's next closing, ordinary and restart, with 24
+    fast channels in one stall that lets out one result at a time."""
+    windows = 26
+    wraps = [model.WINDOW_SAMPLES * (3 + channel % 3) + 4 * (20 + (37 * channel) % 100) + 1
+             for channel in range(model.CHANNELS)]
+    samples, satellites, attitude = fast_scenario(windows, 81, wraps)
+    needed = {False: GUARD_ORDINARY, True: GUARD_RESTART}
+
+    # Every channel delivers a result before the stall, so the covariance
+    # that a dropped run must leave is known.
+    stall = model.Timeline(0, 8).slot(6, 0, 0)
+
+    def build(pulses, starts):
+        case = Case("guard_window", samples, windows, revision=revision)
+        case.figures = EPOCH_CHECKS
+        fast_traffic(case, 40, satellites, attitude)
+        for channel, window, wrap in starts:
+            fast_restart(case, satellites[channel], channel, window, wrap)
+        if pulses:
+            release_pulses(case, stall, pulses)
+        else:
+            case.ready(stall, READY_LOW, until=1 << 40)
+        return case
+
+    case, pulses = planned_stall(build, needed, model.Timeline(0, 8).slot(windows - 6, 0, 0))
+    print_coverage("guard_window", case.chain, needed)
+    case.end(case.timeline.slot(windows - 1, model.CHANNELS - 1, 169) + 400)
+    case.write(directory)
+    for cycle in (stall - 200, stall + 8000, pulses[len(pulses) // 2], pulses[-1] + 6000,
+                  case.end_cycle - 2000):
+        overrun_read(case, cycle)
+    kinds = covariance_witnesses(case)
+    case.write(directory)
+    print("guard_window: %d releases over %d cycles, %d results read from the covariance after a lost epoch "
+          "(%d after an update, %d after a reset)" % (len(pulses), pulses[-1] - stall, len(case.witnesses),
+                                                      kinds["update"], kinds["reset"]))
+    return case
+
+
+GUARD_STALL_CYCLES = 100000
+
+
+def guard_stall(directory, revision):
+    """res_ready low for 100,000 cycles with all 24 channels tracking, whose epochs close in four windows.
+
+    Each channel delivers its first epoch before the stall, so the
+    covariance after the epochs lost in the stall is known."""
+    samples = [first_wrap_sample(23 + channel % 4, 40 + 20 * channel) for channel in range(model.CHANNELS)]
+    windows = 50
+    case, _, _ = tracking_case("guard_stall", samples, windows, 91, revision)
+    case.figures = EPOCH_CHECKS
+    timeline = case.timeline
+    stall = timeline.slot(22, 0, 0)
+    release = stall + GUARD_STALL_CYCLES
+    case.ready(stall, READY_LOW, until=release - 1)
+    case.ready(release, READY_HIGH)
+    case.end(release + 9000)
+    case.write(directory)
+    for cycle in (stall - 300, stall + GUARD_STALL_CYCLES // 2, release + 6000, case.end_cycle - 1500):
+        overrun_read(case, cycle)
+    kinds = covariance_witnesses(case)
+    case.write(directory)
+    runs = guard_runs(case.chain)
+    overrun = sorted({result.channel for result in case.results if result.beats[0] >> 54 & 1})
+    print("guard_stall: %d overruns on channels %s, %d runs dropped by the guard, %d results read from the "
+          "covariance after a lost epoch" % (case.chain.overruns, span_text(overrun),
+                                             sum(outcome == "marked" for _, _, outcome, _ in runs),
+                                             kinds["update"] + kinds["reset"]))
+    return case
+
+
+def guard_twice(directory, revision):
+    """One stall across two closings of a channel whose run waits at its output, then a closing during the
+    reads of the run that takes the newest epoch."""
+    windows = 22
+    wraps = [model.WINDOW_SAMPLES * (3 + channel % 3) + 4 * (20 + (29 * channel) % 100) + 1
+             for channel in range(model.CHANNELS)]
+    samples, satellites, attitude = fast_scenario(windows, 101, wraps)
+    stall = model.Timeline(0, 8).slot(6, 0, 0)
+
+    def build(pulses, starts):
+        case = Case("guard_twice", samples, windows, revision=revision)
+        case.figures = EPOCH_CHECKS
+        fast_traffic(case, 40, satellites, attitude)
+        if pulses:
+            release_pulses(case, stall, pulses)
+        else:
+            case.ready(stall, READY_LOW, until=1 << 40)
+        return case
+
+    # The run that waits at its output when the stall begins, and its
+    # channel's closings while it waits
+    base = build([], [])
+    base.chain.run()
+    horizon = model.Timeline(0, 8).slot(windows - 6, 0, 0)
+    waiting = next(run for run in base.chain.runs if run.end_cycle > horizon)
+    channel = waiting.channel
+    closings, _ = channel_closings(base.chain)
+    later = [closing.valid for closing in closings[channel] if closing.valid > waiting.start_cycle]
+    case, pulses = planned_stall(build, {False: [4], True: []}, horizon, channels=[channel],
+                                 not_before=later[1] + 200)
+    case.end(case.timeline.slot(windows - 1, model.CHANNELS - 1, 169) + 400)
+    case.write(directory)
+
+    # The waiting run's result carries no overrun flag, and the channel's next
+    # one carries the two overruns and the drop
+    results = [result for result in case.results if result.channel == channel]
+    held = next(number for number, result in enumerate(results) if result.start_cycle == waiting.start_cycle)
+    assert not results[held].beats[0] >> 54 & 1 and results[held + 1].beats[0] >> 54 & 1
+    lost = ((results[held + 1].beats[0] >> 43) - (results[held].beats[0] >> 43) - 1) & 0xFF
+    assert lost >= 2
+    for cycle in (stall - 300, later[1] + 100, pulses[-1] + 5000, case.end_cycle - 1500):
+        overrun_read(case, cycle)
+    kinds = covariance_witnesses(case)
+    case.write(directory)
+    runs = [(take, outcome, near) for run, take, outcome, near in guard_runs(case.chain) if run.channel == channel]
+    print("guard_twice: channel %d waits at its output from cycle %d to %d, closes at %s, and its next result "
+          "shows %d lost epochs; runs dropped at %s; %d results read from the covariance after a lost epoch"
+          % (channel, waiting.start_cycle + model.ENGINE_HEADER_PUSH_FINAL, pulses[0], later[:2], lost,
+             [take for take, outcome, _ in runs if outcome == "marked"], kinds["update"] + kinds["reset"]))
+    return case
+
+
+# Closing windows of the three groups of eight channels, the stall length
+# aimed at around each group's STARTs and how long before the group's first
+# slot the stall begins, and take minus wrap aimed at for the
+# restart closings of the three queued channels of a group: a closing during
+# the reads, one after the reads of the older epoch, and one before the take
+GUARD_START_GROUPS = ((23, 3000, 0), (28, 3000, 2500), (34, 6500, 600))
+GUARD_START_OFFSETS = (5, -40, 60)
+
+
+def guard_start(directory, revision):
+    """Stalls of 4,000 to 10,000 cycles around STARTs of tracking channels whose older epochs wait in the
+    queue.
+
+    The channels of a group close their second epochs in one window, and the
+    first epochs, delivered before, leave a covariance to check."""
+    windows = 40
+    samples = []
+    for window, _, _ in GUARD_START_GROUPS:
+        samples += [first_wrap_sample(window, 100 + 40 * place) for place in range(8)]
+    case, satellites, _ = tracking_case("guard_start", samples, windows, 111, revision)
+    timeline = case.timeline
+
+    def build(starts, releases):
+        trial = Case("guard_start", case.samples, windows, revision=revision)
+        trial.events = [event for event in case.events]
+        trial.segments[0]["chain"].commands = list(case.chain.commands)
+        trial.segments[0]["chain"].apb_writes = list(case.chain.apb_writes)
+        trial.figures = EPOCH_CHECKS
+        for channel, window, wrap in starts:
+            chip, fraction = start_for_wrap(satellites[channel], window, wrap)
+            trial.command(timeline.slot(window - 1, channel, RESTART_SLOT_CYCLE),
+                          model.start_beat(channel, satellites[channel].prn, chip, fraction))
+        for group, (window, _, lead) in enumerate(GUARD_START_GROUPS):
+            first = timeline.slot(window, 8 * group, 0) - lead
+            trial.ready(first, READY_LOW, until=releases[group] - 1)
+            trial.ready(releases[group], READY_HIGH)
+        return trial
+
+    # The first queued channel of each group is taken a few cycles after a
+    # wrap in its slot about the aimed stall length after the group's
+    # closings, and the other two follow it.
+    probe = build([], [timeline.slot(window, 8 * group, 0) + length
+                       for group, (window, length, _) in enumerate(GUARD_START_GROUPS)])
+    probe.chain.run()
+    delays = []
+    releases = []
+    for group, (window, length, _) in enumerate(GUARD_START_GROUPS):
+        channel = 8 * group + 5
+        release = timeline.slot(window, 8 * group, 0) + length
+        take = next(run.start_cycle - 1 for run in probe.chain.runs if run.channel == channel
+                    and run.start_cycle > release)
+        delays.append(take - release)
+        target = timeline.first_window_at(channel, 140, release)
+        releases.append(timeline.slot(target, channel, 140) + GUARD_START_OFFSETS[0] - delays[-1])
+    starts = []
+    for _ in range(4):
+        trial = build(starts, releases)
+        trial.chain.run()
+        placed = []
+        for group, (window, _, _) in enumerate(GUARD_START_GROUPS):
+            for place, offset in zip(range(5, 8), GUARD_START_OFFSETS):
+                channel = 8 * group + place
+                take = next(run.start_cycle - 1 for run in trial.chain.runs if run.channel == channel
+                            and run.start_cycle > releases[group])
+                wrap = take - offset
+                start_window = timeline.first_window_at(channel, model.FIRST_ACCUMULATE + 127, wrap)
+                earliest = timeline.slot(start_window, channel, model.FIRST_ACCUMULATE + 2)
+                if offset > 0 and wrap < earliest and start_window - 1 > window:
+                    start_window -= 1
+                    wrap = min(wrap, timeline.slot(start_window, channel, model.FIRST_ACCUMULATE + 127))
+                wrap = max(wrap, timeline.slot(start_window, channel, model.FIRST_ACCUMULATE + 2))
+                index = 4 * (wrap - timeline.slot(start_window, channel, model.FIRST_ACCUMULATE)) + 1
+                placed.append((channel, start_window, model.WINDOW_SAMPLES * start_window + index))
+        if placed == starts:
+            break
+        starts = placed
+    else:
+        raise model.CaseError("guard_start: the STARTs did not settle")
+    case = trial
+    case.end(timeline.slot(windows - 1, model.CHANNELS - 1, 169) + 400)
+    case.write(directory)
+    closings, _ = channel_closings(case.chain)
+    stalls = [timeline.slot(window, 8 * group, 0) - lead for group, (window, _, lead) in enumerate(GUARD_START_GROUPS)]
+    for stall, release in zip(stalls, releases):
+        overrun_read(case, stall - 300)
+        overrun_read(case, release + 2500)
+    overrun_read(case, case.end_cycle - 1500)
+    kinds = covariance_witnesses(case)
+    case.write(directory)
+
+    # What became of each queued older epoch
+    outcomes = []
+    seen = set()
+    for run, take, outcome, near in guard_runs(case.chain):
+        for channel, start_window, _ in starts:
+            if run.channel == channel and channel not in seen and any(release < take < release + 2000
+                                                                     for release in releases):
+                seen.add(channel)
+                restart = [closing for closing in closings[channel] if closing.restart and closing.window == start_window]
+                offset = take - restart[0].wrap
+                if outcome == "delivered":
+                    outcome = "overrun" if run.result.beats[0] >> 54 & 1 else "delivered"
+                outcomes.append(outcome)
+                print("guard_start: channel %d taken %d cycles after its restart wrap, %s" % (channel, offset, outcome))
+    assert {"marked", "restart", "overrun"} <= set(outcomes)
+    print("guard_start: stalls of %s cycles, %d results read from the covariance after a lost epoch"
+          % (", ".join(str(release - stall) for stall, release in zip(stalls, releases)),
+             kinds["update"] + kinds["reset"]))
+    return case
+
+
+def guard_resets(directory, revision):
+    """Covariance resets and both resets against stalls and runs that the guard drops, in four core-reset
+    segments of 24 fast channels."""
+    windows = 16
+    wraps = [model.WINDOW_SAMPLES * (3 + channel % 3) + 4 * (20 + (43 * channel) % 100) + 1
+             for channel in range(model.CHANNELS)]
+    segment_samples, satellites, attitude = fast_scenario(windows, 121, wraps)
+    samples = np.concatenate([segment_samples] * 4)
+    length = model.WINDOW_SAMPLES * windows
+    plans = []
+    extras = []
+
+    def build(pulses, starts, upto):
+        """The case through segment ``upto``, with ``pulses`` in that one and the fixed plans before it."""
+        case = Case("guard_resets", samples, windows, revision=revision)
+        case.figures = EPOCH_CHECKS
+        cycle = 40
+        for number in range(upto + 1):
+            fast_traffic(case, cycle, satellites, attitude)
+            stall = case.timeline.slot(6, 0, 0)
+            plan = pulses if number == upto else plans[number]
+            if plan:
+                release_pulses(case, stall, plan)
+            elif plan is not None:
+                case.ready(stall, READY_LOW, until=1 << 40)
+            if number < upto:
+                cycle = extras[number](case)
+        return case
+
+    horizon = lambda case: case.timeline.slot(windows - 4, 0, 0)
+
+    # Segment 0: resets marked during the stall for a queued channel, for a
+    # channel whose dropped run takes the reset at its check, and between
+    # the check and the decision of another dropped run; presetn during the
+    # stall; then rst_n in a second stall, with channels queued.
+    case, pulses = planned_stall(lambda pulses, starts: build(pulses, starts, 0), {False: [3, 8], True: []},
+                                 horizon)
+    plans.append(pulses)
+    chain = case.chain
+    runs = guard_runs(chain)
+    marked = {near[0][0]: run for run, take, outcome, near in runs if outcome == "marked" and near}
+    taken = marked[8]
+    check = marked[3]
+    closings, word0 = channel_closings(chain)
+    grants = grant_cycles(chain.port_used, check.start_cycle, 4)
+    last_load = max(grants[-1], grant_cycles(chain.tap_used, check.start_cycle, model.ENGINE_LOAD_READS)[-1])
+    assert last_load + 3 >= check.check_cycle + 4
+    stall = case.timeline.slot(6, 0, 0)
+    queued = next(run for run, take, outcome, near in runs
+                  if outcome == "delivered" and run.valid_cycle > stall and take > run.valid_cycle + 3000
+                  and run.channel not in (taken.channel, check.channel))
+    resets = [(taken.start_cycle - 400, taken.channel), (check.check_cycle + 2 - model.COMMAND_MARK_DELAY, check.channel),
+              (queued.valid_cycle + 1000, queued.channel)]
+    presetn = stall + 3000
+    second = pulses[-1] + 16000
+
+    def first_end(case):
+        for cycle, channel in resets:
+            case.command(cycle, model.command_beat(model.COVARIANCE_RESET, channel))
+        case.apb_reset(presetn, APB_RESET_MIN_CYCLES)
+        case.ready(second, READY_LOW, until=second + 6000)
+        cut = second + 6000
+        case.core_reset(cut, CORE_RESET_MIN_CYCLES, length, offset=CORE_RELEASE_CYCLES)
+        case.ready(cut + CORE_RESET_MIN_CYCLES, READY_HIGH)
+        return cut + CORE_RESET_MIN_CYCLES + 40
+
+    extras.append(first_end)
+
+    # Segment 1: rst_n during a run that the guard drops
+    case, pulses = planned_stall(lambda pulses, starts: build(pulses, starts, 1), {False: [6], True: []},
+                                 horizon)
+    plans.append(pulses)
+    dropped = next(run for run, take, outcome, near in guard_runs(case.chain) if outcome == "marked")
+
+    def second_end(case):
+        cut = dropped.start_cycle + 20
+        case.core_reset(cut, CORE_RESET_MIN_CYCLES, 2 * length, offset=CORE_RELEASE_CYCLES)
+        return cut + CORE_RESET_MIN_CYCLES + 40
+
+    extras.append(second_end)
+
+    # Segment 2: rst_n while the fourth beat of a result with the overrun
+    # flag is held on the port. Segment 3 runs after it.
+    probe = build([], [], 2)
+    stall = probe.timeline.slot(6, 0, 0)
+    release = stall + 14000
+    plans.append([release])
+    probe = build([release], [], 2)
+    probe.chain.run()
+    flagged = [result for result in probe.chain.results if result.beats[0] >> 54 & 1 and result.start_cycle > release]
+    flagged = flagged[-1]
+
+    def third_end(case):
+        held = case.hold_fourth_beat(flagged.channel, flagged.window, 60)
+        case.probe(held + 10, 3, flagged.channel)
+        case.core_reset(held + 10, CORE_RESET_MIN_CYCLES, 3 * length, offset=CORE_RELEASE_CYCLES)
+        return held + 10 + CORE_RESET_MIN_CYCLES + 40
+
+    extras.append(third_end)
+    plans.append(None)
+    case = build(None, [], 3)
+    case.end(case.timeline.slot(9, model.CHANNELS - 1, 169) + 400)
+    case.write(directory)
+
+    # RESULT_OVERRUNS in each segment, before its stall, after the presetn
+    # and after each release
+    origins = [segment["origin"] for segment in case.segments]
+    reads = [[origins[0] + 20000, presetn + 300, plans[0][-1] + 12000, second + 3000],
+             [origins[1] + 20000, dropped.start_cycle - 2000],
+             [origins[2] + 20000, stall + 8000],
+             [case.end_cycle - 2000]]
+    for number, cycles in enumerate(reads):
+        for cycle in cycles:
+            overrun_read(case, cycle, number)
+    kinds = [covariance_witnesses(case, number) for number in range(4)]
+    case.write(directory)
+
+    # Each commanded reset is applied by the next run of its channel that the
+    # guard does not drop
+    calls = epoch_inputs(case.segments[0]["chain"])
+    results = case.segments[0]["chain"].results
+    for cycle, channel in resets:
+        mark = cycle + model.COMMAND_MARK_DELAY
+        after = next(index for index, result in enumerate(results)
+                     if result.channel == channel and result.check_cycle >= mark)
+        assert calls[after][0][3] is None, (cycle, channel)
+    print("guard_resets: COVARIANCE_RESET marked in the stall for queued channel %d, before the check of the run "
+          "of channel %d dropped at cycle %d, and between the check (cycle %d) and the decision (cycle %d) of "
+          "the run of channel %d dropped at cycle %d; presetn at cycle %d; rst_n in a stall at cycle %d, "
+          "in the run of channel %d dropped at cycle %d (rst_n at %d), and on the fourth beat of channel %d's "
+          "result with the overrun flag at cycle %d; %d results read from the covariance after a lost epoch"
+          % (queued.channel, taken.channel, taken.start_cycle, check.check_cycle, last_load + 3, check.channel,
+             check.start_cycle, presetn, case.segments[0]["end"], dropped.channel, dropped.start_cycle,
+             case.segments[1]["end"], flagged.channel, case.segments[2]["end"],
+             sum(kind["update"] + kind["reset"] for kind in kinds)))
+    return case
+
+
 CASES = {
     "workload": workload,
     "wraps": wraps,
@@ -1312,7 +2251,15 @@ CASES = {
     "resets": resets,
     "reset_sweeps": reset_sweeps,
     "small_sums": small_sums,
+    "guard_stall": guard_stall,
+    "guard_window": guard_window,
+    "guard_start": guard_start,
+    "guard_twice": guard_twice,
+    "guard_resets": guard_resets,
 }
+
+# Cases of the final revision's epoch guard, which the base revision does not have
+FINAL_ONLY = {"guard_stall", "guard_window", "guard_start", "guard_twice", "guard_resets"}
 
 
 def main():
@@ -1321,7 +2268,7 @@ def main():
     parser.add_argument("--output", type=pathlib.Path, default=HERE)
     arguments = parser.parse_args()
     for name in arguments.names or list(CASES):
-        for revision in model.REVISIONS:
+        for revision in (model.FINAL,) if name in FINAL_ONLY else model.REVISIONS:
             case = CASES[name](arguments.output / name, revision)
             measured = [result for result in case.results if result.measured]
             print("%s (%s): %d samples, %d results (%d timed), %d events" % (
