@@ -5,7 +5,9 @@ These notes are for the integration of ``atwater_bf`` into the receiver's top
 level. The block is a hard macro with its own power grid on met1 to met5,
 signal pins on met2 along its south edge and its supply grid on met5. Two
 revisions come from one source tree. They have the same outline, pins, macro
-placement and power grid, and differ only in the result stream's fourth beat.
+placement and power grid. They differ in the result stream's fourth beat and
+in the final revision's epoch guard, which makes any ``res_ready`` pattern
+safe.
 
 Revisions
 ---------
@@ -25,6 +27,9 @@ Revisions
    * - Header bits 1 and 0
      - always 0
      - discriminator beat follows, frequency valid
+   * - ``res_ready`` held low
+     - at most 60,000 ``clk`` cycles in any 81,840
+     - any pattern; lost epochs flagged (bit 54) and counted
    * - ``ID`` register
      - 0x41420001
      - 0x41420002
@@ -51,6 +56,35 @@ revision's layout reads the base revision's frozen floorplan
 (``floorplan/atwater_bf_base.def.gz``). Sign-off holds its ports, pins, pin
 order and outline to that floorplan, and ``make check-frozen`` holds its
 macros and every grid shape to it.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 changes the final revision's function. The base revision is
+unchanged: its netlist is proved equal to the one of release 1.0, and its
+views are the same.
+
+* Epoch guard. A run whose channel closes while the run reads its epoch is
+  dropped (the specification's Epoch guard section). No result mixes two
+  epochs and no epoch is delivered twice, whatever ``res_ready`` does. The
+  60,000-cycle bound on ``res_ready`` low is now a limit of the base
+  revision only.
+* Header bit 54 (overrun) is also set on the result after an epoch that the
+  guard dropped, and a run takes the flag when it takes its channel, so an
+  overrun that arrives while a result waits in the engine goes to the
+  channel's next result. ``RESULT_OVERRUNS`` counts the dropped epochs too,
+  one each. The bit layout, the registers and the ``ID`` value (0x41420002)
+  are unchanged, so software cannot tell release 1.0's final revision from
+  release 1.1's by a register. Release 1.0's final revision was not taped
+  out.
+* Ordering: the interface document's rows for ``res_ready`` beyond the
+  bound, a closing during a run's reads and ``COVARIANCE_RESET`` against a
+  run describe the final revision's outcome.
+* Layout: the final revision was laid out again on the same frozen
+  floorplan. Ports, pin shapes, pin order, outline, SRAMs and grid are
+  unchanged, and so is the abstract apart from its obstruction shapes,
+  which follow the new placement. The timing views, netlist, SPEF and GDS
+  are new.
 
 Views
 -----
@@ -178,9 +212,11 @@ The mean ``clk`` arrival of the routed block at ss, tt and ff is 3.87, 2.15
 and 1.44 ns in the base and 4.35, 2.42 and 1.61 ns in the final (run 014).
 The registers at ports lie within 0.242 ns (base) and 0.224 ns (final) of
 it. ``res_ready`` drives the output register's load enable directly and has only
-its 6.7 ns budget. Every other input goes to a port register. The receiver
-must keep ``res_ready`` low for at most 60,000 ``clk`` cycles in any 81,840
-(the interface document's Results section).
+its 6.7 ns budget. Every other input goes to a port register. With the base
+revision the receiver must keep ``res_ready`` low for at most 60,000 ``clk``
+cycles in any 81,840 (the interface document's Results section). The final
+revision accepts any pattern, and the same bound then tells when no epoch is
+lost.
 
 Scan
 ----
