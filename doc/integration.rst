@@ -82,8 +82,9 @@ views are the same.
   run describe the final revision's outcome.
 * Layout: the final revision was laid out again on the same frozen
   floorplan. Ports, pin shapes, pin order, outline, SRAMs and grid are
-  unchanged, and so is the abstract apart from its obstruction shapes,
-  which follow the new placement. The timing views, netlist, SPEF and GDS
+  unchanged. The abstract differs from release 1.0's only in the pins'
+  antenna figures (gate and partial metal areas), which follow the new
+  cells and wires behind the pins. The timing views, netlist, SPEF and GDS
   are new.
 
 Views
