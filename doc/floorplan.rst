@@ -365,9 +365,9 @@ between FIFO entries, which repair covers.
      - 1,360
    * - Mean ``clk`` latency at ss, tt, ff, by sign-off (ns)
      - 3.871, 2.155, 1.439
-   * - Clock skew, by sign-off (ns)
+   * - Clock skew, the sign-off command's ``clock_skew_ns`` (ns)
      - 0.387
-   * - Port skew, by sign-off (ns)
+   * - Port skew, the sign-off command's ``port_skew_ns`` (ns)
      - 0.242
    * - Clock slew at typical, by sign-off (ps)
      - 103
@@ -386,27 +386,49 @@ depth of the tree.
    * - Figure
      - Base, run 012
      - Final, run 013
+     - Final with the epoch guard, run 015
    * - Clock gates
      - 23
+     - 27
      - 27
    * - Clock buffers
      - 1,361
      - 1,460
+     - not counted
    * - Mean ``clk`` latency at ss, tt, ff (ns)
      - 3.871, 2.155, 1.439
      - 4.349, 2.418, 1.614
-   * - Clock skew (ns)
+     - 4.172, 2.311, 1.532
+   * - Clock skew, the sign-off command's ``clock_skew_ns`` (ns)
      - 0.387
      - 0.360
-   * - Port skew (ns)
+     - 0.372
+   * - Spread of ``clk`` insertion delay over all clock sinks at ss,
+       ``make check-targets`` (ns)
+     - 0.77
+     - 0.83
+     - 0.79
+   * - Port skew, the sign-off command's ``port_skew_ns`` (ns)
      - 0.242
      - 0.224
+     - 0.206
    * - Clock slew at typical (ps)
      - 103
      - 99
+     - 122
    * - Clock power on the workload, typical (mW)
      - 9.3
      - 10.9
+     - 9.1
+
+The two skew rows measure different things. The sign-off command's
+``clock_skew_ns`` is the figure of its ``clocks`` check, and its help gives
+the name and no formula. ``make check-targets`` reads
+``report_clock_latency -clock clk`` on the routed slow-corner SPEF and
+reports the latest minus the earliest insertion delay over every clock sink
+that the report lists, which is the wider figure. The 0.77 and 0.83 ns of
+the base and final columns are what ``make check-targets`` printed on the
+builds of release 1.0 (run 014). Neither figure has a bound in the specification.
 
 Frozen floorplan
 ----------------
