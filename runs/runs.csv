@@ -14,3 +14,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizati
 013-final-signoff,2026-12-23,451b46d,signoff (whole run; final revision),0.597,0.000,0.097,286,0,589012,44.4,15.6
 014-release,2026-12-23,ee0cd46,signoff --release (base),0.929,0.000,0.093,150,0,540004,43.7,14.4
 014-release,2026-12-23,ee0cd46,signoff --release (final),0.597,0.000,0.097,286,0,589012,44.4,15.6
+015-epoch-guard,2026-12-23,c331890,signoff (whole run; final revision with the epoch guard),0.918,0.000,0.090,,0,588965,44.4,15.6
