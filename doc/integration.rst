@@ -41,13 +41,13 @@ Revisions
      - 190 cycles
    * - Cells after synthesis
      - 42,482
-     - 46,367
+     - 46,904
    * - Scan chain lengths
      - 1,090 and 1,091
      - 1,192 and 1,193
    * - Sign-off
-     - SIGNOFF PASS, run 014
-     - SIGNOFF PASS, run 014
+     - SIGNOFF PASS, run 016
+     - SIGNOFF PASS, run 016
 
 Everything else is the same in both: the ports and their order, every pin
 shape, the die and core, the nine SRAMs' places and orientations, the power
@@ -210,9 +210,9 @@ every port has a buffer inside the block.
      - 10.0 ns
 
 The mean ``clk`` arrival of the routed block at ss, tt and ff is 3.87, 2.15
-and 1.44 ns in the base and 4.35, 2.42 and 1.61 ns in the final (run 014).
-The registers at ports lie within 0.242 ns (base) and 0.224 ns (final) of
-it. ``res_ready`` drives the output register's load enable directly and has only
+and 1.44 ns in the base and 4.17, 2.31 and 1.53 ns in the final (run 016).
+The registers at ports lie within 0.242 ns (base) and 0.206 ns (final) of
+it, by the sign-off command's ``port_skew_ns``. ``res_ready`` drives the output register's load enable directly and has only
 its 6.7 ns budget. Every other input goes to a port register. With the base
 revision the receiver must keep ``res_ready`` low for at most 60,000 ``clk``
 cycles in any 81,840 (the interface document's Results section). The final
@@ -226,7 +226,7 @@ There are eight chains, from ``scan_in[i]`` to ``scan_out[i]``, all on
 ``clk`` with ``scan_en`` as the shift enable. The SRAMs are not in the
 chains. Chain lengths, from the routed netlists (``make scan-shift``), are
 1,090 and 1,091 registers in the base and 1,192 and 1,193 in the final
-(run 014).
+(run 016).
 
 Power
 -----
@@ -239,11 +239,11 @@ With 6 mW in every SRAM (54 mW for the nine), as the specification states:
    :header-rows: 1
 
    * - Figure
-     - Base, run 014
-     - Final, run 014
+     - Base, run 016
+     - Final, run 016
    * - Power on the sustained workload, tt
      - 104.4 mW, 78.0 of it the SRAMs
-     - 106.5 mW, 78.0 of it the SRAMs
+     - 104.7 mW, 78.0 of it the SRAMs
    * - Static drop, worse rail
      - 0.53% (9.6 mV)
      - 0.53% (9.6 mV)

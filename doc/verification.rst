@@ -629,9 +629,9 @@ Mutation check
 --------------
 
 Sign-off's coverage and mutant checks run the twelve runs on the RTL of each
-revision. The final revision's figures below are from a run of ``coverage``
-and ``mutants`` with the epoch guard and its five cases (release 1.1, run
-015); its draw differs from release 1.0's because the RTL changed.
+revision. The figures below are from release 1.1 (run 016), with the epoch
+guard and its five cases in the final revision. The draws differ from
+release 1.0's because the RTL changed.
 
 .. list-table::
    :header-rows: 1
@@ -640,22 +640,23 @@ and ``mutants`` with the epoch guard and its five cases (release 1.1, run
      - Base
      - Final
    * - Lines covered
-     - 99.51% (1,832 of 1,841)
+     - 99.51% (1,834 of 1,843)
      - 99.66% (2,060 of 2,067)
    * - Branches covered
-     - 98.87% (964 of 975)
+     - 98.87% (965 of 976)
      - 99.30% (1,138 of 1,146)
    * - Mutants caught, all modules
      - 29 of 30
      - 29 of 30
    * - Mutants caught, control logic
-     - 17 of 20, one more proved equivalent
+     - 18 of 20, three more proved equivalent
      - 17 of 20, one more proved equivalent
 
 Two of the final revision's draw fall in the epoch guard, the read-open term
-of the mark and the discard state, and the guard cases catch both. The same
-four changes survive in both revisions, because no sequence at the ports can
-make them change an output:
+of the mark and the discard state, and the guard cases catch both. Four
+changes survive in the final revision and the first three of them in the
+base, whose draw does not hold the fourth. No sequence at the ports can make
+them change an output:
 
 * ``close_done`` inverted at the correlator turns ``close_valid`` into a
   one-cycle pulse. Tap access starts a closing in the first cycle of

@@ -15,3 +15,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizati
 014-release,2026-12-23,ee0cd46,signoff --release (base),0.929,0.000,0.093,150,0,540004,43.7,14.4
 014-release,2026-12-23,ee0cd46,signoff --release (final),0.597,0.000,0.097,286,0,589012,44.4,15.6
 015-epoch-guard,2026-12-23,c331890,signoff (whole run; final revision with the epoch guard),0.918,0.000,0.090,,0,588965,44.4,15.6
+016-release-1.1,2026-12-23,a1e6f2d,signoff --release (base),0.929,0.000,0.093,,0,540004,43.7,14.4
+016-release-1.1,2026-12-23,a1e6f2d,signoff --release (final),0.918,0.000,0.090,,0,588965,44.4,15.6
