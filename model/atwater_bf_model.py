@@ -496,6 +496,36 @@ class CaseError(Exception):
     """A case puts a request where the documents leave its outcome open."""
 
 
+def grant_cycles(used, first, count):
+    """Grants of ``count`` reads requested one after another from ``first`` on a
+    port whose cycles in ``used`` are taken by others."""
+    grants = []
+    cycle = first
+    for _ in range(count):
+        while cycle in used:
+            cycle += 1
+        grants.append(cycle)
+        cycle += 1
+    return grants
+
+
+def steering_times(port_used, start, check):
+    """Steering request, the grants of its two line-of-sight reads, and the
+    first cycle with the vector valid, for a run with reads from ``start``."""
+    request = start + ENGINE_STEERING_REQUEST + (check - (start + 4))
+    read7, read8 = grant_cycles(port_used, request + 1, 2)
+    return request, read7, read8, request + STEERING_LATENCY + (read8 - (request + 2))
+
+
+def guard_marks(own_valid, take, last_load, written, closing_valid):
+    """The final revision's epoch guard: whether a closing of the run's channel,
+    raising close_valid from ``written`` to its epoch_valid in
+    ``closing_valid``, marks a run that took its channel in ``take`` for the
+    epoch of ``own_valid`` and had its last read granted in ``last_load``."""
+    return closing_valid > own_valid and (closing_valid == take
+                                          or (written <= last_load and closing_valid >= take + 1))
+
+
 @dataclass
 class Result:
     channel: int
@@ -937,22 +967,12 @@ class Chain:
 
         # Load: channel-state reads of words 10, 0, 9 and 11 and the tap
         # reads, each waiting for its port
-        grants = []
-        request = start
-        for _ in range(4):
-            granted = self._grant(port_used, request)
-            grants.append(granted)
-            request = granted + 1
+        grants = grant_cycles(port_used, start, 4)
         check = grants[1] + ENGINE_CHECK_AFTER_WORD0
         word10 = words[(channel, 10)].read(grants[0])
         word0 = words[(channel, 0)].read(grants[1])
         word9 = words[(channel, 9)].read(grants[2])
-        tap_grants = []
-        request = start
-        for _ in range(8):
-            granted = self._grant(tap_used, request)
-            tap_grants.append(granted)
-            request = granted + 1
+        tap_grants = grant_cycles(tap_used, start, 8)
         last_load = max(grants[-1], tap_grants[-1])
         delay = max(0, last_load - (start + ENGINE_LOAD_READS - 1))
 
@@ -966,19 +986,14 @@ class Chain:
         # raises close_valid or epoch_valid while the run still reads, or an
         # epoch_valid in the take cycle, drops the run three cycles after its
         # last grant. The run still takes its steering vector.
-        take = start - 1
-        marked = self.final and any(
-            closing_valid > valid and (closing_valid == take or (written <= last_load and closing_valid >= start))
-            for written, closing_valid, _ in closings[channel])
+        marked = self.final and any(guard_marks(valid, start - 1, last_load, written, closing_valid)
+                                    for written, closing_valid, _ in closings[channel])
         if marked:
             decision = last_load + 3
             overrun[channel] = True
             self.overruns += 1
             self.overrun_cycles.append(decision)
-            request = start + ENGINE_STEERING_REQUEST + (check - (start + 4))
-            read7 = self._grant(port_used, request + 1)
-            read8 = self._grant(port_used, read7 + 1)
-            vector_valid = request + STEERING_LATENCY + (read8 - (request + 2))
+            request, read7, read8, vector_valid = steering_times(port_used, start, check)
             computations.append((request + 1, vector_valid - 1))
             end = max(decision + 1, vector_valid, start + ENGINE_DROP_CYCLES - 1)
             self.runs.append(EngineRun(channel, valid, start, check, end, True, None,
@@ -1005,10 +1020,7 @@ class Chain:
             state, word11 = covariance.get(channel, (None, None))
 
         # Steering from the line of sight and the active attitude
-        request = start + ENGINE_STEERING_REQUEST + (check - (start + 4))
-        read7 = self._grant(port_used, request + 1)
-        read8 = self._grant(port_used, read7 + 1)
-        vector_valid = request + STEERING_LATENCY + (read8 - (request + 2))
+        request, read7, read8, vector_valid = steering_times(port_used, start, check)
         line_of_sight = (signed16(words[(channel, 7)].read(read7) >> 16),
                          signed16(words[(channel, 7)].read(read7)),
                          signed16(words[(channel, 8)].read(read8) >> 16))

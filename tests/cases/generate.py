@@ -1450,17 +1450,6 @@ def window_coverage(chain):
     return coverage
 
 
-def grant_cycles(used, first, count):
-    grants = []
-    cycle = first
-    for _ in range(count):
-        while cycle in used:
-            cycle += 1
-        grants.append(cycle)
-        cycle += 1
-    return grants
-
-
 class RunOutcome:
     """What becomes of a run taken in a given cycle, by the Waits and Epoch guard rules and the correlator's
     port use, which does not depend on the engine."""
@@ -1474,19 +1463,16 @@ class RunOutcome:
     def __call__(self, channel, queued_valid, take):
         """('restart' or 'marked', end cycle) or ('output', cycle in which its header can be pushed)."""
         start = take + 1
-        grants = grant_cycles(self.port, start, 4)
-        last_load = max(grants[-1], grant_cycles(self.tap, start, model.ENGINE_LOAD_READS)[-1])
+        grants = model.grant_cycles(self.port, start, 4)
+        last_load = max(grants[-1], model.grant_cycles(self.tap, start, model.ENGINE_LOAD_READS)[-1])
         records = [closing for closing in self.closings[channel] if closing.wrap + 2 < grants[0]]
         counts = [count for written, count in self.word0[channel] if written < grants[1]]
         if records and counts and records[-1].start_count != counts[-1]:
             return "restart", max(start + model.ENGINE_DROP_CYCLES - 1, last_load + 3)
-        if any(closing.valid > queued_valid and (closing.valid == take or (closing.wrap + 1 <= last_load
-                                                                          and closing.valid >= start))
+        if any(model.guard_marks(queued_valid, take, last_load, closing.wrap + 1, closing.valid)
                for closing in self.closings[channel]):
             check = grants[1] + model.ENGINE_CHECK_AFTER_WORD0
-            request = start + model.ENGINE_STEERING_REQUEST + (check - (start + 4))
-            read8 = grant_cycles(self.port, request + 1, 2)[1]
-            vector_valid = request + model.STEERING_LATENCY + (read8 - (request + 2))
+            vector_valid = model.steering_times(self.port, start, check)[3]
             return "marked", max(last_load + 4, vector_valid, start + model.ENGINE_DROP_CYCLES - 1)
         delay = max(0, last_load - (start + model.ENGINE_LOAD_READS - 1))
         return "output", start + model.ENGINE_HEADER_PUSH_FINAL + delay
@@ -2144,8 +2130,8 @@ def guard_resets(directory, revision):
     taken = marked[8]
     check = marked[3]
     closings, word0 = channel_closings(chain)
-    grants = grant_cycles(chain.port_used, check.start_cycle, 4)
-    last_load = max(grants[-1], grant_cycles(chain.tap_used, check.start_cycle, model.ENGINE_LOAD_READS)[-1])
+    grants = model.grant_cycles(chain.port_used, check.start_cycle, 4)
+    last_load = max(grants[-1], model.grant_cycles(chain.tap_used, check.start_cycle, model.ENGINE_LOAD_READS)[-1])
     assert last_load + 3 >= check.check_cycle + 4
     stall = case.timeline.slot(6, 0, 0)
     queued = next(run for run, take, outcome, near in runs
