@@ -380,8 +380,10 @@ WINDOW_COUNT = 0x010
 FORGETTING_FACTOR = 0x020
 INITIAL_COVARIANCE = 0x024
 COVARIANCE_LIMIT = 0x028
-ID_VALUE = 0x41420001
-ID_VALUE_FINAL = 0x41420002
+# ID fields: block code [31:16], revision [15:12], design release [11:4],
+# stepping [3:0]
+ID_VALUE = 0x41421120
+ID_VALUE_FINAL = 0x41422120
 
 
 def lever_arm_address(element, component):

@@ -63,11 +63,11 @@ module atwater_bf_tb;
 `ifdef FINAL_REVISION
     localparam int          RESULT_BEATS = 4;
     localparam string       CASE_SUFFIX  = "_final";
-    localparam logic [31:0] ID_VALUE     = 32'h4142_0002;
+    localparam logic [31:0] ID_VALUE     = 32'h4142_2120;   // block, revision, release, stepping
 `else
     localparam int          RESULT_BEATS = 3;
     localparam string       CASE_SUFFIX  = "";
-    localparam logic [31:0] ID_VALUE     = 32'h4142_0001;
+    localparam logic [31:0] ID_VALUE     = 32'h4142_1120;   // block, revision, release, stepping
 `endif
 
     // PORTS

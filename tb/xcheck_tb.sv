@@ -8,9 +8,9 @@ module xcheck_tb;
     localparam int  TRAFFIC_CYCLES = 9000;   // two sample windows and a part
 
 `ifdef FINAL_REVISION
-    localparam logic [31:0] ID_VALUE = 32'h4142_0002;
+    localparam logic [31:0] ID_VALUE = 32'h4142_2120;
 `else
-    localparam logic [31:0] ID_VALUE = 32'h4142_0001;
+    localparam logic [31:0] ID_VALUE = 32'h4142_1120;
 `endif
 
     // PORTS

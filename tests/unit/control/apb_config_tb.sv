@@ -3,12 +3,16 @@
 
 module apb_config_tb;
 
+    // REVISION = 2 builds the final revision's ID.
+    parameter [15:0] REVISION = 16'd1;
+
     localparam real CORE_PERIOD = 12.218;
     localparam real APB_PERIOD  = 20.0;
     localparam real RST_N_MIN   = 7 * CORE_PERIOD;   // minimum lengths from the specification
     localparam real PRESETN_MIN = 2 * APB_PERIOD;
     localparam [31:0] INITIAL_COVARIANCE_RESET = 32'h4780_0000;
     localparam [31:0] COVARIANCE_LIMIT_RESET   = 32'h3F80_0000;
+    localparam [31:0] ID_VALUE                 = (REVISION == 16'd2) ? 32'h4142_2120 : 32'h4142_1120;
 
     // CLOCKS
     reg clk = 1'b0;
@@ -61,7 +65,9 @@ module apb_config_tb;
     reg  [15:0] command_error_count = 16'd0;
     reg  [15:0] window_count = 16'd0;
 
-    apb_config dut (
+    apb_config #(
+        .REVISION (REVISION)
+    ) dut (
         .pclk                (pclk),
         .presetn             (apb_rst_n),
         .clk                 (clk),
@@ -275,8 +281,8 @@ module apb_config_tb;
         end else if (write) begin
             model[word] = data & register_mask(word);
         end else if (word == 0) begin
-            if (read_data !== 32'h4142_0001)
-                fail($sformatf("ID read %h", read_data));
+            if (read_data !== ID_VALUE)
+                fail($sformatf("ID read %h, expected %h", read_data, ID_VALUE));
         end else if (word <= 4) begin
             if (read_data[31:16] !== 16'd0 || read_data[15:0] < low || read_data[15:0] > high)
                 fail($sformatf("status %h read %h outside %h to %h", address, read_data, low, high));

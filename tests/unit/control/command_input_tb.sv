@@ -63,6 +63,7 @@ module command_input_tb;
         .stop_taken               (stop_taken),
         .taken_channel            (taken_channel),
         .covariance_reset_taken   (covariance_reset_taken),
+        .covariance_reset_restore (1'b0),
         .covariance_reset_channel (covariance_reset_channel),
         .attitude_write           (attitude_write),
         .attitude_row             (attitude_row),
