@@ -33,6 +33,7 @@
     "rtl/steering_attitude.v",
     "rtl/steering_multiplier.v",
     "rtl/steering_sine_table.v",
+    "rtl/stepping_tie.v",
     "rtl/sync_cell.v",
     "rtl/tap_access.v",
     "rtl/atwater_bf.v"

@@ -26,7 +26,13 @@ module apb_registers #(
     input  wire [15:0]  window_count
 );
 
-    localparam [31:0] IDENTIFIER               = {16'h4142, REVISION};
+    // ID: block code, revision, design release and stepping. The design
+    // release counts full mask sets (0x12 for release 1.2). The stepping comes
+    // from four tie cells, 0 as laid out in release 1.2, and only a change in
+    // the metal layers moves it.
+    localparam [15:0] BLOCK_CODE               = 16'h4142;
+    localparam [7:0]  DESIGN_RELEASE           = 8'h12;
+    localparam [3:0]  STEPPING                 = 4'h0;
     localparam [15:0] FORGETTING_FACTOR_RESET  = 16'hFD71;       // 0.99
     localparam [31:0] INITIAL_COVARIANCE_RESET = 32'h4780_0000;  // 65536.0
     localparam [31:0] COVARIANCE_LIMIT_RESET   = 32'h3F80_0000;  // 1.0
@@ -40,6 +46,14 @@ module apb_registers #(
     localparam WORD_INITIAL_COVARIANCE = 5'd9;
     localparam WORD_COVARIANCE_LIMIT   = 5'd10;
     localparam WORD_LEVER_ARM          = 5'd16;
+
+    // STEPPING
+    wire [3:0] stepping;
+
+    stepping_tie #(.VALUE(STEPPING[0])) u_stepping_0 (.value(stepping[0]));
+    stepping_tie #(.VALUE(STEPPING[1])) u_stepping_1 (.value(stepping[1]));
+    stepping_tie #(.VALUE(STEPPING[2])) u_stepping_2 (.value(stepping[2]));
+    stepping_tie #(.VALUE(STEPPING[3])) u_stepping_3 (.value(stepping[3]));
 
     // HANDSHAKE
     wire requested;
@@ -102,7 +116,7 @@ module apb_registers #(
 
     always @(*) begin
         case (request_address)
-            WORD_ID:                 read_value = IDENTIFIER;
+            WORD_ID:                 read_value = {BLOCK_CODE, REVISION[3:0], DESIGN_RELEASE, stepping};
             WORD_SAMPLE_DROPS:       read_value = {16'd0, dropped_count};
             WORD_RESULT_OVERRUNS:    read_value = {16'd0, overrun_count};
             WORD_COMMAND_ERRORS:     read_value = {16'd0, command_error_count};

@@ -29,9 +29,16 @@ module engine_epoch_queue #(
     output reg  [15:0] overrun_count
 );
 
+    // One slot for each channel. The pointers wrap at the last channel, so
+    // they never leave 0 to CHANNELS - 1. A channel number read from outside
+    // that range finds no slot and reads as a slot at its reset value.
     localparam POINTER_WIDTH = 5;
-    localparam SLOTS = 32;
+    localparam SLOTS = CHANNELS;
     localparam [POINTER_WIDTH-1:0] LAST_ENTRY = CHANNELS - 1;
+
+    wire epoch_in_slot = (epoch_channel < CHANNELS);
+    wire head_in_slot  = (head_channel < CHANNELS);
+    wire run_in_slot   = (run_channel < CHANNELS);
 
     // ORDER
     reg [4:0]               entry [0:SLOTS-1];
@@ -48,7 +55,7 @@ module engine_epoch_queue #(
     assign head_channel = empty ? epoch_channel : entry[read_pointer];
 
     // A channel that leaves the queue in this cycle may enter it again.
-    wire already_queued = queued[epoch_channel] & ~(pop && head_channel == epoch_channel);
+    wire already_queued = epoch_in_slot & queued[epoch_channel] & ~(pop && head_channel == epoch_channel);
     wire push    = epoch_valid & ~bypass & ~already_queued;
     wire overrun = epoch_valid & already_queued;
 
@@ -93,7 +100,7 @@ module engine_epoch_queue #(
             for (channel = 0; channel < SLOTS; channel = channel + 1)
                 last_start[channel] <= 4'd0;
         end else begin
-            for (channel = 0; channel < CHANNELS; channel = channel + 1) begin
+            for (channel = 0; channel < SLOTS; channel = channel + 1) begin
                 if (push && epoch_channel == channel[4:0])
                     queued[channel] <= 1'b1;
                 else if (pop && head_channel == channel[4:0])
@@ -127,18 +134,18 @@ module engine_epoch_queue #(
                 if (!rst_n)
                     run_overrun <= 1'b0;
                 else if (take)
-                    run_overrun <= overrun_flags[head_channel];
+                    run_overrun <= head_in_slot & overrun_flags[head_channel];
             end
 
             assign overrun_flag = run_overrun;
         end else begin : g_queue_flag
             always @(*) run_overrun = 1'b0;
 
-            assign overrun_flag = overrun_flags[run_channel];
+            assign overrun_flag = run_in_slot & overrun_flags[run_channel];
         end
     endgenerate
-    assign restart_flag     = restart_flags[run_channel];
-    assign last_start_count = last_start[run_channel];
+    assign restart_flag     = run_in_slot & restart_flags[run_channel];
+    assign last_start_count = run_in_slot ? last_start[run_channel] : 4'd0;
 
     // OVERRUN COUNT
     // With the guard, an overrun and a lost epoch of another channel can
