@@ -41,6 +41,11 @@ read_sdc -read_dir $env(SDC_HELPER_DIR) $env(SDC_FUNC)
 # Instantiated clock gates stay, also one whose enable is constant.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"]
 
+# The ID register's stepping ties stay, with their nets, so that no constant
+# is folded into the read logic and a metal change can move each bit.
+set_dont_touch [get_cells -hierarchical *u_stepping_*]
+set_dont_touch [get_nets -hierarchical *stepping*]
+
 # BUILD
 synthesize -stages $out/stages
 write_hints $out/hints
