@@ -192,11 +192,10 @@ $(KIT)/klayout.lyt: $(PLATFORM_DIR)/sky130hd.lyt $(SRAM_LEFS)
 	@mkdir -p $(@D)
 	sed 's|<lef-files>merged.lef</lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEFS),<lef-files>$(abspath $(lef))</lef-files>)|' $< > $@
 
-$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb $(KIT)/klayout.lyt
-	klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/final/$(DESIGN).def \
-	    -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$@ \
-	    -rd tech_file=$(KIT)/klayout.lyt -rd layer_map="" \
-	    -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/gds.log 2>&1 || { tail $(BUILD)/logs/gds.log; exit 1; }
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb $(KIT)/klayout.lyt scripts/merge_gds.py
+	klayout -b -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/final/$(DESIGN).def \
+	    -rd in_files="$(GDS_FILES)" -rd tech_file=$(KIT)/klayout.lyt -rd out_file=$@ \
+	    -r scripts/merge_gds.py > $(BUILD)/logs/gds.log 2>&1 || { tail $(BUILD)/logs/gds.log; exit 1; }
 
 gds: $(BUILD)/final/$(DESIGN).gds
 
