@@ -30,6 +30,11 @@ SDC_HELPER_DIR := /opt/signoff
 # committed. The final revision's flow reads it.
 FROZEN_FLOORPLAN := floorplan/$(DESIGN)_base.def.gz
 
+# SPARE FABRIC
+# Written from the base floorplan by make spare-table and committed. Both
+# revisions place it before global placement.
+SPARE_TABLE ?= floorplan/spare_cells.csv
+
 # KIT
 PDK_ROOT  ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
@@ -58,11 +63,11 @@ DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_
 
 OUT := $(BUILD)
 export DESIGN OUT THREADS PLATFORM_DIR TECH_LEF CELL_LEFS LIB_SLOW LIB_FAST LIB_TYPICAL SRAM_LIBS
-export DONT_USE_CELLS SDC_FUNC SDC_SHIFT RC_RULES_DIR RTL_FILES RTL_DEFINES
+export DONT_USE_CELLS SDC_FUNC SDC_SHIFT RC_RULES_DIR RTL_FILES RTL_DEFINES SPARE_TABLE
 
 include tools/tools.mk
 
-.PHONY: equivalence-signed-off equivalence-signed-off-bad pin-table sizing ci-revision check-frozen-placed views frozen-floorplan check-frozen check-frozen-bad all synth floorplan place cts route eco final gds signoff ci ci-bench ci-flow check-floorplan check-floorplan-bad equivalence early picture handoff checks scan-shift scan-shift-bad xcheck xcheck-bad check-targets clean FORCE
+.PHONY: spare-table equivalence-signed-off equivalence-signed-off-bad pin-table sizing ci-revision check-frozen-placed views frozen-floorplan check-frozen check-frozen-bad all synth floorplan place cts route eco final gds signoff ci ci-bench ci-flow check-floorplan check-floorplan-bad equivalence early picture handoff checks scan-shift scan-shift-bad xcheck xcheck-bad check-targets clean FORCE
 FORCE:
 
 all: place
@@ -134,7 +139,7 @@ $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/stamps/floorplan
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 
 # GLOBAL PLACEMENT AND SCAN
-$(eval $(call stamp,place,$(BUILD)/floorplan/$(DESIGN).odb flow/setup.tcl flow/place.tcl $(SDC_FUNC) $(SDC_SHIFT)))
+$(eval $(call stamp,place,$(BUILD)/floorplan/$(DESIGN).odb flow/setup.tcl flow/place.tcl flow/spares.tcl $(SPARE_TABLE) $(SDC_FUNC) $(SDC_SHIFT)))
 
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/stamps/place
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
@@ -244,6 +249,13 @@ frozen-floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 	@mkdir -p $(BUILD)/frozen $(dir $(FROZEN_FLOORPLAN))
 	FROZEN_DEF=$(BUILD)/frozen/$(DESIGN)_base.def $(call pnr_command,flow/freeze.tcl,$(BUILD)/logs/freeze.log) > /dev/null
 	gzip -n -9 -c $(BUILD)/frozen/$(DESIGN)_base.def > $(FROZEN_FLOORPLAN)
+
+# The spare table comes from the base floorplan, whose rows and taps the
+# final revision's frozen floorplan repeats.
+spare-table: $(BUILD)/floorplan/$(DESIGN).odb
+	@test "$(REVISION)" = base || { echo "the spare table is written from the base revision"; exit 1; }
+	python3 scripts/spare_fabric.py --def $(BUILD)/floorplan/$(DESIGN).def \
+	    --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef --out $(SPARE_TABLE)
 
 # Sign-off's frozen check reads the reference uncompressed.
 $(BUILD)/frozen/reference.def: $(FROZEN_FLOORPLAN)

@@ -42,6 +42,13 @@ foreach inst [$block getInsts] {
 global_connect
 puts "scan registers: [llength $registers]"
 
+source flow/spares.tcl
+
+# The ID register's stepping ties keep their cells and nets, so that a metal
+# change can move each bit from the low to the high output.
+set_dont_touch [get_cells *u_stepping_*]
+set_dont_touch [get_nets *u_stepping_*]
+
 # GLOBAL PLACEMENT
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
