@@ -341,21 +341,52 @@ check-targets: $(BUILD)/final/$(DESIGN).odb
 	    openroad -threads 2 -exit -no_splash scripts/check_targets.tcl > $(BUILD)/checks/targets.log 2>&1; \
 	    status=$$?; grep -v "^\[INFO" $(BUILD)/checks/targets.log; exit $$status
 
+# SPARE FABRIC CHECK
+# Every spare stands at its table place, FIXED, with its inputs on its
+# cluster's low net and its outputs open, and every function cell lies within
+# its band's distance of a cluster centre. The bounds are the specification's,
+# and the band edges are the floorplan's.
+.PHONY: check-spares check-spares-bad
+SPARE_CHECK = python3 scripts/check_spares.py --table $(SPARE_TABLE) \
+    --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef --scan-record $(BUILD)/reports/scan_chains.txt \
+    --pin-band-top 253.56 --middle-band 670.10 1405.86 \
+    --bound-pin 150 --bound-middle 190 --bound-rows 250
+SPARES_BAD := $(BUILD)/checks/spares_bad
+
+check-spares: $(BUILD)/final/$(DESIGN).odb
+	$(SPARE_CHECK) $(BUILD)/final/$(DESIGN).def
+
+# The check must refuse the layout with one spare moved a site east, with one
+# spare output on a function net, and with one spare removed.
+check-spares-bad: $(BUILD)/final/$(DESIGN).odb
+	@mkdir -p $(SPARES_BAD)
+	python3 tests/cases/spares_bad/make_bad.py $(BUILD)/final/$(DESIGN).def \
+	    $(SPARES_BAD)/moved.def $(SPARES_BAD)/connected.def $(SPARES_BAD)/missing.def
+	@for case in moved connected missing; do \
+	    if $(SPARE_CHECK) $(SPARES_BAD)/$$case.def > $(SPARES_BAD)/$$case.txt 2>&1; then \
+	        echo "the spare check passed the $$case spare"; exit 1; fi; \
+	    echo "$$case:"; grep "^FAIL" $(SPARES_BAD)/$$case.txt; done
+	@grep -q "^FAIL  spare_100_inv is at " $(SPARES_BAD)/moved.txt
+	@grep -q "^FAIL  net .* joins spare_100_buf X to the function" $(SPARES_BAD)/connected.txt
+	@grep -q "^FAIL  spare_100_mux2 .* is in the table but not in the layout" $(SPARES_BAD)/missing.txt
+	rm -f $(SPARES_BAD)/*.def
+	@echo "the spare check refused a moved, a connected and a missing spare, as it must"
+
 CHECKS.base  := equivalence-signed-off equivalence-signed-off-bad
 CHECKS.final :=
 
-checks: scan-shift scan-shift-bad xcheck xcheck-bad check-targets check-frozen check-frozen-bad $(CHECKS.$(REVISION))
+checks: scan-shift scan-shift-bad xcheck xcheck-bad check-targets check-frozen check-frozen-bad check-spares check-spares-bad $(CHECKS.$(REVISION))
 
 equivalence: $(BUILD)/place/$(DESIGN).odb
 	$(call equiv_command,$(BUILD)/equivalence,$(BUILD)/place/$(DESIGN).odb)
 
 # SIGNED-OFF BASE
-# The base revision's synthesized netlist must stay equal to the one of its
-# signed-off run (run 012). The sources of that commit are synthesized again
-# in the build folder, with this make's file list kept out of their make, and
-# the checker proves both netlists equal. The check
+# The base revision's synthesized netlist must stay equal to release 1.2's.
+# The sources of the commit that set release 1.2's RTL and synthesis script
+# are synthesized again in the build folder, with this make's file list kept
+# out of their make, and the checker proves both netlists equal. The check
 # must refuse a copy of the netlist with one gate changed.
-SIGNED_OFF_BASE := fd3db32
+SIGNED_OFF_BASE := b126849
 SIGNED_OFF      := $(BUILD)/signed_off
 
 $(SIGNED_OFF)/build/synth/$(DESIGN).v:
