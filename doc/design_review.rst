@@ -5,7 +5,8 @@ The plan was checked before design work against the requirements alone. Each
 case below was worked through the plan step by step and showed a fault, and
 the fixes are in the specification. A second reading of the plan found the
 cases S1 to S5, the review of the final revision's plan the cases F1 to
-F8, and the review of the final revision's epoch guard the cases G1 to G4.
+F8, the review of the final revision's epoch guard the cases G1 to G4, and
+the review of the late changes of release 1.2 the cases L1 to L12.
 
 The last column names the testbench run (``+test=NAME``) or the flow run that
 covers the case. Where it is still open, the row says so.
@@ -382,3 +383,122 @@ that reads two epochs or an epoch delivered twice.
      - Figures corrected: at most 572 + 32 cycles after ``epoch_valid``
        against a closing at least 3,953 cycles later.
      - Bench ``latency``: 4,107 cycles.
+
+Review of the late changes
+--------------------------
+
+The spare-cell fabric, the stepping field of ``ID`` and the 24-slot epoch
+queue of release 1.2 were checked against the requirements and the changed
+specification alone, case by case: a spare flip-flop during scan shift and
+from X, a tied input left open by the router, a spare cell that repair
+moves or removes, a stepping bit folded by synthesis and in the RTL proof, a
+fix that needs a flip-flop beside the engine's register file, a hold fix
+from spare buffers, and power and IR drop with the fabric in place. The
+tied-open input (caught by LVS, and harmless with every output open) and the
+fabric's power (2,028 tied cells against a grid sized for 150 mW) showed no
+fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - All 24 channels queue behind a stalled result. The engine section gave
+       5-bit pointers that wrap after slot 23 and no empty rule, so equal
+       pointers would read as empty and the engine would stall for good.
+     - wording
+     - The queue has always told full from empty by an occupancy count of 0
+       to 24, and its pointers wrapped after slot 23 before the change too.
+       The engine section now states the count and the depth (6 x SPC).
+     - Bench ``guard_stall`` (final): 100,000 cycles low with 24 channels,
+       every channel delivers again, against the model.
+   * - L2
+     - The distance bound of each band was left as a name, so the fabric
+       check and the reach of a fix were undefined.
+     - moderate
+     - The bounds (150, 190 and 250 um by band) are stated from the routed
+       layouts of both revisions (Late changes, Count and spread), and the
+       fabric check holds both to them.
+     - ``make check-spares``, run 017.
+   * - L3
+     - The engine was read as lying east of x = 2650 um, over the covariance
+       memory, where the grid is sparse.
+     - moderate
+     - The placed engine's registers lie between x = 1,520 and 2,590 um
+       (5th and 95th percentile, final revision), inside the dense part,
+       which ends at 2,650 um. Taking it to 2,800 um was tried and cost the
+       engine's multiplier paths setup slack (run 017).
+     - ``make check-spares`` (dense bound), run 017.
+   * - L4
+     - A metal stepping moves a stepping bit in the netlist only, so the RTL
+       proof and the testbench's ``ID`` would fail on the stepping.
+     - moderate
+     - A stepping is an ECO whose RTL and model change (``STEPPING`` and
+       the ``ID`` values) is a patch in ``eco/``, proved and simulated on a
+       copy (Late changes, A metal-only fix).
+     - Open until a stepping is made.
+   * - L5
+     - The text said the spares are added after scan insertion, while they
+       are placed before the stitch, so a stitcher of every scan flip-flop
+       would take spares whose clock never rises.
+     - moderate
+     - The stitch links only the flip-flops that scan insertion converted,
+       never a ``spare_*`` cell, and the Test section says so.
+     - ``make scan-shift`` (chain lengths) and ``make check-spares`` (scan
+       record), run 017.
+   * - L6
+     - A spare flip-flop's clock is on a tie, so its data, scan and reset
+       pins could count as unconstrained endpoints in CI.
+     - moderate
+     - The timer propagates the tie's constant, so the spares carry no check
+       and no endpoint. The specification says how they are timed.
+     - Placement's constraint check (empty) in CI, sign-off ``constrained``,
+       run 017.
+   * - L7
+     - One tie cell holds 27 inputs and its net is dont_touch, so a fanout
+       limit below 27 would leave violations that nothing may repair.
+     - none
+     - No fault. Sign-off's ``electrical`` check holds fanout to Liberty's
+       and the constraints' limits and passed with the fabric in place.
+     - Sign-off ``electrical``, run 017.
+   * - L8
+     - A fix flip-flop was to take the nearest leaf of the clock tree and
+       could stay out of the chains.
+     - moderate
+     - It takes a leaf of the same branch as its registers, within the
+       tree's sink count, and joins the nearest chain link by metal.
+     - Open until a fix uses a spare flip-flop.
+   * - L9
+     - The record said that slots 24 to 31 held their reset value, while
+       circular pointers would have written them.
+     - none
+     - The pointers wrap after slot 23, so slots 24 to 31 were never
+       written. The Cell count section gives that reason.
+     - Proof of the unchanged base (verification plan).
+   * - L10
+     - The design release field "counts mask sets" but read 0x12, so the
+       next value was undefined.
+     - minor
+     - The field is the release number in BCD (0x13 for a release 1.3).
+     - Bench ``registers``.
+   * - L11
+     - The four stepping tie cells were in no check, so a flow that merged
+       or replaced one would lose the metal stepping unseen.
+     - minor
+     - The fabric check confirms each stepping cell, with one output loaded
+       and the other open.
+     - ``make check-spares``, run 017.
+   * - L12
+     - The queue's 96 flip-flops go because every cell must serve the
+       function, while 2,028 spare cells are added.
+     - moderate
+     - The fabric is this release's purpose and serves no function until a
+       metal fix uses it. The Cell count section counts it apart from the
+       function's cells, and the specification's cell ceiling is held by
+       the synthesized netlist, which has no spares.
+     - Sign-off ``size``, run 017.

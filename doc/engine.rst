@@ -98,11 +98,12 @@ Epoch queue
 ~~~~~~~~~~~
 
 Every ``epoch_valid`` enters the channel into a queue, and the engine takes
-channels in the order in which they entered. The queue holds each channel at
-most once. When ``epoch_valid`` arrives for a channel that is already queued,
-the queue is left as it is, the channel's overrun flag is set and
-``overrun_count`` is incremented. The overrun flag is reported in bit 54 of the
-channel's next result and cleared with it. In the final revision a run takes
+channels in the order in which they entered. The queue has 24 slots, one for
+each channel, and holds each channel at most once. When ``epoch_valid``
+arrives for a channel that is already queued, the queue is left as it is, the
+channel's overrun flag is set and ``overrun_count`` is incremented. The
+overrun flag is reported in bit 54 of the channel's next result and cleared
+with it. In the final revision a run takes
 the flag with its channel, so an overrun that arrives while that run waits at
 its output goes to the following result. A channel leaves the queue in the
 cycle in which its run starts, so an epoch that arrives during the channel's
@@ -119,6 +120,14 @@ run always ends before the next channel's ``epoch_valid``, even with the
 cycles, so for wraps in groups 106 to 127 the runs of aligned channels fall 3
 cycles a slot behind until their wait drops to 5 cycles. The resulting
 figures are in Schedule.
+
+The read and write pointers are 5 bits wide and wrap after slot 23, as they
+did when the queue had 32 slots, so slots 24 to 31 were never written. An
+occupancy count of 0 to 24 tells a full queue from an empty one: with every
+channel queued (all 24 waiting behind a stalled result) both pointers are
+equal and the count is 24. A channel number of 24 or more finds no slot and
+reads as a slot at its reset value, with its flags clear and its start count
+0. The depth follows the channel count, 6 x SPC.
 
 A core reset empties the queue, clears every flag and count and abandons a run
 in progress. That run may leave part of its covariance and channel-state words

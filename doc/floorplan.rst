@@ -430,6 +430,282 @@ that the report lists, which is the wider figure. The 0.77 and 0.83 ns of
 the base and final columns are what ``make check-targets`` printed on the
 builds of release 1.0 (run 014). Neither figure has a bound in the specification.
 
+Late changes
+------------
+
+Release 1.2 prepares both revisions for a next stepping that changes only the
+metal layers. Three changes serve that: a fabric of spare cells placed with
+the logic, a stepping field in the ``ID`` register that a metal change can
+set (see APB registers in the Atwater-BF interface document), and an epoch
+queue of 24 slots (see Cell count). The outline, pins, macros
+and power grid stay as frozen.
+
+Layers
+~~~~~~
+
+A metal-only change leaves every base layer of the GDS as it was and may
+change the layers from mcon upward. The layer and datatype numbers below are
+those of the kit's KLayout layer properties for sky130A.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - GDS layer/datatype
+     - Class
+   * - nwell (dnwell under the SRAMs)
+     - 64/20 (64/18)
+     - base
+   * - diff, tap
+     - 65/20, 65/44
+     - base
+   * - poly
+     - 66/20
+     - base
+   * - nsdm, psdm, hvtp (implants)
+     - 93/44, 94/20, 78/44
+     - base
+   * - npc
+     - 95/20
+     - base
+   * - licon1
+     - 66/44
+     - base
+   * - li1
+     - 67/20
+     - base
+   * - mcon
+     - 67/44
+     - metal
+   * - met1, via
+     - 68/20, 68/44
+     - metal
+   * - met2, via2
+     - 69/20, 69/44
+     - metal
+   * - met3, via3
+     - 70/20, 70/44
+     - metal
+   * - met4, via4
+     - 71/20, 71/44
+     - metal
+   * - met5
+     - 72/20
+     - metal
+
+The pin and label datatypes of a layer (li1 pin 67/16, for example) belong
+to its class. A change is shown to be metal-only when a KLayout XOR of the
+base layers between the new GDS and the old one is empty. Layer number 67
+holds both li1 and mcon, so the XOR must select layers by number and
+datatype. A selection by number alone would report every contact that the
+change moved as a base-layer difference.
+
+Cell mix
+~~~~~~~~
+
+A cluster holds one cell of each kind below, in two adjacent rows of about
+26 um. Its instances are named ``spare_NNN_KIND`` with the cluster number and
+the kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Use in a fix
+   * - ``tie``
+     - ``sky130_fd_sc_hd__conb_1``
+     - Tie high and low. Its low output holds every input of the cluster.
+   * - ``inv``
+     - ``sky130_fd_sc_hd__inv_2``
+     - Inverter
+   * - ``nand2``
+     - ``sky130_fd_sc_hd__nand2_2``
+     - 2-input NAND
+   * - ``nor2``
+     - ``sky130_fd_sc_hd__nor2_2``
+     - 2-input NOR
+   * - ``a21oi``
+     - ``sky130_fd_sc_hd__a21oi_2``
+     - AND-OR-invert, one more term into a condition
+   * - ``o21ai``
+     - ``sky130_fd_sc_hd__o21ai_2``
+     - OR-AND-invert
+   * - ``mux2``
+     - ``sky130_fd_sc_hd__mux2_2``
+     - 2:1 multiplexer
+   * - ``xor2``
+     - ``sky130_fd_sc_hd__xor2_2``
+     - XOR for a comparison bit
+   * - ``sdfrtp``
+     - ``sky130_fd_sc_hd__sdfrtp_1``
+     - Scan flip-flop with asynchronous reset, as the design's reset registers
+   * - ``sdfxtp``
+     - ``sky130_fd_sc_hd__sdfxtp_1``
+     - Scan flip-flop without reset, as most of the design's registers
+   * - ``buf``
+     - ``sky130_fd_sc_hd__buf_4``
+     - Buffer for a longer connection
+   * - ``delay``
+     - ``sky130_fd_sc_hd__dlygate4sd3_1``
+     - Delay buffer for a hold fix, the cell that hold repair uses
+
+The tie cell keeps one free site on each side, as the ties of the logic do,
+for the npc.2 rule beside some cells.
+
+Count and spread
+~~~~~~~~~~~~~~~~
+
+The fabric has 169 clusters, 2,028 cells, which is about 4% by count of the
+placed standard cells without taps and fill. A fix of the next stepping is
+expected to need a handful of gates and flip-flops in one unit. A cluster
+within reach of every unit gives it that without long wires. The clusters
+cover about 0.024 mm2, under 0.4% of the core.
+
+The clusters stand on horizontal lines, and alternate lines of a band are
+staggered by half their pitch. The correlator and the engine fill the middle
+band between x = 950 and 2650 um, and that part gets a dense grid. The rest
+of the standard-cell area gets a sparse one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Lines, y (um)
+     - x pitch (um)
+     - Clusters
+     - Cells
+   * - Middle band, x 950 to 2650 um (correlator, RLS engine, steering)
+     - 730 to 1330, every 120
+     - 100
+     - 102
+     - 1,224
+   * - Middle band, west and east of that
+     - 790, 1030, 1270
+     - 240
+     - 22
+     - 264
+   * - Pin band (result FIFO, sample input, command input, APB)
+     - 70, 190
+     - 240
+     - 29
+     - 348
+   * - Gaps of row 1 (west, between ``u_sample_buffer_3`` and
+       ``u_covariance``, east of ``u_covariance``)
+     - 350, 550
+     - 240
+     - 5
+     - 60
+   * - Gaps of row 2 (west, east of ``u_channel_state``)
+     - 1500, 1700
+     - 240
+     - 5
+     - 60
+   * - Channels between macros, one halfway up each
+     - 471, 1614
+     - one a channel
+     - 6
+     - 72
+
+No cluster stands in the 10 um halos around the macros. A site on a line that
+falls on a halo, a blockage or a tap slides at most 20 um east, and is
+dropped when no room is found there. The channels carry soft placement
+blockages, so global placement leaves them to the wires, but legalization
+puts buffers and ties there, so each channel gets one cluster at its west
+side, halfway up.
+
+The fabric check measures the straight distance from the centre of every
+function cell (taps, fill and spares aside) to the nearest cluster centre
+and holds it to a bound for each band: 150 um in the pin band, 190 um in the
+middle band and 250 um in the macro rows, their gaps and channels. The
+largest distances in the routed layouts of run 017 are 136, 171 and 231 um.
+The farthest cells are ties of the SRAMs' unused pins in the channels and
+cells just under row 2. In the dense part of the middle band no function
+cell is farther than about 100 um from a cluster.
+
+The engine's registers lie between x = 1,520 and 2,590 um (5th and 95th
+percentile in the final revision), inside the dense part. A dense part taken
+on to x = 2,800 um put clusters among the engine's multiplier and lost about
+0.1 to 0.25 ns of setup slack on its paths in both revisions (run 017), so
+the dense part ends at 2,650 um.
+
+Tie-offs and exclusions
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every input of every spare cell is tied to its cluster's tie low output (net
+``spare_NNN_low``). Every output is left open, and so is the tie cell's high
+output. The flip-flops are tied the same way, on clock, data, scan input,
+scan enable and reset (``CLK``, ``D``, ``SCD``, ``SCE``, ``RESET_B``). As a
+result:
+
+* the spare flip-flops are off the clock tree, since their clock pins sit on
+  the tie net and never on ``clk``;
+* they are outside the scan chains, because scan insertion converts the
+  design's own flip-flops to scan flip-flops before the spares are placed, and
+  the stitch after global placement links only the registers that it
+  converted, never a cell named ``spare_*``;
+* the ``sdfrtp`` is held in reset with Q at 0, and the ``sdfxtp`` powers up
+  unknown and never changes, since its clock never rises.
+
+The timer sees the tie cell's constant on every spare input, the clock pins
+included, so a spare flip-flop has no clock and no timing check, and the
+placement's check of the constraints finds no unconstrained endpoint among
+the spares. This is safe in scan shift and in the four-state run. No spare moves while
+the chains shift, and no function cell reads a spare output, so the unknown
+Q of an ``sdfxtp`` reaches no control output.
+
+Placement
+~~~~~~~~~
+
+The clusters are placed as fixed cells before global placement, from the
+spare table, ``floorplan/spare_cells.csv``. ``scripts/spare_fabric.py``
+writes the table from the base floorplan (``make spare-table``), and it is
+committed with it. The final revision places the same table on its frozen
+floorplan, so both revisions have their spares in the same places.
+
+Every spare cell and every tie net is marked dont_touch. Resizing, buffering,
+hold repair, filler insertion and the ECO stage therefore leave them as
+placed. Later scripts find them by the name pattern ``spare_*``.
+
+The fabric check confirms on the routed design:
+
+* the number of clusters and the mix of each one;
+* every spare cell at its place in the table;
+* every input on its cluster's tie net;
+* the distance bound of each band;
+* that no function cell drives or reads a spare cell.
+
+A metal-only fix
+~~~~~~~~~~~~~~~~
+
+A fix takes the cells it needs from the cluster nearest the logic that it
+changes. The used inputs are cut from the tie net in mcon and met1, and the
+new connections are routed in met1 to met4. No base layer is touched, which
+the base-layer XOR above confirms.
+
+A spare flip-flop takes its clock from a leaf net of the same branch as the
+registers that it works with (behind the same clock gate, if any), and the
+fix keeps that leaf within the tree's sink count and reach. An ``sdfrtp``
+takes its reset from the reset net of its domain. The flip-flop joins a scan
+chain by a metal change of the chain link nearest to it (the link's wire is
+cut and routed through the new register's scan input and output, with its
+scan enable on ``scan_en``), so every register stays in a chain.
+
+A new stepping number is set the same way. Each bit of the ``ID`` stepping
+field comes from its own tie cell (``u_apb_config.u_apb_registers.u_stepping_0``
+to ``_3``, ``sky130_fd_sc_hd__conb_1``), whose high and low outputs are li1
+shapes inside the cell, so moving a bit from the low output to the high one
+changes only mcon and met1. The tie cells sit in the wrapper
+``stepping_tie``, and synthesis and layout keep these four cells and their
+nets (dont_touch), so no constant is folded into the read logic. The fabric
+check also confirms each of them, with one output loaded and the other open.
+
+A metal-only stepping is an ECO on the routed database. Its RTL change (the
+``STEPPING`` value of ``apb_registers`` and the reference model's ``ID``
+values) goes into ``eco/`` as a patch that make applies to a copy, so the
+stepping's netlist is proved against the patched RTL and its testbench reads
+the new ``ID``.
+
 Frozen floorplan
 ----------------
 

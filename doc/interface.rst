@@ -208,9 +208,9 @@ the engine finished them, and a result is never interleaved with another.
 
 The block buffers four results, 12 beats in the base revision and 16 in the
 final one, and the engine starts a result only when the buffer has room for
-all of its beats. A reader tells the revisions apart by the ``ID`` register
-(revision 1 or 2) and by header bit 1, which is set in every result of the
-final revision.
+all of its beats. A reader tells the revisions apart by the revision field
+of the ``ID`` register (1 or 2, see APB registers) and by header bit 1, which
+is set in every result of the final revision.
 
 In the base revision the receiver must hold ``res_ready`` low for at most
 60,000 ``clk`` cycles in any interval of 81,840 cycles (one nominal epoch).
@@ -343,9 +343,14 @@ core reset returns them to their reset values and an APB reset does not.
    * - 0x000
      - ``ID``
      - RO
-     - 0x41420001 (base), 0x41420002 (final)
-     - ``[31:16]`` block, 0x4142. ``[15:0]`` revision, 1 for the base
-       revision and 2 for the final one
+     - 0x41421120 (base), 0x41422120 (final)
+     - ``[31:16]`` block, 0x4142. ``[15:12]`` revision, 1 for the base
+       revision and 2 for the final one. ``[11:4]`` design release of
+       the full mask set, as major and minor digits in BCD (0x12 for
+       release 1.2, 0x13 for a release 1.3). ``[3:0]`` stepping, 0 as
+       laid out. Releases 1.0 and 1.1 read 0x41420001 (base) and 0x41420002
+       (final), with the revision in ``[15:0]``, so ``[15:12]`` = 0 marks
+       those layouts.
    * - 0x004
      - ``SAMPLE_DROPS``
      - RO
@@ -387,6 +392,12 @@ core reset returns them to their reset values and an APB reset does not.
      - 0
      - ``[15:0]`` component ``k`` (x, y, z) of element ``e``'s position in the
        body frame, signed, in L1 wavelengths times 2^-11
+
+A stepping that changes only the metal layers changes only the stepping
+field of ``ID``. Each of its four bits is taken from a tie cell, and the new
+stepping moves a bit from the cell's low output to its high one. Stepping 1
+of the base revision, for example, reads 0x41421121. The revision and design
+release fields keep their values.
 
 Ordering
 --------

@@ -137,10 +137,17 @@ port of SPC 5 added, SPC 3 comes to about 41,800 cells and SPC 5 to about
 farther. No accepted SPC comes near 34,000, because the excess over the plan is
 in the engine, which does not scale with SPC.
 
-The engine's epoch queue has 32 slots for 24 channels, so 96 of its flip-flops
-(slots 24 to 31 of the entries and of the queued, overrun, restart and start
-count flags) hold their reset value and serve no function. They stay, because
-removing them changes the signed-off base netlist under the RTL freeze.
+In release 1.2 the engine's epoch queue keeps only the 24 slots that the 24
+channels use. The 96 flip-flops of slots 24 to 31 (the entries and the queued,
+overrun, restart and start count flags) held their reset value, because the
+queue's pointers wrap after slot 23, and they were removed from both revisions
+because every cell must serve the function. The spare cells of Late changes
+are counted apart from the function's cells. This
+RTL change after the freeze has this section as its record. The behaviour at
+the ports is unchanged apart from the ``ID`` register, and the Atwater-BF
+verification document reports the proof. The table above gives the synthesis
+of release 1.0, and a synthesis of the release 1.2 RTL (run 017) gives the
+base revision 42,082 cells, 8,626 of them flip-flops.
 
 Units
 -----
@@ -432,11 +439,12 @@ keeps its configuration and finishes any request that it had captured.
 Test
 ----
 
-Every register is a scan register in eight chains, stitched by placement after
-global placement, with ``scan_en`` buffered as a tree. The APB domain's
-registers form one contiguous segment of one chain, so only the two links at
-its ends cross domains in ``func``. No chain ends on a synchronizer's first
-stage. Clock gates are ``sky130_fd_sc_hd__sdlclkp`` behind ``clock_gate``,
+Every register of the function is a scan register in eight chains, stitched
+by placement after global placement, with ``scan_en`` buffered as a tree. The
+APB domain's registers form one contiguous segment of one chain, so only the
+two links at its ends cross domains in ``func``. No chain ends on a
+synchronizer's first stage. The spare flip-flops of Late changes are in no
+chain. Clock gates are ``sky130_fd_sc_hd__sdlclkp`` behind ``clock_gate``,
 with ``scan_en`` on the test enable. The SRAMs are not in the chains.
 
 .. include:: floorplan.rst
@@ -457,6 +465,14 @@ byte-identical. The final revision's RTL adds the discriminators under the
 ``FINAL_REVISION`` define, with the changes that the review of its plan asked
 for (findings F3 and F4), and leaves the base revision's netlist unchanged,
 which ``make equivalence-signed-off`` proves against run 012.
+
+Release 1.2 makes two RTL changes, in both revisions, and no others. The
+epoch queue loses its unused slots (Cell count), and the ``ID`` register
+gets the design release and stepping fields, the stepping from four tie
+cells (Late changes). The queue change is made because every cell must serve
+the function, and the stepping field lets a stepping that changes only the
+metal layers report itself. Those two sections are this release's record of
+the reasons.
 
 At freeze, 43% utilization on the measured area gives this outline, derived in
 the Floorplan and power grid section:

@@ -381,7 +381,7 @@ last bench check of sign-off before the epoch guard cases were added.
      - Reset values, masks, ``pslverr`` with no effect, ``SAMPLE_DROPS``,
        ``WINDOW_COUNT``. In test mode the APB domain runs on ``clk``, so
        each transfer completes within 64 ``clk`` cycles with its data.
-     - ``ID`` reads 0x41420002
+     - ``ID`` reads 0x41421120 (base) or 0x41422120 (final)
    * - ``resets``
      - ``presetn`` alone while results flow, ``rst_n`` alone at its minimum
        length while results flow, a long ``rst_n`` with an APB read inside,
@@ -616,7 +616,7 @@ REVISION=final`` runs it with ``FINAL_REVISION`` defined:
 * From the fourth cycle of the resets on, ``res_valid`` and ``cmd_ready`` must
   be 0 or 1 at every ``clk`` cycle, and ``apb_pready`` and ``apb_pslverr`` at
   every ``pclk`` cycle. The read of ``ID`` must return the revision's own
-  value, 0x41420001 or 0x41420002.
+  value, 0x41421120 or 0x41422120.
 
 Both revisions pass, with 12,122 ``clk`` and 7,406 ``pclk`` cycles checked.
 ``scan_out`` is tied low in the RTL and is not checked. No epoch ends in this
@@ -629,9 +629,10 @@ Mutation check
 --------------
 
 Sign-off's coverage and mutant checks run the twelve runs on the RTL of each
-revision. The figures below are from release 1.1 (run 016), with the epoch
-guard and its five cases in the final revision. The draws differ from
-release 1.0's because the RTL changed.
+revision. The figures below are from release 1.2 (run 017), with the epoch
+guard and its five cases in the final revision, the 24-slot epoch queue and
+the stepping field of ``ID`` in both. The draws differ from release 1.1's
+because the RTL changed.
 
 .. list-table::
    :header-rows: 1
@@ -640,23 +641,23 @@ release 1.0's because the RTL changed.
      - Base
      - Final
    * - Lines covered
-     - 99.51% (1,834 of 1,843)
-     - 99.66% (2,060 of 2,067)
+     - 99.51% (1,836 of 1,845)
+     - 99.66% (2,062 of 2,069)
    * - Branches covered
-     - 98.87% (965 of 976)
-     - 99.30% (1,138 of 1,146)
+     - 98.77% (967 of 979)
+     - 99.22% (1,140 of 1,149)
    * - Mutants caught, all modules
      - 29 of 30
      - 29 of 30
    * - Mutants caught, control logic
-     - 18 of 20, three more proved equivalent
+     - 17 of 20, one more proved equivalent
      - 17 of 20, one more proved equivalent
 
-Two of the final revision's draw fall in the epoch guard, the read-open term
-of the mark and the discard state, and the guard cases catch both. Four
-changes survive in the final revision and the first three of them in the
-base, whose draw does not hold the fourth. No sequence at the ports can make
-them change an output:
+The mutants drawn in the epoch queue and in the APB registers are caught in
+both revisions. The same four changes survive in both revisions (the base's
+draw now holds the fourth, which is why its control figure reads 17 where
+release 1.1 had 18). No sequence at the ports can make them change an
+output:
 
 * ``close_done`` inverted at the correlator turns ``close_valid`` into a
   one-cycle pulse. Tap access starts a closing in the first cycle of
@@ -685,4 +686,8 @@ correlator's capture of word 0. ``steering`` starts PRNs 9 to 32, so that the
 G2 start states of PRNs 25 to 32 are reached as well. Every branch of the
 epoch guard is covered except one in the final revision: the saturation of
 ``RESULT_OVERRUNS`` at 0xFFFF, which needs 65,535 lost epochs, about 200
-million cycles of stall with 24 channels. It is not driven.
+million cycles of stall with 24 channels. It is not driven. Since release
+1.2 one branch of the epoch queue is left uncovered in both revisions: the
+start count read for a run channel of 24 or more, which reads as 0. No case
+reaches it, because the command input refuses every channel above 23, so
+the engine never runs one.
