@@ -188,6 +188,9 @@ $(BUILD)/final/$(DESIGN).odb: $(BUILD)/stamps/final
 
 final: $(BUILD)/final/$(DESIGN).odb
 
+# PYTHON_EXE is a Python with the klayout module, for the spare picture.
+PYTHON_EXE ?= python3
+
 # GDS
 # KLayout reads the LEFs named in its technology file relative to the DEF, so
 # a run-time copy names them by their full paths.
@@ -438,6 +441,8 @@ picture: $(BUILD)/final/$(DESIGN).odb
 	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" PICTURE_DEF=$(BUILD)/final/$(DESIGN).def \
 	    PICTURE_PNG=$(abspath doc)/$(DESIGN).png QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_splash flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+	$(PYTHON_EXE) scripts/spare_picture.py $(BUILD)/final/$(DESIGN).def doc/$(DESIGN)_spares.png \
+	    $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS) > $(BUILD)/logs/spare_picture.log 2>&1
 
 # HAND-OFF VIEWS
 # Each corner's timing view is written in a session of its own, from the

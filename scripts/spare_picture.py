@@ -1,0 +1,91 @@
+"""Draw the routed block's cells with the spare clusters marked, as a PNG.
+
+Run with a Python that has the klayout module:
+    spare_picture.py DEF PNG
+"""
+
+import re
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+MACRO_PATTERN = re.compile(r"sky130_sram_")
+SKIP_PATTERN = re.compile(r"sky130_fd_sc_hd__(tapvpwrvgnd|fill|decap)")
+
+
+def main():
+    def_path, png_path = sys.argv[1:3]
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("atwater_bf")
+    layers = {
+        "die": layout.layer(1, 0),
+        "macro": layout.layer(2, 0),
+        "cell": layout.layer(3, 0),
+        "spare": layout.layer(4, 0),
+    }
+
+    sizes = {}
+    for lef in sys.argv[3:]:
+        name = None
+        with open(lef) as text:
+            for line in text:
+                match = re.match(r"\s*MACRO\s+(\S+)", line)
+                if match:
+                    name = match.group(1)
+                match = re.match(r"\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", line)
+                if match and name:
+                    sizes[name] = (round(float(match.group(1)) * 1000), round(float(match.group(2)) * 1000))
+
+    section = None
+    with open(def_path) as text:
+        for line in text:
+            if line.startswith("DIEAREA"):
+                numbers = [int(v) for v in re.findall(r"-?\d+", line)]
+                top.shapes(layers["die"]).insert(db.Box(numbers[0], numbers[1], numbers[2], numbers[3]))
+            elif line.startswith("COMPONENTS"):
+                section = "components"
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif section == "components":
+                match = re.match(r"\s*- (\S+) (\S+) .*\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", line)
+                if not match:
+                    continue
+                name, master, x, y, orient = match.groups()
+                if SKIP_PATTERN.match(master) or master not in sizes:
+                    continue
+                width, height = sizes[master]
+                if orient in ("E", "W", "FE", "FW"):
+                    width, height = height, width
+                x, y = int(x), int(y)
+                if MACRO_PATTERN.match(master):
+                    kind = "macro"
+                elif name.startswith("spare_"):
+                    kind = "spare"
+                    # Grown so that a cluster shows at page scale.
+                    x, y, width, height = x - 4000, y - 4000, width + 8000, height + 8000
+                else:
+                    kind = "cell"
+                top.shapes(layers[kind]).insert(db.Box(x, y, x + width, y + height))
+
+    view = lay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    index = view.show_layout(layout, False)
+    view.clear_layers()
+    for kind, color, pattern in (("die", 0x000000, 1), ("macro", 0x9090a0, 0), ("cell", 0xb8d8b8, 0), ("spare", 0xd01010, 0)):
+        node = lay.LayerPropertiesNode()
+        node.source = f"{layout.get_info(layers[kind]).layer}/0@{index + 1}"
+        node.fill_color = color
+        node.frame_color = color
+        node.dither_pattern = pattern
+        node.width = 1
+        view.insert_layer(view.end_layers(), node)
+    view.max_hier()
+    view.zoom_fit()
+    view.save_image(png_path, 1400, 740)
+
+
+if __name__ == "__main__":
+    main()
