@@ -36,6 +36,11 @@ equiv_command = SYNTH=$(SYNTH) PNR=$(PNR) SYNTH_DIR=$(BUILD)/synth PLACED_DB=$(2
 # synthesized netlists equal.
 netlist_equiv_command = tools/eqcheck_netlists.sh $(1) $(2) $(3)
 
+# $(call unit_equiv_command,FOLDER,MODULES) proves each module's working copy
+# equal to its release copy from reset on, both written by
+# formal/release_units.sh. FOLDER/MODULE/result gets the outcome.
+unit_equiv_command = tools/eqcheck_units.sh $(1) $(2)
+
 # SIMULATION
 # $(call sim_command,TOP,FILES AND PLUSARGS,LOG) runs in four states from X
 # and exits non-zero on $error, $fatal or a failed assertion. The kit's cell
