@@ -375,8 +375,8 @@ check-spares-bad: $(BUILD)/final/$(DESIGN).odb
 	rm -f $(SPARES_BAD)/*.def
 	@echo "the spare check refused a moved, a connected and a missing spare, as it must"
 
-CHECKS.base  := equivalence-signed-off equivalence-signed-off-bad
-CHECKS.final :=
+CHECKS.base  := equivalence-signed-off equivalence-signed-off-bad equivalence-release equivalence-release-bad
+CHECKS.final := equivalence-release equivalence-release-bad
 
 checks: scan-shift scan-shift-bad xcheck xcheck-bad check-targets check-frozen check-frozen-bad check-spares check-spares-bad $(CHECKS.$(REVISION))
 
@@ -411,6 +411,49 @@ equivalence-signed-off-bad: $(BUILD)/synth/$(DESIGN).v $(SIGNED_OFF)/build/synth
 	    > $(SIGNED_OFF)/bad.txt 2>&1; then echo "the netlist check passed a changed gate"; exit 1; fi
 	@grep -qE "Verdict: (NOT EQUIVALENT|INCONCLUSIVE .*differs)" $(SIGNED_OFF)/bad_equivalence/run.log
 	@echo "the netlist check refused a netlist with one gate changed, as it must"
+
+# RELEASE 1.1 EQUIVALENCE
+# Release 1.2 changes two modules of release 1.1: the epoch queue lost its
+# eight unused slots, and the ID word took its new layout. Every other RTL file
+# must be the same text, and each changed module is proved equal at its ports
+# to its release 1.1 text, from reset on, in the revision's parameters. The
+# release copy of the ID register reads the new ID word, so the ID word is the
+# only difference that the proof allows.
+RELEASE_11        := c14d639
+RELEASE_PROOF     := $(BUILD)/equivalence_release
+RELEASE_UNITS     := engine_epoch_queue apb_registers
+QUEUE_GUARD.base  := 0
+QUEUE_GUARD.final := 1
+ID_REVISION.base  := 1
+ID_REVISION.final := 2
+ID_WORD.base      := 41421120
+ID_WORD.final     := 41422120
+ID_WORD_11.base   := 41420001
+ID_WORD_11.final  := 41420002
+
+.PHONY: equivalence-release equivalence-release-bad
+
+equivalence-release:
+	formal/release_units.sh $(RELEASE_PROOF) $(RELEASE_11) rtl/engine_epoch_queue.v \
+	    $(QUEUE_GUARD.$(REVISION)) $(ID_REVISION.$(REVISION)) $(ID_WORD.$(REVISION))
+	$(call unit_equiv_command,$(RELEASE_PROOF),$(RELEASE_UNITS))
+
+# The proof must refuse a queue that never sets the overrun flag of channel 5,
+# and an ID register that still reads the release 1.1 word.
+RELEASE_BAD := $(BUILD)/equivalence_release_bad
+
+equivalence-release-bad:
+	@mkdir -p $(RELEASE_BAD)
+	sed "s/overrun_flags\[channel\] <= 1'b1;/overrun_flags[channel] <= (channel != 5);/" \
+	    rtl/engine_epoch_queue.v > $(RELEASE_BAD)/engine_epoch_queue.v
+	@! cmp -s rtl/engine_epoch_queue.v $(RELEASE_BAD)/engine_epoch_queue.v || { echo "no overrun flag to drop"; exit 1; }
+	formal/release_units.sh $(RELEASE_BAD)/units $(RELEASE_11) $(RELEASE_BAD)/engine_epoch_queue.v \
+	    $(QUEUE_GUARD.$(REVISION)) $(ID_REVISION.$(REVISION)) $(ID_WORD_11.$(REVISION))
+	@if $(call unit_equiv_command,$(RELEASE_BAD)/units,$(RELEASE_UNITS)); then \
+	    echo "the release proof passed both broken copies"; exit 1; fi
+	@grep -qx "release different overrun_flag" $(RELEASE_BAD)/units/engine_epoch_queue/result
+	@grep -qx "release different response_data\[[0-9]*\]" $(RELEASE_BAD)/units/apb_registers/result
+	@echo "the release proof refused a dropped overrun flag and the release 1.1 ID word, as it must"
 
 early: $(BUILD)/place/$(DESIGN).odb $(SIGNOFF_INPUTS.$(REVISION))
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def
