@@ -240,12 +240,20 @@ if {$mux ne "NULL"} {
 }
 verdict [expr {[llength $apb_registers] > 0}] "[llength $apb_registers] registers on the APB clock"
 
+# The spare flip-flops of the fabric are scan cells with every pin tied and
+# belong to no chain.
 set scan_registers 0
+set spare_registers 0
 foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] ne "NULL" && [$inst findITerm CLK] ne "NULL"} {
-        incr scan_registers
+        if {[string match spare_* [$inst getName]]} {
+            incr spare_registers
+        } else {
+            incr scan_registers
+        }
     }
 }
+puts "info  $spare_registers spare flip-flops outside the chains"
 
 set lengths {}
 set chained 0

@@ -46,7 +46,10 @@ def trace(instances):
         for pin, net in pins.items():
             if pin not in OUTPUT_PINS:
                 loads.setdefault(net, []).append((name, pin))
-    registers = {name for name, (cell, pins) in instances.items() if "SCD" in pins and "CLK" in pins}
+    # The spare flip-flops of the fabric are scan cells with every pin tied,
+    # and belong to no chain. A chain that ran through one would end there.
+    registers = {name for name, (cell, pins) in instances.items()
+                 if "SCD" in pins and "CLK" in pins and not name.startswith("spare_")}
 
     def successor(net):
         """The next SCD or scan_out behind net, through link cells, with its inversion."""
@@ -94,10 +97,13 @@ def main():
     parser.add_argument("--offset", default="", help="CHAIN:DELTA added to one expected length")
     arguments = parser.parse_args()
 
-    chains, registers = trace(read_netlist(arguments.netlist))
+    instances = read_netlist(arguments.netlist)
+    chains, registers = trace(instances)
 
     # REPORT
     chained = [name for members, _ in chains for name in members]
+    spares = [name for name, (cell, pins) in instances.items() if "SCD" in pins and name.startswith("spare_")]
+    print(f"spare flip-flops outside the chains {len(spares)}")
     lengths = [len(members) for members, _ in chains]
     print(f"scan registers {len(registers)}, in chains {len(chained)}, distinct {len(set(chained))}")
     for chain, (members, inverted) in enumerate(chains):
