@@ -30,9 +30,9 @@ Revisions
    * - ``res_ready`` held low
      - at most 60,000 ``clk`` cycles in any 81,840
      - any pattern; lost epochs flagged (bit 54) and counted
-   * - ``ID`` register
-     - 0x41420001
-     - 0x41420002
+   * - ``ID`` register (release 1.2)
+     - 0x41421120
+     - 0x41422120
    * - Result FIFO
      - 12 beats
      - 16 beats
@@ -56,6 +56,43 @@ revision's layout reads the base revision's frozen floorplan
 (``floorplan/atwater_bf_base.def.gz``). Sign-off holds its ports, pins, pin
 order and outline to that floorplan, and ``make check-frozen`` holds its
 macros and every grid shape to it.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 prepares both revisions for a stepping that changes only the
+metal layers. The function at the ports is unchanged apart from the ``ID``
+value. The outline, ports, pin shapes and order, SRAM placement and power
+grid are those of releases 1.0 and 1.1.
+
+* ``ID`` fields. ``[31:16]`` block (0x4142), ``[15:12]`` revision (1 base, 2
+  final), ``[11:4]`` design release in BCD (0x12), ``[3:0]`` stepping (0).
+  Release 1.2 reads 0x41421120 (base) and 0x41422120 (final). Releases 1.0
+  and 1.1 read 0x41420001 and 0x41420002, and software tells those apart by
+  ``[15:12]`` = 0. Each stepping bit comes from its own tie cell
+  (``u_apb_config.u_apb_registers.u_stepping_0`` to ``_3``), so a metal-only
+  stepping moves a bit from the tie's low output to its high one and reads,
+  for example, 0x41421121.
+* Spare fabric. 169 clusters of 12 spare cells (2,028 cells, about 4% of the
+  placed cells) stand in both revisions at the same places: dense (100 um
+  pitch) over the correlator and the engine in the middle band, sparse
+  (240 um) in the pin band and the gaps of the macro rows, and one cluster in
+  each channel between SRAMs (``doc/atwater_bf_spares.png``). A cluster holds
+  a tie cell, an inverter, NAND2, NOR2, AOI21, OAI21, a 2:1 multiplexer, an
+  XOR2, two scan flip-flops (with and without reset), a buffer and a delay
+  buffer, with every input on the tie's low output and every output open.
+  The spare flip-flops are off the clock tree and outside the scan chains.
+  A metal-only fix cuts the inputs it uses from the tie net and routes in
+  met1 to met4, and leaves the base layers (up to li1) untouched. The
+  specification's Late changes section gives the layers, cells, grid and
+  distance bounds.
+* Epoch queue. The 96 unused flip-flops of the epoch queue are removed. The
+  base revision's function is shown unchanged at its ports (the
+  verification plan).
+* Views. The abstract's size, pins and supply ports are the same as release
+  1.1's; only the pins' antenna figures changed. The timing views, netlist,
+  SPEF and GDS are new. The GDS is now reproducible: two builds of one
+  commit give the same bytes, since the merge writes no date stamps.
 
 Changes in release 1.1
 ----------------------

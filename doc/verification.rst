@@ -625,6 +625,35 @@ reset of ``res_valid`` in a copy of the result output and must fail, which
 the low ``res_ready`` after the release makes certain. It fails as it must in
 both revisions.
 
+Unchanged function of release 1.2
+---------------------------------
+
+Release 1.2 changes two modules: the epoch queue keeps 24 slots, and the ID
+register takes its new fields and the stepping ties. ``make
+equivalence-release`` checks that every other RTL file is release 1.1's
+text (commit ``c14d639``) and that the tie wrapper is read by the ID
+register alone. It then proves each changed module, in the revision's
+parameters, equal at its ports to its release 1.1 text from reset on, for
+every input sequence, with a reset free at any later cycle. The release copy
+of the ID register reads the new ID word in place of the old one, which is
+the only difference allowed. The tie cells count as constants from their
+Liberty function.
+
+No constraint on the unreachable states is assumed. The checker found its
+own relation between the two queues' registers (416 against 320 in the
+base, 417 against 321 in the final), in which the old slots 24 to 31 and
+the pointers above 23 never occur, and its certificate was accepted. Both
+revisions prove equal. ``equivalence-release-bad`` must see the proof refuse
+a queue that never sets channel 5's overrun flag and an ID register that
+still reads the release 1.1 word, and it does.
+
+The whole design is equal to release 1.1 by composition: the rest of the RTL
+is the same text, and each changed module is equal at its ports. A single
+proof of the whole design against release 1.1 was tried and ended without an
+answer (after 1,053 and 1,434 s), so that step rests on the argument, not on
+one run. The sign-off ``rtl`` proof then holds each routed netlist to its
+RTL, 8,626 of 8,626 registers in the base.
+
 Mutation check
 --------------
 

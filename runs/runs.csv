@@ -17,3 +17,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizati
 015-epoch-guard,2026-12-23,c331890,signoff (whole run; final revision with the epoch guard),0.918,0.000,0.090,,0,588965,44.4,15.6
 016-release-1.1,2026-12-23,a1e6f2d,signoff --release (base),0.929,0.000,0.093,,0,540004,43.7,14.4
 016-release-1.1,2026-12-23,a1e6f2d,signoff --release (final),0.918,0.000,0.090,,0,588965,44.4,15.6
+017-spare-fabric,2026-12-24,a3a88b9,signoff --only project function logic layout timing --record (base; fabric 169 clusters),0.876,0.000,0.116,,,560673,44.0,
+017-spare-fabric,2026-12-24,a3a88b9,signoff --only project function logic layout timing --record (final; fabric 169 clusters); drc and lvs apart,0.846,0.000,0.061,,0,607299,44.7,
