@@ -19,3 +19,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizati
 016-release-1.1,2026-12-23,a1e6f2d,signoff --release (final),0.918,0.000,0.090,,0,588965,44.4,15.6
 017-spare-fabric,2026-12-24,a3a88b9,signoff --only project function logic layout timing --record (base; fabric 169 clusters),0.876,0.000,0.116,,,560673,44.0,
 017-spare-fabric,2026-12-24,a3a88b9,signoff --only project function logic layout timing --record (final; fabric 169 clusters); drc and lvs apart,0.846,0.000,0.061,,0,607299,44.7,
+018-release-1.2,2026-12-24,f530eaf,signoff --release (base),0.876,0.000,0.116,,0,560673,44.0,14.9
+018-release-1.2,2026-12-24,f530eaf,signoff --release (final),0.846,0.000,0.061,,0,607299,44.7,16.0
