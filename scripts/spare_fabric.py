@@ -59,22 +59,29 @@ LINES = (
 SEARCH = 20.0       # um a cluster may slide right to find room
 
 
+def read_sizes(lef_paths):
+    """Width and height in dbu of every MACRO with a SIZE in the LEF files."""
+    sizes = {}
+    for lef_path in lef_paths:
+        current = None
+        with open(lef_path) as lef:
+            for line in lef:
+                match = re.match(r"\s*MACRO\s+(\S+)", line)
+                if match:
+                    current = match.group(1)
+                    continue
+                match = re.match(r"\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", line)
+                if match and current:
+                    sizes[current] = (round(float(match.group(1)) * DBU), round(float(match.group(2)) * DBU))
+    return sizes
+
+
 def read_widths(lef_path, masters):
-    widths = {}
-    current = None
-    with open(lef_path) as lef:
-        for line in lef:
-            match = re.match(r"\s*MACRO\s+(\S+)", line)
-            if match:
-                current = match.group(1)
-                continue
-            match = re.match(r"\s*SIZE\s+([\d.]+)\s+BY", line)
-            if match and current in masters:
-                widths[current] = round(float(match.group(1)) * DBU)
-    missing = set(masters) - set(widths)
+    sizes = read_sizes([lef_path])
+    missing = set(masters) - set(sizes)
     if missing:
         sys.exit(f"no SIZE for {sorted(missing)} in {lef_path}")
-    return widths
+    return {master: sizes[master][0] for master in masters}
 
 
 def read_floorplan(def_path, macro_sizes):

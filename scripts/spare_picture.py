@@ -10,6 +10,8 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
+from spare_fabric import read_sizes
+
 MACRO_PATTERN = re.compile(r"sky130_sram_")
 SKIP_PATTERN = re.compile(r"sky130_fd_sc_hd__(tapvpwrvgnd|fill|decap)")
 
@@ -26,17 +28,7 @@ def main():
         "spare": layout.layer(4, 0),
     }
 
-    sizes = {}
-    for lef in sys.argv[3:]:
-        name = None
-        with open(lef) as text:
-            for line in text:
-                match = re.match(r"\s*MACRO\s+(\S+)", line)
-                if match:
-                    name = match.group(1)
-                match = re.match(r"\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", line)
-                if match and name:
-                    sizes[name] = (round(float(match.group(1)) * 1000), round(float(match.group(2)) * 1000))
+    sizes = read_sizes(sys.argv[3:])
 
     section = None
     with open(def_path) as text:
