@@ -27,9 +27,9 @@ module apb_registers #(
 );
 
     // ID: block code, revision, design release and stepping. The design
-    // release counts full mask sets (0x12 for release 1.2). The stepping comes
-    // from four tie cells, 0 as laid out in release 1.2, and only a change in
-    // the metal layers moves it.
+    // release of the full mask set is in BCD (0x12 for release 1.2). The
+    // stepping comes from four tie cells, 0 as laid out in release 1.2, and
+    // only a change in the metal layers moves it.
     localparam [15:0] BLOCK_CODE               = 16'h4142;
     localparam [7:0]  DESIGN_RELEASE           = 8'h12;
     localparam [3:0]  STEPPING                 = 4'h0;

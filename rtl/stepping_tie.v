@@ -1,14 +1,13 @@
-// One bit of the ID register's stepping field: a kit tie cell with a high and
-// a low output, and the bit taken from one of them. A metal-only change moves
-// the connection to the other output, so a later stepping changes its ID in
-// the metal and via layers alone. Synthesis and layout keep the cell and its
-// connection (set_dont_touch), so no constant is folded into the read logic.
+// One bit of the ID register's stepping field, taken from a kit tie cell.
 module stepping_tie #(
     parameter VALUE = 1'b0
 ) (
     output wire value
 );
 
+    // A metal-only change moves the connection to the other output. Synthesis
+    // and layout keep the cell and its nets (set_dont_touch), so no constant
+    // is folded into the read logic.
     wire high;
     wire low;
 
