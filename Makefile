@@ -14,8 +14,12 @@ else ifeq ($(REVISION),final)
 RTL_DEFINES      := FINAL_REVISION
 SIGNOFF_CONFIG   := signoff/$(DESIGN)_final.toml
 FLOORPLAN_SCRIPT := flow/floorplan_frozen.tcl
+else ifeq ($(REVISION),base_s1)
+RTL_DEFINES      := BASE_STEPPING_1
+SIGNOFF_CONFIG   := signoff/$(DESIGN)_base_s1.toml
+FLOORPLAN_SCRIPT := flow/floorplan.tcl
 else
-$(error REVISION is base or final)
+$(error REVISION is base, final or base_s1)
 endif
 BUILD ?= build/$(REVISION)
 

@@ -32,7 +32,12 @@ module apb_registers #(
     // only a change in the metal layers moves it.
     localparam [15:0] BLOCK_CODE               = 16'h4142;
     localparam [7:0]  DESIGN_RELEASE           = 8'h12;
+`ifdef BASE_STEPPING_1
+    // Stepping 1 of the base revision (base_s1), on release 1.2's base layers.
+    localparam [3:0]  STEPPING                 = 4'h1;
+`else
     localparam [3:0]  STEPPING                 = 4'h0;
+`endif
     localparam [15:0] FORGETTING_FACTOR_RESET  = 16'hFD71;       // 0.99
     localparam [31:0] INITIAL_COVARIANCE_RESET = 32'h4780_0000;  // 65536.0
     localparam [31:0] COVARIANCE_LIMIT_RESET   = 32'h3F80_0000;  // 1.0

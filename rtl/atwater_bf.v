@@ -48,6 +48,10 @@ module atwater_bf #(
 `else
     localparam FINAL = 0;
 `endif
+    // BASE_STEPPING_1 builds stepping 1 of the base revision (base_s1): the
+    // base RTL with the stepping's epoch guard, made in the metal layers
+    // alone. Its changes stand between `ifdef BASE_STEPPING_1 lines, so the
+    // base and final revisions read the same text as in release 1.2.
 
     localparam RESULT_DEPTH = FINAL ? 16 : 12;
     localparam [15:0] REVISION = FINAL ? 16'd2 : 16'd1;
@@ -205,6 +209,9 @@ module atwater_bf #(
     wire [47:0] attitude_data;
     wire        attitude_commit;
     wire [15:0] command_error_count;
+`ifdef BASE_STEPPING_1
+    wire        command_marking;
+`endif
 
     command_input #(
         .CHANNELS (CHANNELS)
@@ -227,6 +234,9 @@ module atwater_bf #(
         .covariance_reset_taken   (covariance_reset_taken),
         .covariance_reset_restore (covariance_reset_restore),
         .covariance_reset_channel (covariance_reset_channel),
+`ifdef BASE_STEPPING_1
+        .marking                  (command_marking),
+`endif
         .attitude_write           (attitude_write),
         .attitude_row             (attitude_row),
         .attitude_data            (attitude_data),
@@ -429,6 +439,9 @@ module atwater_bf #(
         .epoch_channel            (epoch_channel),
         .closing_valid            (close_valid),
         .closing_channel          (close_channel),
+`ifdef BASE_STEPPING_1
+        .command_marking          (command_marking),
+`endif
         .tap_read                 (engine_tap_read),
         .tap_address              (engine_tap_address),
         .tap_grant                (engine_tap_grant),

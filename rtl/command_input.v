@@ -26,6 +26,9 @@ module command_input #(
     input  wire        covariance_reset_taken,
     input  wire        covariance_reset_restore,   // a dropped run gives its reset back
     input  wire [4:0]  covariance_reset_channel,
+`ifdef BASE_STEPPING_1
+    output wire        marking,                    // a mark is set in this cycle, or a start word is written
+`endif
 
     // ATTITUDE
     output reg         attitude_write,
@@ -282,10 +285,25 @@ module command_input #(
         end
     end
 
+`ifdef BASE_STEPPING_1
+    // Base stepping 1: a dropped run gives its covariance reset back through
+    // the strobe register's outputs, in a cycle in which no strobe is set and
+    // no start word is written. The engine waits for such a cycle (marking).
+    wire       covariance_mark_strobe = covariance_strobe || covariance_reset_restore;
+    wire [4:0] mark_strobe_channel    = covariance_reset_restore ? covariance_reset_channel : strobe_channel;
+
+    assign marking = state_request || stop_strobe || covariance_strobe;
+
+    wire       mark_start      = start_done;
+    wire       mark_stop       = stop_strobe;
+    wire       mark_covariance = covariance_mark_strobe || start_done;
+    wire [4:0] mark_channel    = start_done ? request_channel : mark_strobe_channel;
+`else
     wire       mark_start      = start_done;
     wire       mark_stop       = stop_strobe;
     wire       mark_covariance = covariance_strobe || start_done;
     wire [4:0] mark_channel    = start_done ? request_channel : strobe_channel;
+`endif
 
     reg [CHANNELS-1:0] start_mark;
     reg [CHANNELS-1:0] stop_mark;
@@ -301,9 +319,14 @@ module command_input #(
                                        !(start_taken && taken_channel == channel[4:0]);
             stop_next[channel]       = stop_mark[channel] &&
                                        !(stop_taken && taken_channel == channel[4:0]);
+`ifdef BASE_STEPPING_1
+            covariance_next[channel] = covariance_mark[channel] &&
+                                       !(covariance_reset_taken && covariance_reset_channel == channel[4:0]);
+`else
             covariance_next[channel] = (covariance_mark[channel] &&
                                         !(covariance_reset_taken && covariance_reset_channel == channel[4:0])) ||
                                        (covariance_reset_restore && covariance_reset_channel == channel[4:0]);
+`endif
 
             if (mark_channel == channel[4:0]) begin
                 if (mark_start) begin

@@ -12,6 +12,9 @@ module engine_epoch_queue #(
 
     // ENGINE
     output wire        available,
+`ifdef BASE_STEPPING_1
+    output wire        occupied,        // a channel waits in the queue
+`endif
     output wire [4:0]  head_channel,
     input  wire        take,
     output wire        take_collision,  // the taken channel's next epoch_valid comes in the same cycle
@@ -52,6 +55,9 @@ module engine_epoch_queue #(
     wire pop    = take & ~empty;
 
     assign available    = ~empty | epoch_valid;
+`ifdef BASE_STEPPING_1
+    assign occupied     = ~empty;
+`endif
     assign head_channel = empty ? epoch_channel : entry[read_pointer];
 
     // A channel that leaves the queue in this cycle may enter it again.

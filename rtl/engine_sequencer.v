@@ -19,6 +19,10 @@ module engine_sequencer #(
 
     // EPOCH GUARD, FINAL REVISION
     input  wire         queue_collision,
+`ifdef BASE_STEPPING_1
+    input  wire         queue_occupied,    // a channel waits in the queue
+    input  wire         command_marking,   // the command input sets a mark in this cycle
+`endif
     input  wire         closing_valid,
     input  wire [4:0]   closing_channel,
     input  wire         epoch_valid,
@@ -335,6 +339,9 @@ module engine_sequencer #(
     // accepts no new request while it holds one.
     wire guard_drop;
     wire discard_end;
+`ifdef BASE_STEPPING_1
+    wire stepping_lost;
+`endif
 
     generate
         if (FINAL) begin : g_guard
@@ -365,16 +372,61 @@ module engine_sequencer #(
             assign guard_drop  = loading & checked & proceed & marked & ~discarding
                                & (tap_captures == 4'd8) & (state_captures == 3'd4);
             assign discard_end = discarding & steer_valid & loads_done;
+`ifdef BASE_STEPPING_1
+        end else begin : g_stepping_guard
+            // EPOCH GUARD, BASE STEPPING 1
+            // The final revision's marks, made from registers. A take that
+            // pops the queue while epoch_valid is high is seen in the next
+            // cycle by take_epoch, with the run's channel loaded;
+            // epoch_channel holds until the next closing ends. A marked run
+            // never starts its program. It stays in its load step until its
+            // loads are in and its steering vector has come, in a cycle
+            // without epoch_valid and without a command mark, and ends in
+            // that cycle (stepping_lost): it takes the vector, gives its epoch
+            // to the queue as an epoch of its channel, and gives a covariance
+            // reset that it took back to the command input.
+            reg  marked;
+            reg  take_epoch;
+            wire reads_open    = tap_read | state_reading;
+            wire closing_match = (closing_valid & (closing_channel == channel))
+                               | ((epoch_valid | take_epoch) & (epoch_channel == channel));
+            wire loads_in      = tap_captures[3] & state_captures[2] & covariance_requests[4]
+                               & (covariance_valid_pipe == 3'b000);
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    marked     <= 1'b0;
+                    take_epoch <= 1'b0;
+                end else begin
+                    marked     <= busy & (marked | (reads_open & closing_match));
+                    take_epoch <= ~busy & queue_occupied & epoch_valid;
+                end
+            end
+
+            assign guard_hold    = marked;
+            assign guard_drop    = 1'b0;
+            assign discard_end   = 1'b0;
+            assign stepping_lost = busy & marked & proceed & loads_in & steer_valid
+                                 & ~epoch_valid & ~command_marking;
+        end
+`else
         end else begin : g_no_guard
             assign guard_hold  = 1'b0;
             assign guard_drop  = 1'b0;
             assign discard_end = 1'b0;
         end
+`endif
     endgenerate
 
+`ifdef BASE_STEPPING_1
+    assign epoch_lost               = stepping_lost;
+    assign run_dropped              = 1'b0;
+    assign covariance_reset_restore = stepping_lost & use_reset;
+`else
     assign epoch_lost               = guard_drop;
     assign run_dropped              = FINAL ? drop_done : 1'b0;
     assign covariance_reset_restore = guard_drop & use_reset;
+`endif
     wire executing     = running | start_program;
 
     // Both waits use registered conditions, to keep the compares out of the
@@ -403,8 +455,13 @@ module engine_sequencer #(
     assign snapshot_update = executing & (pc == 8'd0);
     assign renormalize     = running & (pc == PC_RENORMALIZE);
 
+`ifdef BASE_STEPPING_1
+    assign steer_taken = (running & ((pc == PC_STEER_TAKEN) | ((pc == PC_DIRECTION) & steer_valid & ~steer_match)))
+                       | stepping_lost;
+`else
     assign steer_taken = (running & ((pc == PC_STEER_TAKEN) | ((pc == PC_DIRECTION) & steer_valid & ~steer_match)))
                        | discard_end;
+`endif
 
     // RESULT OUTPUT
     wire pushing = running & ~stall & (pc >= PC_PUSH) & (pc < PC_PUSH + BEATS);
@@ -495,6 +552,12 @@ module engine_sequencer #(
                 end
             end
 
+`ifdef BASE_STEPPING_1
+            // A marked run ends here (EPOCH GUARD, BASE STEPPING 1).
+            if (stepping_lost)
+                busy <= 1'b0;
+
+`endif
             if (running && pc == PC_WRITEBACK && !stall)
                 scale_pending <= 1'b1;
             else if (writing_scale && state_grant)

@@ -12,6 +12,9 @@ module rls_engine #(
     input  wire [4:0]   epoch_channel,
     input  wire         closing_valid,     // a closing is writing its epoch
     input  wire [4:0]   closing_channel,
+`ifdef BASE_STEPPING_1
+    input  wire         command_marking,   // the command input sets a mark in this cycle
+`endif
 
     // TAP MEMORIES
     output wire         tap_read,
@@ -92,6 +95,16 @@ module rls_engine #(
     wire       take_collision;
     wire       epoch_lost;
     wire       run_dropped;
+`ifdef BASE_STEPPING_1
+    wire       queue_occupied;
+
+    // Base stepping 1: the lost epoch of a dropped run enters the queue as an
+    // epoch of the run's channel, in a cycle without epoch_valid. It counts
+    // and flags an overrun if the channel is queued, and queues the channel
+    // otherwise (specification, Epoch guard of base stepping 1).
+    wire       queue_epoch_valid   = epoch_valid | epoch_lost;
+    wire [4:0] queue_epoch_channel = epoch_lost ? run_channel : epoch_channel;
+`endif
 
     engine_epoch_queue #(
         .CHANNELS (CHANNELS),
@@ -99,8 +112,14 @@ module rls_engine #(
     ) u_epoch_queue (
         .clk                 (clk),
         .rst_n               (rst_n),
+`ifdef BASE_STEPPING_1
+        .epoch_valid         (queue_epoch_valid),
+        .epoch_channel       (queue_epoch_channel),
+        .occupied            (queue_occupied),
+`else
         .epoch_valid         (epoch_valid),
         .epoch_channel       (epoch_channel),
+`endif
         .available           (queue_available),
         .head_channel        (queue_channel),
         .take                (queue_take),
@@ -166,6 +185,10 @@ module rls_engine #(
         .restart_flag             (restart_flag),
         .last_start_count         (last_start_count),
         .queue_collision          (take_collision),
+`ifdef BASE_STEPPING_1
+        .queue_occupied           (queue_occupied),
+        .command_marking          (command_marking),
+`endif
         .closing_valid            (closing_valid),
         .closing_channel          (closing_channel),
         .epoch_valid              (epoch_valid),
