@@ -788,6 +788,144 @@ latency at most 190 cycles with the engine idle, and at most 4,107 cycles
 from the first to the last epoch of an aligned batch in the final revision,
 against the limits of 220 and 8,184.
 
+Epoch guard of base stepping 1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Stepping 1 of the base revision (``base_s1``, ``ID`` 0x41421121) adds an
+epoch guard to the base revision in the metal layers alone, on release 1.2's
+base layers, from the spare cells of the Late changes section (floorplan
+document). It gives the base revision, in its three-beat format, the
+guarantees of the final revision's guard:
+
+* no result and no covariance update is built from the sums of two epochs;
+* no epoch of a running channel is delivered twice;
+* every lost epoch sets the overrun flag (bit 54) of the channel's next
+  result and counts once in ``RESULT_OVERRUNS``;
+* the restart rule holds: the start-count check comes first, an epoch closed
+  before a ``START`` is dropped for the restart (bit 53, no count), and a
+  covariance reset that a dropped run took is applied by the channel's next
+  run that starts its program.
+
+The guard is built from 2 registers and a few dozen gates, because every new
+cell is a spare. It is leaner than the final revision's where the same
+guarantees hold, and differs from it in the three ways listed below.
+
+Marks. A run is marked for the same closings as in the final revision (Epoch
+guard, final revision), and the marks are made from registers only:
+
+* A take that pops the queue in a cycle with ``epoch_valid`` high sets the
+  register ``take_epoch`` for the next cycle. In that cycle the run's channel
+  is loaded, and ``epoch_channel`` still names the epoch of the take cycle,
+  since it changes only when the next closing ends, at least 10 cycles later.
+  ``take_epoch`` with ``epoch_channel`` equal to the run's channel is the
+  final revision's take mark (``T = V``), seen one cycle later. A take from
+  an empty queue takes the epoch itself and pops nothing, so it never marks.
+* In every cycle in which the run still requests a channel-state or tap read,
+  ``close_valid`` with ``close_channel``, or ``epoch_valid`` with
+  ``epoch_channel``, naming the run's channel marks it, as in the final
+  revision.
+
+The register ``marked`` holds the mark while the engine is busy and clears
+when it is not, so a new run starts unmarked.
+
+Differences from the final revision's guard:
+
+1. No discard state. A marked run never starts its program, so it writes
+   nothing to the covariance memory or the channel state and pushes no
+   result. It stays in its load step until its loads are in (8 tap words, 4
+   channel-state words, 16 covariance requests and an empty read pipe) and its
+   steering vector has come, and it ends in the first such cycle that has no
+   ``epoch_valid`` and no mark of the command input (a channel-state write of
+   a command, a ``STOP`` or a ``COVARIANCE_RESET`` strobe). In that cycle
+   (the loss cycle) it takes the steering vector, as the final revision's
+   discard does, and the engine is free in the next cycle. The final
+   revision drops the run where its program would start and waits for the
+   vector in a discard state; the stepping waits in the load step, which
+   needs no new register.
+2. Flag and count through the queue. In the loss cycle the lost epoch enters
+   the epoch queue as an epoch of the run's channel, in place of the absent
+   ``epoch_valid``. The queue then does what it does for any epoch: if the
+   channel is queued (the newer epoch's ``epoch_valid`` came during the run),
+   it is an overrun, which sets the channel's overrun flag and counts one in
+   ``RESULT_OVERRUNS``; if it is not queued (the newer closing is still
+   writing), the channel is queued. In the second case the newer
+   ``epoch_valid`` later finds the channel queued and counts the overrun,
+   unless the engine takes the channel first. A run that takes it first
+   reads while the newer closing writes, or meets its ``epoch_valid`` during
+   its reads or at its take, so it is marked in turn, and its loss cycle
+   finds the channel queued by that ``epoch_valid`` and counts. Either way
+   the lost epoch counts once, and the newer epoch is delivered once, by a
+   run that takes the channel after the newer ``epoch_valid``. The overrun
+   flag keeps the base revision's rule: the channel's next delivered result
+   carries it, and that delivery clears it. The final revision instead sets
+   the flag and the count in the decision cycle, and moves the flag from the
+   queue to the run at the take.
+3. Reset given back through the command input. A covariance reset that the
+   run took at its start-count check is given back in the loss cycle by the
+   command input's strobe path, as a ``COVARIANCE_RESET`` strobe of the run's
+   channel, which is why the loss cycle waits for a cycle with no command
+   mark. The final revision gives it back by a term of its own in each
+   channel's mark.
+
+The start-count check comes first, as in the base revision: a run whose
+start counts differ is dropped for the restart (bit 53, no count) whether it
+is marked or not, and its steering vector was never requested.
+
+Each order of a closing against a run of its channel, with the same names as
+in the final revision's table (``W`` the newer epoch's wrap, ``V`` its
+``epoch_valid``, ``T`` the run's take, ``G`` its last read grant, ``L`` the
+loss cycle):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Order
+     - Outcome (base stepping 1)
+   * - ``G <= W``
+     - The run delivers the older epoch, and the next run the newer one. No
+       overrun.
+   * - ``G >= W + 1``, ``T <= V - 1`` and ``V < L``
+     - Marked. In the loss cycle the channel is queued (by ``V``), so the
+       lost epoch counts one overrun and sets the flag. The newer epoch is
+       delivered once, with the flag.
+   * - ``G >= W + 1``, ``T <= V - 1`` and ``V > L``
+     - Marked. The loss cycle queues the channel. ``V`` finds it queued and
+       counts one overrun, or, if the engine took the channel before ``V``,
+       that run is marked and its loss cycle counts. The newer epoch is
+       delivered once, with the flag.
+   * - ``T = V``
+     - Marked one cycle after the take (``take_epoch``). The queue took the
+       channel back in at ``V``, so the loss cycle counts one overrun. The
+       newer epoch is delivered once, with the flag.
+   * - ``T >= V + 1``
+     - As in the base revision: the queue counts and flags the overrun at
+       ``V``, and the run delivers the newer epoch with the flag.
+   * - An older epoch from before a ``START``, the restart closing during the
+       run's reads
+     - If the run read word 10 before the restart closing wrote it, it is
+       dropped for the restart (bit 53, no count). Otherwise it is marked
+       and counted as an overrun. The first result of the start is
+       delivered once either way.
+   * - ``COVARIANCE_RESET`` or ``START`` during the stall
+     - The reset stays pending until an unmarked run of the channel starts
+       its program. A marked run that took the reset gives it back in its
+       loss cycle.
+   * - ``rst_n`` during the stall or during a marked run
+     - The queue, the flags, ``RESULT_OVERRUNS``, the guard's registers and
+       the run are cleared as after any core reset.
+
+``L`` is never ``V``, since the loss cycle has no ``epoch_valid``. An unmarked
+run takes exactly the cycles of the base revision, so engine latency (at most
+176 cycles with the engine idle) and the aligned batch are unchanged.
+A marked run holds the engine until its steering vector comes, about 70
+cycles after its take, as in the final revision, and longer only while the
+command input sets marks in every cycle.
+
+The guard's gates and connections are listed, spare by spare, in the stepping's
+assignment table (``eco/base_s1_assignment.csv``), with its size and the
+cluster of each cell in the stepping's run record.
+
 Accuracy
 ~~~~~~~~
 
