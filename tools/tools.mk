@@ -52,3 +52,9 @@ KIT_VERILOG := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 SIM_CELL_MODELS := -DFUNCTIONAL -DUNIT_DELAY= -nospecify -v $(KIT_VERILOG)/primitives.v -v $(KIT_VERILOG)/sky130_fd_sc_hd.v
 
 sim_command = $(SIM) sim --threads $(SIM_THREADS) --top $(1) +incdir+rtl $(RTL_DEFINES:%=+define+%) $(SIM_CELL_MODELS) $(2) > $(3) 2>&1
+
+# ECO PATCH
+# $(call patch_synth_command,RTL,NETLIST) builds a patch from the spare
+# fabric's logic kinds alone, timed by the SDC beside the RTL.
+patch_synth_command = PATCH_TOP=$(basename $(notdir $(1))) PATCH_RTL=$(1) PATCH_SDC=$(basename $(1)).sdc PATCH_NETLIST=$(2) \
+	LIB_SLOW=$(LIB_SLOW) TECH_LEF=$(TECH_LEF) $(SYNTH) tools/synth_patch.tcl
