@@ -71,7 +71,7 @@ export DONT_USE_CELLS SDC_FUNC SDC_SHIFT RC_RULES_DIR RTL_FILES RTL_DEFINES SPAR
 
 include tools/tools.mk
 
-.PHONY: spare-table equivalence-signed-off equivalence-signed-off-bad pin-table sizing ci-revision check-frozen-placed views frozen-floorplan check-frozen check-frozen-bad all synth floorplan place cts route eco final gds signoff ci ci-bench ci-flow check-floorplan check-floorplan-bad equivalence early picture handoff checks scan-shift scan-shift-bad xcheck xcheck-bad check-targets clean FORCE
+.PHONY: eco-table spare-table equivalence-signed-off equivalence-signed-off-bad pin-table sizing ci-revision check-frozen-placed views frozen-floorplan check-frozen check-frozen-bad all synth floorplan place cts route eco final gds signoff ci ci-bench ci-flow check-floorplan check-floorplan-bad equivalence early picture handoff checks scan-shift scan-shift-bad xcheck xcheck-bad check-targets clean FORCE
 FORCE:
 
 all: place
@@ -183,12 +183,47 @@ $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/stamps/eco
 
 eco: $(BUILD)/eco/$(DESIGN).odb
 
+ifneq ($(REVISION),base_s1)
 # FILL, EXTRACTION AND FINAL VIEWS
 $(eval $(call stamp,final,$(BUILD)/eco/$(DESIGN).odb flow/setup.tcl flow/final.tcl $(SDC_FUNC) $(SDC_SHIFT)))
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/stamps/final
 	$(call pnr_command,flow/final.tcl,$(BUILD)/logs/final.log)
 	@tools/summary.sh layout $(BUILD)/logs/final.log
+else
+# BASE STEPPING 1
+# A metal-only ECO on the base revision's routed layout, which the base flow
+# rebuilds from the same sources as release 1.2. The patch's spares and moved
+# pins come from the committed tables in eco/ (make eco-table).
+STEPPING_BASE       := build/base
+STEPPING_START      := $(STEPPING_BASE)/final/$(DESIGN).odb
+STEPPING_PATCH      := eco/base_s1_patch.v
+STEPPING_PORTS      := eco/base_s1_ports.csv
+STEPPING_ASSIGNMENT := eco/base_s1_assignment.csv
+STEPPING_REWIRES    := eco/base_s1_rewires.csv
+export STEPPING_START STEPPING_ASSIGNMENT STEPPING_REWIRES
+
+$(STEPPING_START): FORCE
+	$(MAKE) REVISION=base final
+
+$(eval $(call stamp,stepping,$(STEPPING_START) flow/setup.tcl flow/stepping.tcl $(STEPPING_ASSIGNMENT) $(STEPPING_REWIRES) $(SDC_FUNC) $(SDC_SHIFT)))
+
+$(BUILD)/final/$(DESIGN).odb: $(BUILD)/stamps/stepping
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(call pnr_command,flow/stepping.tcl,$(BUILD)/logs/stepping.log)
+	@tools/summary.sh layout $(BUILD)/logs/stepping.log
+
+# The patch is synthesized from the spare kinds, its ports found in the base
+# netlist, and each cell given the nearest free spare of its kind.
+eco-table: $(STEPPING_START)
+	@mkdir -p $(BUILD)/eco
+	$(call patch_synth_command,$(STEPPING_PATCH),$(BUILD)/eco/base_s1_patch.v) > $(BUILD)/eco/patch.log 2>&1 \
+	    || { tail $(BUILD)/eco/patch.log; exit 1; }
+	python3 scripts/eco_ports.py $(STEPPING_BASE)/final/$(DESIGN).v > $(STEPPING_PORTS)
+	python3 scripts/eco_assign.py $(BUILD)/eco/base_s1_patch.v $(STEPPING_PORTS) $(STEPPING_BASE)/final/$(DESIGN).v \
+	    $(STEPPING_BASE)/final/$(DESIGN).def $(SPARE_TABLE) $(STEPPING_ASSIGNMENT) $(STEPPING_REWIRES)
+	@grep -c "^spare_" $(STEPPING_ASSIGNMENT)
+endif
 
 final: $(BUILD)/final/$(DESIGN).odb
 

@@ -806,7 +806,7 @@ guarantees of the final revision's guard:
   covariance reset that a dropped run took is applied by the channel's next
   run that starts its program.
 
-The guard is built from 2 registers and a few dozen gates, because every new
+The guard is built from 3 registers and a few dozen gates, because every new
 cell is a spare. It is leaner than the final revision's where the same
 guarantees hold, and differs from it in the three ways listed below.
 
@@ -834,14 +834,18 @@ Differences from the final revision's guard:
    nothing to the covariance memory or the channel state and pushes no
    result. It stays in its load step until its loads are in (8 tap words, 4
    channel-state words, 16 covariance requests and an empty read pipe) and its
-   steering vector has come, and it ends in the first such cycle that has no
-   ``epoch_valid`` and no mark of the command input (a channel-state write of
-   a command, a ``STOP`` or a ``COVARIANCE_RESET`` strobe). In that cycle
-   (the loss cycle) it takes the steering vector, as the final revision's
-   discard does, and the engine is free in the next cycle. The final
-   revision drops the run where its program would start and waits for the
-   vector in a discard state; the stepping waits in the load step, which
-   needs no new register.
+   steering vector has come. It ends in the next cycle that has no
+   ``epoch_valid`` and follows a cycle in which the command input was not
+   busy (no command in its queue and no channel-state write of a command),
+   since only such a command can set a mark in the next cycle. The register
+   ``lost_ready`` holds that choice, made one cycle ahead from
+   ``epoch_valid``'s next value, so that the loss cycle's signal comes
+   straight from a register: it steers the queue's inputs, whose own logic is
+   long. In the loss cycle the run takes the steering vector, as the final
+   revision's discard does, and the engine is free in the next cycle. The
+   final revision drops the run where its program would start and waits for
+   the vector in a discard state; the stepping waits in the load step, which
+   needs no state of its own beyond ``lost_ready``.
 2. Flag and count through the queue. In the loss cycle the lost epoch enters
    the epoch queue as an epoch of the run's channel, in place of the absent
    ``epoch_valid``. The queue then does what it does for any epoch: if the
@@ -863,8 +867,8 @@ Differences from the final revision's guard:
 3. Reset given back through the command input. A covariance reset that the
    run took at its start-count check is given back in the loss cycle by the
    command input's strobe path, as a ``COVARIANCE_RESET`` strobe of the run's
-   channel, which is why the loss cycle waits for a cycle with no command
-   mark. The final revision gives it back by a term of its own in each
+   channel, which is why the loss cycle waits until the command input is
+   not busy. The final revision gives it back by a term of its own in each
    channel's mark.
 
 The start-count check comes first, as in the base revision: a run whose
@@ -919,8 +923,8 @@ loss cycle):
 run takes exactly the cycles of the base revision, so engine latency (at most
 176 cycles with the engine idle) and the aligned batch are unchanged.
 A marked run holds the engine until its steering vector comes, about 70
-cycles after its take, as in the final revision, and longer only while the
-command input sets marks in every cycle.
+cycles after its take, as in the final revision, and longer only while
+commands keep the command input busy.
 
 The guard's gates and connections are listed, spare by spare, in the stepping's
 assignment table (``eco/base_s1_assignment.csv``), with its size and the

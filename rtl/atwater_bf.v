@@ -210,7 +210,7 @@ module atwater_bf #(
     wire        attitude_commit;
     wire [15:0] command_error_count;
 `ifdef BASE_STEPPING_1
-    wire        command_marking;
+    wire        command_busy;
 `endif
 
     command_input #(
@@ -235,7 +235,7 @@ module atwater_bf #(
         .covariance_reset_restore (covariance_reset_restore),
         .covariance_reset_channel (covariance_reset_channel),
 `ifdef BASE_STEPPING_1
-        .marking                  (command_marking),
+        .busy                     (command_busy),
 `endif
         .attitude_write           (attitude_write),
         .attitude_row             (attitude_row),
@@ -440,7 +440,8 @@ module atwater_bf #(
         .closing_valid            (close_valid),
         .closing_channel          (close_channel),
 `ifdef BASE_STEPPING_1
-        .command_marking          (command_marking),
+        .epoch_valid_next         (close_done),
+        .command_busy             (command_busy),
 `endif
         .tap_read                 (engine_tap_read),
         .tap_address              (engine_tap_address),

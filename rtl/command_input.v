@@ -27,7 +27,7 @@ module command_input #(
     input  wire        covariance_reset_restore,   // a dropped run gives its reset back
     input  wire [4:0]  covariance_reset_channel,
 `ifdef BASE_STEPPING_1
-    output wire        marking,                    // a mark is set in this cycle, or a start word is written
+    output wire        busy,                       // a command waits or writes channel state
 `endif
 
     // ATTITUDE
@@ -132,6 +132,10 @@ module command_input #(
     end
 
     wire        head_valid   = queue_count != 3'd0;
+`ifdef BASE_STEPPING_1
+
+    assign busy = head_valid || state_request;
+`endif
     wire [3:0]  head_opcode  = head[56:53];
     wire [4:0]  head_channel = head[52:48];
     wire [47:0] head_payload = head[47:0];
@@ -288,11 +292,12 @@ module command_input #(
 `ifdef BASE_STEPPING_1
     // Base stepping 1: a dropped run gives its covariance reset back through
     // the strobe register's outputs, in a cycle in which no strobe is set and
-    // no start word is written. The engine waits for such a cycle (marking).
+    // no start word is written. The engine waits for a cycle after one in
+    // which the command input is not busy, since only a waiting command or a
+    // channel-state write can set a mark in the next cycle.
     wire       covariance_mark_strobe = covariance_strobe || covariance_reset_restore;
     wire [4:0] mark_strobe_channel    = covariance_reset_restore ? covariance_reset_channel : strobe_channel;
 
-    assign marking = state_request || stop_strobe || covariance_strobe;
 
     wire       mark_start      = start_done;
     wire       mark_stop       = stop_strobe;

@@ -20,8 +20,9 @@ module engine_sequencer #(
     // EPOCH GUARD, FINAL REVISION
     input  wire         queue_collision,
 `ifdef BASE_STEPPING_1
-    input  wire         queue_occupied,    // a channel waits in the queue
-    input  wire         command_marking,   // the command input sets a mark in this cycle
+    input  wire         queue_occupied,        // a channel waits in the queue
+    input  wire         epoch_valid_next,      // epoch_valid of the next cycle
+    input  wire         command_busy,          // a command waits or writes channel state
 `endif
     input  wire         closing_valid,
     input  wire [4:0]   closing_channel,
@@ -379,14 +380,18 @@ module engine_sequencer #(
             // pops the queue while epoch_valid is high is seen in the next
             // cycle by take_epoch, with the run's channel loaded;
             // epoch_channel holds until the next closing ends. A marked run
-            // never starts its program. It stays in its load step until its
-            // loads are in and its steering vector has come, in a cycle
-            // without epoch_valid and without a command mark, and ends in
-            // that cycle (stepping_lost): it takes the vector, gives its epoch
-            // to the queue as an epoch of its channel, and gives a covariance
-            // reset that it took back to the command input.
+            // never starts its program. Once its loads are in and its
+            // steering vector has come, it ends in the first later cycle
+            // without epoch_valid that follows a cycle in which the command
+            // input is not busy: it takes the vector, gives its epoch to the
+            // queue as an epoch of its channel, and gives a covariance reset
+            // that it took back to the command input. That loss cycle is
+            // chosen one cycle ahead and held in lost_ready, whose output
+            // steers the queue's inputs directly, because the queue's own
+            // logic behind them is long.
             reg  marked;
             reg  take_epoch;
+            reg  lost_ready;
             wire reads_open    = tap_read | state_reading;
             wire closing_match = (closing_valid & (closing_channel == channel))
                                | ((epoch_valid | take_epoch) & (epoch_channel == channel));
@@ -397,17 +402,19 @@ module engine_sequencer #(
                 if (!rst_n) begin
                     marked     <= 1'b0;
                     take_epoch <= 1'b0;
+                    lost_ready <= 1'b0;
                 end else begin
                     marked     <= busy & (marked | (reads_open & closing_match));
                     take_epoch <= ~busy & queue_occupied & epoch_valid;
+                    lost_ready <= busy & marked & proceed & loads_in & steer_valid & ~stepping_lost
+                                & ~epoch_valid_next & ~command_busy;
                 end
             end
 
             assign guard_hold    = marked;
             assign guard_drop    = 1'b0;
             assign discard_end   = 1'b0;
-            assign stepping_lost = busy & marked & proceed & loads_in & steer_valid
-                                 & ~epoch_valid & ~command_marking;
+            assign stepping_lost = lost_ready;
         end
 `else
         end else begin : g_no_guard

@@ -13,7 +13,8 @@ module rls_engine #(
     input  wire         closing_valid,     // a closing is writing its epoch
     input  wire [4:0]   closing_channel,
 `ifdef BASE_STEPPING_1
-    input  wire         command_marking,   // the command input sets a mark in this cycle
+    input  wire         epoch_valid_next,      // epoch_valid of the next cycle
+    input  wire         command_busy,          // a command waits or writes channel state
 `endif
 
     // TAP MEMORIES
@@ -187,7 +188,8 @@ module rls_engine #(
         .queue_collision          (take_collision),
 `ifdef BASE_STEPPING_1
         .queue_occupied           (queue_occupied),
-        .command_marking          (command_marking),
+        .epoch_valid_next         (epoch_valid_next),
+        .command_busy             (command_busy),
 `endif
         .closing_valid            (closing_valid),
         .closing_channel          (closing_channel),
