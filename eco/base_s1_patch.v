@@ -12,7 +12,6 @@ module base_s1_patch (
     input  wire       state_captures_2,
     input  wire       covariance_requests_4,
     input  wire [2:0] covariance_valid_pipe,
-    input  wire       busy_next,            // the base netlist's D of busy
     input  wire       steer_taken_n,        // the base netlist's inverted steer_taken
 
     // QUEUE, CLOSINGS, STEERING, COMMANDS
@@ -38,7 +37,7 @@ module base_s1_patch (
 
     // NEW DRIVERS
     output wire       start_proceed,        // proceed as the program start sees it
-    output wire       busy_next_guarded,
+    output wire       drop_proceed,         // proceed as the run's drop sees it
     output wire       steer_taken_n_guarded,
     output wire       queue_epoch_valid,
     output wire [4:0] queue_epoch_channel,
@@ -58,19 +57,48 @@ module base_s1_patch (
 
     // LOSS CYCLE
     wire loads_in = tap_captures_3 & state_captures_2 & covariance_requests_4 & ~|covariance_valid_pipe;
-    wire lost     = lost_ready;
-    wire restore  = lost & use_reset;
+    // The spare register's output is weak for a dozen loads across the
+    // engine, so two spare buffers drive the loss cycle's signal, one to the
+    // queue's side and one to the command input's.
+    wire lost;
+    wire lost_command;
+
+    sky130_fd_sc_hd__buf_4 lost_buffer (
+        .A (lost_ready),
+        .X (lost)
+    );
+
+    sky130_fd_sc_hd__buf_4 lost_command_buffer (
+        .A (lost_ready),
+        .X (lost_command)
+    );
+
+    wire restore  = lost_command & use_reset;
     wire command_busy = command_state_request | (command_count != 3'd0);
 
     assign lost_ready_next = busy & marked & proceed & loads_in & steer_valid & ~lost
                            & ~epoch_valid_next & ~command_busy;
 
     assign start_proceed          = proceed & ~marked;
-    assign busy_next_guarded      = busy_next & ~lost;
+    assign drop_proceed           = proceed & ~lost;
     assign steer_taken_n_guarded  = steer_taken_n & ~lost;
     assign queue_epoch_valid      = epoch_valid | lost;
-    assign queue_epoch_channel    = lost ? channel : epoch_channel;
     assign queue_epoch_channel_3_n = ~queue_epoch_channel[3];
+
+    // The queue's channel bits reach up to 26 gates across the queue, which
+    // registers of drive 2 and 4 served before, so a spare buffer follows
+    // each multiplexer.
+    wire [4:0] queue_epoch_channel_selected = lost ? channel : epoch_channel;
+
+    genvar bit_index;
+    generate
+        for (bit_index = 0; bit_index < 5; bit_index = bit_index + 1) begin : g_channel_buffer
+            sky130_fd_sc_hd__buf_4 channel_buffer (
+                .A (queue_epoch_channel_selected[bit_index]),
+                .X (queue_epoch_channel[bit_index])
+            );
+        end
+    endgenerate
     assign mark_covariance_strobe = covariance_strobe | restore;
     assign mark_strobe_channel    = restore ? channel : strobe_channel;
 

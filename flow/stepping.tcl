@@ -151,3 +151,4 @@ puts $summary "hold_wns_ns [format %.3f [sta::worst_slack -min -corner fast]]"
 puts $summary "shift_setup_wns_ns [format %.3f [sta::worst_slack -max -corner shift_slow]]"
 puts $summary "shift_hold_wns_ns [format %.3f [sta::worst_slack -min -corner shift_fast]]"
 close $summary
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/route_electrical.rpt

@@ -330,7 +330,13 @@ module engine_sequencer #(
                     & (covariance_requests == 5'd16) & (covariance_valid_pipe == 3'b000);
     wire guard_hold;
     wire start_program = loading & checked & proceed & ~guard_hold & (tap_captures == 4'd8) & (state_captures == 3'd4);
+`ifdef BASE_STEPPING_1
+    // A marked run ends as a dropped one, in its loss cycle.
+    wire stepping_lost;
+    wire drop_done     = loading & checked & (~proceed | stepping_lost) & loads_done;
+`else
     wire drop_done     = loading & checked & ~proceed & loads_done;
+`endif
 
     // EPOCH GUARD
     // A closing of the run's channel while the run still reads could leave
@@ -340,9 +346,6 @@ module engine_sequencer #(
     // accepts no new request while it holds one.
     wire guard_drop;
     wire discard_end;
-`ifdef BASE_STEPPING_1
-    wire stepping_lost;
-`endif
 
     generate
         if (FINAL) begin : g_guard
@@ -559,12 +562,6 @@ module engine_sequencer #(
                 end
             end
 
-`ifdef BASE_STEPPING_1
-            // A marked run ends here (EPOCH GUARD, BASE STEPPING 1).
-            if (stepping_lost)
-                busy <= 1'b0;
-
-`endif
             if (running && pc == PC_WRITEBACK && !stall)
                 scale_pending <= 1'b1;
             else if (writing_scale && state_grant)

@@ -28,6 +28,7 @@ REGISTERS = [
     ("lost_ready", "lost_ready_next", "lost_ready"),
 ]
 BRANCH = "\\u_rls_engine.u_sequencer.busy"
+LONG_NET = 250.0
 STEPPING_BIT = "u_apb_config.u_apb_registers.u_stepping_0.u_cell"
 
 
@@ -63,6 +64,55 @@ def read_places(path):
     for match in re.finditer(r"^\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", section, re.M):
         places[match.group(1)] = (int(match.group(3)) / units, int(match.group(4)) / units)
     return places
+
+
+def least_cost_match(costs):
+    """Column of each row for the least total cost (rows no more than columns), by the Hungarian method."""
+    rows, columns = len(costs), len(costs[0])
+    infinity = float("inf")
+    u = [0.0] * (rows + 1)
+    v = [0.0] * (columns + 1)
+    owner = [0] * (columns + 1)
+    way = [0] * (columns + 1)
+    for row in range(1, rows + 1):
+        owner[0] = row
+        column0 = 0
+        least = [infinity] * (columns + 1)
+        used = [False] * (columns + 1)
+        while True:
+            used[column0] = True
+            row0 = owner[column0]
+            delta = infinity
+            column1 = 0
+            for column in range(1, columns + 1):
+                if not used[column]:
+                    current = costs[row0 - 1][column - 1] - u[row0] - v[column]
+                    if current < least[column]:
+                        least[column] = current
+                        way[column] = column0
+                    if least[column] < delta:
+                        delta = least[column]
+                        column1 = column
+            for column in range(columns + 1):
+                if used[column]:
+                    u[owner[column]] += delta
+                    v[column] -= delta
+                else:
+                    least[column] -= delta
+            column0 = column1
+            if owner[column0] == 0:
+                break
+        while True:
+            column1 = way[column0]
+            owner[column0] = owner[column1]
+            column0 = column1
+            if column0 == 0:
+                break
+    match = [0] * rows
+    for column in range(1, columns + 1):
+        if owner[column]:
+            match[owner[column] - 1] = column - 1
+    return match
 
 
 def scan_chains(cells, drivers):
@@ -160,25 +210,28 @@ def main():
             where[index] = centre(points) if points else where[index]
 
     # SPARES
-    # The most connected objects choose first; each takes the free spare of
-    # its kind nearest its place. The places are then taken again from the
-    # spares chosen, and the choice is repeated until it settles.
+    # Each kind's objects are matched to that kind's spares at the least sum
+    # of distances to their places. An object on a net that a gate of the
+    # base netlist drives (a register's next state) counts four times, since
+    # such drivers are weak. The places are then taken again from the spares
+    # chosen, and the match is repeated until it settles.
+    gate_driven = set(row["port"] for row in ports if row["direction"] == "input"
+                      and not re.search(r"__s?df", cells[drivers[row["net"]]][0]))
+    weight = [4.0 if any(value in gate_driven for value in item["pins"].values()) else 1.0 for item in objects]
     pool = {}
     for row in spares:
         pool.setdefault(row["name"].split("_")[-1], []).append(row)
-    order = sorted(range(len(objects)), key=lambda index: -sum(len(members[v]) + len(anchors.get(v, []))
-                                                               for v in objects[index]["pins"].values()))
     chosen = {}
     for _ in range(10):
-        free = dict((kind, list(rows)) for kind, rows in pool.items())
         previous = dict(chosen)
-        for index in order:
-            item = objects[index]
-            x, y = where[index]
-            candidates = free[item["kind"]]
-            best = min(candidates, key=lambda row: math.hypot(float(row["x_um"]) - x, float(row["y_um"]) - y))
-            candidates.remove(best)
-            chosen[index] = best
+        for kind, rows in pool.items():
+            members_of_kind = [index for index, item in enumerate(objects) if item["kind"] == kind]
+            if not members_of_kind:
+                continue
+            costs = [[weight[index] * math.hypot(float(row["x_um"]) - where[index][0], float(row["y_um"]) - where[index][1])
+                      for row in rows] for index in members_of_kind]
+            for index, column in zip(members_of_kind, least_cost_match(costs)):
+                chosen[index] = rows[column]
         if chosen == previous:
             break
         for index, item in enumerate(objects):
@@ -188,6 +241,39 @@ def main():
                 points += [(float(chosen[other]["x_um"]), float(chosen[other]["y_um"]))
                            for other in members[value] if other != index]
             where[index] = centre(points) if points else where[index]
+
+    # LONG NETS
+    # A net between cells of the patch whose farthest pin lies more than
+    # LONG_NET um from its driver gets a spare buffer halfway, nearest that
+    # point, which then drives the far pins.
+    used = set(row["name"] for row in chosen.values())
+    for value in sorted(members):
+        driver = [index for index in members[value]
+                  if any(pin in OUTPUT_PINS and net == value for pin, net in objects[index]["pins"].items())]
+        if len(driver) != 1 or objects[driver[0]]["kind"] == "buf":
+            continue
+        start = (float(chosen[driver[0]]["x_um"]), float(chosen[driver[0]]["y_um"]))
+        ends = [(float(chosen[index]["x_um"]), float(chosen[index]["y_um"])) for index in members[value] if index != driver[0]]
+        far = [end for end in ends if abs(end[0] - start[0]) + abs(end[1] - start[1]) > LONG_NET]
+        if not far:
+            continue
+        middle = ((start[0] + centre(far)[0]) / 2, (start[1] + centre(far)[1]) / 2)
+        spare = min((row for row in pool["buf"] if row["name"] not in used),
+                    key=lambda row: math.hypot(float(row["x_um"]) - middle[0], float(row["y_um"]) - middle[1]))
+        used.add(spare["name"])
+        buffered = value + "_far"
+        net_of[buffered] = net_of[value] + "_far"
+        for index in members[value]:
+            if index == driver[0]:
+                continue
+            place_of = (float(chosen[index]["x_um"]), float(chosen[index]["y_um"]))
+            if abs(place_of[0] - start[0]) + abs(place_of[1] - start[1]) > LONG_NET:
+                objects[index]["pins"] = dict((pin, buffered if net == value else net)
+                                              for pin, net in objects[index]["pins"].items())
+        objects.append({"role": "buffer_" + value.strip("_").replace("[", "_").replace("]", ""), "kind": "buf",
+                        "master": "sky130_fd_sc_hd__buf_4", "pins": {"A": value, "X": buffered}})
+        chosen[len(objects) - 1] = spare
+        where.append(middle)
 
     # REGISTER HOOK-UP
     # A guard register takes the clock leaf of the sequencer's registers whose
