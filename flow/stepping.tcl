@@ -111,6 +111,103 @@ foreach row $rewires {
 }
 puts "stepping: [llength $assignment] spares used, [llength $rewires] pins moved, [dict size $changed] nets changed"
 
+# HELD WIRES
+# The router moves wires of other nets to make way, even when they are
+# dont_touch. The nets that it moved in an earlier trial are listed in the
+# held table, and their wires become special wires here, which it cannot
+# move. Their wires are taken off again before the DEF is written, and
+# scripts/splice_held.py puts the base layout's own wires back.
+proc shapes_of {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return {}
+    }
+    set shapes {}
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            set box [$via getBBox]
+            lappend shapes [list via $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}]]
+        } else {
+            lappend shapes [list rect [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    return $shapes
+}
+
+proc hold_net {net} {
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape [shapes_of $net] {
+        if {[lindex $shape 0] eq "via"} {
+            odb::dbSBox_create $swire [lindex $shape 1] [lindex $shape 2] [lindex $shape 3] NONE
+        } else {
+            odb::dbSBox_create $swire {*}[lrange $shape 1 end] NONE
+        }
+    }
+    odb::dbWire_destroy [$net getWire]
+    $net setSpecial
+}
+
+set held {}
+if {[file exists $::env(STEPPING_HELD)]} {
+    set file [open $::env(STEPPING_HELD) r]
+    foreach line [split [read $file] "\n"] {
+        if {$line eq "" || [string match "#*" $line]} continue
+        set net [$block findNet $line]
+        if {$net eq "NULL" || [dict exists $changed $line]} {
+            error "held net $line is missing or changed"
+        }
+        hold_net $net
+        lappend held $line
+    }
+    close $file
+}
+
+# Wires of the other nets near the change are kept to see what moved.
+proc near_change {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} {
+        return 0
+    }
+    set box [$wire getBBox]
+    foreach area $::change_areas {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set margin [expr {20 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set change_areas {}
+foreach net [dict values $changed] {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+    }
+    if {$xs ne {}} {
+        lappend change_areas [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+                                   [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+    }
+}
+set before [dict create]
+foreach net [$block getNets] {
+    if {![dict exists $changed [$net getName]] && [near_change $net]} {
+        dict set before [$net getName] [shapes_of $net]
+    }
+}
+puts "stepping: [llength $held] nets held, [dict size $before] nets near the change watched"
+
 # ROUTING
 # Only the changed nets lose their wires. Global routing gives them guides
 # around the rest, and the router's own antenna cure changes layers only,
@@ -125,30 +222,33 @@ global_route -end_incremental
 detailed_route -bridge_antennas -output_drc $out/reports/stepping_drc.rpt
 check_antennas
 
+# Every watched net must keep its wires.
+set moved {}
+dict for {name shapes} $before {
+    if {[shapes_of [$block findNet $name]] ne $shapes} {
+        lappend moved $name
+    }
+}
+set file [open $out/reports/stepping_moved.txt w]
+foreach name $moved {
+    puts $file $name
+}
+close $file
+puts "stepping: [llength $moved] unchanged nets moved by the router"
+
 set file [open $out/reports/stepping_nets.txt w]
 foreach name [lsort [dict keys $changed]] {
     puts $file $name
 }
 close $file
-save_stage final
-
-# EXTRACTION
-foreach {corner rules scenes} {slow max {slow shift_slow} fast min {fast shift_fast} typical nom typical} {
-    extract_parasitics -ext_model_file $::env(RC_RULES_DIR)/rules.openrcx.sky130A.$rules.calibre
-    write_spef $out/final/$design.$corner.spef
-    foreach scene $scenes {
-        read_spef -corner $scene $out/final/$design.$corner.spef
+# The held nets leave the DEF without wires, and scripts/splice_held.py
+# gives them their base wires.
+foreach name $held {
+    set net [$block findNet $name]
+    foreach swire [$net getSWires] {
+        odb::dbSWire_destroy $swire
     }
+    $net clearSpecial
 }
-
-# REPORTS
-report_checks -corner slow -path_delay max -group_path_count 10 > $out/reports/route_setup.rpt
-report_checks -corner fast -path_delay min -group_path_count 10 > $out/reports/route_hold.rpt
-set summary [open $out/reports/route_summary.txt w]
-puts $summary "setup_wns_ns [format %.3f [sta::worst_slack -max -corner slow]]"
-puts $summary "setup_tns_ns [format %.3f [sta::total_negative_slack -max -corner slow]]"
-puts $summary "hold_wns_ns [format %.3f [sta::worst_slack -min -corner fast]]"
-puts $summary "shift_setup_wns_ns [format %.3f [sta::worst_slack -max -corner shift_slow]]"
-puts $summary "shift_hold_wns_ns [format %.3f [sta::worst_slack -min -corner shift_fast]]"
-close $summary
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/route_electrical.rpt
+file mkdir $out/stepping
+write_def $out/stepping/$design.held.def

@@ -330,12 +330,12 @@ module engine_sequencer #(
                     & (covariance_requests == 5'd16) & (covariance_valid_pipe == 3'b000);
     wire guard_hold;
     wire start_program = loading & checked & proceed & ~guard_hold & (tap_captures == 4'd8) & (state_captures == 3'd4);
-`ifdef BASE_STEPPING_1
-    // A marked run ends as a dropped one, in its loss cycle.
-    wire stepping_lost;
-    wire drop_done     = loading & checked & (~proceed | stepping_lost) & loads_done;
-`else
     wire drop_done     = loading & checked & ~proceed & loads_done;
+`ifdef BASE_STEPPING_1
+    // A marked run leaves the engine as a dropped one, in its loss cycle.
+    // It never runs, so running needs no clear for it.
+    wire stepping_lost;
+    wire run_drop      = loading & checked & (~proceed | stepping_lost) & loads_done;
 `endif
 
     // EPOCH GUARD
@@ -556,10 +556,17 @@ module engine_sequencer #(
                 if (advance)
                     pc <= pc + 8'd1;
 
+`ifdef BASE_STEPPING_1
+                if (run_drop || finished)
+                    busy    <= 1'b0;
+                if (drop_done || finished)
+                    running <= 1'b0;
+`else
                 if (drop_done || finished || discard_end) begin
                     busy    <= 1'b0;
                     running <= 1'b0;
                 end
+`endif
             end
 
             if (running && pc == PC_WRITEBACK && !stall)

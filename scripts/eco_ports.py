@@ -92,7 +92,6 @@ def main():
         source("channel[%d]" % bit, SEQUENCER + "channel[%d]" % bit)
     for bit in range(3):
         source("covariance_valid_pipe[%d]" % bit, SEQUENCER + "covariance_valid_pipe[%d]" % bit)
-    source("busy_next", register_input(SEQUENCER + "busy"))
 
     # The inverted steer_taken is the net that the sequencer's taken term
     # drives into the steering unit's vector register and request accept.
@@ -130,8 +129,9 @@ def main():
     # keep the register's own output.
     start = [load for load in all_loads(SEQUENCER + "proceed") if cells[load.split("/")[0]][0].endswith("nand3_1")]
     sink("start_proceed", SEQUENCER + "proceed", start)
-    busy_register = drivers[SEQUENCER + "busy"][0]
-    sink("busy_next_guarded", register_input(SEQUENCER + "busy"), ["%s/D" % busy_register])
+    # The restart drop reads proceed as false; a marked run ends there too.
+    drop = [load for load in all_loads(SEQUENCER + "proceed") if cells[load.split("/")[0]][0].endswith("nor3_1")]
+    sink("drop_proceed", SEQUENCER + "proceed", drop)
     sink("steer_taken_n_guarded", taken_inverted, all_loads(taken_inverted))
     sink("queue_epoch_valid", "\\u_tap_access.epoch_valid",
          [load for load in all_loads("\\u_tap_access.epoch_valid") if not load.endswith("/SCD")])
