@@ -527,6 +527,22 @@ ci-flow: place check-floorplan check-floorplan-bad
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
+# The stepping's result_stream case must fail on the base RTL, whose run that
+# takes its channel in the cycle of the channel's epoch_valid loses the older
+# epoch without the overrun flag and delivers the newer one twice.
+.PHONY: bench-f1-base
+BENCH_F1 := $(BUILD)/checks/bench_f1
+
+bench-f1-base: RTL_DEFINES :=
+bench-f1-base:
+	@mkdir -p $(BENCH_F1)
+	-$(call sim_command,atwater_bf_tb,$(RTL_FILES) $(SRAM_MODELS) tb/atwater_bf_tb.sv +test=result_stream +case_suffix=_base_s1,$(BENCH_F1)/bench.log)
+	@if grep -q "^BENCH PASS" $(BENCH_F1)/bench.log; then echo "the base RTL passed the stepping's result_stream"; exit 1; fi
+	@grep -m 1 "^BENCH FAIL" $(BENCH_F1)/bench.log
+	@grep -m 1 "^ERROR .* without the overrun flag" $(BENCH_F1)/bench.log
+	@grep -m 1 "^ERROR .* delivered twice" $(BENCH_F1)/bench.log
+	@echo "the base RTL lost an epoch unflagged and delivered one twice in the stepping's result_stream, as it must"
+
 # Each revision gets the same steps; the final one also holds its placed
 # layout to the frozen floorplan.
 CI_REVISIONS ?= base final

@@ -3,9 +3,10 @@ Atwater-BF verification
 
 We verify the block at its ports with one self-checking testbench, written
 from the interface document and the specification alone, apart from the
-RTL. The same testbench serves both revisions. With ``FINAL_REVISION``
-defined it expects four beats a result, the final revision's ``ID`` and the
-final revision's case files. Every run drives samples, commands, APB
+RTL. The same testbench serves both revisions and stepping 1 of the base
+revision. With ``FINAL_REVISION`` defined it expects four beats a result, the
+final revision's ``ID`` and the final revision's case files, and with
+``BASE_STEPPING_1`` the stepping's ``ID`` and case files. Every run drives samples, commands, APB
 transfers, ``res_ready`` and the two resets from a case prepared by the
 reference model, and compares every result beat bit for bit with the
 model's. The testbench also checks the handshake rules of every port in
@@ -58,7 +59,8 @@ Cases
 -----
 
 ``tests/cases/generate.py`` writes one folder per run under ``tests/cases/``,
-with the files of both revisions side by side. Each file is read with
+with the files of every build side by side, the final revision's with the
+suffix ``_final`` and the stepping's with ``_base_s1``. Each file is read with
 ``$readmemh`` and begins with a comment line naming the script. Cycle numbers
 count from the first rising edge of ``clk`` at which ``rst_n`` is high.
 
@@ -71,13 +73,16 @@ count from the first rising edge of ``clk`` at which ``rst_n`` is high.
    * - ``parameters.hex``, ``parameters_final.hex``
      - Words 0 to 5: sample, event and expected-line counts, the watchdog
        cycle, the run flags (bit 0 for the workload's figures, bit 1 for the
-       epoch checks) and the cycle of the first strobe. Word 6 is
-       set when the final revision's case has samples of its own. Word 7,
-       where present, is the specification's span of the aligned batch.
+       epoch checks) and the cycle of the first strobe. Word 6, in the files
+       with a suffix, has bit 0 set when the case has samples of its own,
+       bit 1 when it reads ``samples_final.hex`` and bit 2 when it reads the
+       base revision's events and expected beats. Word 7, where present, is
+       the specification's span of the aligned batch.
    * - ``samples.hex``, ``samples_final.hex``
      - One ``smp_data`` word for each sample, strobed every eight cycles. The
        final revision's file exists only where its samples differ (resets,
-       small_sums).
+       small_sums, and the guard cases, which the base revision does not
+       run). The stepping has no samples of its own.
    * - ``events.hex``, ``events_final.hex``
      - 128-bit lines ``{cycle[31:0], kind[7:0], argument[23:0], data[63:0]}``
        in cycle order
@@ -224,14 +229,19 @@ headers since the last core reset are kept:
   header of a start counts its epoch count as lost epochs. A flagged first
   header of epoch 0 counts one, because the number lost from the earlier
   start cannot be seen.
+* The base revision and its stepping flag an overrun on the channel's next
+  result pushed, so a result that waits at its output while a later epoch
+  of its channel is lost carries the flag one result ahead of the gap. In
+  these builds a flag on a step of 1 must be followed by a jump above 1, and
+  a flag on epoch 0 of a start counts one only if no jump follows it.
 * A ``RESULT_OVERRUNS`` read with argument bit 16 must have risen since the
   last such read by the lost epochs counted in between. The generator sets
   the bit only where no header and no count fall near the read and the
   model's count equals the headers'.
 
 ``+checker_fault=N`` feeds these checks a wrong header, so that each can be
-seen to fail: 1 clears the overrun flag, 2 checks each header twice, and 3
-counts one lost epoch too many.
+seen to fail: 1 clears the overrun flag, 2 checks each header twice, 3
+counts one lost epoch too many, and 4 sets the overrun flag on every header.
 
 The bench fails on these bounds:
 
@@ -466,6 +476,150 @@ last bench check of sign-off before the epoch guard cases were added.
        dropped, and the epoch checks in each of the four segments
      - Final revision only
 
+Base stepping 1
+---------------
+
+Stepping 1 of the base revision (``BASE_STEPPING_1``) is the base revision
+with the lean epoch guard of the specification's section "Epoch guard of base
+stepping 1". Built with that define, the testbench reads the ``_base_s1``
+files, expects three beats a result and ``ID`` 0x41421121. The model's
+revision ``base_s1`` keeps the base timing and adds the stepping's rules:
+
+* A run is marked for the same closings as in the final revision, and a
+  marked run never starts its program.
+* Its loss cycle is the first cycle after its loads and steering vector are
+  in that has no ``epoch_valid`` and follows a cycle in which the command
+  input is not busy. A command counts as busy from the second cycle after
+  it is taken, when it enters the command queue, until it leaves the queue
+  or its last channel-state word is granted.
+* In the loss cycle the lost epoch enters the queue as an epoch of its
+  channel, so it counts an overrun when the channel is queued and queues the
+  channel otherwise. A covariance reset that the run took at its check is
+  given back in that cycle.
+* Bit 54 keeps the base revision's rule. A header carries every overrun of
+  its channel flagged after the channel's previous header push and before
+  its own, so a result that waits at its output while a later epoch is lost
+  carries the flag ahead of the gap. The model refuses a case that flags an
+  overrun in the cycle of a header push.
+
+The stepping has the base revision's runs and the five guard cases.
+``workload``, ``wraps``, ``latency``, ``restart``, ``commands``, ``steering``,
+``covariance_limit``, ``reset_sweeps`` and ``small_sums`` mark no run, so
+their stepping files hold only the parameters and read the base revision's
+events and expected beats. ``registers`` and ``resets`` differ from the base
+only in the ``ID`` read. The others are written for the stepping:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Run
+     - Drives
+     - Checks
+   * - ``result_stream``
+     - ``res_ready`` low for 160,880 cycles from window 3, 2.7 times the
+       receiver's bound, across two closings of every channel. The release
+       is placed so that channel 6's queued run takes its channel in the
+       cycle of the channel's window 43 ``epoch_valid``. Channel 20 is
+       restarted in window 41 while its epoch is queued. ``res_ready`` is
+       random after the queue drains, and low for the bound's 60,000 cycles
+       from window 63 as in the base revision.
+     - Every beat and the epoch checks. Channel 6's run is dropped, its older
+       epoch is flagged and counted once, and the newer one comes once.
+       Channel 20's queued epoch is dropped for the restart.
+       ``RESULT_OVERRUNS`` against the headers, witnesses, and within the
+       bound every epoch once, in order and unflagged.
+   * - ``guard_stall``, ``guard_window``, ``guard_start``, ``guard_twice``
+     - The final revision's drives with three-beat results. A release raises
+       ``res_ready`` for three cycles, one result. ``guard_window`` takes
+       runs from 9 before to 18 after an ordinary wrap and from 1 before to
+       11 after a restart wrap, as in the final revision.
+     - Every beat and the epoch checks. In ``guard_twice`` the result that
+       waits at its output through the channel's second closing carries the
+       overrun flag, by the base rule, and the channel's next result shows
+       the gap of two lost epochs.
+   * - ``guard_resets``
+     - The final revision's four segments, with the last beat held at the
+       third ``rst_n``. The last segment adds a stall in which two runs are
+       dropped. The first took a covariance reset, and a
+       ``COVARIANCE_RESET`` and a ``CARRIER_RATE`` of two other channels
+       keep the command input busy where it would end, so its loss cycle
+       moves by three cycles. A ``START`` places a restart closing whose
+       ``epoch_valid`` falls where the second would end, so its loss cycle
+       moves by one.
+     - Every beat and the epoch checks. The given-back reset and both
+       commanded resets are applied by the next run of their channels that
+       starts its program, and both lost epochs and the restart closing's
+       epoch are queued.
+
+``make bench-f1-base`` runs the stepping's ``result_stream`` on the base RTL
+in the simulator, and passes only if that run fails with an epoch lost
+without the overrun flag and an epoch delivered twice. It does. The base
+takes channel 6 in the cycle of its ``epoch_valid``, delivers the window 43
+epoch at once without the flag, and again after the ``epoch_valid`` has
+queued the channel:
+
+.. code-block:: text
+
+   ERROR at 2217603.7 ns: channel 6: epoch 2 of start 1 follows epoch 0 without the overrun flag
+   ERROR at 2236346.1 ns: channel 6: start 1 epoch 2 of window 43 delivered twice
+   BENCH FAIL 237 errors, first: channel 6: epoch 2 of start 1 follows epoch 0 without the overrun flag
+
+With ``RTL_DEFINES=BASE_STEPPING_1`` on the command line the same target
+runs the stepping's RTL, which passes, and the target fails as it must.
+
+Sign-off's bench, coverage and mutant checks of the stepping
+(``signoff run signoff/atwater_bf_base_s1.toml --only
+bench,coverage,mutants``) passed on the RTL of commit ``25c0b66``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base stepping 1
+   * - Lines covered
+     - 99.52% (1,846 of 1,855)
+   * - Branches covered
+     - 98.78% (973 of 985)
+   * - Mutants caught, all modules
+     - 30 of 30
+   * - Mutants caught, control logic
+     - 17 of 20, one more proved equivalent
+
+Every line and branch of the guard is covered, and the lines left are those
+of the base revision. The three control survivors are the base revision's
+(the accumulate enable, the write-back of a discarded window and the
+steering vector shift, explained under Mutation check). The draw reached
+the guard's own code only once (the covariance mark of the command input,
+caught), so we also changed the guard by hand, one change at a time on a
+copy of the RTL, and ran ``result_stream``, the guard cases, ``restart`` and
+``commands`` on each. 14 of 18 changes were caught: the mark not held, no
+take mark, no ``epoch_valid`` mark, a take mark from an empty queue, the
+loss cycle without its wait for the vector, for ``epoch_valid``, for the
+command input or for a command in the queue, no give-back and a give-back
+of every run, no entry of the lost epoch into the queue and an entry under
+the wrong channel, no tap reads in the marking window, and no vector taken
+in the loss cycle. Four survive, and by the schedule no sequence at the
+ports tells them apart, though none is proved:
+
+* Without the ``close_valid`` mark, a run whose reads meet a closing of its
+  channel is still marked by that closing's ``epoch_valid``. The closing's
+  own writes hold the tap port (16 cycles from the cycle after the wrap, or
+  8 from the second for a restart closing) and the state port, so the run's
+  last read is granted no earlier than the closing's ``epoch_valid``. A run
+  whose last grant falls before a restart closing's first write is dropped
+  for the restart first.
+* Without the wait for the loads, the loss cycle stays where it is. The
+  loads are in by 35 cycles after the take (with the 24-cycle tap wait),
+  and the steering vector comes 43 cycles after it at the earliest.
+* Without the state reads in the marking window, the tap reads still
+  cover it. The state reads end after the tap reads only when a fetch holds
+  the state port, and a channel's fetch ends at least 10 cycles before its
+  earliest closing.
+* Without a command's channel-state write in the busy term, the command
+  queue still covers it, because a command holds the head of the queue
+  until its last word is granted.
+
 Figures
 -------
 
@@ -498,21 +652,27 @@ the workload's.
    * - Figure
      - Base
      - Final
+     - Base stepping 1
    * - ``engine_latency_cycles`` (worst of all runs)
      - 176
      - 190
+     - 176
    * - ``channels_per_window``
+     - 24
      - 24
      - 24
    * - ``samples_per_cycle``
      - 4
      - 4
+     - 4
    * - ``aligned_batch_cycles``
      - 4,086
      - 4,100
+     - 4,086
    * - Aligned batch of the latency run
      - 4,086
      - 4,107
+     - 4,086
 
 Not tested at the ports
 -----------------------
@@ -541,10 +701,11 @@ Not tested at the ports
   in the case. A stall repeated in every interval of 81,840 cycles is not
   driven.
   The limit of about 3,000 cycles around a ``START`` is an estimate and is
-  not tested. The failure beyond the bound (mixed sums, or an epoch lost and
-  then delivered twice) is not driven in the base revision, because the
-  model refuses a case whose closing meets the engine's tap reads. The final
-  revision's guard cases drive it.
+  not tested. The base revision's own cases do not drive the failure beyond
+  the bound (mixed sums, or an epoch lost and then delivered twice), because
+  the model refuses a case whose closing meets the engine's tap reads. The
+  guard cases drive it in the final revision and the stepping, and ``make
+  bench-f1-base`` shows it on the base RTL (see Base stepping 1).
 * After a ``START``, the headers cannot tell how many epochs of the earlier
   start were lost, so ``guard_window``, which restarts 13 channels in its
   stall, holds ``RESULT_OVERRUNS`` to the headers only before its stall.

@@ -37,10 +37,13 @@ Chain
     the overrun count that ``RESULT_OVERRUNS`` reads after a cycle. With ``revision=FINAL``
     every result has the final revision's four beats, with its timing and its
     16-beat result FIFO, and ``Result.discriminators`` holds the fields of
-    beat 3; with ``BASE`` the chain is the base revision's. A case that puts a request
-    where the documents leave the outcome open raises ``CaseError``.
+    beat 3; with ``BASE`` the chain is the base revision's, and with
+    ``BASE_S1`` that of stepping 1 of the base revision, which adds its epoch
+    guard. A case that puts a request where the documents leave the outcome
+    open raises ``CaseError``.
 """
 
+import bisect
 import math
 from dataclasses import dataclass
 
@@ -53,7 +56,8 @@ import steering
 
 BASE = "base"
 FINAL = "final"
-REVISIONS = (BASE, FINAL)
+BASE_S1 = "base_s1"
+REVISIONS = (BASE, FINAL, BASE_S1)
 
 SAMPLE_RATE = 10.23e6
 CHIP_RATE = 1.023e6
@@ -384,6 +388,7 @@ COVARIANCE_LIMIT = 0x028
 # stepping [3:0]
 ID_VALUE = 0x41421120
 ID_VALUE_FINAL = 0x41422120
+ID_VALUE_BASE_S1 = 0x41421121
 
 
 def lever_arm_address(element, component):
@@ -406,7 +411,7 @@ for _element in range(ELEMENTS):
 
 
 def id_value(revision=BASE):
-    return ID_VALUE_FINAL if revision == FINAL else ID_VALUE
+    return {FINAL: ID_VALUE_FINAL, BASE_S1: ID_VALUE_BASE_S1}.get(revision, ID_VALUE)
 
 
 def reset_values(revision=BASE):
@@ -436,6 +441,7 @@ ENGINE_CHECK_AFTER_WORD0 = 3
 ENGINE_STEERING_REQUEST = 5
 ENGINE_LOAD_READS = 8             # the program waits for the later of the last tap and state reads
 ENGINE_DROP_CYCLES = 20           # a dropped run ends when its covariance reads are in
+ENGINE_COVARIANCE_LOADS = 19      # 16 covariance reads from the second cycle and their two-cycle pipe
 ENGINE_WORD11_WRITE = 74
 ENGINE_WEIGHT_WRITE = 136         # first request of the four weight writes
 ENGINE_HEADER_PUSH = 146
@@ -450,6 +456,7 @@ RESULT_FIFO_BEATS = 12
 RESULT_FIFO_BEATS_FINAL = 16
 
 # Command input, counted from the cycle in which a command is taken at the pins
+COMMAND_QUEUE_DELAY = 2
 COMMAND_MARK_DELAY = 4
 COMMAND_WRITE_DELAY = 3
 COMMAND_ATTITUDE_DELAY = 3
@@ -542,6 +549,7 @@ class Result:
     measured: bool = False
     waited: int = 0
     discriminators: object = None
+    header_cycle: int = None
 
 
 @dataclass
@@ -554,6 +562,11 @@ class EngineRun:
     dropped: bool
     result: object = None
     port_cycles: tuple = ()
+
+
+# Stands in the epoch list for the loss cycle of a run that the guard of
+# base stepping 1 dropped
+LOSS = "loss"
 
 
 class _History:
@@ -585,9 +598,10 @@ class Chain:
 
     def __init__(self, samples, timeline, windows, reset_values=None, revision=BASE):
         if revision not in REVISIONS:
-            raise ValueError("revision must be %s or %s" % REVISIONS)
+            raise ValueError("revision must be one of %s" % ", ".join(REVISIONS))
         self.revision = revision
         self.final = revision == FINAL
+        self.stepping = revision == BASE_S1
         self.beats = 4 if self.final else 3
         self.fifo_beats = RESULT_FIFO_BEATS_FINAL if self.final else RESULT_FIFO_BEATS
         self.header_push = ENGINE_HEADER_PUSH_FINAL if self.final else ENGINE_HEADER_PUSH
@@ -732,8 +746,10 @@ class Chain:
         self.attitude_events = []
         self.command_errors = 0
         busy_until = -(1 << 62)
+        spans = []
         for cycle, beat in sorted(self.commands, key=lambda item: item[0]):
             opcode, channel, payload = decode_command(beat)
+            spans.append((cycle, cycle + COMMAND_QUEUE_DELAY + (opcode == ATTITUDE_ROW)))
             if command_is_error(beat):
                 self.command_errors += 1
                 continue
@@ -748,6 +764,7 @@ class Chain:
                 granted = self._grant(port_used, request)
                 self.state_writes.append((granted, channel, 6, payload & 0x7FFFFFFF))
                 busy_until = granted
+                spans[-1] = (cycle, granted)
                 self.marks.append((granted + 1, START, channel, payload))
                 self.marks.append((granted + 1, COVARIANCE_RESET, channel, 0))
             elif opcode in (CARRIER_RATE, CODE_RATE, LINE_OF_SIGHT):
@@ -769,8 +786,19 @@ class Chain:
                     self.state_writes.append((granted, channel, word, value))
                     request = granted + 1
                 busy_until = request - 1
+                spans[-1] = (cycle, busy_until)
             elif opcode in (ATTITUDE_ROW, ATTITUDE_COMMIT):
                 self.attitude_events.append((cycle + COMMAND_ATTITUDE_DELAY, opcode, channel, payload))
+
+        # The command input is busy while a command waits in its queue, which
+        # it enters in the second cycle after the beat is taken, and until a
+        # command's last channel-state word is granted
+        self.command_busy = set()
+        last = -(1 << 62)
+        for cycle, end in spans:
+            head = max(cycle + COMMAND_QUEUE_DELAY, last + 1)
+            last = max(end, head)
+            self.command_busy.update(range(cycle + COMMAND_QUEUE_DELAY, last + 1))
 
         # Rates apply from the first fetch whose read follows the write
         for granted, channel, word, value in self.state_writes:
@@ -865,6 +893,10 @@ class Chain:
             if word in (7, 8):
                 words[(channel, word)].write(granted, value)
         epochs.sort(key=lambda epoch: epoch[0])
+        self._epochs = epochs
+
+        # A marked run of base stepping 1 ends in a cycle with no epoch_valid
+        self.epoch_valid_cycles = {epoch[0] for epoch in epochs}
 
         # Starts taken by the correlator, at slot cycle 1 of the fetch that applies them
         starts_taken = {channel: [] for channel in range(32)}
@@ -876,6 +908,7 @@ class Chain:
         # Pending covariance resets and attitude commands, in time order
         reset_marks = sorted((mark, channel) for mark, opcode, channel, _ in self.marks
                              if opcode == COVARIANCE_RESET)
+        self.reset_marks = reset_marks
         attitude_events = sorted(self.attitude_events, key=lambda event: event[0])
         identity = [[16384, 0, 0], [0, 16384, 0], [0, 0, 16384]]
         computations = []
@@ -922,6 +955,7 @@ class Chain:
         self.results = []
         self.overruns = 0
         self.overrun_cycles = []
+        self.flag_cycles = []
         self.beats_in_fifo = []
         epoch_info = {}
         # Final revision: the combined prompt of each channel's last delivered
@@ -949,17 +983,44 @@ class Chain:
                     continue
             valid, channel, epoch_cycle, window, record = epochs[position]
             position += 1
+            if record is LOSS:
+                # The lost epoch enters the queue as an epoch of its channel.
+                # Its own epoch_valid, kept in the third field, names it.
+                if any(queued == channel for queued, _ in queue):
+                    self.overruns += 1
+                    self.overrun_cycles.append(valid)
+                    self.flag_cycles.append((valid, channel))
+                else:
+                    queue.append((channel, valid))
+                    epoch_info[(channel, valid)] = epoch_info[(channel, epoch_cycle)]
+                continue
             epoch_info[(channel, valid)] = (epoch_cycle, window, record)
             if any(queued == channel for queued, _ in queue):
                 overrun[channel] = True
                 self.overruns += 1
                 self.overrun_cycles.append(valid)
+                self.flag_cycles.append((valid, channel))
                 for index, (queued, queued_valid) in enumerate(queue):
                     if queued == channel:
                         epoch_info[(channel, queued_valid)] = (epoch_cycle, window, record)
             else:
                 queue.append((channel, valid))
+        if self.stepping:
+            self._base_flags()
 
+    def _base_flags(self):
+        """Bit 54 of each result of base stepping 1, by the base revision's rule:
+        a result carries every overrun of its channel flagged after the
+        channel's previous header and before its own is pushed."""
+        previous = {}
+        for result in self.results:
+            since = previous.get(result.channel, -(1 << 62))
+            flagged = [cycle for cycle, channel in self.flag_cycles
+                       if channel == result.channel and since <= cycle <= result.header_cycle]
+            if since in flagged or result.header_cycle in flagged:
+                raise CaseError("overrun of channel %d flagged in the cycle of a header push" % result.channel)
+            result.beats[0] = (result.beats[0] & ~(1 << 54)) | (int(bool(flagged)) << 54)
+            previous[result.channel] = result.header_cycle
 
     def _one_run(self, channel, valid, start, words, closings, epoch_info, port_used, tap_used,
                  overrun, restart, last_start_count, cleared, covariance, pending_reset,
@@ -984,12 +1045,16 @@ class Chain:
             self.runs.append(EngineRun(channel, valid, start, check, end, True, None, tuple(grants)))
             return end
 
-        # Epoch guard of the final revision: a closing of the channel that
-        # raises close_valid or epoch_valid while the run still reads, or an
-        # epoch_valid in the take cycle, drops the run three cycles after its
-        # last grant. The run still takes its steering vector.
-        marked = self.final and any(guard_marks(valid, start - 1, last_load, written, closing_valid)
-                                    for written, closing_valid, _ in closings[channel])
+        # Epoch guard: a closing of the channel that raises close_valid or
+        # epoch_valid while the run still reads, or an epoch_valid in the take
+        # cycle, marks the run. The final revision drops it three cycles after
+        # its last grant, and the run still takes its steering vector.
+        guarded = self.final or self.stepping
+        marked = guarded and any(guard_marks(valid, start - 1, last_load, written, closing_valid)
+                                 for written, closing_valid, _ in closings[channel])
+        if marked and self.stepping:
+            return self._lost_run(channel, valid, start, check, grants, last_load, port_used, cleared,
+                                  pending_reset, computations)
         if marked:
             decision = last_load + 3
             overrun[channel] = True
@@ -1079,10 +1144,30 @@ class Chain:
         # Timed only when the engine was idle from five cycles before epoch_valid
         measured = start == valid + 1 and previous_end + 1 < valid - 4 and not stalled(epoch_cycle - 300, end + 40)
         self.results.append(Result(channel, beats, epoch_cycle, valid, start, check, end,
-                                   (word9 >> 16) & 0xFFFF, word9 & 0x1FF, measured, delay, fields))
+                                   (word9 >> 16) & 0xFFFF, word9 & 0x1FF, measured, delay, fields, header))
         self.runs.append(EngineRun(channel, valid, start, check, end, False, self.results[-1],
                                    tuple(grants + [read7, read8] + writes)))
         return end
+
+    def _lost_run(self, channel, valid, start, check, grants, last_load, port_used, cleared, pending_reset,
+                  computations):
+        """A run of base stepping 1 that its guard marked. It never starts its
+        program. Its loss cycle is the first after its loads and steering
+        vector are in that has no epoch_valid and follows a cycle in which the
+        command input is not busy. A covariance reset taken at its check is
+        given back in that cycle."""
+        request, read7, read8, vector_valid = steering_times(port_used, start, check)
+        computations.append((request + 1, vector_valid - 1))
+        loss = max(last_load + 3, start + ENGINE_COVARIANCE_LOADS, vector_valid) + 1
+        while loss in self.epoch_valid_cycles or loss - 1 in self.command_busy:
+            loss += 1
+        if pending_reset(channel, check, cleared):
+            cleared[channel] = check
+            self.reset_marks.append((loss, channel))
+        bisect.insort(self._epochs, (loss, channel, valid, None, LOSS), key=lambda epoch: epoch[0])
+        self.runs.append(EngineRun(channel, valid, start, check, loss, True, None,
+                                   tuple(grants + [read7, read8])))
+        return loss
 
 
 def window_started_before(run, window, channel):

@@ -58,16 +58,26 @@ module atwater_bf_tb;
     localparam int APB_TIMEOUT   = 64;    // APB clock cycles in the access phase
 
     // REVISION
-    // The final revision's cases sit beside the base revision's, in files
-    // with a suffix.
+    // The cases of the final revision and of base stepping 1 sit beside the
+    // base revision's, in files with a suffix. The base revision and its
+    // stepping flag an overrun on the channel's next result pushed, which may
+    // wait at its output while a later epoch is lost, so the flag can come
+    // one result ahead of the gap in the epoch counts.
 `ifdef FINAL_REVISION
     localparam int          RESULT_BEATS = 4;
     localparam string       CASE_SUFFIX  = "_final";
     localparam logic [31:0] ID_VALUE     = 32'h4142_2120;   // block, revision, release, stepping
+    localparam bit          FLAG_AHEAD   = 1'b0;
+`elsif BASE_STEPPING_1
+    localparam int          RESULT_BEATS = 3;
+    localparam string       CASE_SUFFIX  = "_base_s1";
+    localparam logic [31:0] ID_VALUE     = 32'h4142_1121;   // block, revision, release, stepping
+    localparam bit          FLAG_AHEAD   = 1'b1;
 `else
     localparam int          RESULT_BEATS = 3;
     localparam string       CASE_SUFFIX  = "";
     localparam logic [31:0] ID_VALUE     = 32'h4142_1120;   // block, revision, release, stepping
+    localparam bit          FLAG_AHEAD   = 1'b1;
 `endif
 
     // PORTS
@@ -124,8 +134,11 @@ module atwater_bf_tb;
     );
 
     // RUN SETTINGS
+    // +case_suffix=SUFFIX runs another revision's cases, such as the
+    // stepping's cases on the base RTL.
     string       test_name;
     string       case_directory;
+    string       case_suffix = CASE_SUFFIX;
     real         period_ns = 12.218;
     int unsigned seed = 1;
     int unsigned random_state = 32'h1234_5678;
@@ -244,10 +257,14 @@ module atwater_bf_tb;
 
     // Epochs delivered and lost since the last core reset
     localparam int KEPT_KEYS = 128;
+    localparam logic [1:0] AHEAD_NONE  = 2'd0;
+    localparam logic [1:0] AHEAD_GAP   = 2'd1;    // flag on a step of one, a gap must follow
+    localparam logic [1:0] AHEAD_START = 2'd2;    // flag on epoch 0 of a start, a gap may follow
     bit          epoch_checks = 1'b0;
     logic [27:0] delivered_keys [0:31][0:KEPT_KEYS-1];
     int          delivered_count [0:31];
     bit          start_since_header [0:31];
+    logic [1:0]  flag_ahead [0:31];
     longint      lost_epochs = 0;
     longint      lost_at_read = 0;
     logic [15:0] overruns_at_read = '0;
@@ -277,9 +294,10 @@ module atwater_bf_tb;
     // FILES
     task automatic load_case();
         string sample_file;
+        string script_suffix;
         case_directory = {"tests/cases/", test_name};
         for (int index = 0; index < PARAM_COUNT; index++) parameters[index] = '0;
-        $readmemh({case_directory, "/parameters", CASE_SUFFIX, ".hex"}, parameters);
+        $readmemh({case_directory, "/parameters", case_suffix, ".hex"}, parameters);
         sample_count = int'(parameters[0]);
         event_count = int'(parameters[1]);
         beat_count = int'(parameters[2]);
@@ -297,11 +315,16 @@ module atwater_bf_tb;
             fail($sformatf("case %s has no script in %s", test_name, case_directory));
             watchdog_cycles = 1000;
         end
-        // Word 6 is set where the final revision's case has samples of its own
-        sample_file = parameters[6][0] ? {"/samples", CASE_SUFFIX, ".hex"} : "/samples.hex";
+        // Word 6 bit 0 is set where the case has samples of its own, bit 1
+        // where it reads the final revision's, and bit 2 where it reads the
+        // base revision's events and expected beats
+        sample_file = "/samples.hex";
+        if (parameters[6][0]) sample_file = {"/samples", case_suffix, ".hex"};
+        else if (parameters[6][1]) sample_file = "/samples_final.hex";
+        script_suffix = parameters[6][2] ? "" : case_suffix;
         if (sample_count > 0) $readmemh({case_directory, sample_file}, sample_words, 0, sample_count - 1);
-        if (event_count > 0) $readmemh({case_directory, "/events", CASE_SUFFIX, ".hex"}, events, 0, event_count - 1);
-        if (beat_count > 0) $readmemh({case_directory, "/expected", CASE_SUFFIX, ".hex"}, expected, 0, beat_count - 1);
+        if (event_count > 0) $readmemh({case_directory, "/events", script_suffix, ".hex"}, events, 0, event_count - 1);
+        if (beat_count > 0) $readmemh({case_directory, "/expected", script_suffix, ".hex"}, expected, 0, beat_count - 1);
         for (int index = 0; index < BEAT_MAX; index++) beat_presented[index] = 1'b0;
         for (int channel = 0; channel < 32; channel++) begin
             channel_results[channel] = 0;
@@ -314,7 +337,7 @@ module atwater_bf_tb;
         witness_results = 0;
         case_first_timed = latency_count;
         $display("case %s%s: %0d samples, %0d events, %0d expected beats, watchdog at cycle %0d",
-                 test_name, CASE_SUFFIX, sample_count, event_count, beat_count, watchdog_cycles);
+                 test_name, case_suffix, sample_count, event_count, beat_count, watchdog_cycles);
     endtask
 
     // BEAT REPORTS
@@ -375,11 +398,14 @@ module atwater_bf_tb;
     // start that is not delivered sets the overrun flag of the channel's next
     // result, which counts it in lost_epochs. Across a START the number lost
     // from the earlier start is not known from the headers, and a flagged
-    // first result of a start counts one.
+    // first result of a start counts one. Where the flag may come ahead of
+    // the gap, a flag on a step of one must be followed by a gap, and one on
+    // epoch 0 of a start counts one only if no gap follows.
     function automatic void clear_epoch_sequence();
         for (int channel = 0; channel < 32; channel++) begin
             delivered_count[channel] = 0;
             start_since_header[channel] = 1'b0;
+            flag_ahead[channel] = AHEAD_NONE;
         end
         lost_epochs = 0;
         lost_at_read = 0;
@@ -390,6 +416,7 @@ module atwater_bf_tb;
         int          channel;
         int          lost;
         bit          overrun;
+        logic [1:0]  ahead;
         logic [3:0]  start;
         logic [7:0]  epoch;
         logic [7:0]  step;
@@ -399,7 +426,7 @@ module atwater_bf_tb;
         start = beat[58:55];
         epoch = beat[50:43];
         window = beat[42:27];
-        overrun = beat[54] && checker_fault != 1;
+        overrun = (beat[54] && checker_fault != 1) || checker_fault == 4;
         key = {start, epoch, window};
         for (int index = 0; index < delivered_count[channel]; index++) begin
             if (delivered_keys[channel][index] == key) begin
@@ -422,21 +449,31 @@ module atwater_bf_tb;
             end else begin
                 lost = int'(step) - 1;
             end
-            if (lost > 0 && !overrun) begin
+            ahead = flag_ahead[channel];
+            flag_ahead[channel] = AHEAD_NONE;
+            if (lost > 0 && !overrun && ahead == AHEAD_NONE) begin
                 fail($sformatf("channel %0d: epoch %0d of start %0d follows epoch %0d without the overrun flag",
                                channel, epoch, start, header_epoch[channel]));
             end
-            if (lost == 0 && overrun) begin
+            if (lost == 0 && ahead == AHEAD_GAP) begin
+                fail($sformatf("channel %0d: epoch %0d of start %0d follows epoch %0d, whose result had the overrun flag",
+                               channel, epoch, start, header_epoch[channel]));
+            end
+            if (lost == 0 && overrun && FLAG_AHEAD) flag_ahead[channel] = AHEAD_GAP;
+            if (lost == 0 && overrun && !FLAG_AHEAD) begin
                 fail($sformatf("channel %0d: epoch %0d of start %0d has the overrun flag and follows epoch %0d",
                                channel, epoch, start, header_epoch[channel]));
             end
+            if (lost == 0 && ahead == AHEAD_START) lost = 1;
         end else begin
             lost = int'(epoch);
+            flag_ahead[channel] = AHEAD_NONE;
             if (lost > 0 && !overrun) begin
                 fail($sformatf("channel %0d: first result of start %0d is epoch %0d, without the overrun flag",
                                channel, start, epoch));
             end
-            if (lost == 0 && overrun) lost = 1;
+            if (lost == 0 && overrun && FLAG_AHEAD) flag_ahead[channel] = AHEAD_START;
+            else if (lost == 0 && overrun) lost = 1;
         end
         if (checker_fault == 3 && overrun) lost++;
         lost_epochs += lost;
@@ -1347,6 +1384,7 @@ module atwater_bf_tb;
         if (!$value$plusargs("test=%s", list)) list = "workload";
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
         if (!$value$plusargs("checker_fault=%d", checker_fault)) checker_fault = 0;
+        if (!$value$plusargs("case_suffix=%s", case_suffix)) case_suffix = CASE_SUFFIX;
         random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
         if (random_state == 0) random_state = 1;
         split_tests(list);

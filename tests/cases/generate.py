@@ -54,6 +54,11 @@ APB_LOST_EPOCHS = 1 << 16
 FIGURES_WORKLOAD = 1 << 0
 EPOCH_CHECKS = 1 << 1
 
+# parameters.hex word 6 of a case that reads the final revision's samples,
+# and the bit of one that reads the base revision's events and expected beats
+SAMPLES_FINAL = 2
+SCRIPT_BASE = 4
+
 
 class Case:
     """Script, samples and expected beats of one bench run."""
@@ -151,10 +156,11 @@ class Case:
     def beat_cycle(self, channel, window, position):
         return self.beat_times(channel, window, position)[1]
 
-    def hold_fourth_beat(self, channel, window, hold):
-        """Holds res_ready low for ``hold`` cycles once the fourth beat of a result is on the port."""
-        held = self.beat_cycle(channel, window, 3)
-        self.ready_hold(held - 100, [3], hold, until=held + hold)
+    def hold_last_beat(self, channel, window, hold):
+        """Holds res_ready low for ``hold`` cycles once the last beat of a result is on the port."""
+        last = self.chain.beats - 1
+        held = self.beat_cycle(channel, window, last)
+        self.ready_hold(held - 100, [last], hold, until=held + hold)
         self.ready(held + hold + 1, READY_HIGH)
         return held
 
@@ -237,35 +243,58 @@ class Case:
             watchdog = self.end_cycle + 20000
         directory.mkdir(parents=True, exist_ok=True)
 
-        # The final revision's files carry a suffix. Its samples are taken
-        # from the base revision's file unless the case changed them.
+        # The files of the final revision and of base stepping 1 carry a
+        # suffix. Their samples are taken from the base revision's file unless
+        # the case changed them, and the stepping also takes the final
+        # revision's.
         suffix = "" if self.revision == model.BASE else "_" + self.revision
         sample_lines = ["%08x" % int(word) for word in words]
         own_samples = 0
         if suffix:
-            base_samples = directory / "samples.hex"
-            own_samples = int(not base_samples.exists() or
-                              base_samples.read_text() != HEADER + "\n" + "".join(line + "\n" for line in sample_lines))
-            if own_samples:
+            text = hex_text(sample_lines)
+            shared = [("samples.hex", 0)]
+            if self.revision == model.BASE_S1:
+                shared.append(("samples_final.hex", SAMPLES_FINAL))
+            own_samples = 1
+            for name, value in shared:
+                if (directory / name).exists() and (directory / name).read_text() == text:
+                    own_samples = value
+                    break
+            if own_samples == 1:
                 write_hex(directory / ("samples" + suffix + ".hex"), sample_lines)
             else:
                 (directory / ("samples" + suffix + ".hex")).unlink(missing_ok=True)
         else:
             write_hex(directory / "samples.hex", sample_lines)
+        # The stepping also takes the base revision's script and expected
+        # beats where its own are the same
+        shared_script = 0
+        if self.revision == model.BASE_S1:
+            same = [(directory / (name + ".hex")).exists()
+                    and (directory / (name + ".hex")).read_text() == hex_text(content)
+                    for name, content in (("events", lines), ("expected", expected))]
+            shared_script = SCRIPT_BASE if all(same) else 0
         values = [count, len(lines), len(expected), watchdog, self.figures, self.segments[0]["offset"]]
         if suffix or self.batch_span:
-            values.append(own_samples)
+            values.append(own_samples | shared_script)
         if self.batch_span:
             values.append(self.batch_span)
         write_hex(directory / ("parameters" + suffix + ".hex"), ["%08x" % value for value in values])
-        write_hex(directory / ("events" + suffix + ".hex"), lines)
-        write_hex(directory / ("expected" + suffix + ".hex"), expected)
+        for name, content in (("events", lines), ("expected", expected)):
+            if shared_script:
+                (directory / (name + suffix + ".hex")).unlink(missing_ok=True)
+            else:
+                write_hex(directory / (name + suffix + ".hex"), content)
         self.results = [result for result, _, _ in results]
         return self.results
 
 
+def hex_text(lines):
+    return HEADER + "\n" + "".join(line + "\n" for line in lines)
+
+
 def write_hex(path, lines):
-    path.write_text(HEADER + "\n" + "".join(line + "\n" for line in lines))
+    path.write_text(hex_text(lines))
 
 
 # SCENARIO HELPERS
@@ -434,11 +463,12 @@ def wraps(directory, revision):
 # nothing takes 168 cycles (base) or 182 (final). Aligned channels that wrap
 # in group 106 all wait 8 cycles for their tap reads, and the final revision's
 # runs then fall 3 cycles a slot behind until the wait drops to 5.
-IDLE_LATENCY = {model.BASE: 168, model.FINAL: 182}
+IDLE_LATENCY = {model.BASE: 168, model.FINAL: 182, model.BASE_S1: 168}
 ALIGNED_GROUP = 106
 ALIGNED_LATENCY = {model.BASE: [176] * model.CHANNELS,
-                   model.FINAL: [190, 193, 196] + [197] * (model.CHANNELS - 3)}
-ALIGNED_SPAN = {model.BASE: 4086, model.FINAL: 4107}
+                   model.FINAL: [190, 193, 196] + [197] * (model.CHANNELS - 3),
+                   model.BASE_S1: [176] * model.CHANNELS}
+ALIGNED_SPAN = {model.BASE: 4086, model.FINAL: 4107, model.BASE_S1: 4086}
 
 
 def port_latency(case, result):
@@ -515,6 +545,8 @@ READY_BOUND_INTERVAL = 81840
 def result_stream(directory, revision):
     """res_ready high, random and low for long stretches, one of them past the next epochs, and one at the
     receiver's bound."""
+    if revision == model.BASE_S1:
+        return stepping_result_stream(directory, revision)
     index = 100
     samples = [first_wrap_sample(23, index + 8 * (channel % 3)) for channel in range(model.CHANNELS)]
     windows = 85
@@ -583,6 +615,104 @@ def result_stream(directory, revision):
     return case
 
 
+# Channel whose queued run base stepping 1's long stall releases in the cycle
+# of the channel's next epoch_valid
+STEPPING_TAKE_CHANNEL = 6
+
+
+def stepping_result_stream(directory, revision):
+    """res_ready low for about 165,000 cycles across two closings of every channel, released so that a queued
+    run takes its channel in the cycle of that channel's epoch_valid, then random, then low at the receiver's
+    bound.
+
+    Beyond the bound the base revision loses the older epoch without a flag
+    and delivers the newer one twice. The stepping's guard drops that run, and
+    the newer epoch comes once, flagged and counted."""
+    index = 100
+    samples = [first_wrap_sample(23, index + 8 * (channel % 3)) for channel in range(model.CHANNELS)]
+    windows = 85
+    template, satellites, _ = tracking_case("result_stream", samples, windows, 41, revision)
+    timeline = template.timeline
+    first_batch = timeline.epoch(3, 0, 0)
+    stall_first = timeline.slot(3, 12, 0)
+    bounded_first = timeline.slot(63, 0, 0)
+    bounded_last = bounded_first + READY_LOW_BOUND - 1
+    final = timeline.slot(83, model.CHANNELS - 1, 169) + 600
+
+    # A restart of a channel whose epoch waits in the queue, which the
+    # engine drops when the stall ends
+    restarted = 20
+    chip, fraction = start_for_wrap(satellites[restarted], 42, model.WINDOW_SAMPLES * 46 + 200)
+    restart_beat = model.start_beat(restarted, satellites[restarted].prn, chip, fraction)
+
+    def build(release):
+        case = Case("result_stream", template.samples, windows, revision=revision)
+        case.events = list(template.events)
+        case.chain.commands = list(template.chain.commands)
+        case.chain.apb_writes = list(template.chain.apb_writes)
+        case.figures = EPOCH_CHECKS
+        case.ready(first_batch - 100, READY_RANDOM, 50, until=stall_first - 1)
+        case.ready(stall_first, READY_LOW, until=release - 1)
+        case.ready(release, READY_HIGH)
+        case.ready(timeline.slot(45, 0, 0), READY_RANDOM, 30, until=timeline.slot(45, 0, 0) + 9000)
+        case.ready(timeline.slot(45, 0, 0) + 9001, READY_HIGH)
+        case.command(timeline.slot(41, restarted, 160), restart_beat)
+        case.ready(bounded_first, READY_LOW, until=bounded_last)
+        case.ready(bounded_last + 1, READY_HIGH)
+        case.bounded_from = timeline.window_done(47)
+        case.end(final)
+        case.chain.run()
+        return case
+
+    # The release is moved until the channel's queued run is taken in the
+    # cycle of its window 43 epoch_valid
+    release = timeline.slot(43, 0, 0) - 1300
+    for _ in range(8):
+        case = build(release)
+        closings, _ = channel_closings(case.chain)
+        valid = next(closing.valid for closing in closings[STEPPING_TAKE_CHANNEL] if closing.window == 43)
+        take = next(run.start_cycle - 1 for run in case.chain.runs
+                    if run.channel == STEPPING_TAKE_CHANNEL and run.start_cycle > release)
+        if take == valid:
+            break
+        release += valid - take
+    else:
+        raise model.CaseError("result_stream: no release takes channel %d at its epoch_valid" % STEPPING_TAKE_CHANNEL)
+    case.write(directory)
+    for cycle in (stall_first - 300, timeline.slot(33, 0, 0), release + 8000, bounded_first + 100,
+                  bounded_last + 8000, final - 1500):
+        overrun_read(case, cycle)
+    kinds = covariance_witnesses(case)
+    case.write(directory)
+
+    # Earlier low stretches stay out of every interval that holds the bounded
+    # one, in which every epoch comes once, in order and without a flag
+    earlier = [last for first, last, _ in case.chain.ready_changes if last < bounded_first]
+    assert max(earlier) < bounded_last - READY_BOUND_INTERVAL
+    last_epoch = {}
+    for result in case.results:
+        header = result.beats[0]
+        key = (header >> 55 & 0xF, header >> 43 & 0xFF)
+        if result.epoch_cycle >= case.bounded_from:
+            assert not header >> 54 & 1
+            previous = last_epoch.get(result.channel)
+            assert previous is None or previous[0] != key[0] or (previous[1] + 1) & 0xFF == key[1]
+        last_epoch[result.channel] = key
+    bounded = [result for result in case.results if bounded_first <= result.epoch_cycle <= bounded_last]
+    assert sorted(result.channel for result in bounded) == list(range(model.CHANNELS))
+
+    # The run taken at the epoch_valid is dropped, and the restarted
+    # channel's queued epoch is dropped for the restart
+    runs = guard_runs(case.chain)
+    marked = [(run.channel, near) for run, take, outcome, near in runs if outcome == "marked"]
+    assert (STEPPING_TAKE_CHANNEL, [(model.CLOSING_TO_EPOCH_VALID, False)]) in marked
+    assert any(run.channel == restarted and outcome == "restart" for run, _, outcome, _ in runs)
+    print("result_stream (%s): stall of %d cycles, channel %d taken at its epoch_valid and dropped, %d runs "
+          "dropped by the guard, %d overruns, %d results read from the covariance after a lost epoch"
+          % (revision, release - stall_first, STEPPING_TAKE_CHANNEL, len(marked), case.chain.overruns,
+             kinds["update"] + kinds["reset"]))
+    return case
+
 
 def fourth_beat_restarts(case, satellites):
     """Restarts while a fourth beat waits in the FIFO and while it is on the port, with holds mid-result around them."""
@@ -606,7 +736,7 @@ def fourth_beat_restarts(case, satellites):
     # Three cycles low before beats 1, 2 and 3 of every result, then
     # channel 22 restarted while its fourth beat is held on the port
     case.ready_hold(timeline.slot(43, 20, 0) + 1, [1, 2, 3], 3, until=timeline.slot(43, 22, 0))
-    held = case.hold_fourth_beat(22, 43, 40)
+    held = case.hold_last_beat(22, 43, 40)
     case.probe(held + 10, 3, 22)
     chip, fraction = start_for_wrap(satellites[22], 44, model.WINDOW_SAMPLES * 44 + 340)
     case.command(held + 10, model.start_beat(22, satellites[22].prn, chip, fraction))
@@ -1226,7 +1356,7 @@ def resets(directory, revision):
     # on the port, which must hold it through the reset and then deliver it.
     flowing = timeline.epoch(3, 4, 0)
     if revision == model.FINAL:
-        flowing = case.hold_fourth_beat(3, 3, 40) + 10
+        flowing = case.hold_last_beat(3, 3, 40) + 10
         case.probe(flowing, 3, 3)
         case.probe(flowing + 12, 3, 3)
     case.apb_reset(flowing, APB_RESET_MIN_CYCLES)
@@ -1238,7 +1368,7 @@ def resets(directory, revision):
     # the port, so that beat is lost.
     cut = timeline.epoch(3, 8, 0) + 60
     if revision == model.FINAL:
-        cut = case.hold_fourth_beat(7, 3, 60) + 10
+        cut = case.hold_last_beat(7, 3, 60) + 10
         case.probe(cut, 3, 7)
     chain = case.core_reset(cut, CORE_RESET_MIN_CYCLES, segment_samples, offset=CORE_RELEASE_CYCLES)
     release = cut + CORE_RESET_MIN_CYCLES
@@ -1263,7 +1393,7 @@ def resets(directory, revision):
                     apb_length=APB_RESET_MIN_CYCLES)
     release = both + CORE_RESET_MIN_CYCLES
     case.apb_read(release + 200, model.FORGETTING_FACTOR, expected=0xFD71)
-    if revision == model.BASE:
+    if revision != model.FINAL:
         segment_traffic(case, release + 240, satellites, channels)
         case.apb_read(case.timeline.window_done(1) + 1000, model.WINDOW_COUNT, expected=1)
         case.end(case.timeline.slot(3, model.CHANNELS - 1, 169) + 400)
@@ -1318,10 +1448,9 @@ def reset_sweeps(directory, revision):
 GUARD_ORDINARY = range(-9, 19)
 GUARD_RESTART = range(-1, 12)
 
-# res_ready is raised for four cycles to let out one result, so the run
+# res_ready is raised for one cycle a beat to let out one result, so the run
 # waiting at its output pushes and ends, and the next channel leaves the
 # queue a few cycles after the rise, as the model has it.
-RELEASE_CYCLES = 4
 FILLER_CYCLES = 180
 RESTART_SLOT_CYCLE = 162
 
@@ -1388,7 +1517,7 @@ def release_pulses(case, first, pulses, last=None):
     for pulse in pulses:
         case.ready(low_from, READY_LOW, until=pulse - 1)
         case.ready(pulse, READY_HIGH)
-        low_from = pulse + RELEASE_CYCLES
+        low_from = pulse + case.chain.beats
     if last is not None:
         case.ready(low_from, READY_LOW, until=last - 1)
         case.ready(last, READY_HIGH)
@@ -1454,11 +1583,14 @@ class RunOutcome:
     """What becomes of a run taken in a given cycle, by the Waits and Epoch guard rules and the correlator's
     port use, which does not depend on the engine."""
 
-    def __init__(self, port, tap, closings, word0):
+    def __init__(self, port, tap, closings, word0, revision=model.FINAL):
         self.port = port
         self.tap = tap
         self.closings = closings
         self.word0 = word0
+        self.stepping = revision == model.BASE_S1
+        self.header_push = model.ENGINE_HEADER_PUSH if self.stepping else model.ENGINE_HEADER_PUSH_FINAL
+        self.valid_cycles = {closing.valid for items in closings.values() for closing in items}
 
     def __call__(self, channel, queued_valid, take):
         """('restart' or 'marked', end cycle) or ('output', cycle in which its header can be pushed)."""
@@ -1473,9 +1605,16 @@ class RunOutcome:
                for closing in self.closings[channel]):
             check = grants[1] + model.ENGINE_CHECK_AFTER_WORD0
             vector_valid = model.steering_times(self.port, start, check)[3]
-            return "marked", max(last_load + 4, vector_valid, start + model.ENGINE_DROP_CYCLES - 1)
+            if not self.stepping:
+                return "marked", max(last_load + 4, vector_valid, start + model.ENGINE_DROP_CYCLES - 1)
+
+            # The stepping's loss cycle, leaving out the command input
+            loss = max(last_load + 3, start + model.ENGINE_COVARIANCE_LOADS, vector_valid) + 1
+            while loss in self.valid_cycles:
+                loss += 1
+            return "marked", loss
         delay = max(0, last_load - (start + model.ENGINE_LOAD_READS - 1))
-        return "output", start + model.ENGINE_HEADER_PUSH_FINAL + delay
+        return "output", start + self.header_push + delay
 
 
 class QueueReplay:
@@ -1504,6 +1643,12 @@ class QueueReplay:
 
     def next_valid(self):
         return self.events[self.pointer][0] if self.pointer < len(self.events) else None
+
+    def lose(self, channel, cycle):
+        """The loss cycle of base stepping 1 queues its channel unless it is queued."""
+        self.advance(cycle)
+        if not any(queued == channel for queued, _ in self.queue):
+            self.queue.append((channel, cycle))
 
     def take(self, cycle):
         self.advance(cycle)
@@ -1577,7 +1722,7 @@ def plan_releases(chain, needed, horizon, release_to_take, channels=None, known=
     """
     closings, word0 = channel_closings(chain)
     ports = (set(ports[0]), set(ports[1])) if ports else (set(chain.port_used), set(chain.tap_used))
-    outcome = RunOutcome(ports[0], ports[1], closings, word0)
+    outcome = RunOutcome(ports[0], ports[1], closings, word0, chain.revision)
     replay = QueueReplay(closings)
     runs = sorted(chain.runs, key=lambda run: run.start_cycle)
     waiting = next(run for run in runs if run.end_cycle > horizon)
@@ -1589,7 +1734,7 @@ def plan_releases(chain, needed, horizon, release_to_take, channels=None, known=
     needed = {restart: set(offsets) for restart, offsets in needed.items()}
     pulses, starts, takes = [], [], []
     while any(needed.values()):
-        earliest = max(ready + RELEASE_CYCLES, not_before) + release_to_take
+        earliest = max(ready + chain.beats, not_before) + release_to_take
         replay.advance(earliest)
         if not replay.queue:
             valid = replay.next_valid()
@@ -1638,6 +1783,8 @@ def plan_releases(chain, needed, horizon, release_to_take, channels=None, known=
                 needed[restart].discard(offset)
             if kind == "output":
                 break
+            if kind == "marked" and outcome.stepping:
+                replay.lose(channel, ready)
             take = ready + 1
             replay.advance(take)
             if not replay.queue:
@@ -1802,7 +1949,14 @@ def original_epoch(taps, covariance, word11, rest):
 
 def header_losses(case, number=-1):
     """Epochs that each header shows lost, by the testbench's own rules, with the cycle in which its header leaves
-    the result FIFO."""
+    the result FIFO.
+
+    By the base revision's rule, which base stepping 1 keeps, a result that
+    waits at its output when an epoch of its channel is lost carries the
+    overrun flag, one result ahead of the gap in the epoch counts. A flag on
+    a step of one is then taken as ahead of the next gap, and a flag on the
+    first result of a start counts one only if no gap follows it."""
+    ahead_allowed = case.revision == model.BASE_S1
     segment = case.segments[number]
     chain = segment["chain"]
     end = segment["end"] if segment["end"] is not None else 1 << 62
@@ -1811,6 +1965,7 @@ def header_losses(case, number=-1):
         if kind == EVENT_COMMAND and model.decode_command(data)[0] == model.START and segment["origin"] <= cycle < end:
             starts.setdefault(model.decode_command(data)[1], []).append(cycle)
     previous = {}
+    ahead = {}
     losses = []
     for index, result in enumerate(chain.results):
         taken = chain.beats_in_fifo[chain.beats * index][1]
@@ -1822,11 +1977,25 @@ def header_losses(case, number=-1):
         step = (epoch - before[1]) & 0xFF if before else 0
         restarted = before is not None and any(before[2] < cycle <= taken for cycle in starts.get(result.channel, []))
         if before is not None and start == before[0] and (not restarted or 0 < step < 128):
-            assert 0 < step < 128 and (step > 1) == bool(overrun), (result.channel, header)
+            assert 0 < step < 128, (result.channel, header)
             lost = step - 1
+            if ahead_allowed:
+                early = ahead.pop(result.channel, None)
+                assert lost == 0 or overrun or early, (result.channel, header)
+                assert not (lost == 0 and early == "gap"), (result.channel, header)
+                if lost == 0 and overrun:
+                    ahead[result.channel] = "gap"
+                if lost == 0 and early == "start":
+                    lost = 1
+            else:
+                assert (step > 1) == bool(overrun), (result.channel, header)
         else:
             assert (epoch > 0) <= bool(overrun), (result.channel, header)
+            ahead.pop(result.channel, None)
             lost = epoch or overrun
+            if ahead_allowed and epoch == 0 and overrun:
+                ahead[result.channel] = "start"
+                lost = 0
         losses.append((taken, lost))
         previous[result.channel] = (start, epoch, taken)
     return losses
@@ -1956,11 +2125,12 @@ def guard_twice(directory, revision):
     case.end(case.timeline.slot(windows - 1, model.CHANNELS - 1, 169) + 400)
     case.write(directory)
 
-    # The waiting run's result carries no overrun flag, and the channel's next
-    # one carries the two overruns and the drop
+    # The channel's next result carries the two overruns and the drop. The
+    # waiting run's result carries no overrun flag in the final revision, and
+    # in base stepping 1 it carries the overrun that came while it waited.
     results = [result for result in case.results if result.channel == channel]
     held = next(number for number, result in enumerate(results) if result.start_cycle == waiting.start_cycle)
-    assert not results[held].beats[0] >> 54 & 1 and results[held + 1].beats[0] >> 54 & 1
+    assert results[held].beats[0] >> 54 & 1 == (revision == model.BASE_S1) and results[held + 1].beats[0] >> 54 & 1
     lost = ((results[held + 1].beats[0] >> 43) - (results[held].beats[0] >> 43) - 1) & 0xFF
     assert lost >= 2
     for cycle in (stall - 300, later[1] + 100, pulses[-1] + 5000, case.end_cycle - 1500):
@@ -1970,7 +2140,7 @@ def guard_twice(directory, revision):
     runs = [(take, outcome, near) for run, take, outcome, near in guard_runs(case.chain) if run.channel == channel]
     print("guard_twice: channel %d waits at its output from cycle %d to %d, closes at %s, and its next result "
           "shows %d lost epochs; runs dropped at %s; %d results read from the covariance after a lost epoch"
-          % (channel, waiting.start_cycle + model.ENGINE_HEADER_PUSH_FINAL, pulses[0], later[:2], lost,
+          % (channel, waiting.start_cycle + case.chain.header_push, pulses[0], later[:2], lost,
              [take for take, outcome, _ in runs if outcome == "marked"], kinds["update"] + kinds["reset"]))
     return case
 
@@ -2098,8 +2268,9 @@ def guard_resets(directory, revision):
     plans = []
     extras = []
 
-    def build(pulses, starts, upto):
-        """The case through segment ``upto``, with ``pulses`` in that one and the fixed plans before it."""
+    def build(pulses, starts, upto, commands=()):
+        """The case through segment ``upto``, with ``pulses`` and ``commands`` in that one and the fixed plans
+        before it."""
         case = Case("guard_resets", samples, windows, revision=revision)
         case.figures = EPOCH_CHECKS
         cycle = 40
@@ -2113,6 +2284,8 @@ def guard_resets(directory, revision):
                 case.ready(stall, READY_LOW, until=1 << 40)
             if number < upto:
                 cycle = extras[number](case)
+        for cycle, beat in commands:
+            case.command(cycle, beat)
         return case
 
     horizon = lambda case: case.timeline.slot(windows - 4, 0, 0)
@@ -2167,7 +2340,7 @@ def guard_resets(directory, revision):
 
     extras.append(second_end)
 
-    # Segment 2: rst_n while the fourth beat of a result with the overrun
+    # Segment 2: rst_n while the last beat of a result with the overrun
     # flag is held on the port. Segment 3 runs after it.
     probe = build([], [], 2)
     stall = probe.timeline.slot(6, 0, 0)
@@ -2179,15 +2352,20 @@ def guard_resets(directory, revision):
     flagged = flagged[-1]
 
     def third_end(case):
-        held = case.hold_fourth_beat(flagged.channel, flagged.window, 60)
-        case.probe(held + 10, 3, flagged.channel)
+        held = case.hold_last_beat(flagged.channel, flagged.window, 60)
+        case.probe(held + 10, case.chain.beats - 1, flagged.channel)
         case.core_reset(held + 10, CORE_RESET_MIN_CYCLES, 3 * length, offset=CORE_RELEASE_CYCLES)
         return held + 10 + CORE_RESET_MIN_CYCLES + 40
 
     extras.append(third_end)
     plans.append(None)
-    case = build(None, [], 3)
-    case.end(case.timeline.slot(9, model.CHANNELS - 1, 169) + 400)
+    loss_text = ""
+    if revision == model.BASE_S1:
+        case, loss_resets, loss_text = loss_cycle_segment(build, horizon, satellites)
+        case.end(case.timeline.slot(windows - 1, model.CHANNELS - 1, 169) + 400)
+    else:
+        case = build(None, [], 3)
+        case.end(case.timeline.slot(9, model.CHANNELS - 1, 169) + 400)
     case.write(directory)
 
     # RESULT_OVERRUNS in each segment, before its stall, after the presetn
@@ -2207,21 +2385,106 @@ def guard_resets(directory, revision):
     # guard does not drop
     calls = epoch_inputs(case.segments[0]["chain"])
     results = case.segments[0]["chain"].results
-    for cycle, channel in resets:
-        mark = cycle + model.COMMAND_MARK_DELAY
-        after = next(index for index, result in enumerate(results)
-                     if result.channel == channel and result.check_cycle >= mark)
-        assert calls[after][0][3] is None, (cycle, channel)
+    checked = [(0, resets)]
+    if revision == model.BASE_S1:
+        checked.append((3, loss_resets))
+    for number, commanded in checked:
+        calls = epoch_inputs(case.segments[number]["chain"])
+        results = case.segments[number]["chain"].results
+        for cycle, channel in commanded:
+            mark = cycle + model.COMMAND_MARK_DELAY
+            after = next(index for index, result in enumerate(results)
+                         if result.channel == channel and result.check_cycle >= mark)
+            assert calls[after][0][3] is None, (cycle, channel)
     print("guard_resets: COVARIANCE_RESET marked in the stall for queued channel %d, before the check of the run "
           "of channel %d dropped at cycle %d, and between the check (cycle %d) and the decision (cycle %d) of "
           "the run of channel %d dropped at cycle %d; presetn at cycle %d; rst_n in a stall at cycle %d, "
-          "in the run of channel %d dropped at cycle %d (rst_n at %d), and on the fourth beat of channel %d's "
-          "result with the overrun flag at cycle %d; %d results read from the covariance after a lost epoch"
+          "in the run of channel %d dropped at cycle %d (rst_n at %d), and on the last beat of channel %d's "
+          "result with the overrun flag at cycle %d; %d results read from the covariance after a lost epoch%s"
           % (queued.channel, taken.channel, taken.start_cycle, check.check_cycle, last_load + 3, check.channel,
              check.start_cycle, presetn, case.segments[0]["end"], dropped.channel, dropped.start_cycle,
              case.segments[1]["end"], flagged.channel, case.segments[2]["end"],
-             sum(kind["update"] + kind["reset"] for kind in kinds)))
+             sum(kind["update"] + kind["reset"] for kind in kinds), loss_text))
     return case
+
+
+def natural_loss(chain, run):
+    """The loss cycle of a marked run of base stepping 1, the cycle after its loads and steering vector are in,
+    before an epoch_valid or a busy command input moves it."""
+    start = run.start_cycle
+    grants = model.grant_cycles(chain.port_used, start, 4)
+    last_load = max(grants[-1], model.grant_cycles(chain.tap_used, start, model.ENGINE_LOAD_READS)[-1])
+    vector_valid = model.steering_times(chain.port_used, start, run.check_cycle)[3]
+    return max(last_load + 3, start + model.ENGINE_COVARIANCE_LOADS, vector_valid) + 1
+
+
+def loss_cycle_segment(build, horizon, satellites):
+    """The last segment of guard_resets for base stepping 1: two runs that its guard drops, whose loss cycles
+    meet a busy command input and an epoch_valid.
+
+    The first run takes a covariance reset at its check, so that its loss
+    cycle gives the reset back through the command input. A
+    COVARIANCE_RESET of another channel waits in the command queue in the
+    cycle before the one in which the run would end, and a CARRIER_RATE of
+    a third channel follows it and writes in the next cycle, so the run ends
+    three cycles later. A START places a restart closing of another channel
+    whose epoch_valid falls where the second run would end, so it ends in
+    the next cycle. Returns the case, the commanded resets and a line for
+    the summary."""
+    def segment(pulses, starts, commands=()):
+        return build(pulses, starts, 3, commands)
+
+    def restarted_channel(loss, excluded):
+        """A channel, and the window, whose wrap can fall 10 cycles before ``loss``."""
+        wrap = loss - 10
+        window = timeline.first_window_at(0, 0, wrap + 1) - 1
+        for channel in range(model.CHANNELS):
+            if channel not in excluded and timeline.slot(window, channel, model.FIRST_ACCUMULATE + 1) <= wrap \
+                    <= timeline.slot(window, channel, model.FIRST_ACCUMULATE + 127):
+                return channel, window
+        return None
+
+    case, pulses = planned_stall(segment, {False: [2, 15], True: []}, horizon)
+    timeline = case.timeline
+    marked = [run for run, take, outcome, near in guard_runs(case.chain) if outcome == "marked"]
+    first = marked[0]
+    second = next(run for run in marked[1:]
+                  if restarted_channel(natural_loss(case.chain, run), (first.channel, run.channel)))
+    given = (first.start_cycle - 400, model.command_beat(model.COVARIANCE_RESET, first.channel))
+    restarted, _ = restarted_channel(natural_loss(case.chain, second), (first.channel, second.channel))
+    others = [channel for channel in range(model.CHANNELS) if channel not in (first.channel, second.channel, restarted)]
+    strobe_channel, write_channel = others[0], others[1]
+    rate = model.carrier_rate_word(satellites[write_channel].doppler_hz)
+    commands = [given]
+    for _ in range(4):
+        trial = segment(pulses, [], commands)
+        trial.chain.run()
+        runs = {run.start_cycle: run for run in trial.chain.runs}
+        first, second = runs[first.start_cycle], runs[second.start_cycle]
+        blocked = (natural_loss(trial.chain, first), natural_loss(trial.chain, second))
+        if len(commands) > 1 and (first.end_cycle, second.end_cycle) == (blocked[0] + 3, blocked[1] + 1):
+            break
+        loss = blocked[0]
+        commands = [given,
+                    (loss - 1 - model.COMMAND_QUEUE_DELAY, model.command_beat(model.COVARIANCE_RESET, strobe_channel)),
+                    (loss - model.COMMAND_QUEUE_DELAY, model.carrier_rate_beat(write_channel, rate))]
+
+        # A restart closing writes its epoch record and ends with epoch_valid
+        # 10 cycles after its wrap, which falls in a slot of another channel.
+        wrap = blocked[1] - 10
+        channel, window = restarted_channel(blocked[1], others[2:])
+        assert channel == restarted
+        chip, fraction = restart_phase(timeline, channel, window, wrap)
+        commands.append((timeline.slot(window - 1, channel, RESTART_SLOT_CYCLE),
+                         model.start_beat(channel, satellites[channel].prn, chip, fraction)))
+    else:
+        raise model.CaseError("guard_resets: the loss cycles did not meet the command marks and epoch_valid")
+    resets = [(cycle, model.decode_command(beat)[1]) for cycle, beat in commands[:2]]
+    text = ("; loss cycles of the runs of channel %d dropped at cycle %d, moved from %d by a COVARIANCE_RESET "
+            "and a CARRIER_RATE in the command queue, and of channel %d dropped at cycle %d, moved from %d by the epoch_valid "
+            "of channel %d" % (first.channel, first.start_cycle, blocked[0], second.channel, second.start_cycle,
+                               blocked[1], channel))
+    return trial, resets, text
 
 
 CASES = {
@@ -2244,8 +2507,8 @@ CASES = {
     "guard_resets": guard_resets,
 }
 
-# Cases of the final revision's epoch guard, which the base revision does not have
-FINAL_ONLY = {"guard_stall", "guard_window", "guard_start", "guard_twice", "guard_resets"}
+# Cases of the epoch guard, which the base revision does not have
+GUARD_CASES = {"guard_stall", "guard_window", "guard_start", "guard_twice", "guard_resets"}
 
 
 def main():
@@ -2254,7 +2517,10 @@ def main():
     parser.add_argument("--output", type=pathlib.Path, default=HERE)
     arguments = parser.parse_args()
     for name in arguments.names or list(CASES):
-        for revision in (model.FINAL,) if name in FINAL_ONLY else model.REVISIONS:
+        revisions = model.REVISIONS
+        if name in GUARD_CASES:
+            revisions = [revision for revision in revisions if revision != model.BASE]
+        for revision in revisions:
             case = CASES[name](arguments.output / name, revision)
             measured = [result for result in case.results if result.measured]
             print("%s (%s): %d samples, %d results (%d timed), %d events" % (
