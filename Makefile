@@ -267,6 +267,36 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb $(KIT)/klayout.lyt sc
 
 gds: $(BUILD)/final/$(DESIGN).gds
 
+ifeq ($(REVISION),base_s1)
+# BASE-LAYER XOR
+# A metal-only stepping leaves every base layer of the base revision's GDS as
+# it was. The check must refuse a copy of the stepping's GDS with one
+# flip-flop moved a site east.
+.PHONY: xor-base-layers xor-base-layers-bad
+XOR_DIR  := $(BUILD)/checks/xor_base_layers
+XOR_BASE := $(STEPPING_BASE)/final/$(DESIGN).gds
+XOR_BASE_LAYERS = $(PYTHON_EXE) scripts/xor_base_layers.py --top $(DESIGN) --threads $(THREADS)
+
+$(XOR_BASE): FORCE
+	$(MAKE) REVISION=base gds
+
+xor-base-layers: $(XOR_BASE) $(BUILD)/final/$(DESIGN).gds
+	@mkdir -p $(XOR_DIR)
+	$(XOR_BASE_LAYERS) $(XOR_BASE) $(BUILD)/final/$(DESIGN).gds > $(XOR_DIR)/xor.txt 2>&1; \
+	    status=$$?; cat $(XOR_DIR)/xor.txt; exit $$status
+
+xor-base-layers-bad: $(XOR_BASE) $(BUILD)/final/$(DESIGN).gds
+	@mkdir -p $(XOR_DIR)/bad
+	$(PYTHON_EXE) tests/cases/xor_bad/make_bad.py $(BUILD)/final/$(DESIGN).gds $(XOR_DIR)/bad/moved_cell.gds --top $(DESIGN)
+	@if $(XOR_BASE_LAYERS) $(XOR_BASE) $(XOR_DIR)/bad/moved_cell.gds > $(XOR_DIR)/bad/moved_cell.txt 2>&1; then \
+	    echo "the base-layer XOR passed a moved cell"; exit 1; fi
+	@grep "^FAIL" $(XOR_DIR)/bad/moved_cell.txt
+	@for layer in "nwell *64/20" "diff *65/20" "poly *66/20" "li1 *67/20" "li1.label *67/5"; do \
+	    grep -q "^FAIL  $$layer " $(XOR_DIR)/bad/moved_cell.txt || { echo "no difference on $$layer"; exit 1; }; done
+	rm -f $(XOR_DIR)/bad/moved_cell.gds
+	@echo "the base-layer XOR refused a cell moved one site, as it must"
+endif
+
 # The project's own checks run even when the command fails, so that one run
 # shows every miss.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
@@ -352,25 +382,37 @@ SCAN_DIR    := $(BUILD)/checks/scan_shift
 SRAM_MODELS := $(SRAM_MACROS:%=tb/models/%.v)
 SHIFT_FILES := $(SRAM_MODELS) $(BUILD)/final/$(DESIGN).v tb/scan_shift_tb.sv
 
+# A stepping's spare flip-flops join the chains only as its assignment says.
+SCAN_ASSIGNMENT.base_s1 := --assignment $(STEPPING_ASSIGNMENT)
+
 scan-shift: $(BUILD)/final/$(DESIGN).odb
 	@mkdir -p $(SCAN_DIR)
-	python3 scripts/scan_shift.py $(BUILD)/final/$(DESIGN).v \
+	python3 scripts/scan_shift.py $(BUILD)/final/$(DESIGN).v $(SCAN_ASSIGNMENT.$(REVISION)) \
 	    --lengths $(SCAN_DIR)/lengths.hex --chains $(SCAN_DIR)/chains.txt
 	$(call sim_command,scan_shift_tb,$(SHIFT_FILES) +lengths=$(SCAN_DIR)/lengths.hex,$(SCAN_DIR)/shift.log) \
 	    || { grep -iE "error|fail" $(SCAN_DIR)/shift.log | head -20; exit 1; }
 	@grep -E "^chain|^SCAN SHIFT" $(SCAN_DIR)/shift.log
 	@grep -q "^SCAN SHIFT PASS" $(SCAN_DIR)/shift.log
 
-# The bench must refuse chain 3 when it expects one register too many.
+# The bench must refuse chain 3 when it expects one register too many. In a
+# stepping, the trace must also refuse the stitched spare flip-flops when the
+# assignment is left out.
 scan-shift-bad: $(BUILD)/final/$(DESIGN).odb
 	@mkdir -p $(SCAN_DIR)/bad
-	python3 scripts/scan_shift.py $(BUILD)/final/$(DESIGN).v --offset 3:1 \
+	python3 scripts/scan_shift.py $(BUILD)/final/$(DESIGN).v --offset 3:1 $(SCAN_ASSIGNMENT.$(REVISION)) \
 	    --lengths $(SCAN_DIR)/bad/lengths.hex --chains $(SCAN_DIR)/bad/chains.txt
 	@if $(call sim_command,scan_shift_tb,$(SHIFT_FILES) +lengths=$(SCAN_DIR)/bad/lengths.hex,$(SCAN_DIR)/bad/shift.log); then \
 	    echo "the shift bench passed a chain length one too long"; exit 1; fi
 	@grep -q "^ERROR chain 3: the walking one" $(SCAN_DIR)/bad/shift.log
 	@! grep -q "^ERROR chain [0-24-7]" $(SCAN_DIR)/bad/shift.log
 	@echo "the shift bench refused a chain length one too long, as it must"
+ifeq ($(REVISION),base_s1)
+	@if python3 scripts/scan_shift.py $(BUILD)/final/$(DESIGN).v --lengths $(SCAN_DIR)/bad/unassigned.hex \
+	    --chains $(SCAN_DIR)/bad/unassigned_chains.txt > $(SCAN_DIR)/bad/unassigned.txt; then \
+	    echo "the chain trace passed stitched spares without the assignment"; exit 1; fi
+	@grep "^FAIL  spare flip-flop .* but no assignment puts it there" $(SCAN_DIR)/bad/unassigned.txt
+	@echo "the chain trace refused stitched spares without the assignment, as it must"
+endif
 
 # FOUR-STATE CHECK
 # The RTL runs from X through both resets and some traffic, and no control
@@ -410,8 +452,18 @@ check-targets: $(BUILD)/final/$(DESIGN).odb
 # its band's distance of a cluster centre. The bounds are the specification's,
 # and the band edges are the floorplan's.
 .PHONY: check-spares check-spares-bad
+
+# A stepping keeps the base revision's placement and scan record, and its
+# used spares are held to the pins and nets of its assignment.
+ifeq ($(REVISION),base_s1)
+SPARE_RECORD     := $(STEPPING_BASE)/reports/scan_chains.txt
+SPARE_ASSIGNMENT := --assignment $(STEPPING_ASSIGNMENT)
+else
+SPARE_RECORD     := $(BUILD)/reports/scan_chains.txt
+SPARE_ASSIGNMENT :=
+endif
 SPARE_CHECK = python3 scripts/check_spares.py --table $(SPARE_TABLE) \
-    --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef --scan-record $(BUILD)/reports/scan_chains.txt \
+    --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef --scan-record $(SPARE_RECORD) $(SPARE_ASSIGNMENT) \
     --pin-band-top 253.56 --middle-band 670.10 1405.86 \
     --bound-pin 150 --bound-middle 190 --bound-rows 250
 SPARES_BAD := $(BUILD)/checks/spares_bad
@@ -420,20 +472,42 @@ check-spares: $(BUILD)/final/$(DESIGN).odb
 	$(SPARE_CHECK) $(BUILD)/final/$(DESIGN).def
 
 # The check must refuse the layout with one spare moved a site east, with one
-# spare output on a function net, and with one spare removed.
+# spare output on a function net, and with one spare removed. In a stepping
+# these spares are unused ones, and the check must also refuse a used spare
+# flip-flop moved a site east or with its scan input back on its tie net.
+ifeq ($(REVISION),base_s1)
+SPARES_BAD_USED := --assignment $(STEPPING_ASSIGNMENT) \
+    --moved-used $(SPARES_BAD)/moved_used.def --rewired-used $(SPARES_BAD)/rewired_used.def
+SPARES_BAD_USED_CASES := moved_used rewired_used
+endif
+
 check-spares-bad: $(BUILD)/final/$(DESIGN).odb
 	@mkdir -p $(SPARES_BAD)
 	python3 tests/cases/spares_bad/make_bad.py $(BUILD)/final/$(DESIGN).def \
-	    $(SPARES_BAD)/moved.def $(SPARES_BAD)/connected.def $(SPARES_BAD)/missing.def
-	@for case in moved connected missing; do \
+	    $(SPARES_BAD)/moved.def $(SPARES_BAD)/connected.def $(SPARES_BAD)/missing.def $(SPARES_BAD_USED)
+	@for case in moved connected missing $(SPARES_BAD_USED_CASES); do \
 	    if $(SPARE_CHECK) $(SPARES_BAD)/$$case.def > $(SPARES_BAD)/$$case.txt 2>&1; then \
 	        echo "the spare check passed the $$case spare"; exit 1; fi; \
 	    echo "$$case:"; grep "^FAIL" $(SPARES_BAD)/$$case.txt; done
 	@grep -q "^FAIL  spare_100_inv is at " $(SPARES_BAD)/moved.txt
 	@grep -q "^FAIL  net .* joins spare_100_buf X to the function" $(SPARES_BAD)/connected.txt
 	@grep -q "^FAIL  spare_100_mux2 .* is in the table but not in the layout" $(SPARES_BAD)/missing.txt
+ifeq ($(REVISION),base_s1)
+	@grep -q "^FAIL  spare_[0-9]*_sdf[rx]tp is at " $(SPARES_BAD)/moved_used.txt
+	@grep -q "^FAIL  spare_[0-9]*_sdf[rx]tp SCD is on spare_[0-9]*_low, the assignment puts it on " $(SPARES_BAD)/rewired_used.txt
+	@echo "the spare check refused a moved and a rewired used spare, as it must"
+endif
 	rm -f $(SPARES_BAD)/*.def
 	@echo "the spare check refused a moved, a connected and a missing spare, as it must"
+
+# RELEASE 1.2 BASE
+# A stepping starts from the base revision's layout, which must still be
+# release 1.2's. Its hand-off views are held to the checksums of that release.
+.PHONY: check-base-release
+RELEASE_12_VIEWS ?= build/base/final
+
+check-base-release:
+	cd $(RELEASE_12_VIEWS) && sha256sum -c $(abspath runs/release_1_2_base.sha256)
 
 CHECKS.base  := equivalence-signed-off equivalence-signed-off-bad equivalence-release equivalence-release-bad
 CHECKS.final := equivalence-release equivalence-release-bad

@@ -274,6 +274,40 @@ def read_scan_record(path):
     return registers
 
 
+# ASSIGNMENT OF A METAL-ONLY STEPPING
+# Each used spare with the net of every pin that the stepping connects.
+def read_assignment(path):
+    used = {}
+    try:
+        handle = open(path, newline="")
+    except OSError as error:
+        raise SystemExit("FAIL  cannot read the assignment: %s" % error)
+    with handle:
+        lines = [line for line in handle if line.strip() and not line.startswith("#")]
+    reader = csv.DictReader(lines)
+    expected = ["spare", "kind", "cluster", "x_um", "y_um", "role", "connections", "distance_um"]
+    if reader.fieldnames != expected:
+        raise SystemExit("FAIL  %s: header %s, expected %s" % (path, reader.fieldnames, expected))
+    for number, row in enumerate(reader, start=2):
+        try:
+            cluster = int(row["cluster"])
+            x = float(row["x_um"])
+            y = float(row["y_um"])
+            connections = dict(item.split("=", 1) for item in row["connections"].split())
+        except (TypeError, ValueError):
+            raise SystemExit("FAIL  %s: cannot read row %d: %s" % (path, number, row))
+        name = row["spare"]
+        if name in used:
+            raise SystemExit("FAIL  %s: %s is assigned twice" % (path, name))
+        if not connections or not all(connections.values()):
+            raise SystemExit("FAIL  %s: %s has no connections" % (path, name))
+        used[name] = {"kind": row["kind"], "cluster": cluster, "x_um": x, "y_um": y,
+                      "role": row["role"], "connections": connections}
+    if not used:
+        raise SystemExit("FAIL  %s assigns no spare" % path)
+    return used
+
+
 def box(cells, units, master, x, y, orient):
     width, height = (round(size * units) for size in cells[master]["size"])
     if orient in SWAPPED_ORIENTS:
@@ -292,6 +326,7 @@ def main():
     parser.add_argument("--bound-pin", type=float, required=True, metavar="UM")
     parser.add_argument("--bound-middle", type=float, required=True, metavar="UM")
     parser.add_argument("--bound-rows", type=float, required=True, metavar="UM")
+    parser.add_argument("--assignment", help="spares that a metal-only stepping uses, with their connections")
     args = parser.parse_args()
 
     faults = Faults()
@@ -299,6 +334,8 @@ def main():
     table = read_table(args.table, faults)
     layout = read_def(args.layout, cells)
     scan_registers = read_scan_record(args.scan_record)
+    used = read_assignment(args.assignment) if args.assignment else {}
+    assigned = {(name, pin): net for name, row in used.items() for pin, net in row["connections"].items()}
     units = layout["units"]
     spares = layout["spares"]
     spare_nets = layout["spare_nets"]
@@ -351,6 +388,28 @@ def main():
     if faults.report("table") & faults.report("fabric"):
         print("PASS  fabric: every cluster holds the 12-cell mix, FIXED at its table place")
 
+    # USED SPARES
+    # The assignment must name spares of the table at their table places, so
+    # the fabric check above has held the used spares to their places too.
+    if used:
+        places = {row[2]: row for row in table}
+        for name, row in sorted(used.items()):
+            place = places.get(name)
+            if place is None:
+                faults.add("assignment", "%s is assigned but not in the table" % name)
+                continue
+            cluster, _, _, master, x_um, y_um, _ = place
+            if row["cluster"] != cluster or name != "spare_%03d_%s" % (cluster, row["kind"]):
+                faults.add("assignment", "%s is assigned as %s of cluster %d" % (name, row["kind"], row["cluster"]))
+            if abs(row["x_um"] - x_um) > 0.005 or abs(row["y_um"] - y_um) > 0.005:
+                faults.add("assignment", "%s is assigned at (%.2f, %.2f), the table places it at (%.2f, %.2f)" % (
+                    name, row["x_um"], row["y_um"], x_um, y_um))
+            pins = signal_pins(cells[master])
+            for pin in sorted(set(row["connections"]) - set(pins)):
+                faults.add("assignment", "%s has no signal pin %s for its assigned net" % (name, pin))
+        if faults.report("assignment"):
+            print("PASS  assignment: %d spares of the table used, %d pins on stepping nets" % (len(used), len(assigned)))
+
     # TIE-OFFS
     pin_nets = collections.defaultdict(list)
     for net, connections in spare_nets.items():
@@ -367,7 +426,11 @@ def main():
         low = "spare_%03d_low" % cluster
         for pin, info in sorted(signal_pins(cells[master]).items()):
             nets = pin_nets.get((name, pin), [])
-            if info["direction"] == "INPUT":
+            if (name, pin) in assigned:
+                if nets != [assigned[(name, pin)]]:
+                    faults.add("ties", "%s %s is on %s, the assignment puts it on %s" % (
+                        name, pin, " and ".join(nets) or "no net", assigned[(name, pin)]))
+            elif info["direction"] == "INPUT":
                 inputs += 1
                 if not nets:
                     faults.add("ties", "%s %s is unconnected, it must be on %s" % (name, pin, low))
@@ -402,21 +465,36 @@ def main():
     if faults.report("ties"):
         print("PASS  tie-offs: %d spare inputs on their cluster's low net, %d outputs and the ties' HI open"
               % (inputs, outputs))
+        if used:
+            print("PASS  used spares: %d pins on their assigned nets, every other pin tied or open" % len(assigned))
 
     # ISOLATION FROM THE FUNCTION
+    # A used spare pin may join the function on its assigned net only.
     for net, connections in sorted(spare_nets.items()):
         others = ["%s %s" % connection for connection in connections if not connection[0].startswith("spare_")]
-        if others:
-            touched = ["%s %s" % connection for connection in connections if connection[0].startswith("spare_")]
+        touched = ["%s %s" % connection for connection in connections
+                   if connection[0].startswith("spare_") and assigned.get(connection) != net]
+        if others and touched:
             faults.add("function", "net %s joins %s to the function (%s)" % (
                 net, ", ".join(touched[:3]), ", ".join(others[:3])))
     if faults.report("function"):
-        print("PASS  no function cell or port drives or reads a spare cell")
+        if used:
+            print("PASS  no function cell or port drives or reads a spare cell outside the assignment")
+        else:
+            print("PASS  no function cell or port drives or reads a spare cell")
 
+    assigned_clocks = 0
     for net, inst, pin in layout["clock_spares"]:
-        faults.add("clock", "%s %s is on the clock net %s" % (inst, pin, net))
+        if assigned.get((inst, pin)) == net:
+            assigned_clocks += 1
+        else:
+            faults.add("clock", "%s %s is on the clock net %s" % (inst, pin, net))
     if faults.report("clock"):
-        print("PASS  no spare cell on any of the %d clock nets" % layout["clock_nets"])
+        if used:
+            print("PASS  no spare cell on any of the %d clock nets, except %d assigned clock pins" % (
+                layout["clock_nets"], assigned_clocks))
+        else:
+            print("PASS  no spare cell on any of the %d clock nets" % layout["clock_nets"])
 
     flops = 0
     for name in sorted(spares):
@@ -431,11 +509,16 @@ def main():
             continue
         low = "spare_%03d_low" % cluster_of(name)
         for pin in SCAN_PINS:
-            if pin_nets.get((name, pin), []) != [low]:
+            if (name, pin) not in assigned and pin_nets.get((name, pin), []) != [low]:
                 faults.add("scan", "%s %s is not on %s" % (name, pin, low))
     if faults.report("scan"):
-        print("PASS  none of %d spare flip-flops is among the %d scan registers, SCD and SCE tied low" % (
-            flops, len(scan_registers)))
+        if used:
+            chained = sum(1 for name in used if (name, "SCD") in assigned)
+            print("PASS  none of %d spare flip-flops is among the %d scan registers, SCD and SCE tied low "
+                  "except on the %d that the assignment puts in the chains" % (flops, len(scan_registers), chained))
+        else:
+            print("PASS  none of %d spare flip-flops is among the %d scan registers, SCD and SCE tied low" % (
+                flops, len(scan_registers)))
 
     # DISTANCE TO THE NEAREST CLUSTER
     # Distances are straight lines between centres. Cluster centres come from

@@ -46,10 +46,10 @@ def trace(instances):
         for pin, net in pins.items():
             if pin not in OUTPUT_PINS:
                 loads.setdefault(net, []).append((name, pin))
-    # The spare flip-flops of the fabric are scan cells with every pin tied,
-    # and belong to no chain. A chain that ran through one would end there.
-    registers = {name for name, (cell, pins) in instances.items()
-                 if "SCD" in pins and "CLK" in pins and not name.startswith("spare_")}
+    # Spare flip-flops are traced like the others. A spare with its pins
+    # still tied is never reached, and one that a stepping stitched in is
+    # then held to the stepping's assignment.
+    registers = {name for name, (cell, pins) in instances.items() if "SCD" in pins and "CLK" in pins}
 
     def successor(net):
         """The next SCD or scan_out behind net, through link cells, with its inversion."""
@@ -95,23 +95,45 @@ def main():
     parser.add_argument("--lengths", required=True, help="hex file of chain lengths and inversions for the bench")
     parser.add_argument("--chains", required=True, help="text file of every chain's registers")
     parser.add_argument("--offset", default="", help="CHAIN:DELTA added to one expected length")
+    parser.add_argument("--assignment", help="spares of a metal-only stepping, whose flip-flops may join chains")
     arguments = parser.parse_args()
 
     instances = read_netlist(arguments.netlist)
-    chains, registers = trace(instances)
+    chains, traced = trace(instances)
+    stitched = set()
+    if arguments.assignment:
+        with open(arguments.assignment) as file:
+            for line in file:
+                fields = line.strip().split(",")
+                if len(fields) > 6 and fields[0].startswith("spare_") and "SCD=" in fields[6]:
+                    stitched.add(fields[0])
 
     # REPORT
     chained = [name for members, _ in chains for name in members]
-    spares = [name for name, (cell, pins) in instances.items() if "SCD" in pins and name.startswith("spare_")]
-    print(f"spare flip-flops outside the chains {len(spares)}")
+    spares = {name for name in traced if name.startswith("spare_")}
+    chained_spares = [(chain, name) for chain, (members, _) in enumerate(chains)
+                      for name in members if name.startswith("spare_")]
+    registers = (traced - spares) | {name for _, name in chained_spares}
+    print(f"spare flip-flops outside the chains {len(spares) - len(chained_spares)}")
+    if arguments.assignment:
+        print(f"spare flip-flops in the chains {len(chained_spares)}")
+        for chain, name in chained_spares:
+            print(f"{name} is register {chains[chain][0].index(name)} of chain {chain}")
     lengths = [len(members) for members, _ in chains]
     print(f"scan registers {len(registers)}, in chains {len(chained)}, distinct {len(set(chained))}")
     for chain, (members, inverted) in enumerate(chains):
         print(f"chain {chain}: {len(members)} registers{', inverting' if inverted else ''}")
     print(f"chain lengths {min(lengths)} to {max(lengths)}")
     failures = 0
-    if len(set(chained)) != len(registers) or len(chained) != len(registers):
+    if set(chained) != registers or len(chained) != len(registers):
         print("FAIL  not every scan register is in exactly one chain")
+        failures += 1
+    for chain, name in chained_spares:
+        if name not in stitched:
+            print(f"FAIL  spare flip-flop {name} is in chain {chain}, but no assignment puts it there")
+            failures += 1
+    for name in sorted(stitched - {name for _, name in chained_spares}):
+        print(f"FAIL  spare flip-flop {name} has its scan input assigned, but is in no chain")
         failures += 1
     for stage in SYNCHRONIZERS:
         hits = [(chain, members.index(name)) for chain, (members, _) in enumerate(chains)
