@@ -71,7 +71,7 @@ export DONT_USE_CELLS SDC_FUNC SDC_SHIFT RC_RULES_DIR RTL_FILES RTL_DEFINES SPAR
 
 include tools/tools.mk
 
-.PHONY: eco-held eco-table spare-table equivalence-signed-off equivalence-signed-off-bad pin-table sizing ci-revision check-frozen-placed views frozen-floorplan check-frozen check-frozen-bad all synth floorplan place cts route eco final gds signoff ci ci-bench ci-flow check-floorplan check-floorplan-bad equivalence early picture handoff checks scan-shift scan-shift-bad xcheck xcheck-bad check-targets clean FORCE
+.PHONY: ci-stepping eco-held eco-table spare-table equivalence-signed-off equivalence-signed-off-bad pin-table sizing ci-revision check-frozen-placed views frozen-floorplan check-frozen check-frozen-bad all synth floorplan place cts route eco final gds signoff ci ci-bench ci-flow check-floorplan check-floorplan-bad equivalence early picture handoff checks scan-shift scan-shift-bad xcheck xcheck-bad check-targets clean FORCE
 FORCE:
 
 all: place
@@ -304,6 +304,7 @@ SIGNOFF_FLAGS ?=
 
 SIGNOFF_INPUTS.base  :=
 SIGNOFF_INPUTS.final := $(BUILD)/frozen/reference.def
+SIGNOFF_INPUTS.base_s1 := $(STEPPING_START)
 
 signoff: gds handoff $(SIGNOFF_INPUTS.$(REVISION))
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; $(MAKE) checks && exit $$status
@@ -511,6 +512,7 @@ check-base-release:
 
 CHECKS.base  := equivalence-signed-off equivalence-signed-off-bad equivalence-release equivalence-release-bad
 CHECKS.final := equivalence-release equivalence-release-bad
+CHECKS.base_s1 := check-base-release xor-base-layers xor-base-layers-bad bench-f1-base
 
 checks: scan-shift scan-shift-bad xcheck xcheck-bad check-targets check-frozen check-frozen-bad check-spares check-spares-bad $(CHECKS.$(REVISION))
 
@@ -623,8 +625,15 @@ CI_REVISIONS ?= base final
 CI_FLOW.base  :=
 CI_FLOW.final := check-frozen-placed
 
+# The stepping is an ECO on the base revision's routed layout, which CI does
+# not build, so CI runs its bench on the RTL, and the F1 case on the base.
 ci:
 	for revision in $(CI_REVISIONS); do $(MAKE) REVISION=$$revision ci-revision || exit 1; done
+	$(MAKE) REVISION=base_s1 ci-stepping
+
+ci-stepping:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci
+	$(MAKE) REVISION=base_s1 bench-f1-base
 
 ci-revision: ci-bench ci-flow $(CI_FLOW.$(REVISION)) equivalence early
 
