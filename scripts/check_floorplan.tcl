@@ -241,12 +241,14 @@ if {$mux ne "NULL"} {
 verdict [expr {[llength $apb_registers] > 0}] "[llength $apb_registers] registers on the APB clock"
 
 # The spare flip-flops of the fabric are scan cells with every pin tied and
-# belong to no chain.
+# belong to no chain. One that a stepping has put to use is clocked from the
+# tree and counts as a register of the design.
 set scan_registers 0
 set spare_registers 0
 foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] ne "NULL" && [$inst findITerm CLK] ne "NULL"} {
-        if {[string match spare_* [$inst getName]]} {
+        set clock [[$inst findITerm CLK] getNet]
+        if {[string match spare_* [$inst getName]] && ($clock eq "NULL" || [string match spare_*_low [$clock getName]])} {
             incr spare_registers
         } else {
             incr scan_registers

@@ -9,6 +9,8 @@ module xcheck_tb;
 
 `ifdef FINAL_REVISION
     localparam logic [31:0] ID_VALUE = 32'h4142_2120;
+`elsif BASE_STEPPING_1
+    localparam logic [31:0] ID_VALUE = 32'h4142_1121;
 `else
     localparam logic [31:0] ID_VALUE = 32'h4142_1120;
 `endif
