@@ -71,7 +71,7 @@ export DONT_USE_CELLS SDC_FUNC SDC_SHIFT RC_RULES_DIR RTL_FILES RTL_DEFINES SPAR
 
 include tools/tools.mk
 
-.PHONY: ci-stepping eco-held eco-table spare-table equivalence-signed-off equivalence-signed-off-bad pin-table sizing ci-revision check-frozen-placed views frozen-floorplan check-frozen check-frozen-bad all synth floorplan place cts route eco final gds signoff ci ci-bench ci-flow check-floorplan check-floorplan-bad equivalence early picture handoff checks scan-shift scan-shift-bad xcheck xcheck-bad check-targets clean FORCE
+.PHONY: stepping-picture ci-stepping eco-held eco-table spare-table equivalence-signed-off equivalence-signed-off-bad pin-table sizing ci-revision check-frozen-placed views frozen-floorplan check-frozen check-frozen-bad all synth floorplan place cts route eco final gds signoff ci ci-bench ci-flow check-floorplan check-floorplan-bad equivalence early picture handoff checks scan-shift scan-shift-bad xcheck xcheck-bad check-targets clean FORCE
 FORCE:
 
 all: place
@@ -510,6 +510,11 @@ RELEASE_12_VIEWS ?= build/base/final
 check-base-release:
 	cd $(RELEASE_12_VIEWS) && sha256sum -c $(abspath runs/release_1_2_base.sha256)
 
+# The stepping makes the base revision's GDS when it is not yet built.
+ifeq ($(REVISION),base_s1)
+check-base-release: $(XOR_BASE)
+endif
+
 CHECKS.base  := equivalence-signed-off equivalence-signed-off-bad equivalence-release equivalence-release-bad
 CHECKS.final := equivalence-release equivalence-release-bad
 CHECKS.base_s1 := check-base-release xor-base-layers xor-base-layers-bad bench-f1-base
@@ -645,6 +650,12 @@ picture: $(BUILD)/final/$(DESIGN).odb
 	    openroad -exit -no_splash flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
 	$(PYTHON_EXE) scripts/spare_picture.py $(BUILD)/final/$(DESIGN).def doc/$(DESIGN)_spares.png \
 	    $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS) > $(BUILD)/logs/spare_picture.log 2>&1
+
+# The stepping's picture marks the spares that it uses in blue.
+stepping-picture: $(BUILD)/final/$(DESIGN).odb
+	$(PYTHON_EXE) scripts/spare_picture.py $(BUILD)/final/$(DESIGN).def doc/$(DESIGN)_base_s1.png \
+	    $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS) --used=$(STEPPING_ASSIGNMENT) \
+	    > $(BUILD)/logs/stepping_picture.log 2>&1
 
 # HAND-OFF VIEWS
 # Each corner's timing view is written in a session of its own, from the

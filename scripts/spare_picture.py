@@ -1,7 +1,9 @@
 """Draw the routed block's cells with the spare clusters marked, as a PNG.
 
 Run with a Python that has the klayout module:
-    spare_picture.py DEF PNG
+    spare_picture.py DEF PNG LEF... [--used=ASSIGNMENT]
+
+A stepping's assignment table marks the spares it uses in blue.
 """
 
 import re
@@ -17,7 +19,15 @@ SKIP_PATTERN = re.compile(r"sky130_fd_sc_hd__(tapvpwrvgnd|fill|decap)")
 
 
 def main():
-    def_path, png_path = sys.argv[1:3]
+    used = set()
+    arguments = []
+    for argument in sys.argv[1:]:
+        if argument.startswith("--used="):
+            with open(argument.split("=", 1)[1]) as table:
+                used = {line.split(",")[0] for line in table if line.startswith("spare_")}
+        else:
+            arguments.append(argument)
+    def_path, png_path = arguments[:2]
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("atwater_bf")
@@ -26,9 +36,10 @@ def main():
         "macro": layout.layer(2, 0),
         "cell": layout.layer(3, 0),
         "spare": layout.layer(4, 0),
+        "used": layout.layer(5, 0),
     }
 
-    sizes = read_sizes(sys.argv[3:])
+    sizes = read_sizes(arguments[2:])
 
     section = None
     with open(def_path) as text:
@@ -54,7 +65,7 @@ def main():
                 if MACRO_PATTERN.match(master):
                     kind = "macro"
                 elif name.startswith("spare_"):
-                    kind = "spare"
+                    kind = "used" if name in used else "spare"
                     # Grown so that a cluster shows at page scale.
                     x, y, width, height = x - 4000, y - 4000, width + 8000, height + 8000
                 else:
@@ -66,7 +77,7 @@ def main():
     view.set_config("grid-visible", "false")
     index = view.show_layout(layout, False)
     view.clear_layers()
-    for kind, color, pattern in (("die", 0x000000, 1), ("macro", 0x9090a0, 0), ("cell", 0xb8d8b8, 0), ("spare", 0xd01010, 0)):
+    for kind, color, pattern in (("die", 0x000000, 1), ("macro", 0x9090a0, 0), ("cell", 0xb8d8b8, 0), ("spare", 0xd01010, 0), ("used", 0x1030e0, 0)):
         node = lay.LayerPropertiesNode()
         node.source = f"{layout.get_info(layers[kind]).layer}/0@{index + 1}"
         node.fill_color = color
