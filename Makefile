@@ -304,7 +304,7 @@ SIGNOFF_FLAGS ?=
 
 SIGNOFF_INPUTS.base  :=
 SIGNOFF_INPUTS.final := $(BUILD)/frozen/reference.def
-SIGNOFF_INPUTS.base_s1 := $(STEPPING_START)
+SIGNOFF_INPUTS.base_s1 := $(STEPPING_START) $(BUILD)/synth/$(DESIGN).v
 
 signoff: gds handoff $(SIGNOFF_INPUTS.$(REVISION))
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; $(MAKE) checks && exit $$status

@@ -5,8 +5,9 @@ The plan was checked before design work against the requirements alone. Each
 case below was worked through the plan step by step and showed a fault, and
 the fixes are in the specification. A second reading of the plan found the
 cases S1 to S5, the review of the final revision's plan the cases F1 to
-F8, the review of the final revision's epoch guard the cases G1 to G4, and
-the review of the late changes of release 1.2 the cases L1 to L12.
+F8, the review of the final revision's epoch guard the cases G1 to G4, the
+review of the late changes of release 1.2 the cases L1 to L12, and the
+review of base stepping 1 the cases S1-1 to S1-8.
 
 The last column names the testbench run (``+test=NAME``) or the flow run that
 covers the case. Where it is still open, the row says so.
@@ -439,9 +440,12 @@ fault.
        proof and the testbench's ``ID`` would fail on the stepping.
      - moderate
      - A stepping is an ECO whose RTL and model change (``STEPPING`` and
-       the ``ID`` values) is a patch in ``eco/``, proved and simulated on a
-       copy (Late changes, A metal-only fix).
-     - Open until a stepping is made.
+       the ``ID`` values) is proved and simulated with the stepping (Late
+       changes, A metal-only fix). Base stepping 1 builds it under a define
+       (see S1-7).
+     - Closed by base stepping 1: sign-off ``rtl`` and ``equiv`` of
+       ``atwater_bf-base-s1`` against the stepping's RTL, bench
+       ``registers`` reads 0x41421121.
    * - L5
      - The text said the spares are added after scan insertion, while they
        are placed before the stitch, so a stitcher of every scan flip-flop
@@ -472,7 +476,9 @@ fault.
      - moderate
      - It takes a leaf of the same branch as its registers, within the
        tree's sink count, and joins the nearest chain link by metal.
-     - Open until a fix uses a spare flip-flop.
+     - Closed by base stepping 1: three spare flip-flops on sequencer
+       leaves with the core reset, in chains 3, 4 and 5 (``make scan-shift
+       REVISION=base_s1``, sign-off ``clocks``).
    * - L9
      - The record said that slots 24 to 31 held their reset value, while
        circular pointers would have written them.
@@ -502,3 +508,87 @@ fault.
        function's cells, and the specification's cell ceiling is held by
        the synthesized netlist, which has no spares.
      - Sign-off ``size``, run 017.
+
+Review of base stepping 1
+-------------------------
+
+A reviewer with no part in the plan was given the requirements, the
+specification's Epoch guard sections, the Late changes section, the
+interface's Results and APB registers sections and the stepping's plan, and
+worked the listed cases. The closing in each cycle of a run's reads, the
+clock leaf and its skew, the chain link through a new register, a hold or
+antenna fix without new cells, the reset release in both modes, the ``ID``
+values and a moved fill cell against the XOR showed no fault. These did.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1-1
+     - A run waits at its output under a long stall while a later epoch of
+       its channel is lost. Its result leaves with bit 54 set, one ahead of
+       the gap, and the result after the gap without it.
+     - moderate
+     - Not changed: the stepping keeps the base rule for the flag, because
+       moving it to the take would change all 24 flag registers. The
+       specification and the interface state the rule and tell software to
+       find the gap from the epoch count.
+     - Bench ``guard_twice`` and ``result_stream`` (base_s1), which expect
+       the flag ahead of the gap.
+   * - S1-2
+     - The plan said an epoch closed before a ``START`` is always dropped for
+       the restart, but one still queued at the restart closing, taken at
+       its ``epoch_valid`` or read after word 10 counts as an overrun.
+     - minor
+     - The restart rule is restated in the specification and the interface
+       as the final revision has it.
+     - Bench ``guard_start`` (base_s1).
+   * - S1-3
+     - The interface gave the stepping only the base bound and its known
+       limit, and bit 54 and the ``ID`` row named no stepping.
+     - moderate
+     - The interface's Results section, bit 54 and the ``ID`` row describe
+       base stepping 1.
+     - Bench ``registers`` and the guard cases (base_s1).
+   * - S1-4
+     - The spare flip-flops that hold ``marked`` and ``take_epoch`` have
+       spare names, so a proof matching registers by name finds no partner.
+     - moderate
+     - Sign-off's register proofs pair renamed registers by their function.
+       They matched all three spares to the RTL's guard registers with no
+       map given.
+     - Sign-off ``equiv`` and ``rtl`` of ``atwater_bf-base-s1``.
+   * - S1-5
+     - The fabric check would fail every used spare for leaving its tie net.
+     - minor
+     - The check reads the stepping's assignment and holds each used spare
+       to its listed nets.
+     - ``make check-spares`` and ``check-spares-bad`` (base_s1).
+   * - S1-6
+     - The chains that take the new registers grow by one, and shift tests
+       built from release 1.2's chain lengths would be a cycle off.
+     - minor
+     - The three registers go into three different chains, and the shift
+       check traces the chains again in the stepping's netlist.
+     - ``make scan-shift REVISION=base_s1``.
+   * - S1-7
+     - The guard is added to the RTL under a define, where the Late changes
+       section planned a patch in ``eco/`` applied to a copy.
+     - minor
+     - Kept: the guard touches four modules, and a define lets make build
+       the stepping like a revision. Base and final read release 1.2's text
+       between the ``ifdef`` lines and synthesize to the same bytes.
+     - ``make equivalence-signed-off`` and ``equivalence-release`` (base).
+   * - S1-8
+     - The XOR compares with a base that make rebuilds, not with the
+       delivered release 1.2 GDS.
+     - moderate
+     - ``make check-base-release`` holds the rebuilt base GDS, netlist and
+       SPEF to release 1.2's checksums of run 018, so the reference is the
+       delivered layout.
+     - ``make checks REVISION=base_s1``.

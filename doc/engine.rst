@@ -799,12 +799,16 @@ guarantees of the final revision's guard:
 
 * no result and no covariance update is built from the sums of two epochs;
 * no epoch of a running channel is delivered twice;
-* every lost epoch sets the overrun flag (bit 54) of the channel's next
-  result and counts once in ``RESULT_OVERRUNS``;
-* the restart rule holds: the start-count check comes first, an epoch closed
-  before a ``START`` is dropped for the restart (bit 53, no count), and a
-  covariance reset that a dropped run took is applied by the channel's next
-  run that starts its program.
+* every lost epoch sets the overrun flag (bit 54) of a result of its channel
+  and counts once in ``RESULT_OVERRUNS`` (which result carries the flag is
+  the base revision's rule, see difference 2);
+* the restart rule holds: the start-count check comes first, so a run that
+  read word 10 before the restart closing wrote it is dropped for the
+  restart (bit 53, no count); an older epoch that is still queued at the
+  restart closing's ``epoch_valid``, taken in that cycle or read after word
+  10 was written is lost to the newer epoch and counts as an overrun, as in
+  the final revision; and a covariance reset that a dropped run took is
+  applied by the channel's next run that starts its program.
 
 The guard is built from 3 registers and a few dozen gates, because every new
 cell is a spare. It is leaner than the final revision's where the same
@@ -860,10 +864,16 @@ Differences from the final revision's guard:
    finds the channel queued by that ``epoch_valid`` and counts. Either way
    the lost epoch counts once, and the newer epoch is delivered once, by a
    run that takes the channel after the newer ``epoch_valid``. The overrun
-   flag keeps the base revision's rule: the channel's next delivered result
-   carries it, and that delivery clears it. The final revision instead sets
-   the flag and the count in the decision cycle, and moves the flag from the
-   queue to the run at the take.
+   flag keeps the base revision's rule: the header reads the channel's flag
+   when it is pushed, and that delivery clears it. A result that waits at
+   the engine's output step while a later epoch of its channel is lost
+   therefore leaves with the flag set, one result ahead of the gap, and the
+   result after the gap leaves without it. Software finds the gap from the
+   epoch count in the header, which every result carries. The final
+   revision instead moves the flag from the queue to the run at the take, so
+   its flag always stands on the result after the gap. The stepping keeps
+   the base rule because moving the flag changes the set and clear of all
+   24 flag registers, and the flag and count stay right in every order.
 3. Reset given back through the command input. A covariance reset that the
    run took at its start-count check is given back in the loss cycle by the
    command input's strobe path, as a ``COVARIANCE_RESET`` strobe of the run's
@@ -889,14 +899,9 @@ loss cycle):
    * - ``G <= W``
      - The run delivers the older epoch, and the next run the newer one. No
        overrun.
-   * - ``G >= W + 1``, ``T <= V - 1`` and ``V < L``
+   * - ``G >= W + 1`` and ``T <= V - 1``
      - Marked. In the loss cycle the channel is queued (by ``V``), so the
        lost epoch counts one overrun and sets the flag. The newer epoch is
-       delivered once, with the flag.
-   * - ``G >= W + 1``, ``T <= V - 1`` and ``V > L``
-     - Marked. The loss cycle queues the channel. ``V`` finds it queued and
-       counts one overrun, or, if the engine took the channel before ``V``,
-       that run is marked and its loss cycle counts. The newer epoch is
        delivered once, with the flag.
    * - ``T = V``
      - Marked one cycle after the take (``take_epoch``). The queue took the
@@ -919,7 +924,11 @@ loss cycle):
      - The queue, the flags, ``RESULT_OVERRUNS``, the guard's registers and
        the run are cleared as after any core reset.
 
-``L`` is never ``V``, since the loss cycle has no ``epoch_valid``. An unmarked
+``L`` is never ``V``, since the loss cycle has no ``epoch_valid``. ``V``
+always comes before ``L``: the newer closing's first write is at the latest
+in cycle ``G``, so ``V <= G + 16``, while the steering vector, and with it
+``L``, comes about 70 cycles after ``T``. The path in which the loss cycle
+queues the channel is kept for safety and is not reached. An unmarked
 run takes exactly the cycles of the base revision, so engine latency (at most
 176 cycles with the engine idle) and the aligned batch are unchanged.
 A marked run holds the engine until its steering vector comes, about 70

@@ -700,11 +700,102 @@ changes only mcon and met1. The tie cells sit in the wrapper
 nets (dont_touch), so no constant is folded into the read logic. The fabric
 check also confirms each of them, with one output loaded and the other open.
 
-A metal-only stepping is an ECO on the routed database. Its RTL change (the
-``STEPPING`` value of ``apb_registers`` and the reference model's ``ID``
-values) goes into ``eco/`` as a patch that make applies to a copy, so the
-stepping's netlist is proved against the patched RTL and its testbench reads
-the new ``ID``.
+A metal-only stepping is an ECO on the routed database. Its RTL change is
+built from the same sources under a define, so the stepping's netlist is
+proved against its own RTL and its testbench reads the new ``ID`` (base
+stepping 1 below).
+
+Base stepping 1
+~~~~~~~~~~~~~~~
+
+Stepping 1 of the base revision (``make ... REVISION=base_s1``) brings the
+epoch guard of the specification's Epoch guard of base stepping 1 section to
+the base revision in the metal layers alone. It was planned as a patch in
+``eco/`` applied to a copy of the RTL. The guard touches the sequencer, the
+epoch queue's inputs, the command input and the ``ID`` register, so it
+stands in the RTL between ``ifdef BASE_STEPPING_1`` lines instead, and
+``make`` builds the stepping like a revision. Base and final read the same
+text as in release 1.2, and their synthesized netlists are the same bytes.
+
+The change is made in these steps, each a committed file:
+
+* ``eco/base_s1_patch.v`` is the guard as logic between named nets of the
+  base netlist: registers' outputs, two registers' next-state nets and the
+  sequencer's inverted ``steer_taken``. Its outputs replace nets at listed
+  pins. ``make eco-table`` synthesizes it from the spare kinds alone, timed
+  by ``eco/base_s1_patch.sdc``.
+* ``scripts/eco_ports.py`` finds the patch's nets and pins in the routed
+  base netlist (``eco/base_s1_ports.csv``), and ``scripts/eco_assign.py``
+  matches each patch cell to a spare of its kind at the least total
+  distance, buffers patch nets longer than 250 um with a spare buffer, and
+  gives each of the three guard registers a clock leaf of the sequencer,
+  the core reset and a scan chain link (``eco/base_s1_assignment.csv``,
+  ``eco/base_s1_rewires.csv``).
+* ``flow/stepping.tcl`` applies the tables to the base revision's routed
+  database, which the base flow rebuilds from the same sources as release
+  1.2 (checked by checksum). It moves the pins, cuts the used spares' inputs
+  from their tie nets, and routes only the nets whose pins changed, in met1
+  to met4. The router moves wires of other nets to make way, dont_touch or
+  not, so ``make eco-held`` runs trials until it moves none, each moved net
+  becoming special wiring in the next trial (``eco/base_s1_held.txt``). The
+  held nets then take back their base wires in the DEF
+  (``scripts/splice_held.py``), and ``flow/stepping_final.tcl`` reads the
+  result, extracts it and times it.
+
+No cell is added, moved, resized or removed, fill included. The stepping uses
+101 spares in 26 clusters:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Used
+     - In the fabric
+   * - ``nor2``
+     - 25
+     - 169
+   * - ``buf``
+     - 21
+     - 169
+   * - ``nand2``
+     - 18
+     - 169
+   * - ``mux2``
+     - 10
+     - 169
+   * - ``inv``, ``a21oi``
+     - 9 each
+     - 169 each
+   * - ``o21ai``
+     - 4
+     - 169
+   * - ``sdfrtp``
+     - 3
+     - 169
+   * - ``xor2``
+     - 2
+     - 169
+   * - ``tie``, ``sdfxtp``, ``delay``
+     - none
+     - 169 each
+
+The three registers (``marked``, ``take_epoch``, ``lost_ready``) are
+``sdfrtp`` spares on the leaf of the sequencer's registers nearest to each,
+with the core reset net of those registers, and each sits in a chain link of
+a register on its leaf, in chains 3, 4 and 5, which grow from 1,078 to 1,079
+registers. The ``ID`` stepping moves one load from the low to the high
+output of ``u_stepping_0``. 142 function cells change an input, and 190 nets
+are routed again. No hold repair and no antenna repair was needed beyond the
+router's layer changes (jumpers) on 9 nets; the delay spares stay unused.
+
+The base-layer XOR (``make xor-base-layers``, ``scripts/xor_base_layers.py``)
+compares the base layers of the table above, each by layer and datatype,
+merged and flat, between the base revision's GDS and the stepping's.
+Compared shape by shape, a selection by number alone would report every new
+contact, since layer 67 holds both li1 and mcon. Merged, the new contacts lie
+inside li1 and do not show. ``make xor-base-layers-bad`` shows it failing on a
+copy with one flip-flop moved a site, and sign-off's frozen check keeps the
+base layers, ports, pins, pin order and outline of the base layout as well.
 
 Frozen floorplan
 ----------------

@@ -221,11 +221,26 @@ section). A ``START`` brings the channel's next closing much closer, so from
 8,000 cycles before a ``START`` until the channel's first result after it the
 receiver should hold ``res_ready`` low for at most about 3,000 cycles in all.
 That figure is an estimate, not a proven bound. Beyond the bound a base run
-can start while its channel's next epoch is closing. Its result then either
+of release 1.2 can start while its channel's next epoch is closing. Its result then either
 mixes the sums of two epochs under one header, or carries the newer epoch
 while the older one is lost with no overrun flag and no count in
 ``RESULT_OVERRUNS``, and in both cases the newer epoch is delivered a second
-time. This is a known limit of the base revision.
+time. This is a known limit of the base revision as laid out in release 1.2.
+
+Stepping 1 of the base revision (``ID`` 0x41421121) lifts this bound and
+accepts any ``res_ready`` pattern, in the three-beat format. Its epoch guard
+(the specification's Epoch guard of base stepping 1 section) gives the
+final revision's guarantees: no result reads the sums of two epochs, no
+covariance update is built from them, every epoch of a running channel is
+delivered at most once, and an epoch that is not delivered counts once in
+``RESULT_OVERRUNS`` and sets the overrun flag (bit 54) of a result of its
+channel. The flag follows the base revision's rule: the result that leaves
+next after the loss carries it. If a result was already waiting at the
+engine's output while the loss happened, that result carries the flag, one
+ahead of the gap, and the gap shows in the epoch count of the next result.
+An epoch closed before a restart is dropped for the restart (bit 53, no
+count) only if its run read word 10 before the restart closing wrote it;
+otherwise it counts as an overrun.
 
 The final revision accepts any ``res_ready`` pattern. No result reads the sums
 of two epochs, no covariance update is built from them, and every epoch of a
@@ -247,7 +262,9 @@ drops that run (the specification's Epoch guard section).
      - start count of the channel, modulo 16
    * - 54
      - overrun: an epoch of this channel was overwritten before the engine read it,
-       or, in the final revision, closed again while the engine read it
+       or, in the final revision and base stepping 1, closed again while the
+       engine read it (in the base revision and its stepping, the result that
+       leaves next after the loss carries it)
    * - 53
      - restart: an epoch from before a restart was dropped since the last result
    * - 52
@@ -343,12 +360,12 @@ core reset returns them to their reset values and an APB reset does not.
    * - 0x000
      - ``ID``
      - RO
-     - 0x41421120 (base), 0x41422120 (final)
+     - 0x41421120 (base), 0x41422120 (final), 0x41421121 (base stepping 1)
      - ``[31:16]`` block, 0x4142. ``[15:12]`` revision, 1 for the base
        revision and 2 for the final one. ``[11:4]`` design release of
        the full mask set, as major and minor digits in BCD (0x12 for
        release 1.2, 0x13 for a release 1.3). ``[3:0]`` stepping, 0 as
-       laid out. Releases 1.0 and 1.1 read 0x41420001 (base) and 0x41420002
+       laid out and 1 in stepping 1 of the base revision. Releases 1.0 and 1.1 read 0x41420001 (base) and 0x41420002
        (final), with the revision in ``[15:0]``, so ``[15:12]`` = 0 marks
        those layouts.
    * - 0x004
@@ -396,8 +413,10 @@ core reset returns them to their reset values and an APB reset does not.
 A stepping that changes only the metal layers changes only the stepping
 field of ``ID``. Each of its four bits is taken from a tie cell, and the new
 stepping moves a bit from the cell's low output to its high one. Stepping 1
-of the base revision, for example, reads 0x41421121. The revision and design
-release fields keep their values.
+of the base revision reads 0x41421121. The revision and design release
+fields keep their values, since the base layers fix them, so software that
+knows release 1.2's base reads the same revision and format from the
+stepping, and tells the stepping's guard from the stepping field.
 
 Ordering
 --------
