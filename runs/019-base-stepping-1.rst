@@ -14,9 +14,10 @@ Size before layout
 The guard was synthesized twice: whole, with the stepping's RTL (42,062
 cells and 8,628 registers against the base's 42,073 and 8,626 in the first
 form), and as the patch of ``eco/base_s1_patch.v`` between named nets of the
-base netlist, from the spare kinds alone. The patch that was laid out has 75
-logic cells and 3 registers; matching to spares added 23 buffers for nets
-longer than 250 um, so 101 spares are used.
+base netlist, from the spare kinds alone. The patch that was laid out has 84
+logic cells (7 of them buffers that the patch instantiates) and 3
+registers; matching to spares added 14 buffers for nets longer than 250 um,
+so 101 spares are used.
 
 .. list-table::
    :header-rows: 1
