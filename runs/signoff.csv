@@ -17,6 +17,24 @@ atwater_bf,setup_slack_ns,0.875755
 atwater_bf,synth_cells,42073
 atwater_bf,timed_endpoints,38489
 atwater_bf,wire_length_um,2.97982e+06
+atwater_bf-base-s1,bench_aligned_batch_cycles,4086
+atwater_bf-base-s1,bench_channels_per_window,24
+atwater_bf-base-s1,bench_engine_latency_cycles,176
+atwater_bf-base-s1,bench_samples_per_cycle,4
+atwater_bf-base-s1,cell_area_um2,560673
+atwater_bf-base-s1,channels_per_lane,6
+atwater_bf-base-s1,core_area_um2,6.39474e+06
+atwater_bf-base-s1,die_area_um2,6.50866e+06
+atwater_bf-base-s1,excepted_endpoints,3710
+atwater_bf-base-s1,exceptions,18
+atwater_bf-base-s1,hold_slack_ns,0.115704
+atwater_bf-base-s1,max_delays_ns,12.218
+atwater_bf-base-s1,period_ns,12.218
+atwater_bf-base-s1,power_mw,105.446
+atwater_bf-base-s1,setup_slack_ns,0.88072
+atwater_bf-base-s1,synth_cells,42062
+atwater_bf-base-s1,timed_endpoints,38507
+atwater_bf-base-s1,wire_length_um,3.00334e+06
 atwater_bf-final,bench_aligned_batch_cycles,4100
 atwater_bf-final,bench_channels_per_window,24
 atwater_bf-final,bench_engine_latency_cycles,190
