@@ -182,5 +182,50 @@ beside it.
      - 176, 4,086 cycles
 
 Its ``--record`` figures were not committed, since the run did not pass.
-Not yet run: a whole sign-off of the stepping that passes, and the release
-run of the three levels from one clean checkout.
+
+Whole run at ``11e0604``
+------------------------
+
+From a clean clone of ``11e0604`` with an empty ``HOME``, ``make signoff
+REVISION=base_s1 SIGNOFF_FLAGS=--record THREADS=8`` built the base and the
+stepping, the synthesized stepping netlist and the views, and ran the whole
+sign-off and then ``make checks`` (72 minutes, 56 of them in ``drc``)::
+
+    SIGNOFF PASS atwater_bf-base-s1: 31 passed; not applicable: levels, faults, record
+
+``make checks REVISION=base_s1`` exited 0, with each check's bad case
+refused. The 18 figures went into ``runs/signoff.csv`` (``04e0d74``). The
+figures equal those of the run at ``5413a8e`` above. The worst path of each
+kind, as the ``slack`` check gives it, against release 1.2's base (run
+018):
+
+.. code-block:: text
+
+   base, run 018
+   setup/func/ss_100C_1v60     0.87575 ns, res_ready to u_result_output.res_data[57]$_DFFE_PP0P_/D
+   hold/func/ff_n40C_1v95      0.11566 ns, u_correlator.u_despread.sums[32]$_DFF_P_/Q to u_correlator.u_accumulators.dump_sums[182]$_DFF_P_/SCD
+   recovery/shift/ss_100C_1v60 5.4676 ns,  rst_n to u_rls_engine.u_datapath.control_accumulate[9]$_DFF_PP0_/RESET_B
+
+   base stepping 1, this run
+   setup/func/ss_100C_1v60     0.88072 ns, res_ready to u_result_output.res_data[57]$_DFFE_PP0P_/D
+   hold/func/ff_n40C_1v95      0.1157 ns,  u_correlator.u_despread.sums[32]$_DFF_P_/Q to u_correlator.u_accumulators.dump_sums[182]$_DFF_P_/SCD
+   recovery/shift/ss_100C_1v60 5.4589 ns,  rst_n to u_rls_engine.u_datapath.control_accumulate[9]$_DFF_PP0_/RESET_B
+
+All three worst paths are the base's own: the setup path is the input
+budget of ``res_ready``, 5 ps better than in the base, and the shift-mode
+recovery path lost 9 ps. We did not trace which rerouted nets moved them. Other figures of this run against run 018:
+
+* Power 105.4 mW (105.4), static drop 0.54% on VPWR and 0.49% on VGND, at
+  ``u_sample_buffer_2`` (0.54%).
+* Port skew 0.248 ns (0.244), clock skew 0.431 ns (0.424).
+* Worst clock slew 137 ps on ``spare_078_sdfrtp/CLK``, one of the three
+  spare flip-flops on their clock leaves (100 ps in the base, limit 150 ps).
+* Wire 3,003,339 um (2,979,824), vias 484,124 (482,706); 0 router
+  violations, 0 DRC violations.
+* Frozen: base layers, ports, pins, pin order and outline 0 changes; 0
+  cells added, removed, resized or moved; 190 nets rerouted.
+* 8,629 registers after synthesis (8,626 in the base) and 42,062 cells
+  (42,073).
+
+Not yet run at this point: the release run of the three levels from one
+clean checkout (run 020).
