@@ -596,6 +596,29 @@ equivalence-release-bad:
 	@grep -qx "release different response_data\[[0-9]*\]" $(RELEASE_BAD)/units/apb_registers/result
 	@echo "the release proof refused a dropped overrun flag and the release 1.1 ID word, as it must"
 
+# GUARD MUTANTS OF BASE STEPPING 1
+# Of the hand-made mutants of the stepping's guard that the bench does not
+# catch (verification plan), the command input's busy output without its
+# channel-state write term is proved equal to the stepping's module at its
+# ports from reset on: a command holds the head of the queue while it writes.
+# The proof must refuse busy without its queue term, which differs.
+GUARD_MUTANTS     := $(BUILD)/guard_mutants
+GUARD_MUTANT_BUSY := s/assign busy = head_valid || state_request;/assign busy = head_valid;/
+GUARD_MUTANT_BAD  := s/assign busy = head_valid || state_request;/assign busy = state_request;/
+
+.PHONY: guard-mutants guard-mutants-bad
+
+guard-mutants:
+	formal/guard_mutant.sh $(GUARD_MUTANTS)/equal rtl/command_input.v '$(GUARD_MUTANT_BUSY)'
+	$(call unit_equiv_command,$(GUARD_MUTANTS)/equal,command_input)
+
+guard-mutants-bad:
+	formal/guard_mutant.sh $(GUARD_MUTANTS)/bad rtl/command_input.v '$(GUARD_MUTANT_BAD)'
+	@if $(call unit_equiv_command,$(GUARD_MUTANTS)/bad,command_input); then \
+	    echo "the mutant proof passed busy without its queue term"; exit 1; fi
+	@grep -qx "release different busy" $(GUARD_MUTANTS)/bad/command_input/result
+	@echo "the mutant proof refused busy without its queue term, as it must"
+
 early: $(BUILD)/place/$(DESIGN).odb $(SIGNOFF_INPUTS.$(REVISION))
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def
 
@@ -638,7 +661,7 @@ ci:
 
 ci-stepping:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci
-	$(MAKE) REVISION=base_s1 bench-f1-base
+	$(MAKE) REVISION=base_s1 bench-f1-base guard-mutants guard-mutants-bad
 
 ci-revision: ci-bench ci-flow $(CI_FLOW.$(REVISION)) equivalence early
 

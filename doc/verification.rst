@@ -599,8 +599,9 @@ loss cycle without its wait for the vector, for ``epoch_valid``, for the
 command input or for a command in the queue, no give-back and a give-back
 of every run, no entry of the lost epoch into the queue and an entry under
 the wrong channel, no tap reads in the marking window, and no vector taken
-in the loss cycle. Four survive, and by the schedule no sequence at the
-ports tells them apart, though none is proved:
+in the loss cycle. Four survive. The last of the list below is proved
+equivalent; for the first three, by the schedule no sequence at the ports
+tells them apart, but that is not proved:
 
 * Without the ``close_valid`` mark, a run whose reads meet a closing of its
   channel is still marked by that closing's ``epoch_valid``. The closing's
@@ -618,7 +619,13 @@ ports tells them apart, though none is proved:
   earliest closing.
 * Without a command's channel-state write in the busy term, the command
   queue still covers it, because a command holds the head of the queue
-  until its last word is granted.
+  until its last word is granted. ``make guard-mutants`` proves this
+  mutant of the command input equal to the stepping's module at its ports
+  from reset on (the unit proof of the section Unchanged function of
+  release 1.2, with ``BASE_STEPPING_1`` defined), so it cannot change an
+  output of the block.
+  ``make guard-mutants-bad`` shows the proof refusing ``busy`` without its
+  queue term, which differs at ``busy``. CI runs both.
 
 Figures
 -------
