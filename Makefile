@@ -515,8 +515,8 @@ ifeq ($(REVISION),base_s1)
 check-base-release: $(XOR_BASE)
 endif
 
-CHECKS.base  := equivalence-signed-off equivalence-signed-off-bad equivalence-release equivalence-release-bad
-CHECKS.final := equivalence-release equivalence-release-bad
+CHECKS.base  := equivalence-signed-off equivalence-signed-off-bad equivalence-release equivalence-release-bad release-text-bad
+CHECKS.final := equivalence-release equivalence-release-bad release-text-bad
 CHECKS.base_s1 := check-base-release xor-base-layers xor-base-layers-bad bench-f1-base
 
 checks: scan-shift scan-shift-bad xcheck xcheck-bad check-targets check-frozen check-frozen-bad check-spares check-spares-bad $(CHECKS.$(REVISION))
@@ -556,7 +556,8 @@ equivalence-signed-off-bad: $(BUILD)/synth/$(DESIGN).v $(SIGNED_OFF)/build/synth
 # RELEASE 1.1 EQUIVALENCE
 # Release 1.2 changes two modules of release 1.1: the epoch queue lost its
 # eight unused slots, and the ID word took its new layout. Every other RTL file
-# must be the same text, and each changed module is proved equal at its ports
+# must be the same text, read without BASE_STEPPING_1 and without whole comment
+# lines (scripts/without_define.py), and each changed module is proved equal at its ports
 # to its release 1.1 text, from reset on, in the revision's parameters. The
 # release copy of the ID register reads the new ID word, so the ID word is the
 # only difference that the proof allows.
@@ -595,6 +596,26 @@ equivalence-release-bad:
 	@grep -qx "release different overrun_flag" $(RELEASE_BAD)/units/engine_epoch_queue/result
 	@grep -qx "release different response_data\[[0-9]*\]" $(RELEASE_BAD)/units/apb_registers/result
 	@echo "the release proof refused a dropped overrun flag and the release 1.1 ID word, as it must"
+
+# The text comparison must see a change in a branch that the base and final
+# revisions read: the release 1.1 branch of the command input's covariance
+# mark, beside the stepping's own.
+RELEASE_TEXT_BAD := $(BUILD)/release_text_bad
+
+.PHONY: release-text-bad
+
+release-text-bad:
+	rm -rf $(RELEASE_TEXT_BAD) && mkdir -p $(RELEASE_TEXT_BAD)/rtl
+	cp rtl/* $(RELEASE_TEXT_BAD)/rtl/
+	sed 's/covariance_next\[channel\] = (covariance_mark\[channel\] &&/covariance_next[channel] = (covariance_mark[channel] ||/' \
+	    rtl/command_input.v > $(RELEASE_TEXT_BAD)/rtl/command_input.v
+	@! cmp -s rtl/command_input.v $(RELEASE_TEXT_BAD)/rtl/command_input.v || { echo "no covariance mark to change"; exit 1; }
+	@if RTL_DIR=$(RELEASE_TEXT_BAD)/rtl formal/release_units.sh $(RELEASE_TEXT_BAD)/units $(RELEASE_11) rtl/engine_epoch_queue.v \
+	    $(QUEUE_GUARD.$(REVISION)) $(ID_REVISION.$(REVISION)) $(ID_WORD.$(REVISION)) > $(RELEASE_TEXT_BAD)/log 2>&1; then \
+	    echo "the text comparison passed a changed command input"; exit 1; fi
+	@grep -q "^changed since $(RELEASE_11):.* command_input.v" $(RELEASE_TEXT_BAD)/log
+	@grep -q "the RTL changed beyond the epoch queue and the ID register" $(RELEASE_TEXT_BAD)/log
+	@echo "the text comparison refused a command input changed outside the stepping's branches, as it must"
 
 # GUARD MUTANTS OF BASE STEPPING 1
 # Of the hand-made mutants of the stepping's guard that the bench does not

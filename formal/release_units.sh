@@ -11,15 +11,26 @@ revision=$5
 identifier=$6
 
 # CHANGED AND ADDED FILES
+# RTL_DIR (rtl unless given) holds the files to compare. A file counts as
+# unchanged when it reads as the release's text with BASE_STEPPING_1
+# undefined and whole comment lines left out, since neither the base nor the
+# final revision defines it.
+rtl_dir=${RTL_DIR:-rtl}
+compare=$(mktemp -d)
 changed=""
 for path in $(git ls-tree --name-only "$release" rtl/); do
-    if ! git show "$release:$path" | cmp -s - "$path"; then
-        changed="$changed $(basename "$path")"
+    name=$(basename "$path")
+    git show "$release:$path" | python3 scripts/without_define.py --drop-comment-lines BASE_STEPPING_1 - > "$compare/release.v"
+    [ -f "$rtl_dir/$name" ] || { echo "$name of $release is missing"; exit 1; }
+    python3 scripts/without_define.py --drop-comment-lines BASE_STEPPING_1 "$rtl_dir/$name" > "$compare/working.v"
+    if ! cmp -s "$compare/release.v" "$compare/working.v"; then
+        changed="$changed $name"
     fi
 done
+rm -rf "$compare"
 added=""
-for path in rtl/*; do
-    if ! git cat-file -e "$release:$path" 2>/dev/null; then
+for path in "$rtl_dir"/*; do
+    if ! git cat-file -e "$release:rtl/$(basename "$path")" 2>/dev/null; then
         added="$added $(basename "$path")"
     fi
 done
@@ -32,8 +43,8 @@ if [ "$changed" != " apb_registers.v engine_epoch_queue.v" ] || [ "$added" != " 
     echo "the RTL changed beyond the epoch queue and the ID register"
     exit 1
 fi
-users=$(grep -l "stepping_tie " rtl/*.v | tr '\n' ' ')
-if [ "$users" != "rtl/apb_registers.v rtl/stepping_tie.v " ]; then
+users=$(cd "$rtl_dir" && grep -l "stepping_tie " *.v | tr '\n' ' ')
+if [ "$users" != "apb_registers.v stepping_tie.v " ]; then
     echo "stepping_tie is used outside the ID register: $users"
     exit 1
 fi
