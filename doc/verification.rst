@@ -800,7 +800,15 @@ Release 1.2 changes two modules: the epoch queue keeps 24 slots, and the ID
 register takes its new fields and the stepping ties. ``make
 equivalence-release`` checks that every other RTL file is release 1.1's
 text (commit ``c14d639``) and that the tie wrapper is read by the ID
-register alone. It then proves each changed module, in the revision's
+register alone. Since base stepping 1, both sides are read as the base and
+final revisions read them: without the lines between ``ifdef
+BASE_STEPPING_1`` and its ``else`` or ``endif``, and without lines that hold
+only a comment (``scripts/without_define.py``). ``release-text-bad`` must see
+the comparison refuse a command input changed in the branch that the base
+and final read, and it does. Until commit ``4c7ade2`` the comparison read the
+files as they stand, so from the stepping's RTL on it failed ``make checks``
+for both revisions; the first release run of release 1.3 found it (run
+020). It then proves each changed module, in the revision's
 parameters, equal at its ports to its release 1.1 text from reset on, for
 every input sequence, with a reset free at any later cycle. The release copy
 of the ID register reads the new ID word in place of the old one, which is

@@ -23,3 +23,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizati
 018-release-1.2,2026-12-24,f530eaf,signoff --release (final),0.846,0.000,0.061,,0,607299,44.7,16.0
 019-base-stepping-1,2026-12-24,5413a8e,signoff --record (base_s1); FAIL: files.synth not built (size equiv gatesim) 28 passed,0.881,0.000,0.116,,0,,44.0,
 019-base-stepping-1,2026-12-24,11e0604,signoff --record (base_s1); SIGNOFF PASS 31 passed,0.881,0.000,0.116,,0,560673,44.0,
+020-release-1.3,2026-12-24,4c7ade2,signoff --release (base),0.876,0.000,0.116,,0,560673,44.0,14.9
+020-release-1.3,2026-12-24,4c7ade2,signoff --release (final),0.846,0.000,0.061,,0,607299,44.7,16.0
+020-release-1.3,2026-12-24,4c7ade2,signoff --release (base_s1),0.881,0.000,0.116,,0,560673,44.0,14.9
