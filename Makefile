@@ -519,7 +519,7 @@ CHECKS.base  := equivalence-signed-off equivalence-signed-off-bad equivalence-re
 CHECKS.final := equivalence-release equivalence-release-bad release-text-bad
 CHECKS.base_s1 := check-base-release xor-base-layers xor-base-layers-bad bench-f1-base
 
-checks: scan-shift scan-shift-bad xcheck xcheck-bad check-targets check-frozen check-frozen-bad check-spares check-spares-bad $(CHECKS.$(REVISION))
+checks: scan-shift scan-shift-bad xcheck xcheck-bad id-bad check-targets check-frozen check-frozen-bad check-spares check-spares-bad $(CHECKS.$(REVISION))
 
 equivalence: $(BUILD)/place/$(DESIGN).odb
 	$(call equiv_command,$(BUILD)/equivalence,$(BUILD)/place/$(DESIGN).odb)
@@ -617,6 +617,31 @@ release-text-bad:
 	@grep -q "the RTL changed beyond the epoch queue and the ID register" $(RELEASE_TEXT_BAD)/log
 	@echo "the text comparison refused a command input changed outside the stepping's branches, as it must"
 
+# WRONG ID WORD
+# Both benches read the expected ID word from the revision's file in
+# tests/cases/id. Each must refuse a copy with the lowest design release bit
+# flipped, and the ID read must be the first error.
+ID_FILE.base    := tests/cases/id/id.hex
+ID_FILE.final   := tests/cases/id/id_final.hex
+ID_FILE.base_s1 := tests/cases/id/id_base_s1.hex
+ID_BAD := $(BUILD)/checks/id_bad
+
+.PHONY: id-bad
+
+id-bad:
+	rm -rf $(ID_BAD) && mkdir -p $(ID_BAD)
+	sed -n '/^\/\//p' $(ID_FILE.$(REVISION)) > $(ID_BAD)/id.hex
+	printf '%08x\n' $$(( 0x$$(grep -v '^//' $(ID_FILE.$(REVISION))) ^ 0x10 )) >> $(ID_BAD)/id.hex
+	-$(call sim_command,atwater_bf_tb,$(RTL_FILES) $(SRAM_MODELS) tb/atwater_bf_tb.sv +test=registers +id_file=$(ID_BAD)/id.hex,$(ID_BAD)/bench.log)
+	@grep -q "^BENCH FAIL .* first: ID read at cycle .* from $(ID_BAD)/id.hex" $(ID_BAD)/bench.log \
+	    || { echo "the bench did not refuse the wrong ID word first"; grep -E "^ERROR|^BENCH" $(ID_BAD)/bench.log | head -5; exit 1; }
+	@grep -m 1 "^BENCH FAIL" $(ID_BAD)/bench.log
+	@if $(call sim_command,xcheck_tb,$(RTL_FILES) $(SRAM_MODELS) tb/xcheck_tb.sv +id_file=$(ID_BAD)/id.hex,$(ID_BAD)/xcheck.log); then \
+	    echo "the four-state check passed a wrong ID word"; exit 1; fi
+	@grep -m 1 "^ERROR" $(ID_BAD)/xcheck.log | grep "^ERROR: ID read .* from $(ID_BAD)/id.hex" \
+	    || { echo "the four-state check did not refuse the wrong ID word first"; exit 1; }
+	@echo "the bench and the four-state check refused an ID word with one bit flipped, as they must"
+
 # GUARD MUTANTS OF BASE STEPPING 1
 # Of the hand-made mutants of the stepping's guard that the bench does not
 # catch (verification plan), the command input's busy output without its
@@ -682,9 +707,9 @@ ci:
 
 ci-stepping:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci
-	$(MAKE) REVISION=base_s1 bench-f1-base guard-mutants guard-mutants-bad
+	$(MAKE) REVISION=base_s1 bench-f1-base id-bad guard-mutants guard-mutants-bad
 
-ci-revision: ci-bench ci-flow $(CI_FLOW.$(REVISION)) equivalence early
+ci-revision: ci-bench id-bad ci-flow $(CI_FLOW.$(REVISION)) equivalence early
 
 # PICTURE
 # The routed layout's picture is committed as doc/atwater_bf.png.

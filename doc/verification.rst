@@ -128,6 +128,8 @@ count from the first rising edge of ``clk`` at which ``rst_n`` is high.
      - Address, expected value and mask, ``pslverr``, no wait state, or a
        probe number for the channel-number figure. Argument bit 16 holds a
        read of ``RESULT_OVERRUNS`` to the epochs that the headers show lost.
+       Argument bit 17 compares the read with the ``ID`` word, and the data
+       then holds the mask alone.
    * - 8
      - End
      - The script is over. The run ends once every expected beat, command and
@@ -192,6 +194,53 @@ case's samples, results and events, and a line for any latency where the
 specification and the model disagree (none at present). A change of a model
 or of the timing above must be followed by a regeneration and a commit of the
 changed folders.
+
+ID word
+~~~~~~~
+
+No script holds the expected ``ID`` word. The generator writes it from the
+model into one file for each build (``tests/cases/id/id.hex``,
+``id_final.hex`` and ``id_base_s1.hex``), and each testbench reads the file
+of the revision that it is compiled for. The define chooses the file, not
+``+case_suffix``, so the stepping's cases run on the base RTL expect the base
+revision's word. An ID read carries argument bit 17, its mask in data bits
+63:32 and zero in bits 31:0. A new design release therefore changes the
+model's ``ID`` value and one ID file, and a regeneration leaves every other
+case file as it was.
+
+The stepping reads the base revision's script only where the two scripts
+agree with each revision's own word put back into its ID reads. For this
+reason ``registers`` and ``resets`` keep stepping script files, although
+their contents now equal the base revision's.
+
+``+id_file=PATH`` makes either testbench read another file. A file that is
+missing, or that does not hold exactly one known word, is reported as an
+error at time 0, so the run fails whether or not it reads ``ID``.
+``make id-bad`` copies the revision's file with bit 4 flipped (the
+lowest bit of the design release) and runs the ``registers`` case and the
+four-state check with the copy. Each must fail with the ``ID`` read as its
+first error.
+
+Cases in another folder
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A ``+test`` name that contains a slash is a case folder relative to the
+repository root, so a case of an existing kind can be added while
+``tests/cases`` stays as it is. Such names can stand in a comma list with the
+others, for example ``+test=registers,tests/release/steering_s2``. The folder
+holds the same files, with the same suffixes, as one under ``tests/cases``.
+Once the case's function is in the generator,
+``python3 tests/cases/generate.py NAME --output FOLDER`` writes it to
+``FOLDER/NAME``, beside a copy of the ID files in ``FOLDER/id`` that the
+testbench does not read.
+
+Sign-off takes its runs from the ``plusargs`` list of the design files, so a
+new run, or a longer comma list, is an edit of ``design.json``,
+``design_final.json`` or ``design_base_s1.json``. The bench and mutant runs
+of sign-off that we have seen start in the repository root and read the case
+files from there. The sign-off help shows the bench's ``data`` list only by
+example and does not say which checks read it, so we also add the new folder
+to that list.
 
 Checks in every run
 -------------------

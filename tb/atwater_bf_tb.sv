@@ -41,6 +41,7 @@ module atwater_bf_tb;
     localparam int APB_NO_WAIT      = 78;
     localparam int APB_PROBE        = 79;
     localparam int APB_LOST_EPOCHS  = 80;   // without APB_PROBE
+    localparam int APB_CHECK_ID     = 81;   // without APB_PROBE, data holds the mask alone
 
     // parameters.hex word 4
     localparam int RUN_WORKLOAD_FIGURES = 0;
@@ -66,19 +67,23 @@ module atwater_bf_tb;
 `ifdef FINAL_REVISION
     localparam int          RESULT_BEATS = 4;
     localparam string       CASE_SUFFIX  = "_final";
-    localparam logic [31:0] ID_VALUE     = 32'h4142_2120;   // block, revision, release, stepping
     localparam bit          FLAG_AHEAD   = 1'b0;
 `elsif BASE_STEPPING_1
     localparam int          RESULT_BEATS = 3;
     localparam string       CASE_SUFFIX  = "_base_s1";
-    localparam logic [31:0] ID_VALUE     = 32'h4142_1121;   // block, revision, release, stepping
     localparam bit          FLAG_AHEAD   = 1'b1;
 `else
     localparam int          RESULT_BEATS = 3;
     localparam string       CASE_SUFFIX  = "";
-    localparam logic [31:0] ID_VALUE     = 32'h4142_1120;   // block, revision, release, stepping
     localparam bit          FLAG_AHEAD   = 1'b1;
 `endif
+
+    // ID WORD
+    // The expected ID word stands in the revision's file under tests/cases/id,
+    // chosen by the define, so that a new design release changes that file
+    // alone. +id_file=PATH reads another file.
+    string       id_file;
+    logic [31:0] id_word;
 
     // PORTS
     logic        clk = 1'b0;
@@ -292,10 +297,19 @@ module atwater_bf_tb;
     int     procedure_request = 0;
 
     // FILES
+    // A name with a slash is a case folder from the repository root, so a
+    // case kept outside tests/cases runs with no change here.
+    function automatic bit has_slash(string name);
+        for (int index = 0; index < name.len(); index++) begin
+            if (name.getc(index) == "/") return 1'b1;
+        end
+        return 1'b0;
+    endfunction
+
     task automatic load_case();
         string sample_file;
         string script_suffix;
-        case_directory = {"tests/cases/", test_name};
+        case_directory = has_slash(test_name) ? test_name : {"tests/cases/", test_name};
         for (int index = 0; index < PARAM_COUNT; index++) parameters[index] = '0;
         $readmemh({case_directory, "/parameters", case_suffix, ".hex"}, parameters);
         sample_count = int'(parameters[0]);
@@ -338,6 +352,35 @@ module atwater_bf_tb;
         case_first_timed = latency_count;
         $display("case %s%s: %0d samples, %0d events, %0d expected beats, watchdog at cycle %0d",
                  test_name, case_suffix, sample_count, event_count, beat_count, watchdog_cycles);
+    endtask
+
+    // The file holds one word and may hold comment lines. A missing file or
+    // one without exactly one known word leaves the word unknown and fails
+    // the run, so that no ID read can pass by comparing with X.
+    task automatic load_id_word();
+        int          handle;
+        int          words;
+        string       line;
+        logic [31:0] value;
+        if (!$value$plusargs("id_file=%s", id_file)) id_file = {"tests/cases/id/id", CASE_SUFFIX, ".hex"};
+        id_word = 'x;
+        words = 0;
+        handle = $fopen(id_file, "r");
+        if (handle == 0) begin
+            fail($sformatf("ID file %s cannot be read", id_file));
+            return;
+        end
+        while ($fgets(line, handle) > 0) begin
+            if ($sscanf(line, "%h", value) == 1) begin
+                words++;
+                id_word = value;
+            end
+        end
+        $fclose(handle);
+        if (words != 1 || $isunknown(id_word)) begin
+            fail($sformatf("ID file %s does not hold exactly one known word (%0d read)", id_file, words));
+            id_word = 'x;
+        end
     endtask
 
     // BEAT REPORTS
@@ -883,7 +926,12 @@ module atwater_bf_tb;
                            write ? "write" : "read", address, cycle, wait_cycles));
         end
         mask = entry[63:32];
-        if (!write && entry[APB_CHECK_DATA] && ((read_data ^ entry[31:0]) & mask) != 0) begin
+        if (!write && entry[APB_CHECK_ID] && !entry[APB_PROBE]) begin
+            if (((read_data ^ id_word) & mask) !== 0) begin
+                fail($sformatf("ID read at cycle %0d: 0x%08h, expected 0x%08h from %s under mask 0x%08h",
+                               cycle, read_data, id_word, id_file, mask));
+            end
+        end else if (!write && entry[APB_CHECK_DATA] && ((read_data ^ entry[31:0]) & mask) != 0) begin
             fail($sformatf("APB read of 0x%03h at cycle %0d: 0x%08h, expected 0x%08h under mask 0x%08h",
                            address, cycle, read_data, entry[31:0], mask));
         end
@@ -1186,7 +1234,7 @@ module atwater_bf_tb;
         repeat (4) @(negedge clk);
 
         apb_simple(1'b0, 12'h000, 0, read_data, error);
-        if (error || read_data !== ID_VALUE) begin
+        if (error || read_data !== id_word) begin
             fail($sformatf("test mode: ID read 0x%08h, pslverr %0d", read_data, error));
         end
         apb_simple(1'b1, 12'h020, 32'h0000_9ABC, read_data, error);
@@ -1388,6 +1436,7 @@ module atwater_bf_tb;
         random_state = 32'h9E37_79B9 ^ (seed * 32'h85EB_CA6B);
         if (random_state == 0) random_state = 1;
         split_tests(list);
+        load_id_word();
         fork
             run_procedures();
         join_none

@@ -8,11 +8,11 @@ module xcheck_tb;
     localparam int  TRAFFIC_CYCLES = 9000;   // two sample windows and a part
 
 `ifdef FINAL_REVISION
-    localparam logic [31:0] ID_VALUE = 32'h4142_2120;
+    localparam string ID_FILE = "tests/cases/id/id_final.hex";
 `elsif BASE_STEPPING_1
-    localparam logic [31:0] ID_VALUE = 32'h4142_1121;
+    localparam string ID_FILE = "tests/cases/id/id_base_s1.hex";
 `else
-    localparam logic [31:0] ID_VALUE = 32'h4142_1120;
+    localparam string ID_FILE = "tests/cases/id/id.hex";
 `endif
 
     // PORTS
@@ -106,6 +106,37 @@ module xcheck_tb;
         end
     end
 
+    // ID WORD
+    // +id_file=PATH reads another file. A file that is missing or holds
+    // other than one known word leaves the word unknown, which is an error.
+    string       id_file;
+    logic [31:0] id_word;
+
+    task automatic load_id_word();
+        int          handle;
+        int          words;
+        string       line;
+        logic [31:0] value;
+        if (!$value$plusargs("id_file=%s", id_file)) id_file = ID_FILE;
+        id_word = 'x;
+        words = 0;
+        handle = $fopen(id_file, "r");
+        if (handle != 0) begin
+            while ($fgets(line, handle) > 0) begin
+                if ($sscanf(line, "%h", value) == 1) begin
+                    words++;
+                    id_word = value;
+                end
+            end
+            $fclose(handle);
+        end
+        if (handle == 0 || words != 1 || $isunknown(id_word)) begin
+            errors++;
+            id_word = 'x;
+            $display("ERROR: ID file %s holds no single known word", id_file);
+        end
+    endtask
+
     // SAMPLES AND RESULT READY
     int unsigned random_state = 32'h2545_f491;
 
@@ -193,6 +224,7 @@ module xcheck_tb;
         apb_pwrite  = 1'b0;
         apb_paddr   = '0;
         apb_pwdata  = '0;
+        load_id_word();
 
         // Both resets fall together, as after power-up, from an unknown state.
         repeat (8) @(negedge clk);
@@ -233,9 +265,9 @@ module xcheck_tb;
             begin
                 logic [31:0] read_data;
                 apb_access(1'b0, 12'h000, 32'd0, read_data);
-                if (read_data !== ID_VALUE) begin
+                if (read_data !== id_word) begin
                     errors++;
-                    $display("ERROR: ID read %h, expected %h", read_data, ID_VALUE);
+                    $display("ERROR: ID read %h, expected %h from %s", read_data, id_word, id_file);
                 end
                 apb_access(1'b1, 12'h020, 32'h0000_fc00, read_data);
                 apb_access(1'b0, 12'h020, 32'd0, read_data);

@@ -49,7 +49,8 @@ APB_EXPECT_ERROR = 1 << 12
 APB_CHECK_DATA = 1 << 13
 APB_NO_WAIT = 1 << 14
 APB_PROBE = 1 << 15
-APB_LOST_EPOCHS = 1 << 16
+APB_LOST_EPOCHS = 1 << 16     # without APB_PROBE
+APB_CHECK_ID = 1 << 17        # without APB_PROBE
 
 FIGURES_WORKLOAD = 1 << 0
 EPOCH_CHECKS = 1 << 1
@@ -118,6 +119,13 @@ class Case:
         if expected is not None:
             argument |= APB_CHECK_DATA
             data = (mask << 32) | (expected & 0xFFFFFFFF)
+
+        # The bench compares an ID read with the word of its revision's ID
+        # file, so a new design release changes no script.
+        if expected is not None and address == model.ID:
+            assert expected == model.id_value(self.revision) and probe is None
+            argument |= APB_CHECK_ID
+            data = mask << 32
         if expect_error:
             argument |= APB_EXPECT_ERROR
         if no_wait:
@@ -247,7 +255,7 @@ class Case:
         # suffix. Their samples are taken from the base revision's file unless
         # the case changed them, and the stepping also takes the final
         # revision's.
-        suffix = "" if self.revision == model.BASE else "_" + self.revision
+        suffix = revision_suffix(self.revision)
         sample_lines = ["%08x" % int(word) for word in words]
         own_samples = 0
         if suffix:
@@ -267,13 +275,18 @@ class Case:
         else:
             write_hex(directory / "samples.hex", sample_lines)
         # The stepping also takes the base revision's script and expected
-        # beats where its own are the same
+        # beats where its own are the same. The scripts are compared with
+        # each revision's ID word put back into its ID reads, so a stepping
+        # that differs from the base revision in its ID alone keeps the
+        # script files that it was signed off with.
         shared_script = 0
         if self.revision == model.BASE_S1:
-            same = [(directory / (name + ".hex")).exists()
-                    and (directory / (name + ".hex")).read_text() == hex_text(content)
-                    for name, content in (("events", lines), ("expected", expected))]
-            shared_script = SCRIPT_BASE if all(same) else 0
+            base_events = directory / "events.hex"
+            base_expected = directory / "expected.hex"
+            same_events = base_events.exists() and (id_words_in_place(read_hex(base_events), model.BASE)
+                                                    == id_words_in_place(lines, self.revision))
+            same_expected = base_expected.exists() and base_expected.read_text() == hex_text(expected)
+            shared_script = SCRIPT_BASE if same_events and same_expected else 0
         values = [count, len(lines), len(expected), watchdog, self.figures, self.segments[0]["offset"]]
         if suffix or self.batch_span:
             values.append(own_samples | shared_script)
@@ -295,6 +308,33 @@ def hex_text(lines):
 
 def write_hex(path, lines):
     path.write_text(hex_text(lines))
+
+
+def read_hex(path):
+    return [line for line in path.read_text().splitlines() if line and not line.startswith("//")]
+
+
+def revision_suffix(revision):
+    return "" if revision == model.BASE else "_" + revision
+
+
+def id_words_in_place(lines, revision):
+    """Event lines with the revision's ID word in the data of every ID read."""
+    placed = []
+    for line in lines:
+        kind = int(line[8:10], 16)
+        argument = int(line[10:16], 16)
+        if kind == EVENT_APB_READ and argument & APB_CHECK_ID and not argument & APB_PROBE:
+            line = line[:24] + "%08x" % model.id_value(revision)
+        placed.append(line)
+    return placed
+
+
+def write_id_words(directory):
+    """One file per revision with the ID word that the benches expect."""
+    directory.mkdir(parents=True, exist_ok=True)
+    for revision in model.REVISIONS:
+        write_hex(directory / ("id" + revision_suffix(revision) + ".hex"), ["%08x" % model.id_value(revision)])
 
 
 # SCENARIO HELPERS
@@ -2516,6 +2556,7 @@ def main():
     parser.add_argument("names", nargs="*", help="cases to write (all by default)")
     parser.add_argument("--output", type=pathlib.Path, default=HERE)
     arguments = parser.parse_args()
+    write_id_words(arguments.output / "id")
     for name in arguments.names or list(CASES):
         revisions = model.REVISIONS
         if name in GUARD_CASES:
