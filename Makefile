@@ -711,6 +711,43 @@ ci-stepping:
 
 ci-revision: ci-bench id-bad ci-flow $(CI_FLOW.$(REVISION)) equivalence early
 
+# POWER ANALYSIS
+# Tables of where the power goes, from a signed-off build of the revision:
+# the sign-off power check's outputs (POWER_SIGNOFF, the folder of a sign-off
+# run of this build), the routed layout, and a run of the workload in the
+# simulator with counters on the memories, clock gates and datapaths.
+SIGNOFF_NAME.base    := atwater_bf
+SIGNOFF_NAME.final   := atwater_bf-final
+SIGNOFF_NAME.base_s1 := atwater_bf-base-s1
+POWER_SIGNOFF ?= build/signoff/$(SIGNOFF_NAME.$(REVISION))
+POWER_DIR     := $(BUILD)/power_analysis
+POWER_TIMING  = POWER_DEF=$(BUILD)/final/$(DESIGN).def SDC_FUNC=$(SDC_FUNC) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+    LIB_SLOW=$(LIB_SLOW) LIB_FAST=$(LIB_FAST) SRAM_LIBS="$(SRAM_LIBS)"
+
+.PHONY: power-analysis
+
+power-analysis: $(BUILD)/final/$(DESIGN).odb
+	@test -f $(POWER_SIGNOFF)/report.json -a -f $(POWER_SIGNOFF)/power/instances.tsv \
+	    || { echo "no sign-off power check in $(POWER_SIGNOFF)"; exit 1; }
+	rm -rf $(POWER_DIR) && mkdir -p $(POWER_DIR)
+	$(call sim_command,workload_monitor,$(RTL_FILES) $(SRAM_MODELS) tb/atwater_bf_tb.sv power/workload_monitor.sv \
+	    +test=workload,$(POWER_DIR)/workload.log) || { tail -5 $(POWER_DIR)/workload.log; exit 1; }
+	python3 power/activity_tables.py $(POWER_DIR)/workload.log --rtl rtl --out $(POWER_DIR)
+	SIGNOFF_DIR=$(POWER_SIGNOFF) OUT=$(POWER_DIR) LIB_TYPICAL=$(LIB_TYPICAL) \
+	    openroad -no_splash -no_init -threads $(THREADS) -exit power/clock_tree.tcl > $(POWER_DIR)/clock_tree.log 2>&1 \
+	    || { tail -5 $(POWER_DIR)/clock_tree.log; exit 1; }
+	python3 power/power_tables.py $(POWER_SIGNOFF) $(POWER_DIR) $(POWER_DIR) --liberty $(LIB_TYPICAL) \
+	    --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+	python3 power/sram_energy.py $(POWER_SIGNOFF) $(POWER_DIR) --kit $(SRAM_MACROS:%=$(SRAM_DIR)/lib/%_TT_1p8V_25C.lib)
+	for corner in slow fast; do \
+	    $(POWER_TIMING) POWER_CORNER=$$corner POWER_SPEF=$(BUILD)/final/$(DESIGN).$$corner.spef \
+	    POWER_TABLE=$(POWER_DIR)/sram_timing_$$corner.csv \
+	    openroad -no_splash -threads $(THREADS) -exit power/sram_timing.tcl > $(POWER_DIR)/sram_timing_$$corner.log 2>&1 \
+	    || { grep -E "FAIL|Error" $(POWER_DIR)/sram_timing_$$corner.log; exit 1; }; \
+	done
+	python3 power/candidate_savings.py $(POWER_DIR)
+	@ls $(POWER_DIR)/*.csv
+
 # PICTURE
 # The routed layout's picture is committed as doc/atwater_bf.png.
 picture: $(BUILD)/final/$(DESIGN).odb
