@@ -26,3 +26,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizati
 020-release-1.3,2026-12-24,4c7ade2,signoff --release (base),0.876,0.000,0.116,,0,560673,44.0,14.9
 020-release-1.3,2026-12-24,4c7ade2,signoff --release (final),0.846,0.000,0.061,,0,607299,44.7,16.0
 020-release-1.3,2026-12-24,4c7ade2,signoff --release (base_s1),0.881,0.000,0.116,,0,560673,44.0,14.9
+021-power-analysis,2026-12-24,e02f7e5,signoff --only power and make power-analysis (final) 104.41 mW,,,,,,,,
+021-power-analysis,2026-12-24,e02f7e5,signoff --only power and make power-analysis (base) 105.41 mW,,,,,,,,
