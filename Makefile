@@ -515,9 +515,9 @@ ifeq ($(REVISION),base_s1)
 check-base-release: $(XOR_BASE)
 endif
 
-CHECKS.base  := equivalence-signed-off equivalence-signed-off-bad equivalence-release equivalence-release-bad release-text-bad
-CHECKS.final := equivalence-release equivalence-release-bad release-text-bad
-CHECKS.base_s1 := check-base-release xor-base-layers xor-base-layers-bad bench-f1-base
+CHECKS.base  := equivalence-signed-off equivalence-signed-off-bad equivalence-release equivalence-release-bad release-text-bad without-define-bad
+CHECKS.final := equivalence-release equivalence-release-bad release-text-bad without-define-bad
+CHECKS.base_s1 := check-base-release xor-base-layers xor-base-layers-bad bench-f1-base guard-mutants-block guard-mutants-block-bad
 
 checks: scan-shift scan-shift-bad xcheck xcheck-bad id-bad check-targets check-frozen check-frozen-bad check-spares check-spares-bad $(CHECKS.$(REVISION))
 
@@ -617,6 +617,32 @@ release-text-bad:
 	@grep -q "the RTL changed beyond the epoch queue and the ID register" $(RELEASE_TEXT_BAD)/log
 	@echo "the text comparison refused a command input changed outside the stepping's branches, as it must"
 
+# The define filter must refuse an `ifdef that is never closed, and an `elsif
+# on either side of the stepping's define, whose branches it cannot resolve.
+DEFINE_FILTER      ?= scripts/without_define.py
+WITHOUT_DEFINE_BAD := $(BUILD)/without_define_bad
+
+.PHONY: without-define-bad
+
+without-define-bad:
+	rm -rf $(WITHOUT_DEFINE_BAD) && mkdir -p $(WITHOUT_DEFINE_BAD)
+	printf '%s\n' 'module unclosed;' '`ifdef BASE_STEPPING_1' '    wire guard;' 'endmodule' > $(WITHOUT_DEFINE_BAD)/unclosed.v
+	printf '%s\n' 'module after;' '`ifdef BASE_STEPPING_1' '    wire guard;' '`elsif FINAL_REVISION' '    wire beat;' '`endif' 'endmodule' \
+	    > $(WITHOUT_DEFINE_BAD)/elsif_after.v
+	printf '%s\n' 'module before;' '`ifdef FINAL_REVISION' '    wire beat;' '`elsif BASE_STEPPING_1' '    wire guard;' '`endif' 'endmodule' \
+	    > $(WITHOUT_DEFINE_BAD)/elsif_before.v
+	@for input in unclosed elsif_after elsif_before; do \
+	    if python3 $(DEFINE_FILTER) BASE_STEPPING_1 $(WITHOUT_DEFINE_BAD)/$$input.v > $(WITHOUT_DEFINE_BAD)/$$input.out 2> $(WITHOUT_DEFINE_BAD)/$$input.log; then \
+	        echo "the define filter passed $$input.v"; exit 1; fi; \
+	    case $$input in \
+	        unclosed) message='an `ifdef is not closed' ;; \
+	        *) message='line 4: `elsif next to BASE_STEPPING_1 is not handled' ;; \
+	    esac; \
+	    grep -qxF "$$message" $(WITHOUT_DEFINE_BAD)/$$input.log \
+	        || { echo "the define filter stopped on $$input.v without its refusal:"; cat $(WITHOUT_DEFINE_BAD)/$$input.log; exit 1; }; \
+	    echo "the define filter refused $$input.v ($$message), as it must"; \
+	done
+
 # WRONG ID WORD
 # Both benches read the expected ID word from the revision's file in
 # tests/cases/id. Each must refuse a copy with the lowest design release bit
@@ -665,6 +691,42 @@ guard-mutants-bad:
 	@grep -qx "release different busy" $(GUARD_MUTANTS)/bad/command_input/result
 	@echo "the mutant proof refused busy without its queue term, as it must"
 
+# The mark without the state reads in the marking window is proved on the
+# whole block (formal/guard_block.sv), with cuts that leave the model more
+# behaviour than the block has. The two marks can part only where an unmarked
+# run still reads channel state after its last tap grant, in a cycle of a
+# closing or an epoch of its channel, and induction shows that this never
+# happens. The proof assumes that a window never ends in a round, which the
+# window lemma proves first, and a cover run shows that runs whose state
+# reads outlast their tap reads, or meet a closing, are still reached under
+# that assumption. Both proofs must refuse a copy of the RTL that breaks
+# them: samples one in seven cycles for the lemma, and accumulation (so the
+# closings) starting at slot cycle 10, right after the fetch, for the mark.
+GUARD_BLOCK_BAD := $(GUARD_MUTANTS)/block_bad
+
+.PHONY: guard-mutants-block guard-mutants-block-bad
+
+guard-mutants-block:
+	formal/guard_block.sh $(GUARD_MUTANTS)/block_window WINDOW_LEMMA
+	formal/guard_block.sh $(GUARD_MUTANTS)/block_state_reads STATE_READS
+	formal/guard_block.sh $(GUARD_MUTANTS)/block_state_reach STATE_READS_REACH
+
+guard-mutants-block-bad:
+	rm -rf $(GUARD_BLOCK_BAD) && mkdir -p $(GUARD_BLOCK_BAD)/samples $(GUARD_BLOCK_BAD)/closings
+	cp rtl/* $(GUARD_BLOCK_BAD)/samples/
+	cp rtl/* $(GUARD_BLOCK_BAD)/closings/
+	sed -i "s/holdoff <= 3'd7;/holdoff <= 3'd6;/" $(GUARD_BLOCK_BAD)/samples/sample_input.v
+	sed -i "s/ACCUMULATE_FIRST = 8'd20;/ACCUMULATE_FIRST = 8'd10;/" $(GUARD_BLOCK_BAD)/closings/correlator.v
+	@! cmp -s rtl/sample_input.v $(GUARD_BLOCK_BAD)/samples/sample_input.v || { echo "no sample holdoff to change"; exit 1; }
+	@! cmp -s rtl/correlator.v $(GUARD_BLOCK_BAD)/closings/correlator.v || { echo "no accumulation start to change"; exit 1; }
+	@if formal/guard_block.sh $(GUARD_BLOCK_BAD)/window WINDOW_LEMMA $(GUARD_BLOCK_BAD)/samples; then \
+	    echo "the window lemma passed samples one in seven cycles"; exit 1; fi
+	@grep -q "returned FAIL" $(GUARD_BLOCK_BAD)/window/proof.log
+	@if formal/guard_block.sh $(GUARD_BLOCK_BAD)/state_reads STATE_READS $(GUARD_BLOCK_BAD)/closings; then \
+	    echo "the mark proof passed closings right after the fetch"; exit 1; fi
+	@grep -q "returned FAIL" $(GUARD_BLOCK_BAD)/state_reads/proof.log
+	@echo "the window lemma and the mark proof refused a faster sample rate and earlier closings, as they must"
+
 early: $(BUILD)/place/$(DESIGN).odb $(SIGNOFF_INPUTS.$(REVISION))
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def
 
@@ -707,7 +769,7 @@ ci:
 
 ci-stepping:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci
-	$(MAKE) REVISION=base_s1 bench-f1-base id-bad guard-mutants guard-mutants-bad
+	$(MAKE) REVISION=base_s1 bench-f1-base id-bad guard-mutants guard-mutants-bad guard-mutants-block guard-mutants-block-bad without-define-bad
 
 ci-revision: ci-bench id-bad ci-flow $(CI_FLOW.$(REVISION)) equivalence early
 

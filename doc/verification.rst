@@ -648,24 +648,71 @@ loss cycle without its wait for the vector, for ``epoch_valid``, for the
 command input or for a command in the queue, no give-back and a give-back
 of every run, no entry of the lost epoch into the queue and an entry under
 the wrong channel, no tap reads in the marking window, and no vector taken
-in the loss cycle. Four survive. The last of the list below is proved
-equivalent; for the first three, by the schedule no sequence at the ports
-tells them apart, but that is not proved:
+in the loss cycle. Four survive. Two of them are proved to change no output
+of the block. One is still only argued, and for one we found a sequence at
+the ports that should tell it apart, which the bench does not run yet:
 
-* Without the ``close_valid`` mark, a run whose reads meet a closing of its
-  channel is still marked by that closing's ``epoch_valid``. The closing's
-  own writes hold the tap port (16 cycles from the cycle after the wrap, or
-  8 from the second for a restart closing) and the state port, so the run's
-  last read is granted no earlier than the closing's ``epoch_valid``. A run
-  whose last grant falls before a restart closing's first write is dropped
-  for the restart first.
-* Without the wait for the loads, the loss cycle stays where it is. The
-  loads are in by 35 cycles after the take (with the 24-cycle tap wait),
-  and the steering vector comes 43 cycles after it at the earliest.
-* Without the state reads in the marking window, the tap reads still
-  cover it. The state reads end after the tap reads only when a fetch holds
-  the state port, and a channel's fetch ends at least 10 cycles before its
-  earliest closing.
+* Without the ``close_valid`` mark (the ``closing_valid`` term of
+  ``closing_match`` in the sequencer's stepping guard), a run whose reads
+  meet a closing of its channel is still marked by that closing's
+  ``epoch_valid``. A closing that reads holds the tap port from its first
+  cycle to its last, so a run that still reads taps when it starts still
+  reads when its ``epoch_valid`` comes. A restart closing leaves the tap
+  port free in its first cycle, and a run whose last tap grant falls in that
+  cycle is marked by the stepping and not by the mutant. We expected such a
+  run to be dropped for the restart, but the start count has four bits.
+  After 16 starts of the channel without a closing, words 0 and 10 carry the
+  same count again and the run proceeds. The sequencer alone differs from
+  the stepping at its ports 11 cycles after reset. A bounded search of the
+  whole block, with the memory contents left free, finds the run with its
+  take at slot cycle 13, its tap grants in slot cycles 14 to 21 and the
+  restart closing's wrap at slot cycle 20. A bench case needs the channel
+  queued, with the results held back by ``res_ready``, through 16 ``START``
+  commands (one a round), and then the take 7 cycles before the wrap, so
+  that the eighth tap grant falls in the restart closing's first cycle. By
+  the RTL the stepping then loses that epoch and counts an overrun, while
+  the mutant delivers the epoch from before the starts. The case is not
+  written yet, so this mutant stays open.
+* Without the wait for the loads (``loads_in`` in the ``lost_ready`` term),
+  the loss cycle stays where it is. The loads are in by 35 cycles after the
+  take (with the 24-cycle tap wait), and the steering vector comes 43 cycles
+  after it at the earliest. This needs at most one closing in a slot, which
+  holds because the code advances at most 512 chips in a window against
+  1,023 in an epoch. The sequencer alone differs at ``epoch_lost`` 7 cycles
+  after reset, with the vector valid before the loads are in. No proof on
+  the whole block finished. The equivalence check of the whole design ended
+  INCONCLUSIVE at its 1,335 s budget. A property check of the block, that
+  the mutant's loss condition is never met without the loads, got no answer
+  from PDR in 1,096 s on the whole model, nor in 1,114 s with the command
+  input, the queue head and the code wrap left free and at most one closing
+  in a slot assumed. With the steering's vector tag left free as well, PDR
+  reached frame 60 and stopped at its 1,800 s budget without an answer, and
+  k-induction to depth 50 under the same assumption failed in its induction
+  step, from unreachable states (29 s). A proof would need that assumption
+  proved on the code NCO and invariants that bound the tap wait and the
+  steering time. The mutant stays argued.
+* Without the state reads in the marking window (``reads_open`` reduced to
+  ``tap_read``), the tap reads still cover it. The state reads end after the
+  tap reads only when a fetch holds the state port, and a channel's fetch
+  ends at least 10 cycles before its earliest closing. The sequencer alone
+  differs 12 cycles after reset, where the port holds back a state read
+  until after the last tap grant and a closing of the channel comes.
+  ``make guard-mutants-block`` proves on the whole block that this never
+  happens (formal/guard_block.sv). The two marks can part only where an unmarked run
+  still reads channel state after its last tap grant, in a cycle of a
+  closing or an epoch of its channel, and k-induction to depth 20 shows that
+  no such cycle is reached. The model leaves free every memory and cell
+  output, the command input's outputs, the epoch queue's head, the code
+  wrap, the steering outputs and the result space, so it has more behaviour
+  than the block. It also leaves ``window_done`` free under a lemma, proved
+  first by induction, that a window never ends in a round (512 samples of at
+  least 8 cycles against 24 slots of 170 cycles). A cover run reaches a run
+  whose state reads outlast its tap reads and a run whose state reads meet a
+  closing, so the proof is not empty. The target takes 39 to 47 s, most of
+  it in the cover run. ``make guard-mutants-block-bad`` shows the lemma
+  refusing samples one in seven cycles and the proof refusing closings from
+  slot cycle 10, right after the fetch. Both fail in the induction step, and
+  the target takes 7 to 9 s.
 * Without a command's channel-state write in the busy term, the command
   queue still covers it, because a command holds the head of the queue
   until its last word is granted. ``make guard-mutants`` proves this

@@ -17,6 +17,8 @@ identifier=$6
 # final revision defines it.
 rtl_dir=${RTL_DIR:-rtl}
 compare=$(mktemp -d)
+trap 'rm -rf "$compare"' EXIT
+trap 'exit 1' HUP INT TERM
 changed=""
 for path in $(git ls-tree --name-only "$release" rtl/); do
     name=$(basename "$path")
