@@ -206,7 +206,14 @@ of the revision that it is compiled for. The define chooses the file, not
 revision's word. An ID read carries argument bit 17, its mask in data bits
 63:32 and zero in bits 31:0. A new design release therefore changes the
 model's ``ID`` value and one ID file, and a regeneration leaves every other
-case file as it was.
+case file as it was. We searched ``tb/`` and ``tests/cases`` for the
+``ID`` words and fields and found them only in ``tests/cases/id``. No other
+value there depends on anything but the function and the cycle timing at
+the ports, which a power-only change keeps. Outside those folders a new
+design release of the final revision also changes ``DESIGN_RELEASE`` in
+``rtl/apb_registers.v``, ``ID_WORD.final`` in the Makefile (the release
+comparison), the unit bench ``tests/unit/control/apb_config_tb.sv`` and the
+documents that quote the word.
 
 The stepping reads the base revision's script only where the two scripts
 agree with each revision's own word put back into its ID reads. For this
@@ -712,7 +719,10 @@ the ports that should tell it apart, which the bench does not run yet:
   it in the cover run. ``make guard-mutants-block-bad`` shows the lemma
   refusing samples one in seven cycles and the proof refusing closings from
   slot cycle 10, right after the fetch. Both fail in the induction step, and
-  the target takes 7 to 9 s.
+  the target takes 7 to 9 s. An induction failure is not a counterexample,
+  so the bad case shows that the proofs do not pass whatever the RTL, not
+  that they find a fault. ``make checks`` for the stepping and CI run both
+  targets.
 * Without a command's channel-state write in the busy term, the command
   queue still covers it, because a command holds the head of the queue
   until its last word is granted. ``make guard-mutants`` proves this
