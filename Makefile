@@ -517,7 +517,7 @@ endif
 
 CHECKS.base  := equivalence-signed-off equivalence-signed-off-bad equivalence-release equivalence-release-bad release-text-bad without-define-bad
 CHECKS.final := equivalence-release equivalence-release-bad release-text-bad without-define-bad
-CHECKS.base_s1 := check-base-release xor-base-layers xor-base-layers-bad bench-f1-base guard-mutants-block guard-mutants-block-bad
+CHECKS.base_s1 := check-base-release xor-base-layers xor-base-layers-bad bench-f1-base guard-mutants-block guard-mutants-block-bad guard-mutant-close-valid
 
 checks: scan-shift scan-shift-bad xcheck xcheck-bad id-bad check-targets check-frozen check-frozen-bad check-spares check-spares-bad $(CHECKS.$(REVISION))
 
@@ -668,6 +668,32 @@ id-bad:
 	    || { echo "the four-state check did not refuse the wrong ID word first"; exit 1; }
 	@echo "the bench and the four-state check refused an ID word with one bit flipped, as they must"
 
+# GUARD MARK WITHOUT CLOSE_VALID
+# The stepping's guard_aliasing case must pass on the stepping's RTL and fail
+# on a copy whose guard mark leaves out the close_valid term. That copy does
+# not mark the run whose last tap read meets a restart closing, so it delivers
+# the epoch queued before the channel's 16 starts.
+GUARD_CLOSE_VALID := $(BUILD)/checks/guard_close_valid
+GUARD_MUTANT_CLOSE_VALID := /g_stepping_guard/,/endgenerate/s/= (closing_valid & (closing_channel == channel))/= 1'b0/
+
+.PHONY: guard-mutant-close-valid
+
+guard-mutant-close-valid: RTL_DEFINES := BASE_STEPPING_1
+guard-mutant-close-valid:
+	rm -rf $(GUARD_CLOSE_VALID) && mkdir -p $(GUARD_CLOSE_VALID)/rtl
+	-$(call sim_command,atwater_bf_tb,$(RTL_FILES) $(SRAM_MODELS) tb/atwater_bf_tb.sv +test=guard_aliasing,$(GUARD_CLOSE_VALID)/stepping.log)
+	@grep -q "^BENCH PASS" $(GUARD_CLOSE_VALID)/stepping.log \
+	    || { echo "the stepping failed guard_aliasing"; grep -E "^ERROR|^BENCH" $(GUARD_CLOSE_VALID)/stepping.log | head -5; exit 1; }
+	cp $(RTL_FILES) $(GUARD_CLOSE_VALID)/rtl/
+	sed -i "$(GUARD_MUTANT_CLOSE_VALID)" $(GUARD_CLOSE_VALID)/rtl/engine_sequencer.v
+	@! cmp -s rtl/engine_sequencer.v $(GUARD_CLOSE_VALID)/rtl/engine_sequencer.v || { echo "no close_valid term to remove"; exit 1; }
+	-$(call sim_command,atwater_bf_tb,$(addprefix $(GUARD_CLOSE_VALID)/,$(RTL_FILES)) $(SRAM_MODELS) tb/atwater_bf_tb.sv +test=guard_aliasing,$(GUARD_CLOSE_VALID)/mutant.log)
+	@if grep -q "^BENCH PASS" $(GUARD_CLOSE_VALID)/mutant.log; then echo "the mutant without close_valid passed guard_aliasing"; exit 1; fi
+	@grep -m 1 "^BENCH FAIL .* first: result [0-9]* header: expected channel 8 .* got channel 8 start 1 overrun 0 .* epoch 1 window 6 " \
+	    $(GUARD_CLOSE_VALID)/mutant.log \
+	    || { echo "the mutant did not fail first on the epoch queued before the starts"; grep -E "^ERROR|^BENCH" $(GUARD_CLOSE_VALID)/mutant.log | head -5; exit 1; }
+	@echo "the stepping dropped the run and the mutant without close_valid delivered the queued epoch, as they must"
+
 # GUARD MUTANTS OF BASE STEPPING 1
 # Of the hand-made mutants of the stepping's guard that the bench does not
 # catch (verification plan), the command input's busy output without its
@@ -769,7 +795,7 @@ ci:
 
 ci-stepping:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci
-	$(MAKE) REVISION=base_s1 bench-f1-base id-bad guard-mutants guard-mutants-bad guard-mutants-block guard-mutants-block-bad without-define-bad
+	$(MAKE) REVISION=base_s1 bench-f1-base id-bad guard-mutants guard-mutants-bad guard-mutants-block guard-mutants-block-bad guard-mutant-close-valid without-define-bad
 
 ci-revision: ci-bench id-bad ci-flow $(CI_FLOW.$(REVISION)) equivalence early
 

@@ -338,7 +338,7 @@ by commas, which runs the cases one after another. Each case then starts
 from both resets as the first does, and the memories keep what the case
 before left. Sign-off allows twelve runs, so the final revision's list runs
 ``registers`` and ``reset_sweeps`` together and the five epoch guard cases
-together. An optional ``+seed=N`` moves the phase of ``pclk`` against ``clk``
+together (six since ``guard_aliasing``). An optional ``+seed=N`` moves the phase of ``pclk`` against ``clk``
 and the random ``res_ready`` pattern. The twelve runs took 7.5 s (base) and
 10.3 s (final) of simulation together in Verilator on one thread, in the
 last bench check of sign-off before the epoch guard cases were added.
@@ -607,6 +607,15 @@ only in the ``ID`` read. The others are written for the stepping:
        commanded resets are applied by the next run of their channels that
        starts its program, and both lost epochs and the restart closing's
        epoch are queued.
+   * - ``guard_aliasing``
+     - Channel 8 queued with its results held back, then 16 ``START``
+       commands, one a window, so that its 4-bit start count comes back to
+       the queued epoch's. The stall is released so that the queued run's
+       last tap grant falls in the first cycle of the last start's restart
+       closing (described under the guard mutants below).
+     - Every beat and the epoch checks. The queued run is dropped and its
+       epoch counted once, and the restart closing's epoch comes with the
+       overrun flag. The final revision runs its twin, with four-beat results.
 
 ``make bench-f1-base`` runs the stepping's ``result_stream`` on the base RTL
 in the simulator, and passes only if that run fails with an epoch lost
@@ -649,37 +658,49 @@ steering vector shift, explained under Mutation check). The draw reached
 the guard's own code only once (the covariance mark of the command input,
 caught), so we also changed the guard by hand, one change at a time on a
 copy of the RTL, and ran ``result_stream``, the guard cases, ``restart`` and
-``commands`` on each. 14 of 18 changes were caught: the mark not held, no
+``commands`` on each. 14 of 18 changes were caught by those runs: the mark not held, no
 take mark, no ``epoch_valid`` mark, a take mark from an empty queue, the
 loss cycle without its wait for the vector, for ``epoch_valid``, for the
 command input or for a command in the queue, no give-back and a give-back
 of every run, no entry of the lost epoch into the queue and an entry under
 the wrong channel, no tap reads in the marking window, and no vector taken
-in the loss cycle. Four survive. Two of them are proved to change no output
-of the block. One is still only argued, and for one we found a sequence at
-the ports that should tell it apart, which the bench does not run yet:
+in the loss cycle. Of the four that survived them, a later case,
+``guard_aliasing``, catches one, two are proved to change no output of the
+block, and one is still only argued:
 
 * Without the ``close_valid`` mark (the ``closing_valid`` term of
   ``closing_match`` in the sequencer's stepping guard), a run whose reads
   meet a closing of its channel is still marked by that closing's
-  ``epoch_valid``. A closing that reads holds the tap port from its first
-  cycle to its last, so a run that still reads taps when it starts still
-  reads when its ``epoch_valid`` comes. A restart closing leaves the tap
-  port free in its first cycle, and a run whose last tap grant falls in that
-  cycle is marked by the stepping and not by the mutant. We expected such a
-  run to be dropped for the restart, but the start count has four bits.
-  After 16 starts of the channel without a closing, words 0 and 10 carry the
-  same count again and the run proceeds. The sequencer alone differs from
-  the stepping at its ports 11 cycles after reset. A bounded search of the
-  whole block, with the memory contents left free, finds the run with its
-  take at slot cycle 13, its tap grants in slot cycles 14 to 21 and the
-  restart closing's wrap at slot cycle 20. A bench case needs the channel
-  queued, with the results held back by ``res_ready``, through 16 ``START``
-  commands (one a round), and then the take 7 cycles before the wrap, so
-  that the eighth tap grant falls in the restart closing's first cycle. By
-  the RTL the stepping then loses that epoch and counts an overrun, while
-  the mutant delivers the epoch from before the starts. The case is not
-  written yet, so this mutant stays open.
+  ``epoch_valid``, except when its last tap grant falls in the first cycle
+  of a restart closing, the one cycle of that closing in which the tap port
+  is free. Such a run read word 10 before the restart closing wrote it, so
+  it is dropped for the restart unless the start counts agree again. The
+  start count has four bits, and they agree after 16 starts of the channel
+  with no closing between them. ``guard_aliasing`` drives the run that a
+  bounded search of the whole block found. Channel 8 delivers its first
+  epoch and closes its second in window 6, while ``res_ready`` is low and
+  five other channels hold the engine at its output step. It is then started
+  16 times, one start a window from window 7, each at a chip that does not
+  wrap before the next start applies, and the last start wraps at slot
+  cycle 20 of window 22. The stall is released so that the channel is taken
+  at slot cycle 13, and its eighth tap grant falls in slot cycle 21, the
+  restart closing's first cycle. The generator refuses the case if any of
+  these cycles moves. The stepping drops the run, counts the lost epoch
+  once and delivers the restart closing's epoch with the overrun flag,
+  starting from the covariance reset that the dropped run gave back. That
+  result's first-epoch flag is clear, because its start count equals that
+  of the channel's last result. The mutant delivers the queued epoch of
+  window 6 instead, and the bench fails on that header:
+
+  .. code-block:: text
+
+     BENCH FAIL 29 errors, first: result 6 header: expected channel 8 start 1 overrun 1 restart 0 limit 0 first 0 epoch 0 window 22 index 1 fraction 0x5d70 discriminators 0 frequency valid 0, got channel 8 start 1 overrun 0 restart 0 limit 0 first 0 epoch 1 window 6 index 65 fraction 0x1851 discriminators 0 frequency valid 0
+
+  ``make guard-mutant-close-valid`` runs the case on the stepping's RTL,
+  which must pass, and on a copy without the term, which must fail first on
+  that header. The target takes about 3 s. The final revision's twin of the
+  case passes on the final RTL and runs in its guard list too. This mutant
+  is caught.
 * Without the wait for the loads (``loads_in`` in the ``lost_ready`` term),
   the loss cycle stays where it is. The loads are in by 35 cycles after the
   take (with the 24-cycle tap wait), and the steering vector comes 43 cycles

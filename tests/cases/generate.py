@@ -2527,6 +2527,121 @@ def loss_cycle_segment(build, horizon, satellites):
     return trial, resets, text
 
 
+# The queued channel of guard_aliasing, the filler channels whose results hold
+# the engine at its output, and the slot cycles of the last start's wrap and
+# of the take. A take at slot cycle 13 puts the eighth tap grant in the
+# restart closing's first cycle, the one cycle of that closing in which the
+# tap port is free.
+ALIASING_CHANNEL = 8
+ALIASING_FILLERS = range(5)
+ALIASING_STARTS = 16
+ALIASING_WRAP = model.FIRST_ACCUMULATE
+ALIASING_TAKE = ALIASING_WRAP - 7
+
+
+def guard_aliasing(directory, revision):
+    """A queued epoch whose channel is started 16 times, one start a window, so that the 4-bit start count of its
+    word 0 equals the queued epoch's again, then taken so that its last tap read meets the last start's restart
+    closing."""
+    windows = 27
+    channel = ALIASING_CHANNEL
+    rng = np.random.default_rng(131)
+    satellites = {}
+    for number in ALIASING_FILLERS:
+        satellites[number] = satellite_for_wrap(number + 1, first_wrap_sample(24, 60 + 20 * number),
+                                                float(rng.uniform(-300.0, 300.0)), float(rng.uniform(0.0, 360.0)),
+                                                float(rng.uniform(15.0, 80.0)))
+
+    # The queued channel runs at the fast code rate, so that it delivers its
+    # first epoch before the stall and closes its second in the stall.
+    rate = FAST_CODE_RATE / 2.0 ** 32
+    phase = (-(model.WINDOW_SAMPLES * 3 + 200 - 0.5) * rate) % model.CODE_LENGTH
+    satellites[channel] = FastSatellite(channel + 1, phase, float(rng.uniform(-300.0, 300.0)),
+                                        float(rng.uniform(0.0, 360.0)), float(rng.uniform(15.0, 80.0)), 50.0)
+    attitude = model.attitude_matrix(float(rng.uniform(0.0, 360.0)), 3.0, 1.0)
+    jammer = model.Jammer(azimuth_deg=250.0, elevation_deg=5.0, offset_hz=-2300.0, power_db=14.0,
+                          bandwidth_hz=20000.0)
+    scenario = model.Scenario(list(satellites.values()), jammer, attitude=attitude, noise_sigma=0.6, seed=131)
+    samples = scenario.generate(model.WINDOW_SAMPLES * windows)
+    timeline = model.Timeline(0, 8)
+    stall = timeline.slot(4, 0, 0)
+
+    def build(release, first_window=None):
+        case = Case("guard_aliasing", samples, windows, revision=revision)
+        case.figures = EPOCH_CHECKS
+        cycle = configure(case, 40, attitude=attitude)
+        for number in ALIASING_FILLERS:
+            cycle = track(case, cycle, number, satellites[number], 2)
+        satellite = satellites[channel]
+        case.command(cycle, model.carrier_rate_beat(channel, model.carrier_rate_word(satellite.doppler_hz)))
+        case.command(cycle + 8, model.code_rate_beat(channel, FAST_CODE_RATE))
+        case.command(cycle + 16, model.line_of_sight_beat(channel, line_of_sight_fields(satellite)))
+        chip, fraction = model.start_phase(satellite, model.WINDOW_SAMPLES * 2)
+        case.command(timeline.slot(1, channel, 60), model.start_beat(channel, satellite.prn, chip, fraction))
+
+        # Each start but the last sets a chip that does not wrap before the
+        # next start applies, one window later
+        if first_window is not None:
+            for window in range(first_window, first_window + ALIASING_STARTS - 1):
+                case.command(timeline.slot(window - 1, channel, RESTART_SLOT_CYCLE),
+                             model.start_beat(channel, satellite.prn, 100, 0))
+            last = first_window + ALIASING_STARTS - 1
+            fast_restart(case, satellite, channel, last, timeline.slot(last, channel, ALIASING_WRAP))
+        case.ready(stall, READY_LOW, until=release - 1)
+        case.ready(release, READY_HIGH)
+        case.chain.run()
+        return case
+
+    # Starts after the queued closing
+    probe = build(timeline.slot(windows - 2, 0, 0))
+    closings, _ = channel_closings(probe.chain)
+    queued = next(closing for closing in closings[channel] if closing.valid > stall)
+    first_window = queued.window + 1
+    last_window = first_window + ALIASING_STARTS - 1
+    wrap = timeline.slot(last_window, channel, ALIASING_WRAP)
+    target = timeline.slot(last_window, channel, ALIASING_TAKE)
+
+    # Release aimed at the take
+    release = target - 200
+    for _ in range(8):
+        case = build(release, first_window)
+        take = next(run.start_cycle - 1 for run in case.chain.runs
+                    if run.channel == channel and run.start_cycle > release)
+        if take == target:
+            break
+        release += target - take
+    else:
+        raise model.CaseError("guard_aliasing: no release takes channel %d at cycle %d" % (channel, target))
+    case.end(timeline.slot(windows - 1, model.CHANNELS - 1, 169) + 400)
+    case.write(directory)
+
+    # The taken run holds the epoch from before the starts, and its start
+    # count agrees with word 0's again, so only the guard's mark drops it.
+    closings, word0 = channel_closings(case.chain)
+    restart = next(closing for closing in closings[channel] if closing.restart)
+    assert restart.wrap == wrap and restart.window == last_window
+    assert [closing.valid for closing in closings[channel] if queued.valid < closing.valid < restart.valid] == []
+    starts = [count for written, count in word0[channel] if queued.valid < written < target]
+    assert len(starts) == ALIASING_STARTS and starts[-1] == queued.start_count
+    last_tap = model.grant_cycles(case.chain.tap_used, target + 1, model.ENGINE_LOAD_READS)[-1]
+    assert last_tap == wrap + 1
+    run, outcome = next((run, outcome) for run, take, outcome, _ in guard_runs(case.chain) if take == target)
+    assert run.channel == channel and run.valid_cycle == queued.valid and outcome == "marked"
+    results = [result for result in case.results if result.channel == channel and result.start_cycle > target]
+    assert results[0].window == last_window and results[0].beats[0] >> 54 & 1
+
+    for cycle in (stall - 300, release - 2000, release + 3000, case.end_cycle - 1500):
+        overrun_read(case, cycle)
+    kinds = covariance_witnesses(case)
+    case.write(directory)
+    print("guard_aliasing: channel %d queued with its epoch of window %d (start count %d), started %d times from "
+          "window %d, taken at cycle %d with its last tap read at the restart wrap %d + 1, dropped; stall of %d "
+          "cycles, %d overruns, %d results read from the covariance after a lost epoch"
+          % (channel, queued.window, queued.start_count, ALIASING_STARTS, first_window, target, wrap,
+             release - stall, case.chain.overruns, kinds["update"] + kinds["reset"]))
+    return case
+
+
 CASES = {
     "workload": workload,
     "wraps": wraps,
@@ -2545,10 +2660,11 @@ CASES = {
     "guard_start": guard_start,
     "guard_twice": guard_twice,
     "guard_resets": guard_resets,
+    "guard_aliasing": guard_aliasing,
 }
 
 # Cases of the epoch guard, which the base revision does not have
-GUARD_CASES = {"guard_stall", "guard_window", "guard_start", "guard_twice", "guard_resets"}
+GUARD_CASES = {"guard_stall", "guard_window", "guard_start", "guard_twice", "guard_resets", "guard_aliasing"}
 
 
 def main():
