@@ -74,3 +74,12 @@ release 1.3's:
 
 These are release 1.3's figures (run 020). The verdict lines read
 ``SIGNOFF PARTIAL``, as for any ``--only`` run.
+
+After ``guard_aliasing`` joined the guard runs of the final revision and
+the stepping (``da7f64c``), the same function checks ran again for those two
+levels and passed with the same figures: final 99.66% and 99.22%, 29 of 30
+and 17 of 20, 24 of 24 gate-level runs (623 s); stepping 99.52% and
+98.78%, 30 of 30 and 17 of 20, 24 of 24 (502 s). The base revision's runs
+do not include the case. ``make checks`` passed for the final at
+``ad595f8`` and for the base and the stepping at ``da7f64c``, on the same
+builds.
