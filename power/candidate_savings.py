@@ -130,16 +130,20 @@ def main():
     for instance, unit, used, idle in idle_rows:
         unit_toggles[unit] = unit_toggles.get(unit, 0) + used + idle
 
+    idle_estimates = []
+    for instance, unit, used, idle in idle_rows:
+        total = used + idle
+        share = total / unit_toggles[unit] if unit_toggles[unit] else 0.0
+        idle_share = idle / total if total else 0.0
+        idle_estimates.append((instance, unit, total, idle_share, share, combinational[unit] * share * idle_share))
+
     with (folder / "idle_power.csv").open("w", newline="") as handle:
         writer = csv.writer(handle)
         writer.writerow(["instance", "unit", "input_toggles", "idle_share", "unit_combinational_mw",
                          "share_of_unit_toggles", "idle_mw_estimate"])
-        for instance, unit, used, idle in idle_rows:
-            total = used + idle
-            share = total / unit_toggles[unit] if unit_toggles[unit] else 0.0
-            idle_share = idle / total if total else 0.0
+        for instance, unit, total, idle_share, share, estimate in idle_estimates:
             writer.writerow([instance, unit, int(total), f"{idle_share:.4f}", f"{combinational[unit]:.4f}",
-                             f"{share:.4f}", f"{combinational[unit] * share * idle_share:.4f}"])
+                             f"{share:.4f}", f"{estimate:.4f}"])
 
     with (folder / "sram_gating.csv").open("w", newline="") as handle:
         writer = csv.writer(handle)
@@ -157,11 +161,7 @@ def main():
                          f"{len(rare)} groups, {rare_bits} bits, upper bound from the change duty"])
         writer.writerow(["the same, clk leaf buffers no longer driving them", f"{tree_saving:.3f}",
                          f"{leaf_mw:.3f} mW of leaf buffers scaled by {rare_bits} of {len(free_sinks)} sinks"])
-        idle_total = 0.0
-        for instance, unit, used, idle in idle_rows:
-            total = used + idle
-            if total:
-                idle_total += combinational[unit] * total / unit_toggles[unit] * idle / total
+        idle_total = sum(row[5] for row in idle_estimates)
         writer.writerow(["operand isolation of the named datapaths", f"{idle_total:.3f}",
                          "idle share of input toggles times the toggle share of the unit's combinational power"])
     print(f"candidates written to {folder}")

@@ -35,11 +35,10 @@ set period [get_property [get_clocks clk] period]
 # MACROS
 # Every SRAM is found by its master's name, and each pin group gets its worst
 # path. Port 1 of a macro whose clock pin is tied has no timing.
+# The routed DEF is flat, so every macro stands at the top.
 set macros [get_cells -filter "ref_name =~ sky130_sram_*" *]
-set macros [concat $macros [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*" *]]
 set table [open $::env(POWER_TABLE) w]
 puts $table "macro,port,corner,clock_arrival_ns,into_slack_ns,from_slack_ns"
-set seen {}
 set count 0
 proc slack_of {paths} {
     if {[llength $paths] == 0} {
@@ -50,10 +49,6 @@ proc slack_of {paths} {
 
 foreach macro $macros {
     set name [get_full_name $macro]
-    if {[dict exists $seen $name]} {
-        continue
-    }
-    dict set seen $name 1
     incr count
     foreach port {0 1} {
         set clock_pin [get_pins -quiet $name/clk$port]
