@@ -447,6 +447,57 @@ synchronizer's first stage. The spare flip-flops of Late changes are in no
 chain. Clock gates are ``sky130_fd_sc_hd__sdlclkp`` behind ``clock_gate``,
 with ``scan_en`` on the test enable. The SRAMs are not in the chains.
 
+Power and clock gating
+----------------------
+
+The power figure is sign-off's: the routed netlist on the ``workload`` run at
+the typical corner, with 6 mW in every SRAM as the requirements state. Release
+1.3 reads 104.4 mW in the final revision, and most of what is not the
+stated SRAM power is clocking (run 021). Release 1.4 lowers the final
+revision's figure to at most 82.0 mW with the function unchanged. The base
+revision and base stepping 1 keep their clocking.
+
+Every clock gate is a ``clock_gate`` (``sky130_fd_sc_hd__sdlclkp``, a latch
+open while the clock is low and an AND gate) with ``scan_en`` on its test
+enable, so that every register and every SRAM clock pin runs while
+``scan_en`` is 1. A gate's enable is a named signal that is valid before the
+rising edge of the cycle whose edge it passes. The gate is the load
+condition of the registers behind it: they load on every edge that it passes,
+and hold in every other cycle.
+
+In the final revision:
+
+* **SRAM port clocks.** Each wrapper gates each used port's clock pin with
+  the port's select of the same cycle (``port0_enable``, ``port1_enable`` or
+  ``enable``): the macro sees a rising edge only in a cycle that reads or
+  writes it, and the falling edge that follows. Port 1 of the 512-word
+  macros stays tied off. In the 512-word wrappers the read-data register
+  loads only in the cycle after a read (a one-bit ``read_pending`` register
+  on the free-running clock), behind a gate with that enable, so a read
+  requested in cycle ``t`` is still available in cycle ``t + 2`` and held
+  until the port's next read. The sample buffers' read port is selected in
+  about 70% of the cycles, so its read-data register stays on ``clk``. The
+  flow places each port gate beside its macro's clock
+  pin, and the clock tree balances it against the registers that drive and
+  capture the macro.
+* **Rarely loaded registers on ``clk``.** A group of registers that loads in
+  few cycles is clocked through a gate whose enable is the group's load
+  condition, named ``*_load`` in its unit: the APB configuration fields and
+  the read response on the core side, the command queue entries and the
+  per-channel marks, the result data register, the sample packers (one gate
+  for each byte lane), the tap operand, the NCO rates, the epoch queue and
+  the discriminator's per-channel flags, and the like. A group of fewer than
+  about eight registers, or one that loads in most cycles, stays on its
+  parent clock, since its gate would draw more than it saves. The verification
+  plan lists each gate, its enable and its group.
+* **Clock tree.** The free-running tree is built with fewer levels from a
+  plan of sink groups and buffers (Floorplan and power grid, Clock tree).
+
+Gates change neither the clocks nor the modes of Clocks, resets and modes:
+``clk`` and ``pclk`` are the only clocks, every gated clock is propagated
+through its gate, and sign-off times each gate's enable against the gate's
+clock pin.
+
 .. include:: floorplan.rst
 
 RTL freeze
