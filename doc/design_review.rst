@@ -6,8 +6,9 @@ case below was worked through the plan step by step and showed a fault, and
 the fixes are in the specification. A second reading of the plan found the
 cases S1 to S5, the review of the final revision's plan the cases F1 to
 F8, the review of the final revision's epoch guard the cases G1 to G4, the
-review of the late changes of release 1.2 the cases L1 to L12, and the
-review of base stepping 1 the cases S1-1 to S1-8.
+review of the late changes of release 1.2 the cases L1 to L12, the
+review of base stepping 1 the cases S1-1 to S1-8, and the review of release
+1.4's power recovery the cases P1 and P2.
 
 The last column names the testbench run (``+test=NAME``) or the flow run that
 covers the case. Where it is still open, the row says so.
@@ -592,3 +593,98 @@ values and a moved fill cell against the XOR showed no fault. These did.
        SPEF to release 1.2's checksums of run 018, so the reference is the
        delivered layout.
      - ``make checks REVISION=base_s1``.
+
+Power recovery of release 1.4
+-----------------------------
+
+A reviewer with no part in the plan was given the requirements, the
+specification with its Power and clock gating section, and run 021, and
+worked the listed cases through the plan, using the RTL drafts and the kit's SRAM and clock gate views only as evidence. A port
+selected in the first cycle after ``rst_n`` ends is clocked, because every
+select comes from registers on the core reset and the latch takes it in that
+cycle's low phase. After ``scan_en`` falls the latch takes the select in the
+next low phase, and the gated clock cannot glitch because it is low
+whenever the latch is open. A read followed by a cycle with the port's clock
+stopped keeps ``dout`` through the capture edge, and ``read_pending`` opens
+the 512-word capture gate for exactly that edge. The tap read-modify-write
+back to back, an engine read in the next free cycle, and a channel-state
+write right after a read or a read right after a write of the same address
+see the same edges and captures as before. The APB groups' enable is the
+synchronized request ANDed with a payload that settled at least one core
+period earlier and cannot glitch while ``serve`` is low, and the payload's
+maximum delay to ``clk`` covers the gate's enable pin. ``rst_n`` asserted in
+the low phase removes the next edge with the select, asserted in the high
+phase it lets the access finish at the falling edge, and ``presetn`` reaches
+no core gate (an assertion inside an edge's setup window upsets the select
+and address pins of the base revision too). Scan shift forces every latch
+open, so every macro and register is clocked as in release 1.3, and capture
+follows the functional enables, which the chains control. The port gate's
+enable loses 0.56 to 0.70 ns against the select pin at ss (gate delay 0.42
+to 0.56 ns into 13 fF, latch setup about 0.24 ns against the macro's
+0.103 ns), less than the worst input slack of 0.88 ns into the tap
+memories. Left unbalanced, the gate's 0.12 ns at ff would still leave
+sample buffer 3's port 0 at about +0.02 ns of hold, and the half-cycle
+reads keep 3.76 ns of setup at ss. The result data gate, enabled from the
+``res_ready`` pin, keeps about 3.9 ns of the budget after the 6.7 ns input
+delay, the latch's setup and one tree level. The 18 gates and five
+``read_pending`` registers of the wrappers draw about 0.06 mW, against
+0.52 mW saved at the five 512-word read-data registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - The SRAM Liberty gives every clock edge 13.8084 pJ (32x512) or
+       9.5895 pJ (32x256) whatever ``csb`` and ``web`` are, so stopping the
+       deselected cycles takes 18.45 mW off sign-off's figure, 82% of the
+       22.4 mW that the release is to recover. The macro already gates its
+       own array. In the kit's netlist, ``control_logic_rw`` and
+       ``control_logic_r`` AND the clock with the registered chip select
+       before the word-line, sense, write and precharge enables. A
+       deselected edge therefore moves only the clock buffer and the
+       port's input flip-flops, 47 on port 0 of a 32x512 (7 row, 2 column,
+       32 data, 4 mask, 2 control), 46 on port 0 and 9 on port 1 of a
+       32x256. With the clock energy of ``sky130_fd_sc_hd__dfxtp_1`` at tt
+       as a stand-in (0.046 pJ a cycle), port 0 of a 32x512 draws about
+       2.2 pJ a deselected cycle against 27.6 pJ in the Liberty. Summed
+       over the 13 ports at their deselected shares, with 1 pJ added for
+       each clock buffer and its wire, the chip saves about 2.3 mW, so
+       82.0 mW would be met in sign-off's figure while the chip gains
+       about an eighth of what the figure shows.
+     - serious
+     - Characterize each macro's clock energy for a selected and a
+       deselected cycle from the kit's SPICE netlist at tt, and give the
+       power check an SRAM Liberty whose ``internal_power`` groups carry
+       those values by ``csb``. Restate release 1.3's figure and the
+       82.0 mW target with it. Until then the specification gives the SRAM
+       part of the saving as a Liberty estimate, apart from the saving of
+       the register gates and the tree.
+     - Proposed: a run record of the characterization with its deck and
+       figures, and sign-off ``power`` of releases 1.3 and 1.4 with the
+       characterized Liberty.
+   * - P2
+     - The plan keeps groups of fewer than about eight registers on ``clk``
+       because their gate would draw more than it saves. Run 021's figures
+       say otherwise. A gate draws 2.21 uW, and the rarely enabled gates of
+       release 1.3 read 0.0022 to 0.0026 mW each with their branches, while
+       a register's clock pin draws 3.86 uW (0.0193 mW for a 5-bit group,
+       0.0309 mW for an 8-bit one). ``u_tap_access.epoch_channel`` or
+       ``u_rls_engine.u_sequencer.channel`` (5 bits, changing in at most
+       0.04% of the cycles) would save about 17 uW each behind a gate. The
+       186 groups under eight bits hold 513 bits and up to 1.86 mW at
+       their clock pins, which the rule leaves out unexamined.
+     - minor
+     - Take the bound from these figures, by which one register with a low
+       load duty already pays for its gate, or state the real reason for
+       keeping small groups (the number of gates and tree nets, the timing
+       of their enables). Count what the small groups would save in the
+       estimate of the register gates.
+     - Proposed: ``make power-analysis`` of the release 1.4 build, with
+       the gated groups and their clock-pin power checked against the gate
+       list of the verification plan.
