@@ -5,6 +5,9 @@ module apb_config #(
     input  wire         pclk,
     input  wire         presetn,
     input  wire         clk,
+`ifdef FINAL_REVISION
+    input  wire         scan_en,
+`endif
     input  wire         rst_n,
 
     // APB
@@ -62,6 +65,9 @@ module apb_config #(
         .REVISION (REVISION)
     ) u_apb_registers (
         .clk                 (clk),
+`ifdef FINAL_REVISION
+        .scan_en             (scan_en),
+`endif
         .rst_n               (rst_n),
         .request             (request),
         .request_write       (request_write),

@@ -3,6 +3,9 @@ module apb_registers #(
     parameter [15:0] REVISION = 16'd1
 ) (
     input  wire         clk,
+`ifdef FINAL_REVISION
+    input  wire         scan_en,
+`endif
     input  wire         rst_n,
 
     // HANDSHAKE
@@ -31,7 +34,12 @@ module apb_registers #(
     // stepping comes from four tie cells, 0 as laid out in release 1.2, and
     // only a change in the metal layers moves it.
     localparam [15:0] BLOCK_CODE               = 16'h4142;
+`ifdef FINAL_REVISION
+    // Release 1.4 is a full mask set of the final revision alone.
+    localparam [7:0]  DESIGN_RELEASE           = 8'h14;
+`else
     localparam [7:0]  DESIGN_RELEASE           = 8'h12;
+`endif
 `ifdef BASE_STEPPING_1
     // Stepping 1 of the base revision (base_s1), on release 1.2's base layers.
     localparam [3:0]  STEPPING                 = 4'h1;
@@ -86,6 +94,58 @@ module apb_registers #(
     // CONFIGURATION REGISTERS
     wire write = serve && request_write;
 
+`ifdef FINAL_REVISION
+    // The address and data are pclk registers, held since before the
+    // synchronized request rose, so they are settled at every gate below.
+    wire forgetting_factor_load  = write && request_address == WORD_FORGETTING_FACTOR;
+    wire initial_covariance_load = write && request_address == WORD_INITIAL_COVARIANCE;
+    wire covariance_limit_load   = write && request_address == WORD_COVARIANCE_LIMIT;
+    wire forgetting_factor_clk;
+    wire initial_covariance_clk;
+    wire covariance_limit_clk;
+
+    clock_gate u_forgetting_factor_gate (
+        .clk         (clk),
+        .enable      (forgetting_factor_load),
+        .test_enable (scan_en),
+        .gated_clk   (forgetting_factor_clk)
+    );
+
+    clock_gate u_initial_covariance_gate (
+        .clk         (clk),
+        .enable      (initial_covariance_load),
+        .test_enable (scan_en),
+        .gated_clk   (initial_covariance_clk)
+    );
+
+    clock_gate u_covariance_limit_gate (
+        .clk         (clk),
+        .enable      (covariance_limit_load),
+        .test_enable (scan_en),
+        .gated_clk   (covariance_limit_clk)
+    );
+
+    always @(posedge forgetting_factor_clk or negedge rst_n) begin
+        if (!rst_n)
+            forgetting_factor <= FORGETTING_FACTOR_RESET;
+        else
+            forgetting_factor <= request_data[15:0];
+    end
+
+    always @(posedge initial_covariance_clk or negedge rst_n) begin
+        if (!rst_n)
+            initial_covariance <= INITIAL_COVARIANCE_RESET;
+        else
+            initial_covariance <= request_data;
+    end
+
+    always @(posedge covariance_limit_clk or negedge rst_n) begin
+        if (!rst_n)
+            covariance_limit <= COVARIANCE_LIMIT_RESET;
+        else
+            covariance_limit <= request_data;
+    end
+`else
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             forgetting_factor  <= FORGETTING_FACTOR_RESET;
@@ -100,10 +160,189 @@ module apb_registers #(
                 covariance_limit <= request_data;
         end
     end
+`endif
 
     reg [191:0] lever_arm_fields;
     integer     field;
 
+`ifdef FINAL_REVISION
+    // LEVER-ARM FIELD GATES
+    reg  [11:0] lever_arm_load;
+    wire [11:0] lever_arm_clk;
+
+    always @(*) begin
+        for (field = 0; field < 12; field = field + 1)
+            lever_arm_load[field] = write && request_address == WORD_LEVER_ARM + field[4:0];
+    end
+
+    clock_gate u_lever_arm_0_gate (
+        .clk         (clk),
+        .enable      (lever_arm_load[0]),
+        .test_enable (scan_en),
+        .gated_clk   (lever_arm_clk[0])
+    );
+
+    clock_gate u_lever_arm_1_gate (
+        .clk         (clk),
+        .enable      (lever_arm_load[1]),
+        .test_enable (scan_en),
+        .gated_clk   (lever_arm_clk[1])
+    );
+
+    clock_gate u_lever_arm_2_gate (
+        .clk         (clk),
+        .enable      (lever_arm_load[2]),
+        .test_enable (scan_en),
+        .gated_clk   (lever_arm_clk[2])
+    );
+
+    clock_gate u_lever_arm_3_gate (
+        .clk         (clk),
+        .enable      (lever_arm_load[3]),
+        .test_enable (scan_en),
+        .gated_clk   (lever_arm_clk[3])
+    );
+
+    clock_gate u_lever_arm_4_gate (
+        .clk         (clk),
+        .enable      (lever_arm_load[4]),
+        .test_enable (scan_en),
+        .gated_clk   (lever_arm_clk[4])
+    );
+
+    clock_gate u_lever_arm_5_gate (
+        .clk         (clk),
+        .enable      (lever_arm_load[5]),
+        .test_enable (scan_en),
+        .gated_clk   (lever_arm_clk[5])
+    );
+
+    clock_gate u_lever_arm_6_gate (
+        .clk         (clk),
+        .enable      (lever_arm_load[6]),
+        .test_enable (scan_en),
+        .gated_clk   (lever_arm_clk[6])
+    );
+
+    clock_gate u_lever_arm_7_gate (
+        .clk         (clk),
+        .enable      (lever_arm_load[7]),
+        .test_enable (scan_en),
+        .gated_clk   (lever_arm_clk[7])
+    );
+
+    clock_gate u_lever_arm_8_gate (
+        .clk         (clk),
+        .enable      (lever_arm_load[8]),
+        .test_enable (scan_en),
+        .gated_clk   (lever_arm_clk[8])
+    );
+
+    clock_gate u_lever_arm_9_gate (
+        .clk         (clk),
+        .enable      (lever_arm_load[9]),
+        .test_enable (scan_en),
+        .gated_clk   (lever_arm_clk[9])
+    );
+
+    clock_gate u_lever_arm_10_gate (
+        .clk         (clk),
+        .enable      (lever_arm_load[10]),
+        .test_enable (scan_en),
+        .gated_clk   (lever_arm_clk[10])
+    );
+
+    clock_gate u_lever_arm_11_gate (
+        .clk         (clk),
+        .enable      (lever_arm_load[11]),
+        .test_enable (scan_en),
+        .gated_clk   (lever_arm_clk[11])
+    );
+
+    always @(posedge lever_arm_clk[0] or negedge rst_n) begin
+        if (!rst_n)
+            lever_arm_fields[15:0] <= 16'd0;
+        else
+            lever_arm_fields[15:0] <= request_data[15:0];
+    end
+
+    always @(posedge lever_arm_clk[1] or negedge rst_n) begin
+        if (!rst_n)
+            lever_arm_fields[31:16] <= 16'd0;
+        else
+            lever_arm_fields[31:16] <= request_data[15:0];
+    end
+
+    always @(posedge lever_arm_clk[2] or negedge rst_n) begin
+        if (!rst_n)
+            lever_arm_fields[47:32] <= 16'd0;
+        else
+            lever_arm_fields[47:32] <= request_data[15:0];
+    end
+
+    always @(posedge lever_arm_clk[3] or negedge rst_n) begin
+        if (!rst_n)
+            lever_arm_fields[63:48] <= 16'd0;
+        else
+            lever_arm_fields[63:48] <= request_data[15:0];
+    end
+
+    always @(posedge lever_arm_clk[4] or negedge rst_n) begin
+        if (!rst_n)
+            lever_arm_fields[79:64] <= 16'd0;
+        else
+            lever_arm_fields[79:64] <= request_data[15:0];
+    end
+
+    always @(posedge lever_arm_clk[5] or negedge rst_n) begin
+        if (!rst_n)
+            lever_arm_fields[95:80] <= 16'd0;
+        else
+            lever_arm_fields[95:80] <= request_data[15:0];
+    end
+
+    always @(posedge lever_arm_clk[6] or negedge rst_n) begin
+        if (!rst_n)
+            lever_arm_fields[111:96] <= 16'd0;
+        else
+            lever_arm_fields[111:96] <= request_data[15:0];
+    end
+
+    always @(posedge lever_arm_clk[7] or negedge rst_n) begin
+        if (!rst_n)
+            lever_arm_fields[127:112] <= 16'd0;
+        else
+            lever_arm_fields[127:112] <= request_data[15:0];
+    end
+
+    always @(posedge lever_arm_clk[8] or negedge rst_n) begin
+        if (!rst_n)
+            lever_arm_fields[143:128] <= 16'd0;
+        else
+            lever_arm_fields[143:128] <= request_data[15:0];
+    end
+
+    always @(posedge lever_arm_clk[9] or negedge rst_n) begin
+        if (!rst_n)
+            lever_arm_fields[159:144] <= 16'd0;
+        else
+            lever_arm_fields[159:144] <= request_data[15:0];
+    end
+
+    always @(posedge lever_arm_clk[10] or negedge rst_n) begin
+        if (!rst_n)
+            lever_arm_fields[175:160] <= 16'd0;
+        else
+            lever_arm_fields[175:160] <= request_data[15:0];
+    end
+
+    always @(posedge lever_arm_clk[11] or negedge rst_n) begin
+        if (!rst_n)
+            lever_arm_fields[191:176] <= 16'd0;
+        else
+            lever_arm_fields[191:176] <= request_data[15:0];
+    end
+`else
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             lever_arm_fields <= 192'd0;
@@ -112,6 +351,7 @@ module apb_registers #(
                 if (request_address == WORD_LEVER_ARM + field[4:0])
                     lever_arm_fields[16 * field +: 16] <= request_data[15:0];
     end
+`endif
 
     assign lever_arms = lever_arm_fields;
 
@@ -139,9 +379,25 @@ module apb_registers #(
     end
 
     // No reset: the pclk domain may be capturing it when rst_n is asserted.
+`ifdef FINAL_REVISION
+    wire response_data_load = serve && !request_write;
+    wire response_data_clk;
+
+    clock_gate u_response_data_gate (
+        .clk         (clk),
+        .enable      (response_data_load),
+        .test_enable (scan_en),
+        .gated_clk   (response_data_clk)
+    );
+
+    always @(posedge response_data_clk) begin
+        response_data <= read_value;
+    end
+`else
     always @(posedge clk) begin
         if (serve && !request_write)
             response_data <= read_value;
     end
+`endif
 
 endmodule

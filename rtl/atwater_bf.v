@@ -101,6 +101,9 @@ module atwater_bf #(
 
     sample_input u_sample_input (
         .clk            (clk),
+`ifdef FINAL_REVISION
+        .scan_en        (scan_en),
+`endif
         .rst_n          (core_rst_n),
         .smp_data       (smp_data),
         .smp_valid      (smp_valid),
@@ -115,6 +118,9 @@ module atwater_bf #(
 
     sample_buffer u_sample_buffer_0 (
         .clk           (clk),
+`ifdef FINAL_REVISION
+        .scan_en       (scan_en),
+`endif
         .write         (buffer_write),
         .write_address (buffer_address),
         .write_data    (buffer_data[31:0]),
@@ -125,6 +131,9 @@ module atwater_bf #(
 
     sample_buffer u_sample_buffer_1 (
         .clk           (clk),
+`ifdef FINAL_REVISION
+        .scan_en       (scan_en),
+`endif
         .write         (buffer_write),
         .write_address (buffer_address),
         .write_data    (buffer_data[63:32]),
@@ -135,6 +144,9 @@ module atwater_bf #(
 
     sample_buffer u_sample_buffer_2 (
         .clk           (clk),
+`ifdef FINAL_REVISION
+        .scan_en       (scan_en),
+`endif
         .write         (buffer_write),
         .write_address (buffer_address),
         .write_data    (buffer_data[95:64]),
@@ -145,6 +157,9 @@ module atwater_bf #(
 
     sample_buffer u_sample_buffer_3 (
         .clk           (clk),
+`ifdef FINAL_REVISION
+        .scan_en       (scan_en),
+`endif
         .write         (buffer_write),
         .write_address (buffer_address),
         .write_data    (buffer_data[127:96]),
@@ -174,6 +189,9 @@ module atwater_bf #(
 
     channel_state u_channel_state (
         .clk                (clk),
+`ifdef FINAL_REVISION
+        .scan_en            (scan_en),
+`endif
         .rst_n              (core_rst_n),
         .corr_request       (corr_state_request),
         .corr_write         (corr_state_write),
@@ -217,6 +235,9 @@ module atwater_bf #(
         .CHANNELS (CHANNELS)
     ) u_command_input (
         .clk                      (clk),
+`ifdef FINAL_REVISION
+        .scan_en                  (scan_en),
+`endif
         .rst_n                    (core_rst_n),
         .cmd_valid                (cmd_valid),
         .cmd_data                 (cmd_data),
@@ -304,6 +325,9 @@ module atwater_bf #(
 
     tap_access u_tap_access (
         .clk                (clk),
+`ifdef FINAL_REVISION
+        .scan_en            (scan_en),
+`endif
         .rst_n              (core_rst_n),
         .close_valid        (close_valid),
         .close_channel      (close_channel),
@@ -330,6 +354,9 @@ module atwater_bf #(
     // TAP MEMORIES
     sram_512x32 u_tap_early (
         .clk        (clk),
+`ifdef FINAL_REVISION
+        .scan_en    (scan_en),
+`endif
         .enable     (tap_enable),
         .write      (tap_write),
         .address    (tap_address),
@@ -339,6 +366,9 @@ module atwater_bf #(
 
     sram_512x32 u_tap_prompt (
         .clk        (clk),
+`ifdef FINAL_REVISION
+        .scan_en    (scan_en),
+`endif
         .enable     (tap_enable),
         .write      (tap_write),
         .address    (tap_address),
@@ -348,6 +378,9 @@ module atwater_bf #(
 
     sram_512x32 u_tap_late (
         .clk        (clk),
+`ifdef FINAL_REVISION
+        .scan_en    (scan_en),
+`endif
         .enable     (tap_enable),
         .write      (tap_write),
         .address    (tap_address),
@@ -368,6 +401,9 @@ module atwater_bf #(
         .pclk                (apb_clk),
         .presetn             (apb_rst_n),
         .clk                 (clk),
+`ifdef FINAL_REVISION
+        .scan_en             (scan_en),
+`endif
         .rst_n               (core_rst_n),
         .apb_psel            (apb_psel),
         .apb_penable         (apb_penable),
@@ -482,6 +518,9 @@ module atwater_bf #(
 
     sram_512x32 u_covariance (
         .clk        (clk),
+`ifdef FINAL_REVISION
+        .scan_en    (scan_en),
+`endif
         .enable     (covariance_enable),
         .write      (covariance_write),
         .address    (covariance_address),

@@ -1,6 +1,9 @@
 // Channel-state memory with its fixed-priority arbiter.
 module channel_state (
     input  wire        clk,
+`ifdef FINAL_REVISION
+    input  wire        scan_en,
+`endif
     input  wire        rst_n,
 
     // CORRELATOR, ALWAYS SERVED
@@ -92,6 +95,9 @@ module channel_state (
     // MEMORY
     sram_512x32 u_memory (
         .clk        (clk),
+`ifdef FINAL_REVISION
+        .scan_en    (scan_en),
+`endif
         .enable     (memory_enable),
         .write      (memory_write),
         .address    (memory_address),

@@ -3,6 +3,9 @@ module command_input #(
     parameter CHANNELS = 24
 ) (
     input  wire        clk,
+`ifdef FINAL_REVISION
+    input  wire        scan_en,
+`endif
     input  wire        rst_n,
 
     // COMMAND STREAM
@@ -88,6 +91,60 @@ module command_input #(
     reg [2:0]            queue_count;
     wire                 pop;
 
+`ifdef FINAL_REVISION
+    wire                 queue_0_load = push && write_pointer == 2'd0;
+    wire                 queue_1_load = push && write_pointer == 2'd1;
+    wire                 queue_2_load = push && write_pointer == 2'd2;
+    wire                 queue_3_load = push && write_pointer == 2'd3;
+    wire                 queue_0_clk;
+    wire                 queue_1_clk;
+    wire                 queue_2_clk;
+    wire                 queue_3_clk;
+
+    clock_gate u_queue_0_gate (
+        .clk         (clk),
+        .enable      (queue_0_load),
+        .test_enable (scan_en),
+        .gated_clk   (queue_0_clk)
+    );
+
+    clock_gate u_queue_1_gate (
+        .clk         (clk),
+        .enable      (queue_1_load),
+        .test_enable (scan_en),
+        .gated_clk   (queue_1_clk)
+    );
+
+    clock_gate u_queue_2_gate (
+        .clk         (clk),
+        .enable      (queue_2_load),
+        .test_enable (scan_en),
+        .gated_clk   (queue_2_clk)
+    );
+
+    clock_gate u_queue_3_gate (
+        .clk         (clk),
+        .enable      (queue_3_load),
+        .test_enable (scan_en),
+        .gated_clk   (queue_3_clk)
+    );
+
+    always @(posedge queue_0_clk) begin
+        queue_0 <= input_entry;
+    end
+
+    always @(posedge queue_1_clk) begin
+        queue_1 <= input_entry;
+    end
+
+    always @(posedge queue_2_clk) begin
+        queue_2 <= input_entry;
+    end
+
+    always @(posedge queue_3_clk) begin
+        queue_3 <= input_entry;
+    end
+`else
     always @(posedge clk) begin
         if (push && write_pointer == 2'd0)
             queue_0 <= input_entry;
@@ -98,6 +155,7 @@ module command_input #(
         if (push && write_pointer == 2'd3)
             queue_3 <= input_entry;
     end
+`endif
 
     wire [2:0] count_next = queue_count + {2'd0, push} - {2'd0, pop};
 
@@ -254,12 +312,31 @@ module command_input #(
     assign attitude_data = head_payload;
 
     // ERROR COUNT
+`ifdef FINAL_REVISION
+    wire error_count_load = idle && head_error && error_count != 16'hFFFF;
+    wire error_count_clk;
+
+    clock_gate u_error_count_gate (
+        .clk         (clk),
+        .enable      (error_count_load),
+        .test_enable (scan_en),
+        .gated_clk   (error_count_clk)
+    );
+
+    always @(posedge error_count_clk or negedge rst_n) begin
+        if (!rst_n)
+            error_count <= 16'd0;
+        else
+            error_count <= error_count + 16'd1;
+    end
+`else
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             error_count <= 16'd0;
         else if (idle && head_error && error_count != 16'hFFFF)
             error_count <= error_count + 16'd1;
     end
+`endif
 
     // PENDING MARKS
     // A command and a take of the same mark in one cycle: the command wins,
@@ -348,6 +425,59 @@ module command_input #(
         end
     end
 
+`ifdef FINAL_REVISION
+    // MARK GATES
+    // Each enable is every set and take of its marks, and in any other cycle
+    // the next value equals the marks, so they load without a condition.
+    wire start_mark_load      = start_taken || mark_start || mark_stop;
+    wire stop_mark_load       = stop_taken || mark_start || mark_stop;
+    wire covariance_mark_load = covariance_reset_taken || covariance_reset_restore || mark_covariance;
+    wire start_mark_clk;
+    wire stop_mark_clk;
+    wire covariance_mark_clk;
+
+    clock_gate u_start_mark_gate (
+        .clk         (clk),
+        .enable      (start_mark_load),
+        .test_enable (scan_en),
+        .gated_clk   (start_mark_clk)
+    );
+
+    clock_gate u_stop_mark_gate (
+        .clk         (clk),
+        .enable      (stop_mark_load),
+        .test_enable (scan_en),
+        .gated_clk   (stop_mark_clk)
+    );
+
+    clock_gate u_covariance_mark_gate (
+        .clk         (clk),
+        .enable      (covariance_mark_load),
+        .test_enable (scan_en),
+        .gated_clk   (covariance_mark_clk)
+    );
+
+    always @(posedge start_mark_clk or negedge rst_n) begin
+        if (!rst_n)
+            start_mark <= {CHANNELS{1'b0}};
+        else
+            start_mark <= start_next;
+    end
+
+    always @(posedge stop_mark_clk or negedge rst_n) begin
+        if (!rst_n)
+            stop_mark <= {CHANNELS{1'b0}};
+        else
+            stop_mark <= stop_next;
+    end
+
+    always @(posedge covariance_mark_clk or negedge rst_n) begin
+        if (!rst_n)
+            covariance_mark <= {CHANNELS{1'b0}};
+        else
+            covariance_mark <= covariance_next;
+    end
+`else
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             start_mark      <= {CHANNELS{1'b0}};
@@ -359,6 +489,7 @@ module command_input #(
             covariance_mark <= covariance_next;
         end
     end
+`endif
 
     assign start_pending            = {{(32 - CHANNELS){1'b0}}, start_mark};
     assign stop_pending             = {{(32 - CHANNELS){1'b0}}, stop_mark};

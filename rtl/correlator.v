@@ -59,6 +59,51 @@ module correlator #(
     reg         bank;
     reg  [15:0] window_number;
 
+`ifdef FINAL_REVISION
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            round_active <= 1'b0;
+            slot_cycle   <= 8'd0;
+            slot_channel <= 5'd0;
+        end else if (window_done) begin
+            round_active <= 1'b1;
+            slot_cycle   <= 8'd0;
+            slot_channel <= 5'd0;
+        end else if (round_active) begin
+            if (slot_cycle == SLOT_LAST) begin
+                slot_cycle <= 8'd0;
+                if (slot_channel == CHANNELS - 1) begin
+                    round_active <= 1'b0;
+                end else begin
+                    slot_channel <= slot_channel + 5'd1;
+                end
+            end else begin
+                slot_cycle <= slot_cycle + 8'd1;
+            end
+        end
+    end
+
+    // WINDOW CLOCK
+    wire window_load = window_done;
+    wire window_clk;
+
+    clock_gate u_window_gate (
+        .clk         (clk),
+        .enable      (window_load),
+        .test_enable (scan_en),
+        .gated_clk   (window_clk)
+    );
+
+    always @(posedge window_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bank          <= 1'b0;
+            window_number <= 16'd0;
+        end else begin
+            bank          <= window_bank;
+            window_number <= window_count;
+        end
+    end
+`else
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             round_active  <= 1'b0;
@@ -85,6 +130,7 @@ module correlator #(
             end
         end
     end
+`endif
 
     // MODE DECISION
     reg  [CHANNELS-1:0] enabled;
@@ -102,6 +148,78 @@ module correlator #(
     wire [31:0] enabled_flags = {{(32 - CHANNELS){1'b0}}, enabled};
     wire [31:0] started_flags = {{(32 - CHANNELS){1'b0}}, started};
 
+`ifdef FINAL_REVISION
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            start_taken <= 1'b0;
+            stop_taken  <= 1'b0;
+        end else begin
+            start_taken <= decide && start_now;
+            stop_taken  <= decide && !start_now && stop_now;
+        end
+    end
+
+    // MODE CLOCKS
+    wire mode_load    = decide;
+    wire enabled_load = decide && (start_now || stop_now);
+    wire started_load = decide && start_now;
+    wire mode_clk;
+    wire enabled_clk;
+    wire started_clk;
+
+    clock_gate u_mode_gate (
+        .clk         (clk),
+        .enable      (mode_load),
+        .test_enable (scan_en),
+        .gated_clk   (mode_clk)
+    );
+
+    clock_gate u_enabled_gate (
+        .clk         (clk),
+        .enable      (enabled_load),
+        .test_enable (scan_en),
+        .gated_clk   (enabled_clk)
+    );
+
+    clock_gate u_started_gate (
+        .clk         (clk),
+        .enable      (started_load),
+        .test_enable (scan_en),
+        .gated_clk   (started_clk)
+    );
+
+    always @(posedge mode_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mode_start    <= 1'b0;
+            mode_stop     <= 1'b0;
+            mode_run      <= 1'b0;
+            slot_started  <= 1'b0;
+            taken_channel <= 5'd0;
+        end else begin
+            mode_start    <= start_now;
+            mode_stop     <= !start_now && stop_now;
+            mode_run      <= !start_now && !stop_now && enabled_flags[slot_channel];
+            slot_started  <= started_flags[slot_channel];
+            taken_channel <= slot_channel;
+        end
+    end
+
+    always @(posedge enabled_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            enabled <= {CHANNELS{1'b0}};
+        end else begin
+            enabled[slot_channel] <= start_now;
+        end
+    end
+
+    always @(posedge started_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            started <= {CHANNELS{1'b0}};
+        end else begin
+            started[slot_channel] <= 1'b1;
+        end
+    end
+`else
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             enabled       <= {CHANNELS{1'b0}};
@@ -131,6 +249,7 @@ module correlator #(
             end
         end
     end
+`endif
 
     // DISCARD
     // A start that appears after the fetch discards the window: the mark is
@@ -203,6 +322,49 @@ module correlator #(
     reg        record_write;
     reg        count_write;
 
+`ifdef FINAL_REVISION
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            prn         <= 5'd0;
+            start_count <= 4'd0;
+        end else begin
+            if (capture_start) begin
+                prn <= state_read_data[30:26];
+            end
+            if (capture_word0) begin
+                if (mode_start) begin
+                    start_count <= (slot_started ? state_read_data[25:22] : 4'd0) + 4'd1;
+                end else if (slot_started) begin
+                    prn         <= state_read_data[30:26];
+                    start_count <= state_read_data[25:22];
+                end
+            end
+        end
+    end
+
+    // EPOCH COUNT CLOCK
+    wire epoch_count_load = (capture_word0 && (mode_start || slot_started)) || (!capture_word0 && count_write);
+    wire epoch_count_clk;
+
+    clock_gate u_epoch_count_gate (
+        .clk         (clk),
+        .enable      (epoch_count_load),
+        .test_enable (scan_en),
+        .gated_clk   (epoch_count_clk)
+    );
+
+    always @(posedge epoch_count_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            epoch_count <= 8'd0;
+        end else if (!capture_word0) begin
+            epoch_count <= epoch_count + 8'd1;
+        end else if (mode_start) begin
+            epoch_count <= 8'd0;
+        end else begin
+            epoch_count <= state_read_data[21:14];
+        end
+    end
+`else
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             prn         <= 5'd0;
@@ -226,6 +388,7 @@ module correlator #(
             end
         end
     end
+`endif
 
     // CARRIER NCO
     wire [31:0] carrier_phase;
@@ -233,6 +396,9 @@ module correlator #(
 
     correlator_carrier_nco u_carrier_nco (
         .clk          (clk),
+`ifdef FINAL_REVISION
+        .scan_en      (scan_en),
+`endif
         .load_phase   (capture_phase),
         .phase_value  (mode_run ? state_read_data : 32'd0),
         .load_rate    (capture_rate),
@@ -251,6 +417,9 @@ module correlator #(
 
     correlator_code_jump u_code_jump (
         .clk         (clk),
+`ifdef FINAL_REVISION
+        .scan_en     (scan_en),
+`endif
         .rst_n       (rst_n),
         .load        (capture_start),
         .start_chip  (state_read_data[25:16]),
@@ -282,6 +451,9 @@ module correlator #(
 
     correlator_code_nco u_code_nco (
         .clk            (clk),
+`ifdef FINAL_REVISION
+        .scan_en        (scan_en),
+`endif
         .load_fraction  (capture_start || capture_word3),
         .fraction_value (mode_start ? {state_read_data[15:0], 16'd0} : state_read_data),
         .load_chip      (capture_start || capture_word5),
@@ -311,9 +483,20 @@ module correlator #(
     wire [3:0]   negate_lanes;
     wire [191:0] lane_sums;
     reg          wrapped_window;
+`ifdef FINAL_REVISION
+    // The wipe-off and lane sum registers load only in the cycles whose
+    // values reach the accumulators, and hold between channels.
+    wire         wiped_load = check_group;
+    wire         sums_load  = round_active && busy && (slot_cycle >= ACCUMULATE_FIRST - 8'd1)
+                              && (slot_cycle <= REPLAY - 8'd1);
+`endif
 
     correlator_wipeoff u_wipeoff (
         .clk          (clk),
+`ifdef FINAL_REVISION
+        .scan_en      (scan_en),
+        .wiped_load   (wiped_load),
+`endif
         .sample_data  (sample_data),
         .lane_octants (lane_octants),
         .wiped        (wiped),
@@ -323,6 +506,9 @@ module correlator #(
     correlator_despread u_despread (
         .clk          (clk),
         .scan_en      (scan_en),
+`ifdef FINAL_REVISION
+        .sums_load    (sums_load),
+`endif
         .wiped        (wiped),
         .negate_lanes (negate_lanes),
         .early_chips  (early_chips),
@@ -359,11 +545,27 @@ module correlator #(
         end
     end
 
+`ifdef FINAL_REVISION
+    wire record_group_load = code_wrap;
+    wire record_group_clk;
+
+    clock_gate u_record_group_gate (
+        .clk         (clk),
+        .enable      (record_group_load),
+        .test_enable (scan_en),
+        .gated_clk   (record_group_clk)
+    );
+
+    always @(posedge record_group_clk) begin
+        record_group <= despread_group;
+    end
+`else
     always @(posedge clk) begin
         if (code_wrap) begin
             record_group <= despread_group;
         end
     end
+`endif
 
     // ACCUMULATORS
     correlator_accumulators u_accumulators (

@@ -1,6 +1,9 @@
 // Carrier NCO of the correlator, giving the replica octant of each lane.
 module correlator_carrier_nco (
     input  wire        clk,
+`ifdef FINAL_REVISION
+    input  wire        scan_en,
+`endif
     input  wire        load_phase,
     input  wire [31:0] phase_value,
     input  wire        load_rate,
@@ -18,6 +21,34 @@ module correlator_carrier_nco (
     wire [31:0] rate_quad   = {rate[29:0], 2'b00};
 
     // RATE MULTIPLES
+`ifdef FINAL_REVISION
+    wire rate_load        = load_rate;
+    wire rate_triple_load = make_triple;
+    wire rate_clk;
+    wire rate_triple_clk;
+
+    clock_gate u_rate_gate (
+        .clk         (clk),
+        .enable      (rate_load),
+        .test_enable (scan_en),
+        .gated_clk   (rate_clk)
+    );
+
+    clock_gate u_rate_triple_gate (
+        .clk         (clk),
+        .enable      (rate_triple_load),
+        .test_enable (scan_en),
+        .gated_clk   (rate_triple_clk)
+    );
+
+    always @(posedge rate_clk) begin
+        rate <= rate_value;
+    end
+
+    always @(posedge rate_triple_clk) begin
+        rate_triple <= rate + rate_double;
+    end
+`else
     always @(posedge clk) begin
         if (load_rate) begin
             rate <= rate_value;
@@ -26,6 +57,7 @@ module correlator_carrier_nco (
             rate_triple <= rate + rate_double;
         end
     end
+`endif
 
     // LANE PHASES
     wire [31:0] lane1_phase = phase + rate;

@@ -1,6 +1,9 @@
 // Jump of the code generator from chip 0 to the chip before a start's chip.
 module correlator_code_jump (
     input  wire       clk,
+`ifdef FINAL_REVISION
+    input  wire       scan_en,
+`endif
     input  wire       rst_n,
     input  wire       load,
     input  wire [9:0] start_chip,
@@ -29,7 +32,21 @@ module correlator_code_jump (
         end
     end
 
+`ifdef FINAL_REVISION
+    wire remaining_load = load || (remaining != 10'd0);
+    wire remaining_clk;
+
+    clock_gate u_remaining_gate (
+        .clk         (clk),
+        .enable      (remaining_load),
+        .test_enable (scan_en),
+        .gated_clk   (remaining_clk)
+    );
+
+    always @(posedge remaining_clk or negedge rst_n) begin
+`else
     always @(posedge clk or negedge rst_n) begin
+`endif
         if (!rst_n) begin
             remaining <= 10'd0;
         end else if (load) begin

@@ -1,6 +1,9 @@
 // Code NCO of the correlator: lane chips, early and late, and the epoch wrap.
 module correlator_code_nco (
     input  wire        clk,
+`ifdef FINAL_REVISION
+    input  wire        scan_en,
+`endif
     input  wire        load_fraction,
     input  wire [31:0] fraction_value,
     input  wire        load_chip,
@@ -29,6 +32,34 @@ module correlator_code_nco (
     reg  [33:0] rate_triple;
 
     // RATE MULTIPLES
+`ifdef FINAL_REVISION
+    wire rate_load        = load_rate;
+    wire rate_triple_load = make_triple;
+    wire rate_clk;
+    wire rate_triple_clk;
+
+    clock_gate u_rate_gate (
+        .clk         (clk),
+        .enable      (rate_load),
+        .test_enable (scan_en),
+        .gated_clk   (rate_clk)
+    );
+
+    clock_gate u_rate_triple_gate (
+        .clk         (clk),
+        .enable      (rate_triple_load),
+        .test_enable (scan_en),
+        .gated_clk   (rate_triple_clk)
+    );
+
+    always @(posedge rate_clk) begin
+        rate <= rate_value;
+    end
+
+    always @(posedge rate_triple_clk) begin
+        rate_triple <= {2'b00, rate} + {1'b0, rate, 1'b0};
+    end
+`else
     always @(posedge clk) begin
         if (load_rate) begin
             rate <= rate_value;
@@ -37,6 +68,7 @@ module correlator_code_nco (
             rate_triple <= {2'b00, rate} + {1'b0, rate, 1'b0};
         end
     end
+`endif
 
     // LANE PHASES
     wire [32:0] lane1_total = {1'b0, fraction} + {1'b0, rate};
@@ -116,6 +148,53 @@ module correlator_code_nco (
         end
     end
 
+`ifdef FINAL_REVISION
+    always @(posedge clk) begin
+        early_chips  <= early_lanes;
+        prompt_chips <= prompt_lanes;
+        late_chips   <= late_lanes;
+        wrap         <= check_wrap && (|wrap_lanes);
+        casez (wrap_lanes & {4{check_wrap}})
+            4'b???1: wrap_point <= 3'd0;
+            4'b??10: wrap_point <= 3'd1;
+            4'b?100: wrap_point <= 3'd2;
+            4'b1000: wrap_point <= 3'd3;
+            default: wrap_point <= 3'd4;
+        endcase
+    end
+
+    // WRAP HOLD
+    wire wrap_fraction_load = check_wrap && (|wrap_lanes);
+    wire wrap_fraction_clk;
+
+    clock_gate u_wrap_fraction_gate (
+        .clk         (clk),
+        .enable      (wrap_fraction_load),
+        .test_enable (scan_en),
+        .gated_clk   (wrap_fraction_clk)
+    );
+
+    always @(posedge wrap_fraction_clk) begin
+        casez (wrap_lanes)
+            4'b???1: begin
+                wrap_lane     <= 2'd0;
+                wrap_fraction <= fractions_1[15:0];
+            end
+            4'b??10: begin
+                wrap_lane     <= 2'd1;
+                wrap_fraction <= fractions_1[31:16];
+            end
+            4'b?100: begin
+                wrap_lane     <= 2'd2;
+                wrap_fraction <= fractions_1[47:32];
+            end
+            default: begin
+                wrap_lane     <= 2'd3;
+                wrap_fraction <= fractions_1[63:48];
+            end
+        endcase
+    end
+`else
     always @(posedge clk) begin
         early_chips  <= early_lanes;
         prompt_chips <= prompt_lanes;
@@ -151,5 +230,6 @@ module correlator_code_nco (
             end
         endcase
     end
+`endif
 
 endmodule

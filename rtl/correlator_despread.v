@@ -2,6 +2,9 @@
 module correlator_despread (
     input  wire         clk,
     input  wire         scan_en,
+`ifdef FINAL_REVISION
+    input  wire         sums_load,      // the accumulators take the sums in the next cycle
+`endif
     input  wire [191:0] wiped,          // 6 bits each, real then imaginary, index 4l + e
     input  wire [3:0]   negate_lanes,   // carrier sign of each lane
     input  wire [3:0]   early_chips,
@@ -87,7 +90,20 @@ module correlator_despread (
         end
     end
 
+`ifdef FINAL_REVISION
+    wire sums_clk;
+
+    clock_gate u_sums_gate (
+        .clk         (clk),
+        .enable      (sums_load),
+        .test_enable (scan_en),
+        .gated_clk   (sums_clk)
+    );
+
+    always @(posedge sums_clk) begin
+`else
     always @(posedge clk) begin
+`endif
         sums <= sums_next;
     end
 

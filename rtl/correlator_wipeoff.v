@@ -1,6 +1,10 @@
 // Carrier wipe-off of four lanes of four elements.
 module correlator_wipeoff (
     input  wire         clk,
+`ifdef FINAL_REVISION
+    input  wire         scan_en,
+    input  wire         wiped_load,     // a group is in the products
+`endif
     input  wire [127:0] sample_data,    // element e in bits 32e + 31 to 32e, lane l in byte l
     input  wire [11:0]  lane_octants,
     output reg  [191:0] wiped,          // 6 bits each, real then imaginary, index 4l + e
@@ -65,7 +69,20 @@ module correlator_wipeoff (
         end
     end
 
+`ifdef FINAL_REVISION
+    wire wiped_clk;
+
+    clock_gate u_wiped_gate (
+        .clk         (clk),
+        .enable      (wiped_load),
+        .test_enable (scan_en),
+        .gated_clk   (wiped_clk)
+    );
+
+    always @(posedge wiped_clk) begin
+`else
     always @(posedge clk) begin
+`endif
         wiped        <= products;
         negate_lanes <= signs;
     end

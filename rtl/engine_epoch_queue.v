@@ -4,6 +4,9 @@ module engine_epoch_queue #(
     parameter GUARD    = 0      // 1 takes the epochs lost by the final revision's guard
 ) (
     input  wire        clk,
+`ifdef FINAL_REVISION
+    input  wire        scan_en,
+`endif
     input  wire        rst_n,
 
     // EPOCHS
@@ -72,10 +75,26 @@ module engine_epoch_queue #(
     wire [POINTER_WIDTH-1:0] read_next  = (read_pointer == LAST_ENTRY) ? {POINTER_WIDTH{1'b0}}
                                                                        : read_pointer + 1'b1;
 
+`ifdef FINAL_REVISION
+    wire entry_load = push;
+    wire entry_clk;
+
+    clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (entry_load),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+    );
+
+    always @(posedge entry_clk) begin
+        entry[write_pointer] <= epoch_channel;
+    end
+`else
     always @(posedge clk) begin
         if (push)
             entry[write_pointer] <= epoch_channel;
     end
+`endif
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -98,6 +117,100 @@ module engine_epoch_queue #(
     reg [3:0]       last_start [0:SLOTS-1];
     integer            channel;
 
+`ifdef FINAL_REVISION
+    wire queued_load        = push || pop;
+    wire overrun_flags_load = overrun || (GUARD && (lost || (dropped && run_overrun))) || (GUARD ? take : deliver);
+    wire restart_flags_load = restart_set || deliver;
+    wire last_start_load    = deliver;
+    wire queued_clk;
+    wire overrun_flags_clk;
+    wire restart_flags_clk;
+    wire last_start_clk;
+
+    clock_gate u_queued_gate (
+        .clk         (clk),
+        .enable      (queued_load),
+        .test_enable (scan_en),
+        .gated_clk   (queued_clk)
+    );
+
+    clock_gate u_overrun_flags_gate (
+        .clk         (clk),
+        .enable      (overrun_flags_load),
+        .test_enable (scan_en),
+        .gated_clk   (overrun_flags_clk)
+    );
+
+    clock_gate u_restart_flags_gate (
+        .clk         (clk),
+        .enable      (restart_flags_load),
+        .test_enable (scan_en),
+        .gated_clk   (restart_flags_clk)
+    );
+
+    clock_gate u_last_start_gate (
+        .clk         (clk),
+        .enable      (last_start_load),
+        .test_enable (scan_en),
+        .gated_clk   (last_start_clk)
+    );
+
+    always @(posedge queued_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            queued <= {SLOTS{1'b0}};
+        end else begin
+            for (channel = 0; channel < SLOTS; channel = channel + 1) begin
+                if (push && epoch_channel == channel[4:0])
+                    queued[channel] <= 1'b1;
+                else if (pop && head_channel == channel[4:0])
+                    queued[channel] <= 1'b0;
+            end
+        end
+    end
+
+    // A new overrun wins over the clearing by a delivered result. With the
+    // guard, the run takes its channel's flag when it takes the channel, and
+    // gives it back if it ends without a result, so an overrun during the run
+    // goes to the next one.
+    always @(posedge overrun_flags_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            overrun_flags <= {SLOTS{1'b0}};
+        end else begin
+            for (channel = 0; channel < SLOTS; channel = channel + 1) begin
+                if ((overrun && epoch_channel == channel[4:0])
+                    || (GUARD && (lost || (dropped && run_overrun)) && run_channel == channel[4:0]))
+                    overrun_flags[channel] <= 1'b1;
+                else if (GUARD ? (take && head_channel == channel[4:0]) : (deliver && run_channel == channel[4:0]))
+                    overrun_flags[channel] <= 1'b0;
+            end
+        end
+    end
+
+    always @(posedge restart_flags_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            restart_flags <= {SLOTS{1'b0}};
+        end else begin
+            for (channel = 0; channel < SLOTS; channel = channel + 1) begin
+                if (restart_set && run_channel == channel[4:0])
+                    restart_flags[channel] <= 1'b1;
+                else if (deliver && run_channel == channel[4:0])
+                    restart_flags[channel] <= 1'b0;
+            end
+        end
+    end
+
+    always @(posedge last_start_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (channel = 0; channel < SLOTS; channel = channel + 1)
+                last_start[channel] <= 4'd0;
+        end else begin
+            for (channel = 0; channel < SLOTS; channel = channel + 1) begin
+                if (run_channel == channel[4:0])
+                    last_start[channel] <= deliver_start_count;
+            end
+        end
+    end
+`else
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             queued        <= {SLOTS{1'b0}};
@@ -132,6 +245,7 @@ module engine_epoch_queue #(
             end
         end
     end
+`endif
 
     // RUN FLAG
     generate
@@ -156,23 +270,48 @@ module engine_epoch_queue #(
     // OVERRUN COUNT
     // With the guard, an overrun and a lost epoch of another channel can
     // count in the same cycle.
+`ifdef FINAL_REVISION
+    wire overrun_count_load = GUARD ? (overrun || lost) : (overrun && overrun_count != 16'hFFFF);
+    wire overrun_count_clk;
+
+    clock_gate u_overrun_count_gate (
+        .clk         (clk),
+        .enable      (overrun_count_load),
+        .test_enable (scan_en),
+        .gated_clk   (overrun_count_clk)
+    );
+
+`endif
     generate
         if (GUARD) begin : g_lost_count
             wire [16:0] count_sum = {1'b0, overrun_count} + overrun + lost;
 
+`ifdef FINAL_REVISION
+            always @(posedge overrun_count_clk or negedge rst_n) begin
+`else
             always @(posedge clk or negedge rst_n) begin
+`endif
                 if (!rst_n)
                     overrun_count <= 16'd0;
                 else
                     overrun_count <= count_sum[16] ? 16'hFFFF : count_sum[15:0];
             end
         end else begin : g_count
+`ifdef FINAL_REVISION
+            always @(posedge overrun_count_clk or negedge rst_n) begin
+                if (!rst_n)
+                    overrun_count <= 16'd0;
+                else
+                    overrun_count <= overrun_count + 16'd1;
+            end
+`else
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n)
                     overrun_count <= 16'd0;
                 else if (overrun && overrun_count != 16'hFFFF)
                     overrun_count <= overrun_count + 16'd1;
             end
+`endif
         end
     endgenerate
 

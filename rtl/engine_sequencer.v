@@ -3,6 +3,9 @@ module engine_sequencer #(
     parameter FINAL = 0
 ) (
     input  wire         clk,
+`ifdef FINAL_REVISION
+    input  wire         scan_en,
+`endif
     input  wire         rst_n,
 
     // EPOCH QUEUE
@@ -216,6 +219,56 @@ module engine_sequencer #(
     reg [3:0]  epoch_start_count;
     reg [3:0]  channel_start_count;
 
+`ifdef FINAL_REVISION
+    // WORD 10 AND WORD 9 CLOCKS
+    wire count_word_load  = state_capture && state_index_second == 2'd0;
+    wire record_word_load = state_capture && state_index_second == 2'd2;
+    wire count_word_clk;
+    wire record_word_clk;
+
+    clock_gate u_count_word_gate (
+        .clk         (clk),
+        .enable      (count_word_load),
+        .test_enable (scan_en),
+        .gated_clk   (count_word_clk)
+    );
+
+    clock_gate u_record_word_gate (
+        .clk         (clk),
+        .enable      (record_word_load),
+        .test_enable (scan_en),
+        .gated_clk   (record_word_clk)
+    );
+
+    always @(posedge count_word_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            code_fraction     <= 16'd0;
+            epoch_count       <= 8'd0;
+            epoch_start_count <= 4'd0;
+        end else begin
+            code_fraction     <= state_read_data[31:16];
+            epoch_count       <= state_read_data[15:8];
+            epoch_start_count <= state_read_data[3:0];
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            channel_start_count <= 4'd0;
+        else if (state_capture && state_index_second == 2'd1)
+            channel_start_count <= state_read_data[25:22];
+    end
+
+    always @(posedge record_word_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            window_number <= 16'd0;
+            sample_index  <= 9'd0;
+        end else begin
+            window_number <= state_read_data[31:16];
+            sample_index  <= state_read_data[8:0];
+        end
+    end
+`else
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             code_fraction       <= 16'd0;
@@ -238,6 +291,7 @@ module engine_sequencer #(
             end
         end
     end
+`endif
 
     // START-COUNT CHECK
     // The check runs in the cycle after word 0 is captured. A covariance
@@ -300,6 +354,37 @@ module engine_sequencer #(
     assign covariance_write   = covariance_write_port;
     assign covariance_address = covariance_address_port;
 
+`ifdef FINAL_REVISION
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            covariance_enable_port <= 1'b0;
+            covariance_write_port  <= 1'b0;
+            covariance_valid_pipe  <= 3'b000;
+        end else begin
+            covariance_enable_port <= port_enable_next;
+            covariance_write_port  <= port_write_next;
+            covariance_valid_pipe  <= {covariance_valid_pipe[1:0], covariance_reading};
+        end
+    end
+
+    // The address register is clocked only when its next value differs.
+    wire covariance_address_load = (port_address_next != covariance_address_port);
+    wire covariance_address_clk;
+
+    clock_gate u_covariance_address_gate (
+        .clk         (clk),
+        .enable      (covariance_address_load),
+        .test_enable (scan_en),
+        .gated_clk   (covariance_address_clk)
+    );
+
+    always @(posedge covariance_address_clk or negedge rst_n) begin
+        if (!rst_n)
+            covariance_address_port <= 9'd0;
+        else
+            covariance_address_port <= port_address_next;
+    end
+`else
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             covariance_enable_port  <= 1'b0;
@@ -313,6 +398,7 @@ module engine_sequencer #(
             covariance_valid_pipe   <= {covariance_valid_pipe[1:0], covariance_reading};
         end
     end
+`endif
 
     always @(posedge clk) begin
         covariance_index_first  <= covariance_requests[3:0];

@@ -85,6 +85,34 @@ module result_output #(
                 head = entry[slot];
     end
 
+`ifdef FINAL_REVISION
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            res_valid <= 1'b0;
+        else if (load)
+            res_valid <= !fifo_empty;
+    end
+
+    // res_ready reaches this enable straight from its pin. The gate's clock
+    // pin is ahead of the leaves, so this path has less of the input budget
+    // than the load multiplexers had.
+    wire res_data_load = pop;
+    wire res_data_clk;
+
+    clock_gate u_res_data_gate (
+        .clk         (clk),
+        .enable      (res_data_load),
+        .test_enable (scan_en),
+        .gated_clk   (res_data_clk)
+    );
+
+    always @(posedge res_data_clk or negedge rst_n) begin
+        if (!rst_n)
+            res_data <= 64'd0;
+        else
+            res_data <= head;
+    end
+`else
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             res_valid <= 1'b0;
@@ -95,5 +123,6 @@ module result_output #(
                 res_data <= head;
         end
     end
+`endif
 
 endmodule

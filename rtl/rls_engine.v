@@ -112,6 +112,9 @@ module rls_engine #(
         .GUARD    (FINAL)
     ) u_epoch_queue (
         .clk                 (clk),
+`ifdef FINAL_REVISION
+        .scan_en             (scan_en),
+`endif
         .rst_n               (rst_n),
 `ifdef BASE_STEPPING_1
         .epoch_valid         (queue_epoch_valid),
@@ -174,6 +177,9 @@ module rls_engine #(
         .FINAL (FINAL)
     ) u_sequencer (
         .clk                      (clk),
+`ifdef FINAL_REVISION
+        .scan_en                  (scan_en),
+`endif
         .rst_n                    (rst_n),
         .queue_available          (queue_available),
         .queue_channel            (queue_channel),
@@ -434,9 +440,15 @@ module rls_engine #(
             wire [63:0] discriminator_beat;
             reg         prompt_port;
 
+`ifdef FINAL_REVISION
+            // CHANNEL FLAGS
+            // Their gates take clk, not the datapath clock, because a start
+            // can be taken while the engine is idle.
+`else
             // CHANNEL FLAGS
             // They run on the ungated clock, because a start can be taken
             // while the engine is idle.
+`endif
             reg  [CHANNELS-1:0] stored;         // prompt word holds the last result's prompt
             reg  [CHANNELS-1:0] limit_reset;    // last result reached the covariance limit
             reg                 start_in_run;   // a start of the run's channel was taken
@@ -444,6 +456,61 @@ module rls_engine #(
             wire [31:0]         limit_reset_all = {{(32 - CHANNELS){1'b0}}, limit_reset};
             integer             slot;
 
+`ifdef FINAL_REVISION
+            wire stored_load      = start_taken || (deliver && !start_in_run);
+            wire limit_reset_load = deliver;
+            wire stored_clk;
+            wire limit_reset_clk;
+
+            clock_gate u_stored_gate (
+                .clk         (clk),
+                .enable      (stored_load),
+                .test_enable (scan_en),
+                .gated_clk   (stored_clk)
+            );
+
+            clock_gate u_limit_reset_gate (
+                .clk         (clk),
+                .enable      (limit_reset_load),
+                .test_enable (scan_en),
+                .gated_clk   (limit_reset_clk)
+            );
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    start_in_run <= 1'b0;
+                else if (queue_take)
+                    start_in_run <= start_taken & (start_channel == queue_channel);
+                else if (start_taken && start_channel == run_channel)
+                    start_in_run <= 1'b1;
+            end
+
+            // A run that sees a start of its channel belongs to the old start,
+            // so its header leaves the stored flag clear.
+            always @(posedge stored_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    stored <= {CHANNELS{1'b0}};
+                end else begin
+                    for (slot = 0; slot < CHANNELS; slot = slot + 1) begin
+                        if (start_taken && start_channel == slot[4:0])
+                            stored[slot] <= 1'b0;
+                        else if (deliver && run_channel == slot[4:0] && !start_in_run)
+                            stored[slot] <= 1'b1;
+                    end
+                end
+            end
+
+            always @(posedge limit_reset_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    limit_reset <= {CHANNELS{1'b0}};
+                end else begin
+                    for (slot = 0; slot < CHANNELS; slot = slot + 1) begin
+                        if (run_channel == slot[4:0])
+                            limit_reset[slot] <= limit;
+                    end
+                end
+            end
+`else
             // A run that sees a start of its channel belongs to the old start,
             // so its header leaves the stored flag clear.
             always @(posedge clk or negedge rst_n) begin
@@ -468,6 +535,7 @@ module rls_engine #(
                     end
                 end
             end
+`endif
 
             assign prompt_stored = stored_all[run_channel];
 

@@ -1,6 +1,9 @@
 // One element's sample buffer, written by the packer and read by the correlator.
 module sample_buffer (
     input  wire        clk,
+`ifdef FINAL_REVISION
+    input  wire        scan_en,
+`endif
     input  wire        write,
     input  wire [7:0]  write_address,
     input  wire [31:0] write_data,
@@ -11,6 +14,9 @@ module sample_buffer (
 
     sram_256x32 u_memory (
         .clk              (clk),
+`ifdef FINAL_REVISION
+        .scan_en          (scan_en),
+`endif
         .port0_enable     (write),
         .port0_write      (1'b1),
         .port0_address    (write_address),

@@ -1,6 +1,9 @@
 // Wrapper of one 256-word by 32-bit SRAM macro with its read data registered.
 module sram_256x32 (
     input  wire        clk,
+`ifdef FINAL_REVISION
+    input  wire        scan_en,
+`endif
     // port 0, read and write
     input  wire        port0_enable,
     input  wire        port0_write,
@@ -16,16 +19,45 @@ module sram_256x32 (
     wire [31:0] macro_dout0;
     wire [31:0] macro_dout1;
 
+`ifdef FINAL_REVISION
+    // PORT CLOCK GATES
+    // Each port's clock pin sees an edge only in a cycle that selects it.
+    wire port0_clk;
+    wire port1_clk;
+
+    clock_gate u_port0_gate (
+        .clk         (clk),
+        .enable      (port0_enable),
+        .test_enable (scan_en),
+        .gated_clk   (port0_clk)
+    );
+
+    clock_gate u_port1_gate (
+        .clk         (clk),
+        .enable      (port1_enable),
+        .test_enable (scan_en),
+        .gated_clk   (port1_clk)
+    );
+`endif
+
     // MACRO
     sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
+`ifdef FINAL_REVISION
+        .clk0   (port0_clk),
+`else
         .clk0   (clk),
+`endif
         .csb0   (~port0_enable),
         .web0   (~port0_write),
         .wmask0 (4'b1111),
         .addr0  (port0_address),
         .din0   (port0_write_data),
         .dout0  (macro_dout0),
+`ifdef FINAL_REVISION
+        .clk1   (port1_clk),
+`else
         .clk1   (clk),
+`endif
         .csb1   (~port1_enable),
         .addr1  (port1_address),
         .dout1  (macro_dout1)

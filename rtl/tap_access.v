@@ -1,6 +1,9 @@
 // Read-modify-write of the three tap memories for closings and dumps, and the engine's read port.
 module tap_access (
     input  wire         clk,
+`ifdef FINAL_REVISION
+    input  wire         scan_en,
+`endif
     input  wire         rst_n,
 
     // CORRELATOR
@@ -86,11 +89,26 @@ module tap_access (
         end
     end
 
+`ifdef FINAL_REVISION
+    wire operand_clk;
+
+    clock_gate u_operand_gate (
+        .clk         (clk),
+        .enable      (operand_load),
+        .test_enable (scan_en),
+        .gated_clk   (operand_clk)
+    );
+
+    always @(posedge operand_clk) begin
+        operand <= operand_next;
+    end
+`else
     always @(posedge clk) begin
         if (operand_load) begin
             operand <= operand_next;
         end
     end
+`endif
 
     // ADD
     reg  [95:0] write_sums;
