@@ -154,10 +154,18 @@ $(BUILD)/place/$(DESIGN).odb: $(BUILD)/stamps/place
 place: $(BUILD)/place/$(DESIGN).odb
 
 # CLOCK TREE
-$(eval $(call stamp,cts,$(BUILD)/place/$(DESIGN).odb flow/setup.tcl flow/cts.tcl $(SDC_FUNC) $(SDC_SHIFT)))
+# Sinks per leaf buffer and the span of a leaf cluster, in um. The final
+# revision's clusters are twice as large, which halves the leaf buffers and
+# shortens the tree (Floorplan and power grid, Clock tree). The base and its
+# stepping keep the tree of their release.
+CTS_CLUSTER.base    := 20 80
+CTS_CLUSTER.base_s1 := 20 80
+CTS_CLUSTER.final   := 40 150
+CTS_CLUSTER := $(CTS_CLUSTER.$(REVISION))
+$(eval $(call stamp,cts,$(BUILD)/place/$(DESIGN).odb flow/setup.tcl flow/cts.tcl $(SDC_FUNC) $(SDC_SHIFT),$(CTS_CLUSTER)))
 
 $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/stamps/cts
-	$(call pnr_command,flow/cts.tcl,$(BUILD)/logs/cts.log)
+	CTS_CLUSTER="$(CTS_CLUSTER)" $(call pnr_command,flow/cts.tcl,$(BUILD)/logs/cts.log)
 	@tools/summary.sh layout $(BUILD)/logs/cts.log
 
 cts: $(BUILD)/cts/$(DESIGN).odb

@@ -7,10 +7,12 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # CLOCK TREES
 # The skew bound is 2% of the period, the spread that sign-off allows at the
 # port registers. The wide rule stays on the root nets, because on half of
-# the levels it cost routing capacity and saved no delay.
+# the levels it cost routing capacity and saved no delay. The leaf clusters'
+# size and span are set by revision.
+lassign $::env(CTS_CLUSTER) cluster_size cluster_diameter
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-    -sink_clustering_size 20 -sink_clustering_max_diameter 80 \
+    -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
     -apply_ndr root_only \
     -max_skew 0.24
 set_propagated_clock [all_clocks]
@@ -62,6 +64,23 @@ foreach pin [get_pins -hierarchical *.u_macro/clk*] {
     set arrival [get_property $pin arrival_max_rise]
     if {[string is double -strict $arrival] && abs($arrival) < 1e3} {
         puts $report [format "%-45s %.3f %+.3f" [get_full_name $pin] $arrival [expr {$arrival - $mean}]]
+    }
+}
+
+# In the final revision each SRAM port clock comes from its own gate, which
+# placement leaves beside the pin. The distance is listed to show it.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![string match clk* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        foreach driver [[$iterm getNet] getITerms] {
+            if {![$driver isOutputSignal] || [[$driver getMTerm] getName] ne "GCLK"} continue
+            set pin_box [$iterm getBBox]
+            set gate_box [[$driver getInst] getBBox]
+            set distance [expr {(abs([$pin_box xCenter] - [$gate_box xCenter]) + abs([$pin_box yCenter] - [$gate_box yCenter])) / double($dbu)}]
+            puts $report [format "%-45s gate %s at %.1f um" "[$inst getName]/[[$iterm getMTerm] getName]" [[$driver getInst] getName] $distance]
+        }
     }
 }
 close $report
