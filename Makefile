@@ -854,6 +854,14 @@ picture: $(BUILD)/final/$(DESIGN).odb
 	    $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS) > $(BUILD)/logs/spare_picture.log 2>&1
 
 # The stepping's picture marks the spares that it uses in blue.
+# The final revision's layout with the clock gates of release 1.4 in blue.
+.PHONY: gates-picture
+gates-picture: $(BUILD)/final/$(DESIGN).odb
+	$(PYTHON_EXE) scripts/spare_picture.py $(BUILD)/final/$(DESIGN).def doc/$(DESIGN)_final_gates.png \
+	    $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS) --final-gates=rtl \
+	    > $(BUILD)/logs/gates_picture.log 2>&1
+	@cat $(BUILD)/logs/gates_picture.log
+
 stepping-picture: $(BUILD)/final/$(DESIGN).odb
 	$(PYTHON_EXE) scripts/spare_picture.py $(BUILD)/final/$(DESIGN).def doc/$(DESIGN)_base_s1.png \
 	    $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS) --used=$(STEPPING_ASSIGNMENT) \

@@ -6,6 +6,7 @@ Run with a Python that has the klayout module:
 A stepping's assignment table marks the spares it uses in blue.
 """
 
+import os
 import re
 import sys
 
@@ -18,11 +19,41 @@ MACRO_PATTERN = re.compile(r"sky130_sram_")
 SKIP_PATTERN = re.compile(r"sky130_fd_sc_hd__(tapvpwrvgnd|fill|decap)")
 
 
+def final_gate_names(rtl_folder):
+    """Instance names of the clock gates between `ifdef FINAL_REVISION and its `else or `endif."""
+    names = set()
+    for file_name in sorted(os.listdir(rtl_folder)):
+        if not file_name.endswith(".v"):
+            continue
+        depth = []
+        text = []
+        with open(os.path.join(rtl_folder, file_name)) as source:
+            for line in source:
+                directive = re.match(r"\s*`(ifdef|ifndef|else|endif)\b\s*(\w*)", line)
+                if directive:
+                    kind, name = directive.groups()
+                    if kind in ("ifdef", "ifndef"):
+                        depth.append(kind == "ifdef" and name == "FINAL_REVISION")
+                    elif kind == "else" and depth:
+                        depth[-1] = False
+                    elif kind == "endif" and depth:
+                        depth.pop()
+                    continue
+                text.append(line if any(depth) else "\n")
+        names.update(re.findall(r"\bclock_gate\s+(\w+)\s*\(", "".join(text)))
+    if not names:
+        sys.exit(f"spare_picture: no clock gate under FINAL_REVISION in {rtl_folder}")
+    return names
+
+
 def main():
     used = set()
+    gates = set()
     arguments = []
     for argument in sys.argv[1:]:
-        if argument.startswith("--used="):
+        if argument.startswith("--final-gates="):
+            gates = final_gate_names(argument.split("=", 1)[1])
+        elif argument.startswith("--used="):
             with open(argument.split("=", 1)[1]) as table:
                 used = {line.split(",")[0] for line in table if line.startswith("spare_")}
         else:
@@ -62,8 +93,14 @@ def main():
                 if orient in ("E", "W", "FE", "FW"):
                     width, height = height, width
                 x, y = int(x), int(y)
+                gate = re.search(r"(?:^|\.)(\w+)\.u_cell$", name)
                 if MACRO_PATTERN.match(master):
                     kind = "macro"
+                elif gates and gate and gate.group(1) in gates and master.startswith("sky130_fd_sc_hd__sdlclkp"):
+                    kind = "used"
+                    x, y, width, height = x - 8000, y - 8000, width + 16000, height + 16000
+                elif gates and name.startswith("spare_"):
+                    kind = "cell"
                 elif name.startswith("spare_"):
                     kind = "used" if name in used else "spare"
                     # Grown so that a cluster shows at page scale.
@@ -87,6 +124,11 @@ def main():
         view.insert_layer(view.end_layers(), node)
     view.max_hier()
     view.zoom_fit()
+    if gates:
+        marked = sum(1 for shape in top.shapes(layers["used"]).each())
+        print(f"{marked} clock gates of the final revision marked")
+        if marked == 0:
+            sys.exit("spare_picture: none of the final revision's clock gates is in the DEF")
     view.save_image(png_path, 1400, 740)
 
 
