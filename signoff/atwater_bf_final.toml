@@ -25,3 +25,14 @@ built = "build/final/handoff/*.lib"
 [[rebuilt]]
 committed = "views/final/*.sdc"
 built = "build/final/handoff/*.sdc"
+
+# POWER
+# Release 1.4's bound on the workload power of the final revision, typical
+# corner, with the stated 6 mW in every SRAM (Power and clock gating). The
+# workload's energy is recorded beside it.
+[[goal]]
+figure = "power_mw"
+max = 82.0
+
+[[goal]]
+figure = "workload_energy_nj"
