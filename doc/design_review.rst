@@ -8,7 +8,7 @@ cases S1 to S5, the review of the final revision's plan the cases F1 to
 F8, the review of the final revision's epoch guard the cases G1 to G4, the
 review of the late changes of release 1.2 the cases L1 to L12, the
 review of base stepping 1 the cases S1-1 to S1-8, and the review of release
-1.4's power recovery the cases P1 and P2.
+1.4's power recovery the cases P1 to P3.
 
 The last column names the testbench run (``+test=NAME``) or the flow run that
 covers the case. Where it is still open, the row says so.
@@ -688,3 +688,25 @@ delay, the latch's setup and one tree level. The 18 gates and five
      - Proposed: ``make power-analysis`` of the release 1.4 build, with
        the gated groups and their clock-pin power checked against the gate
        list of the verification plan.
+   * - P3
+     - A port's clock gated by its select alone stops low right after each
+       access. In the kit's netlist the control logic makes the word line
+       enable from the inverted clock ANDed with the chip select that the
+       macro registered (``control_logic_rw``: ``wl_en`` from
+       ``clk_bar`` and ``cs``; ``w_en`` and ``s_en`` the same way), so from
+       the falling edge of an access until the port's next selected cycle
+       the word line of the last address, and after a write its write
+       drivers, stay on. On the workload a sample buffer's write port would
+       stay so for about 31 cycles after each write, and the covariance
+       memory for up to thousands of cycles. The Liberty and the model do
+       not describe this state.
+     - moderate
+     - The gate's enable is the select of the cycle or of the cycle before
+       (a one-bit ``selected_last`` register for each port), so the macro
+       gets one more edge after each access, registers the deselect and
+       stops idle. The Liberty view then charges the extra edges, which the
+       power figure includes.
+     - Bench, all 12 runs, on the RTL and at gate level (sign-off's
+       ``bench`` and ``gatesim``); run 023 gives the power with the extra
+       edges. The macro's state with a stopped clock was found by reading
+       its netlist, not by simulating it.

@@ -469,8 +469,12 @@ In the final revision:
 
 * **SRAM port clocks.** Each wrapper gates each used port's clock pin with
   the port's select of the same cycle (``port0_enable``, ``port1_enable`` or
-  ``enable``): the macro sees a rising edge only in a cycle that reads or
-  writes it, and the falling edge that follows. Port 1 of the 512-word
+  ``enable``) or of the cycle before: the macro sees a rising edge in a
+  cycle that reads or writes it and in the cycle after, and the falling
+  edges that follow. The macro's word line and write enable are its
+  registered select ANDed with the inverted clock, so a clock stopped low
+  after an access would hold the word line of the last address on. The
+  extra edge registers the deselect first. Port 1 of the 512-word
   macros stays tied off. In the 512-word wrappers the read-data register
   loads only in the cycle after a read (a one-bit ``read_pending`` register
   on the free-running clock), behind a gate with that enable, so a read
@@ -486,10 +490,15 @@ In the final revision:
   the read response on the core side, the command queue entries and the
   per-channel marks, the result data register, the sample packers (one gate
   for each byte lane), the tap operand, the NCO rates, the epoch queue and
-  the discriminator's per-channel flags, and the like. A group of fewer than
-  about eight registers, or one that loads in most cycles, stays on its
-  parent clock, since its gate would draw more than it saves. The verification
-  plan lists each gate, its enable and its group.
+  the discriminator's per-channel flags, and the like. A group that loads in
+  most cycles stays on its parent clock. So does a group of fewer than about
+  eight registers: one gate draws about 2.2 uW and a register's clock pin
+  about 3.9 uW, so even one rarely loaded register would pay for its gate,
+  but each gate is a branch of its own that the tree must balance, with its
+  enable timed against an early clock pin. Run 021 counts 186 such groups
+  (513 registers, at most 1.86 mW at their clock pins), which are the main
+  power left to recover. The verification plan lists each gate, its enable
+  and its group.
 * **Clock tree.** The free-running tree is built with fewer levels from a
   plan of sink groups and buffers (Floorplan and power grid, Clock tree).
 

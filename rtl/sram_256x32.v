@@ -21,20 +21,31 @@ module sram_256x32 (
 
 `ifdef FINAL_REVISION
     // PORT CLOCK GATES
-    // Each port's clock pin sees an edge only in a cycle that selects it.
+    // Each port's clock pin sees an edge in a cycle that selects it and in
+    // the cycle after. The macro's word line and write enable follow the
+    // select it registered for as long as the clock stays low, so the extra
+    // edge registers the deselect and leaves the port idle while its clock
+    // stops.
+    reg  port0_selected_last;
+    reg  port1_selected_last;
     wire port0_clk;
     wire port1_clk;
 
+    always @(posedge clk) begin
+        port0_selected_last <= port0_enable;
+        port1_selected_last <= port1_enable;
+    end
+
     clock_gate u_port0_gate (
         .clk         (clk),
-        .enable      (port0_enable),
+        .enable      (port0_enable | port0_selected_last),
         .test_enable (scan_en),
         .gated_clk   (port0_clk)
     );
 
     clock_gate u_port1_gate (
         .clk         (clk),
-        .enable      (port1_enable),
+        .enable      (port1_enable | port1_selected_last),
         .test_enable (scan_en),
         .gated_clk   (port1_clk)
     );

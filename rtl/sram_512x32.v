@@ -15,12 +15,20 @@ module sram_512x32 (
 
 `ifdef FINAL_REVISION
     // PORT CLOCK GATE
-    // The clock pin sees an edge only in a cycle that selects the port.
+    // The clock pin sees an edge in a cycle that selects the port and in the
+    // cycle after. The macro's word line and write enable follow the select
+    // it registered for as long as the clock stays low, so the extra edge
+    // registers the deselect and leaves the macro idle while its clock stops.
+    reg  selected_last;
     wire port0_clk;
+
+    always @(posedge clk) begin
+        selected_last <= enable;
+    end
 
     clock_gate u_port0_gate (
         .clk         (clk),
-        .enable      (enable),
+        .enable      (enable | selected_last),
         .test_enable (scan_en),
         .gated_clk   (port0_clk)
     );
