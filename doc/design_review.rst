@@ -658,16 +658,14 @@ delay, the latch's setup and one tree level. The 18 gates and five
        82.0 mW would be met in sign-off's figure while the chip gains
        about an eighth of what the figure shows.
      - serious
-     - Characterize each macro's clock energy for a selected and a
-       deselected cycle from the kit's SPICE netlist at tt, and give the
-       power check an SRAM Liberty whose ``internal_power`` groups carry
-       those values by ``csb``. Restate release 1.3's figure and the
-       82.0 mW target with it. Until then the specification gives the SRAM
-       part of the saving as a Liberty estimate, apart from the saving of
-       the register gates and the tree.
-     - Proposed: a run record of the characterization with its deck and
-       figures, and sign-off ``power`` of releases 1.3 and 1.4 with the
-       characterized Liberty.
+     - Not done in release 1.4. The goal stays sign-off's figure on the
+       kit's view, as release 1.3's figure was. The specification, the
+       integration notes and the README say that the SRAM part of the
+       saving is the Liberty's and that the macro's own saving is smaller.
+       A characterization from the kit's netlist was started: ngspice had
+       not finished reading the 32x256 netlist after 30 minutes.
+     - Open. Run 023 gives the SRAM part of each figure apart from the
+       register gates and the tree.
    * - P2
      - The plan keeps groups of fewer than about eight registers on ``clk``
        because their gate would draw more than it saves. Run 021's figures
@@ -680,14 +678,11 @@ delay, the latch's setup and one tree level. The 18 gates and five
        186 groups under eight bits hold 513 bits and up to 1.86 mW at
        their clock pins, which the rule leaves out unexamined.
      - minor
-     - Take the bound from these figures, by which one register with a low
-       load duty already pays for its gate, or state the real reason for
-       keeping small groups (the number of gates and tree nets, the timing
-       of their enables). Count what the small groups would save in the
-       estimate of the register gates.
-     - Proposed: ``make power-analysis`` of the release 1.4 build, with
-       the gated groups and their clock-pin power checked against the gate
-       list of the verification plan.
+     - The specification now gives the reason for keeping the small groups
+       (each gate is a branch of the tree, with its enable timed against
+       an early clock pin) and what they would save at most (186 groups,
+       513 registers, 1.86 mW).
+     - Specification, Power and clock gating; run 023.
    * - P3
      - A port's clock gated by its select alone stops low right after each
        access. In the kit's netlist the control logic makes the word line
