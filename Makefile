@@ -828,7 +828,7 @@ power-analysis: $(BUILD)/final/$(DESIGN).odb
 	rm -rf $(POWER_DIR) && mkdir -p $(POWER_DIR)
 	$(call sim_command,workload_monitor,$(RTL_FILES) $(SRAM_MODELS) tb/atwater_bf_tb.sv power/workload_monitor.sv \
 	    +test=workload,$(POWER_DIR)/workload.log) || { tail -5 $(POWER_DIR)/workload.log; exit 1; }
-	python3 power/activity_tables.py $(POWER_DIR)/workload.log --rtl rtl --out $(POWER_DIR)
+	python3 power/activity_tables.py $(POWER_DIR)/workload.log --rtl rtl --define $(RTL_DEFINES) --out $(POWER_DIR)
 	SIGNOFF_DIR=$(POWER_SIGNOFF) OUT=$(POWER_DIR) LIB_TYPICAL=$(LIB_TYPICAL) \
 	    openroad -no_splash -no_init -threads $(THREADS) -exit power/clock_tree.tcl > $(POWER_DIR)/clock_tree.log 2>&1 \
 	    || { tail -5 $(POWER_DIR)/clock_tree.log; exit 1; }
@@ -840,7 +840,13 @@ power-analysis: $(BUILD)/final/$(DESIGN).odb
 	    POWER_TABLE=$(POWER_DIR)/sram_timing_$$corner.csv \
 	    openroad -no_splash -threads $(THREADS) -exit power/sram_timing.tcl > $(POWER_DIR)/sram_timing_$$corner.log 2>&1 \
 	    || { grep -E "FAIL|Error" $(POWER_DIR)/sram_timing_$$corner.log; exit 1; }; \
+	    $(POWER_TIMING) POWER_CORNER=$$corner POWER_SPEF=$(BUILD)/final/$(DESIGN).$$corner.spef \
+	    POWER_TABLE=$(POWER_DIR)/clock_arrivals_$$corner.csv \
+	    openroad -no_splash -threads $(THREADS) -exit power/clock_latency.tcl > $(POWER_DIR)/clock_latency_$$corner.log 2>&1 \
+	    || { grep -E "FAIL|Error" $(POWER_DIR)/clock_latency_$$corner.log; exit 1; }; \
 	done
+	python3 power/clock_latency.py $(POWER_DIR)/clock_sinks.csv $(POWER_DIR)/clock_arrivals_slow.csv \
+	    $(POWER_DIR)/clock_arrivals_fast.csv --out $(POWER_DIR)/clock_latency.csv
 	python3 power/candidate_savings.py $(POWER_DIR)
 	@ls $(POWER_DIR)/*.csv
 

@@ -201,58 +201,240 @@ def read_printout(path):
     return conditions, srams, consumers, gates, toggles
 
 
-# REGISTERS BEHIND EACH GATE
+# RTL AS BUILT
+# Conditional text is resolved with the revision's defines, so each module
+# reads as the simulator and synthesis read it. Every kept line also carries
+# the defines that its branch depends on, which marks a revision's own gates.
+DIRECTIVE_RE = re.compile(r"^\s*`(ifdef|ifndef|elsif|else|endif)\b\s*(\w*)")
+
+
+def preprocess(text, defines, where):
+    lines = []
+    stack = []
+    for number, line in enumerate(text.splitlines(), 1):
+        match = DIRECTIVE_RE.match(line)
+        if match:
+            word, name = match.groups()
+            if word in ("ifdef", "ifndef"):
+                if not name:
+                    fail(f"{where}:{number}: `{word} without a name")
+                taken = (name in defines) == (word == "ifdef")
+                stack.append({"names": {name}, "taken": taken, "done": taken})
+            elif not stack:
+                fail(f"{where}:{number}: `{word} without `ifdef")
+            elif word == "elsif":
+                frame = stack[-1]
+                frame["names"].add(name)
+                frame["taken"] = not frame["done"] and name in defines
+                frame["done"] = frame["done"] or frame["taken"]
+            elif word == "else":
+                frame = stack[-1]
+                frame["taken"] = not frame["done"]
+                frame["done"] = True
+            else:
+                stack.pop()
+            lines.append(("", set()))
+            continue
+        if all(frame["taken"] for frame in stack):
+            lines.append((line, set().union(*(frame["names"] for frame in stack))))
+        else:
+            lines.append(("", set()))
+    if stack:
+        fail(f"{where}: {len(stack)} `ifdef left open")
+    return lines
+
+
+# PARAMETERS AND WIDTHS
+# Widths are evaluated with each module's own default parameter values. The
+# top level passes the same values, so the counts hold for the design built.
+PARAMETER_RE = re.compile(r"\b(?:parameter|localparam)\s+(?:\[[^\]]*\]\s*)?(\w+)\s*=")
+
+
+def evaluate(expression, values, where, open_names=()):
+    text = expression.strip()
+    text = re.sub(r"\d+'[dD](\d+)", r"\1", text)
+    text = re.sub(r"\d+'[hH]([0-9a-fA-F_]+)", lambda m: str(int(m.group(1).replace("_", ""), 16)), text)
+    text = re.sub(r"\d+'[bB]([01_]+)", lambda m: str(int(m.group(1).replace("_", ""), 2)), text)
+    match = re.fullmatch(r"(.+?)\?(.+):(.+)", text)
+    if match:
+        condition = evaluate(match.group(1), values, where, open_names)
+        return evaluate(match.group(2) if condition else match.group(3), values, where, open_names)
+
+    def name(found):
+        word = found.group(0)
+        if word not in values or word in open_names:
+            fail(f"{where}: cannot evaluate '{expression}', {word} has no value")
+        return str(evaluate(values[word], values, where, open_names + (word,)))
+
+    text = re.sub(r"\$clog2", "clog2", text)
+    text = re.sub(r"\b(?!clog2\b)[A-Za-z_]\w*", name, text)
+    if not re.fullmatch(r"[\d\s+\-*/%()<>=!&|clog2]*", text):
+        fail(f"{where}: cannot evaluate '{expression}'")
+    text = text.replace("/", "//").replace("&&", " and ").replace("||", " or ")
+    try:
+        return int(eval(text, {"__builtins__": {}}, {"clog2": lambda value: max(0, (int(value) - 1).bit_length())}))
+    except (SyntaxError, ZeroDivisionError, TypeError, ValueError):
+        fail(f"{where}: cannot evaluate '{expression}'")
+
+
+# Values are kept as text and evaluated only where a width needs them.
+def parameter_values(text, where):
+    values = {}
+    for match in PARAMETER_RE.finditer(text):
+        depth = 0
+        position = match.end()
+        while position < len(text):
+            character = text[position]
+            if character == "(":
+                depth += 1
+            elif character == ")" and depth:
+                depth -= 1
+            elif character in ";,)" and not depth:
+                break
+            position += 1
+        values[match.group(1)] = text[match.end():position]
+    return values
+
+
+# A declaration's range is kept as text and evaluated only for the registers
+# behind a gate.
 def declared_widths(text):
     widths = {}
-    pattern = r"\breg\s+(?:signed\s+)?(?:\[\s*(\d+)\s*:\s*(\d+)\s*\]\s*)?(\w+(?:\s*,\s*\w+)*)\s*[;,)]"
+    pattern = (r"\breg\s+(?:signed\s+)?(?:\[([^\]:]+):([^\]]+)\]\s*)?"
+               r"(\w+(?:\s*\[[^\]]*\])?(?:\s*,\s*\w+(?:\s*\[[^\]]*\])?)*)\s*(?=[;,)=])")
     for match in re.finditer(pattern, text):
         high, low, names = match.groups()
-        width = abs(int(high) - int(low)) + 1 if high is not None else 1
-        for name in names.split(","):
-            widths[name.strip()] = width
+        for item in names.split(","):
+            array = re.fullmatch(r"\s*(\w+)\s*(?:\[([^\]:]+):([^\]]+)\])?\s*", item)
+            if array:
+                widths[array.group(1)] = (high, low, array.group(2), array.group(3))
     return widths
 
 
-def gates_in_rtl(rtl_folder):
-    gates = {}
+def width_of(declaration, values, where):
+    high, low, first, last = declaration
+    width = 1
+    if high is not None:
+        width = abs(evaluate(high, values, where) - evaluate(low, values, where)) + 1
+    if first is not None:
+        width *= abs(evaluate(first, values, where) - evaluate(last, values, where)) + 1
+    return width
+
+
+# HIERARCHY
+def read_modules(rtl_folder, defines):
+    modules = {}
     for file_name in sorted(os.listdir(rtl_folder)):
         if not file_name.endswith(".v"):
             continue
         with open(os.path.join(rtl_folder, file_name)) as source:
-            text = re.sub(r"//[^\n]*", "", source.read())
+            lines = preprocess(source.read(), defines, file_name)
+        text = "\n".join(re.sub(r"//.*", "", line) for line, _ in lines)
+        for include in re.findall(r'`include\s+"([^"]+)"', text):
+            include_path = os.path.join(rtl_folder, include)
+            if not os.path.isfile(include_path):
+                fail(f"{file_name}: cannot read the include {include}")
+            with open(include_path) as source:
+                included = " ".join(re.sub(r"//.*", "", line)
+                                    for line, _ in preprocess(source.read(), defines, include))
+            # The include joins one line, so line numbers still match the file.
+            text = text.replace(f'`include "{include}"', included)
         module_match = re.search(r"\bmodule\s+(\w+)", text)
         if not module_match:
             continue
-        module = module_match.group(1)
+        values = parameter_values(text, file_name)
+        modules[module_match.group(1)] = {"file": file_name, "text": text, "lines": lines, "values": values}
+    if not modules:
+        fail(f"no Verilog module in {rtl_folder}")
+    for module in modules.values():
+        module["instances"] = {}
+        for match in re.finditer(r"\b(" + "|".join(map(re.escape, modules)) + r")\b\s*(#\s*\()?", module["text"]):
+            if re.search(r"\bmodule\s*$", module["text"][:match.start()]):
+                continue
+            position = match.end()
+            if match.group(2):
+                depth = 1
+                while depth and position < len(module["text"]):
+                    depth += {"(": 1, ")": -1}.get(module["text"][position], 0)
+                    position += 1
+            instance = re.match(r"\s*(\w+)\s*\(", module["text"][position:])
+            if instance:
+                module["instances"][instance.group(1)] = match.group(1)
+    return modules
+
+
+def module_of_path(modules, top, path):
+    module = top
+    for part in path.split("."):
+        name = re.sub(r"\[\d+\]$", "", part)
+        child = modules[module]["instances"].get(name)
+        if child is not None:
+            module = child
+        # Otherwise the part is a generate block, which stays in the module.
+    return module
+
+
+# A constant part or bit select counts its own bits. Any other select, such
+# as a loop index, counts the whole register.
+def selected_bits(name, select, width, values):
+    whole = {(name, bit) for bit in range(width)}
+    if select is None:
+        return whole
+    match = re.fullmatch(r"\[\s*([^\]:]+?)\s*(?::\s*([^\]]+?)\s*)?\]", select)
+    if not match or not re.fullmatch(r"[\w\s+\-*()]+", match.group(1) + (match.group(2) or "")):
+        return whole
+    names = re.findall(r"[A-Za-z_]\w*", match.group(1) + " " + (match.group(2) or ""))
+    if any(word not in values for word in names):
+        return whole
+    high = evaluate(match.group(1), values, name)
+    low = evaluate(match.group(2), values, name) if match.group(2) else high
+    return {(name, bit) for bit in range(min(high, low), max(high, low) + 1)}
+
+
+# REGISTERS BEHIND EACH GATE
+def gates_in_rtl(modules):
+    gates = {}
+    for module, source in sorted(modules.items()):
+        text = source["text"]
+        file_name = source["file"]
         widths = declared_widths(text)
         for gate in re.finditer(r"\bclock_gate\s+(\w+)\s*\((.*?)\);", text, re.S):
             instance, connections = gate.groups()
+            if module == "clock_gate":
+                continue
             net_match = re.search(r"\.gated_clk\s*\(\s*([\w\[\]]+)\s*\)", connections)
-            if not net_match:
-                fail(f"{file_name}: clock gate {instance} has no gated_clk connection")
+            enable_match = re.search(r"\.enable\s*\(\s*([^)]*?)\s*\)", connections)
+            if not net_match or not enable_match:
+                fail(f"{file_name}: clock gate {instance} has no gated_clk or enable connection")
             net = net_match.group(1)
-            if instance in gates:
-                fail(f"clock gate instance name {instance} is used in {gates[instance]['module']} and {module}")
+            line_number = text.count("\n", 0, gate.start())
+            defines = sorted(source["lines"][line_number][1])
 
             # Registers in this module's always blocks on the gated clock.
             # A gated clock that leaves through an instance port also clocks
-            # registers below, which this count cannot see.
+            # registers or macro pins below, which this count cannot see.
             loads = [match for match in re.finditer(r"\.(\w+)\s*\(\s*" + re.escape(net) + r"\s*\)", text)
                      if match.group(1) != "gated_clk"]
             registers = set()
+            bits = set()
             for block in re.finditer(r"always\s*@\s*\(\s*posedge\s+" + re.escape(net) + r"(?![\w\[])(.*?)(?=\balways\b|\bendgenerate\b|\bendmodule\b)",
                                      text, re.S):
-                for target in re.finditer(r"(\w+)\s*(?:\[[^\]]*\])?\s*<=", block.group(1)):
-                    registers.add(target.group(1))
+                for target in re.finditer(r"(\w+)\s*(\[[^\]]*\])?\s*<=", block.group(1)):
+                    name, select = target.groups()
+                    registers.add(name)
+                    if name not in widths:
+                        fail(f"{file_name}: no declaration found for {name}")
+                    width = width_of(widths[name], source["values"], f"{file_name}: {name}")
+                    bits.update(selected_bits(name, select, width, source["values"]))
             if not registers and not loads:
                 fail(f"{file_name}: no register found on {net}, the gated clock of {instance}")
-            unknown = [name for name in registers if name not in widths]
-            if unknown:
-                fail(f"{file_name}: no declaration found for {', '.join(sorted(unknown))}")
-            gates[instance] = {
+            gates[(module, instance)] = {
                 "module": module,
                 "net": net,
-                "registers": None if loads else sum(widths[name] for name in registers),
+                "enable": enable_match.group(1),
+                "defines": " ".join(defines),
+                "register_names": " ".join(sorted(registers)),
+                "registers": None if loads else len(bits),
                 "note": f"{net} also clocks {', '.join(sorted(set(m.group(1) for m in loads)))} ports of submodules"
                         if loads else "",
             }
@@ -347,7 +529,7 @@ def conditions_table(conditions):
     return rows, period_ns, length_ns
 
 
-def memory_table(srams, consumers, cycles):
+def memory_table(srams, consumers, gates, cycles):
     rows = []
     memories = sorted({memory for memory, _ in srams})
     used_keys = set()
@@ -380,22 +562,31 @@ def memory_table(srams, consumers, cycles):
                 used = consumer["used"]
                 cut = consumer["pending"]
             unused = counts["reads"] - used
+
+            # A stopped cycle is one without an edge at the macro's own pin.
+            # Where a port gate drives the pin, its edges must be the same.
             stopped = cycles - counts["edges"]
+            gate = f"{memory.rsplit('.', 1)[0]}.u_port{port}_gate"
+            if gate in gates and gates[gate]["gclk_edges"] != counts["edges"]:
+                fail(f"{memory} port {port}: {counts['edges']} clock edges at the macro, "
+                     f"{gates[gate]['gclk_edges']} out of {gate}")
+            if gate not in gates:
+                gate = ""
             row = [used, unused, counts["writes"], counts["deselected"], stopped]
             if sum(row) != cycles:
                 fail(f"{memory} port {port}: classes add up to {sum(row)}, the run has {cycles} cycles")
             total = [a + b for a, b in zip(total, row)]
             note = f"{cut} reads cut by the end of the run counted unused" if cut else ""
             rows.append([memory, port] + row + [cycles, share(counts["csb_high"], cycles), counts["csb_toggles"],
-                                                rule if counts["reads"] else "", note])
-        rows.append([memory, "both"] + total + [2 * cycles, "", "", "", ""])
+                                                gate, rule if counts["reads"] else "", note])
+        rows.append([memory, "both"] + total + [2 * cycles, "", "", "", "", ""])
     extra = set(consumers) - used_keys
     if extra:
         fail(f"consumer lines for ports without reads: {sorted(extra)}")
     return rows
 
 
-def gate_table(gates, rtl_gates, cycles, length_ns):
+def gate_table(gates, rtl_gates, modules, top, cycles, length_ns):
     rows = []
     seen = set()
     for gate in sorted(gates):
@@ -404,18 +595,20 @@ def gate_table(gates, rtl_gates, cycles, length_ns):
             fail(f"gate {gate}: {counts['cycles']} cycles, the run has {cycles}")
         if counts["enabled"] != counts["gclk_edges"]:
             fail(f"gate {gate}: enabled in {counts['enabled']} cycles but GCLK rose {counts['gclk_edges']} times")
-        instance = gate.rsplit(".", 1)[-1]
-        if instance not in rtl_gates:
-            fail(f"gate {gate} is not a clock_gate instance of the RTL")
-        seen.add(instance)
-        source = rtl_gates[instance]
+        parent, _, instance = gate.rpartition(".")
+        key = (module_of_path(modules, top, parent), instance)
+        if key not in rtl_gates:
+            fail(f"gate {gate} is not a clock_gate instance of module {key[0]} in the RTL")
+        seen.add(key)
+        source = rtl_gates[key]
         registers = "" if source["registers"] is None else source["registers"]
         rows.append([gate, source["module"], counts["enabled"], cycles, share(counts["enabled"], cycles),
                      counts["gclk_edges"], f"{2 * counts['gclk_edges'] / (length_ns * 1e-9):.6g}", registers,
-                     source["note"]])
+                     source["enable"], source["register_names"], source["defines"], source["note"]])
     missing = set(rtl_gates) - seen
     if missing:
-        fail(f"clock gates of the RTL without a line: {', '.join(sorted(missing))}")
+        fail("clock gates of the RTL without a line: " + ", ".join(f"{module}.{instance}"
+                                                                    for module, instance in sorted(missing)))
     return rows
 
 
@@ -447,16 +640,21 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("printout", help="log of the workload run with the monitor")
     parser.add_argument("--rtl", default="rtl", help="folder of the RTL, for the registers behind each gate")
+    parser.add_argument("--define", nargs="*", default=[], help="the revision's defines (RTL_DEFINES)")
+    parser.add_argument("--top", default="atwater_bf", help="the module under the bench's dut")
     parser.add_argument("--out", required=True, help="folder for the CSV tables")
     arguments = parser.parse_args()
 
     try:
         conditions, srams, consumers, gates, toggles = read_printout(arguments.printout)
-        rtl_gates = gates_in_rtl(arguments.rtl)
+        modules = read_modules(arguments.rtl, set(arguments.define))
+        if arguments.top not in modules:
+            fail(f"no module {arguments.top} in {arguments.rtl}")
+        rtl_gates = gates_in_rtl(modules)
         condition_rows, period_ns, length_ns = conditions_table(conditions)
         cycles = conditions["cycles"]
-        memory_rows = memory_table(srams, consumers, cycles)
-        gate_rows = gate_table(gates, rtl_gates, cycles, length_ns)
+        memory_rows = memory_table(srams, consumers, gates, cycles)
+        gate_rows = gate_table(gates, rtl_gates, modules, arguments.top, cycles, length_ns)
         toggle_rows = toggle_table(toggles, cycles)
     except (TableError, OSError) as error:
         print(f"activity_tables: {error}", file=sys.stderr)
@@ -467,10 +665,10 @@ def main():
               ["item", "value", "per_epoch", "sustained_per_epoch", "definition"], condition_rows)
     write_csv(os.path.join(arguments.out, "memories.csv"),
               ["memory", "port", "read_used", "read_unused", "write", "deselected", "clock_stopped", "cycles",
-               "csb_high_share", "csb_toggles", "used_read", "note"], memory_rows)
+               "csb_high_share", "csb_toggles", "port_gate", "used_read", "note"], memory_rows)
     write_csv(os.path.join(arguments.out, "clock_gates.csv"),
               ["gate", "module", "enabled_cycles", "cycles", "enable_duty", "gclk_rises", "gclk_toggles_per_s",
-               "registers_behind", "note"], gate_rows)
+               "registers_behind", "enable", "register_names", "defines", "note"], gate_rows)
     write_csv(os.path.join(arguments.out, "idle_toggles.csv"),
               ["module", "instance", "group", "bits", "cycles_used", "cycles_idle_active", "cycles_idle_inactive",
                "toggles_used", "toggles_idle_active", "toggles_idle_inactive", "idle_share", "classes"], toggle_rows)

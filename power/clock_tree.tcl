@@ -150,7 +150,7 @@ for {set index 0} {$index < [llength $queue]} {incr index} {
 
         if {[info exists clock_pin($pin)]} {
             set kind [expr {[get_property $cell is_memory] ? "macro" : "register"}]
-            lappend sink_rows [list $inst_name $pin_name $cell_name $kind $clock_name $branch $level $pin_power($pin_name)]
+            lappend sink_rows [list $inst_name $pin_name $cell_name $kind $clock_name $branch $level $pin_power($pin_name) $driver]
             continue
         }
 
@@ -159,7 +159,7 @@ for {set index 0} {$index < [llength $queue]} {incr index} {
             if {$clock_name in [lmap clock [get_property $output clocks] {get_name $clock}]} { lappend carried $output }
         }
         if {[llength $carried] == 0} {
-            lappend sink_rows [list $inst_name $pin_name $cell_name stopped $clock_name $branch $level ""]
+            lappend sink_rows [list $inst_name $pin_name $cell_name stopped $clock_name $branch $level "" $driver]
             continue
         }
         if {[info exists traced($inst_name)]} {
@@ -170,13 +170,13 @@ for {set index 0} {$index < [llength $queue]} {incr index} {
         set cell_branch $branch
         if {[get_property $port is_clock]} {
             set cell_branch $inst_name
-            lappend sink_rows [list $inst_name $pin_name $cell_name clock_gate $clock_name $branch $level ""]
+            lappend sink_rows [list $inst_name $pin_name $cell_name clock_gate $clock_name $branch $level "" $driver]
         }
         lassign $power($inst_name) internal switching leakage
         set fanout 0
         foreach output $carried {
             set out_net [get_nets -quiet -of_objects $output]
-            if {$out_net eq ""} continue
+            if {$out_net eq "" || $out_net eq "NULL"} continue
             incr fanout [llength [get_pins -of_objects $out_net -filter "direction == input"]]
             lappend queue [list $out_net $clock_name $cell_branch [expr {$level + 1}] [get_full_name $output]]
         }
@@ -214,10 +214,11 @@ set net_rows $rows
 
 # TABLES
 write_rows $out/clock_cells.csv {instance cell clock branch parent_branch level fanout internal_w switching_w leakage_w} $cell_rows
-write_rows $out/clock_sinks.csv {instance pin cell kind clock branch level clock_pin_internal_w} $sink_rows
+write_rows $out/clock_sinks.csv {instance pin cell kind clock branch level clock_pin_internal_w driver} $sink_rows
 write_rows $out/clock_nets.csv {net clock branch driver level loads wire_um} $net_rows
 
 } message]} {
+    puts $::errorInfo
     fail [join [split [string trim $message] \n] " "]
 }
 puts "CLOCK TREE DONE"

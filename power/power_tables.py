@@ -418,9 +418,12 @@ def main():
                              ["instance", "cell", "clock", "branch", "parent_branch", "level", "fanout",
                               "internal_w", "switching_w", "leakage_w"])
     clock_sinks = read_table(arguments.clock_tree / "clock_sinks.csv",
-                             ["instance", "pin", "cell", "kind", "clock", "branch", "level", "clock_pin_internal_w"])
+                             ["instance", "pin", "cell", "kind", "clock", "branch", "level", "clock_pin_internal_w",
+                              "driver"])
     clock_nets = read_table(arguments.clock_tree / "clock_nets.csv",
                             ["net", "clock", "branch", "driver", "level", "loads", "wire_um"])
+    rtl_gates = read_table(arguments.clock_tree / "clock_gates.csv",
+                           ["gate", "module", "enable_duty", "gclk_rises", "registers_behind", "enable"])
     arguments.out.mkdir(parents=True, exist_ok=True)
 
     # CLASSES
@@ -611,11 +614,14 @@ def main():
     for row in clock_cells:
         if row["branch"] == row["instance"]:
             info[row["branch"]] = row
+    # Levels count to register and macro clock pins only, so that an antenna
+    # diode on the clock port does not read as a sink at level 0.
     for row in clock_sinks:
         branch = branches.setdefault(row["branch"], Counter())
         level = int(row["level"])
-        branch["depth_min"] = min(branch.get("depth_min", level), level)
-        branch["depth_max"] = max(branch.get("depth_max", level), level)
+        if row["kind"] in ("register", "macro"):
+            branch["depth_min"] = min(branch.get("depth_min", level), level)
+            branch["depth_max"] = max(branch.get("depth_max", level), level)
         if row["kind"] == "register":
             branch["registers"] += 1
             branch["register_pins"] += pin_power[row["pin"]]
@@ -643,22 +649,27 @@ def main():
             gated_ratio = f"{activity[output][0] / per_clock_rate(clock):.4f}"
         tree = branch["internal"] + branch["switching"] + branch["leakage"]
         tree_total.update(branch)
-        rows.append([name, clock, parent, enable_duty, gated_ratio, int(branch["cells"]),
+        unit = kind = ""
+        if name in info:
+            unit = endpoint_unit.get(name, row_of[name])
+            kind = "sram_port" if branch["macro_pins"] else "registers"
+        rows.append([name, clock, parent, unit, kind, enable_duty, gated_ratio, int(branch["cells"]),
                      branch.get("depth_min", ""), branch.get("depth_max", ""), int(branch["nets"]),
                      f"{branch['wire_um']:.1f}", int(branch["registers"]), int(branch["macro_pins"]),
                      int(branch["gates"]), mw(branch["internal"]), mw(branch["switching"]), mw(tree),
                      f"{100 * tree * 1e3 / figures['clock_power_mw']:.2f}", mw(branch["register_pins"]),
                      mw(branch["macro_power"])])
     tree = tree_total["internal"] + tree_total["switching"] + tree_total["leakage"]
-    rows.append(["total", "", "", "", "", int(tree_total["cells"]), "", "", int(tree_total["nets"]),
+    rows.append(["total", "", "", "", "", "", "", int(tree_total["cells"]), "", "", int(tree_total["nets"]),
                  f"{tree_total['wire_um']:.1f}", int(tree_total["registers"]), int(tree_total["macro_pins"]),
                  int(tree_total["gates"]), mw(tree_total["internal"]), mw(tree_total["switching"]), mw(tree),
                  f"{100 * tree * 1e3 / figures['clock_power_mw']:.2f}", mw(tree_total["register_pins"]),
                  mw(tree_total["macro_power"])])
-    rows.append(["sign-off clock_power_mw", "", "", "", "", "", "", "", "", "", "", "", "", "", "",
+    rows.append(["sign-off clock_power_mw", "", "", "", "", "", "", "", "", "", "", "", "", "", "", "", "",
                  f"{figures['clock_power_mw']:.4f}", "100.00", "", ""])
     write_table(arguments.out, "clock_branches.csv",
-                ["branch", "clock", "parent", "enable_duty", "clock_ratio", "tree_cells", "depth_min", "depth_max",
+                ["branch", "clock", "parent", "unit", "gate_kind", "enable_duty", "clock_ratio", "tree_cells",
+                 "depth_min", "depth_max",
                  "nets", "wire_um", "registers", "macro_clock_pins", "gates", "tree_internal_mw",
                  "tree_switching_mw", "tree_mw", "share_of_signoff_clock_pct", "register_clock_pin_mw",
                  "macro_clock_pin_mw"], rows)
@@ -699,7 +710,7 @@ def main():
     # was, so this is a lower bound of the load duty.
     groups = {}
     for row in clock_sinks:
-        if row["kind"] != "register" or row["branch"] not in periods:
+        if row["kind"] != "register":
             continue
         name = row["instance"]
         cell = power[name]["cell"]
@@ -709,12 +720,12 @@ def main():
         pin = f"{name}.{outputs[0]}"
         if pin not in activity:
             fail(f"no activity for {pin}")
-        duty = activity[pin][0] * periods[row["branch"]]
+        duty = activity[pin][0] * periods[row["clock"]]
         register = re.sub(r"\$_[A-Za-z0-9_]+$", "", name)
         group_name = re.sub(r"\[\d+\]$", "", register)
         unit = row_of[name]
-        group = groups.setdefault((unit, group_name, row["branch"]), {"bits": 0, "duty_sum": 0.0, "duty_max": 0.0,
-                                                                     "pins": 0.0, "power": 0.0})
+        group = groups.setdefault((unit, group_name, row["clock"], row["branch"]),
+                                  {"bits": 0, "duty_sum": 0.0, "duty_max": 0.0, "pins": 0.0, "power": 0.0})
         group["bits"] += 1
         group["duty_sum"] += duty
         group["duty_max"] = max(group["duty_max"], duty)
@@ -722,24 +733,32 @@ def main():
         group["power"] += sum(power[name][part] for part in ("internal", "switching", "leakage"))
     rows = []
     rare = defaultdict(Counter)
-    for (unit, group_name, clock), group in sorted(groups.items(), key=lambda item: (unit_order.index(item[0][0])
-                                                                                      if item[0][0] in unit_order
-                                                                                      else len(unit_order),
-                                                                                      item[0][1])):
-        listed = group["duty_max"] < RARE_DUTY
-        rare[unit]["groups"] += 1
-        rare[unit]["bits"] += group["bits"]
-        rare[unit]["pins"] += group["pins"]
+    for (unit, group_name, clock, branch), group in sorted(groups.items(),
+                                                           key=lambda item: (unit_order.index(item[0][0])
+                                                                             if item[0][0] in unit_order
+                                                                             else len(unit_order),
+                                                                             item[0][1], item[0][3])):
+        gated = branch not in periods
+        listed = not gated and group["duty_max"] < RARE_DUTY
+        if gated:
+            rare[unit]["gated_groups"] += 1
+            rare[unit]["gated_bits"] += group["bits"]
+            rare[unit]["gated_pins"] += group["pins"]
+        else:
+            rare[unit]["groups"] += 1
+            rare[unit]["bits"] += group["bits"]
+            rare[unit]["pins"] += group["pins"]
         if listed:
             rare[unit]["rare_groups"] += 1
             rare[unit]["rare_bits"] += group["bits"]
             rare[unit]["rare_pins"] += group["pins"]
             rare[unit]["rare_power"] += group["power"]
         rows.append([unit, group_name, clock, group["bits"], f"{group['duty_sum'] / group['bits']:.4f}",
-                     f"{group['duty_max']:.4f}", mw(group["pins"]), mw(group["power"]), "yes" if listed else ""])
+                     f"{group['duty_max']:.4f}", mw(group["pins"]), mw(group["power"]), "yes" if listed else "",
+                     branch, "yes" if gated else ""])
     write_table(arguments.out, "register_groups.csv",
                 ["unit", "group", "clock", "bits", "mean_change_duty", "max_change_duty", "clock_pin_mw",
-                 "register_mw", "under_5_pct"], rows)
+                 "register_mw", "under_5_pct", "branch", "gated"], rows)
     rows = []
     summary = Counter()
     for unit in row_names:
@@ -748,13 +767,126 @@ def main():
         figure = rare[unit]
         summary.update(figure)
         rows.append([unit, int(figure["groups"]), int(figure["bits"]), mw(figure["pins"]), int(figure["rare_groups"]),
-                     int(figure["rare_bits"]), mw(figure["rare_pins"]), mw(figure["rare_power"])])
+                     int(figure["rare_bits"]), mw(figure["rare_pins"]), mw(figure["rare_power"]),
+                     int(figure["gated_groups"]), int(figure["gated_bits"]), mw(figure["gated_pins"])])
     rows.append(["total", int(summary["groups"]), int(summary["bits"]), mw(summary["pins"]),
                  int(summary["rare_groups"]), int(summary["rare_bits"]), mw(summary["rare_pins"]),
-                 mw(summary["rare_power"])])
+                 mw(summary["rare_power"]), int(summary["gated_groups"]), int(summary["gated_bits"]),
+                 mw(summary["gated_pins"])])
     write_table(arguments.out, "rare_registers_by_unit.csv",
                 ["unit", "groups", "bits", "clock_pin_mw", "groups_under_5_pct", "bits_under_5_pct",
-                 "clock_pin_mw_under_5_pct", "register_mw_under_5_pct"], rows)
+                 "clock_pin_mw_under_5_pct", "register_mw_under_5_pct", "gated_groups", "gated_bits",
+                 "gated_clock_pin_mw"], rows)
+
+    # E. COST OF EACH GATE
+    # A gate costs its own cell, the buffers below it, its enable logic and
+    # the clock pins it still drives. Its enable logic is the part of the
+    # GATE pin's fan-in cone that loads nothing outside the cone. Against it
+    # stand the same pins free-running, scaled from the gated clock's rate
+    # (or, for a gate that never opened, the mean pin of the same cell on the
+    # free-running clock), and their share of the free-running leaf buffers.
+    by_gate_path = {}
+    for row in rtl_gates:
+        by_gate_path[row["gate"]] = row
+    net_drivers = defaultdict(list)
+    for name, (cell, pins) in instances.items():
+        for pin, nets in pins.items():
+            if cells[cell]["pins"].get(pin, {}).get("direction") in ("output", "inout"):
+                for net in nets:
+                    if net is not None:
+                        net_drivers[net].append(name)
+
+    def enable_cone(gate_name, enable_pin):
+        cone = {gate_name}
+        if gate_name not in instances:
+            fail(f"clock gate {gate_name} is not in the netlist")
+        frontier = [driver for net in instances[gate_name][1].get(enable_pin, []) if net is not None
+                    for driver in net_drivers[net]]
+        logic = set()
+        changed = True
+        while changed:
+            changed = False
+            for name in list(frontier):
+                if name in cone or class_of.get(name) not in ("combinational", "sequential"):
+                    continue
+                if name.startswith("spare_") or not fanout[name] <= cone:
+                    continue
+                cone.add(name)
+                logic.add(name)
+                frontier.extend(fanin[name])
+                changed = True
+        return logic
+
+    free_pin_by_cell = defaultdict(list)
+    for row in clock_sinks:
+        if row["kind"] == "register" and row["branch"] in periods:
+            free_pin_by_cell[row["cell"]].append(pin_power[row["pin"]])
+    leaf_power = Counter()
+    leaf_sinks = Counter()
+    fanout_of = {row["instance"]: int(row["fanout"]) for row in clock_cells}
+    leaf_drivers = defaultdict(set)
+    for row in clock_sinks:
+        if row["kind"] in ("register", "macro") and row["branch"] in periods:
+            driver = row["driver"].rsplit("/", 1)[0]
+            if driver in cell_power:
+                leaf_drivers[row["clock"]].add(driver)
+    for clock, names in leaf_drivers.items():
+        leaf_power[clock] = sum(sum(cell_power[name]) for name in names)
+        leaf_sinks[clock] = sum(fanout_of[name] for name in names)
+    leaf_per_sink = {clock: leaf_power[clock] / leaf_sinks[clock] for clock in leaf_sinks if leaf_sinks[clock]}
+
+    sinks_of = defaultdict(list)
+    for row in clock_sinks:
+        if row["kind"] in ("register", "macro"):
+            sinks_of[row["branch"]].append(row)
+    rows = []
+    gate_total = Counter()
+    for name in sorted(info):
+        cell = info[name]["cell"]
+        clock = clock_of_branch[name]
+        path = name.removesuffix(".u_cell")
+        source = by_gate_path.get(path)
+        if source is None:
+            fail(f"clock gate {name} has no line in clock_gates.csv")
+        output = f"{name}.{gate_pin(cells, cell, 'clock_gate_out_pin')}"
+        ratio = activity[output][0] / per_clock_rate(clock)
+        own = sum(power[name][part] for part in ("internal", "switching", "leakage"))
+        branch = branches[name]
+        tree = branch["internal"] + branch["switching"] + branch["leakage"] - own
+        logic = enable_cone(name, gate_pin(cells, cell, "clock_gate_enable_pin"))
+        logic_power = sum(power[other][part] for other in logic for part in ("internal", "switching", "leakage"))
+        pins_now = 0.0
+        pins_free = 0.0
+        estimated = True
+        for row in sinks_of[name]:
+            now = pin_power[row["pin"]]
+            pins_now += now
+            if ratio > 0:
+                pins_free += now / ratio
+            elif row["kind"] == "register" and free_pin_by_cell.get(row["cell"]):
+                pins_free += sum(free_pin_by_cell[row["cell"]]) / len(free_pin_by_cell[row["cell"]])
+            else:
+                estimated = False
+        registers = sum(1 for row in sinks_of[name] if row["kind"] == "register")
+        macros = len(sinks_of[name]) - registers
+        leaves = leaf_per_sink.get(clock, 0.0) * len(sinks_of[name])
+        cost = own + tree + logic_power + pins_now
+        saving = pins_free + leaves - cost if estimated else None
+        gate_total.update({"own": own, "tree": tree, "logic": logic_power, "pins_now": pins_now,
+                           "pins_free": pins_free, "leaves": leaves, "saving": saving or 0.0})
+        rows.append([path, endpoint_unit.get(name, row_of[name]), "sram_port" if macros else "registers",
+                     source["enable"], source["enable_duty"], f"{ratio:.6f}", registers, macros, mw(own),
+                     len(logic), mw(logic_power), int(branch["cells"]), mw(tree), mw(pins_now), mw(cost),
+                     mw(pins_free), mw(leaves), mw(saving) if saving is not None else "",
+                     source.get("defines", "")])
+    rows.append(["total", "", "", "", "", "", "", "", mw(gate_total["own"]), "", mw(gate_total["logic"]), "",
+                 mw(gate_total["tree"]), mw(gate_total["pins_now"]),
+                 mw(gate_total["own"] + gate_total["tree"] + gate_total["logic"] + gate_total["pins_now"]),
+                 mw(gate_total["pins_free"]), mw(gate_total["leaves"]), mw(gate_total["saving"]), ""])
+    write_table(arguments.out, "gate_costs.csv",
+                ["gate", "unit", "gate_kind", "enable", "enable_duty", "clock_ratio", "registers", "macro_pins",
+                 "gate_cell_mw", "enable_cells", "enable_logic_mw", "tree_cells", "tree_mw", "clock_pin_mw",
+                 "cost_mw", "free_running_clock_pin_mw", "free_running_leaf_mw", "saving_mw", "defines"], rows)
 
 
 if __name__ == "__main__":
