@@ -41,6 +41,11 @@ netlist_equiv_command = tools/eqcheck_netlists.sh $(1) $(2) $(3)
 # formal/release_units.sh. FOLDER/MODULE/result gets the outcome.
 unit_equiv_command = tools/eqcheck_units.sh $(1) $(2)
 
+# $(call unit_equiv_13_command,FOLDER,MODULES) does the same for the folder
+# written by formal/release_13_units.sh, with scan_en held at 0 and the
+# clocks, resets, boxes and SRAM models of each module's setup file.
+unit_equiv_13_command = tools/eqcheck_units_13.sh $(1) $(2)
+
 # SIMULATION
 # $(call sim_command,TOP,FILES AND PLUSARGS,LOG) runs in four states from X
 # and exits non-zero on $error, $fatal or a failed assertion. The kit's cell
