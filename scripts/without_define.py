@@ -7,12 +7,16 @@ directives pass through unchanged. With --drop-comment-lines, lines that
 hold only a // comment go too. Used by formal/release_units.sh, so that RTL
 that differs from a release only under the stepping's define, or in whole
 comment lines, counts as unchanged for a revision that does not define it.
+
+With --defined the macro reads as defined instead: the `ifdef MACRO branches
+stay and their `else branches go. formal/release_13_units.sh reads both sides
+of release 1.3 that way for FINAL_REVISION.
 """
 import re
 import sys
 
 
-def strip(lines, macro):
+def strip(lines, macro, defined=False):
     out = []
     # stack of frames: (is_ours, keep_now) for each open `ifdef/`ifndef
     stack = []
@@ -24,7 +28,7 @@ def strip(lines, macro):
             word, name = match.group(1), match.group(2)
             if word in ('ifdef', 'ifndef'):
                 ours = name == macro
-                stack.append((ours, (word == 'ifndef') if ours else True))
+                stack.append((ours, (word == 'ifdef') == defined if ours else True))
                 if ours:
                     continue
             elif word == 'elsif':
@@ -55,12 +59,13 @@ def strip(lines, macro):
 def main():
     args = sys.argv[1:]
     drop_comments = '--drop-comment-lines' in args
-    args = [a for a in args if a != '--drop-comment-lines']
+    defined = '--defined' in args
+    args = [a for a in args if a not in ('--drop-comment-lines', '--defined')]
     if len(args) != 2:
-        sys.exit('usage: without_define.py [--drop-comment-lines] MACRO FILE (- for standard input)')
+        sys.exit('usage: without_define.py [--drop-comment-lines] [--defined] MACRO FILE (- for standard input)')
     macro, path = args
     text = sys.stdin.read() if path == '-' else open(path).read()
-    lines = strip(text.splitlines(keepends=True), macro)
+    lines = strip(text.splitlines(keepends=True), macro, defined)
     if drop_comments:
         lines = [line for line in lines if not re.match(r'^\s*//', line)]
     sys.stdout.write(''.join(lines))
