@@ -12,9 +12,10 @@ identifier=$6
 
 # CHANGED AND ADDED FILES
 # RTL_DIR (rtl unless given) holds the files to compare. A file counts as
-# unchanged when it reads as the release's text with BASE_STEPPING_1
-# undefined and whole comment lines left out, since neither the base nor the
-# final revision defines it.
+# unchanged when it reads as the release's text with BASE_STEPPING_1 and
+# FINAL_REVISION undefined and whole comment lines and blank lines left out,
+# as the base revision reads it. Release 1.4 changes the final revision's
+# text, which equivalence-release-1-3 compares with release 1.3.
 rtl_dir=${RTL_DIR:-rtl}
 compare=$(mktemp -d)
 trap 'rm -rf "$compare"' EXIT
@@ -22,9 +23,11 @@ trap 'exit 1' HUP INT TERM
 changed=""
 for path in $(git ls-tree --name-only "$release" rtl/); do
     name=$(basename "$path")
-    git show "$release:$path" | python3 scripts/without_define.py --drop-comment-lines BASE_STEPPING_1 - > "$compare/release.v"
+    git show "$release:$path" | python3 scripts/without_define.py --drop-comment-lines BASE_STEPPING_1 - \
+        | python3 scripts/without_define.py FINAL_REVISION - | sed '/^[[:space:]]*$/d' > "$compare/release.v"
     [ -f "$rtl_dir/$name" ] || { echo "$name of $release is missing"; exit 1; }
-    python3 scripts/without_define.py --drop-comment-lines BASE_STEPPING_1 "$rtl_dir/$name" > "$compare/working.v"
+    python3 scripts/without_define.py --drop-comment-lines BASE_STEPPING_1 "$rtl_dir/$name" \
+        | python3 scripts/without_define.py FINAL_REVISION - | sed '/^[[:space:]]*$/d' > "$compare/working.v"
     if ! cmp -s "$compare/release.v" "$compare/working.v"; then
         changed="$changed $name"
     fi
