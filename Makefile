@@ -155,17 +155,23 @@ place: $(BUILD)/place/$(DESIGN).odb
 
 # CLOCK TREE
 # Sinks per leaf buffer and the span of a leaf cluster, in um. The final
-# revision's clusters are twice as large, which halves the leaf buffers and
-# shortens the tree (Floorplan and power grid, Clock tree). The base and its
-# stepping keep the tree of their release.
+# revision's clusters are twice as large, which cuts the leaf buffers and a
+# level of the tree (Floorplan and power grid, Clock tree). The base and its
+# stepping keep the tree of their release. The larger clusters' slower edges
+# need a bound on the slew at the sinks, in ns at the slow corner, which the
+# tree aims at four fifths of: without it, clusters of 40 within 150 um left
+# 217 register clock pins at up to 161 ps at tt, over sign-off's 150 ps, and
+# with it a span of 150 um left a port register 0.515 ns early.
 CTS_CLUSTER.base    := 20 80
 CTS_CLUSTER.base_s1 := 20 80
-CTS_CLUSTER.final   := 40 150
+CTS_CLUSTER.final   := 40 120
+CTS_SINK_SLEW.final := 0.25
 CTS_CLUSTER := $(CTS_CLUSTER.$(REVISION))
-$(eval $(call stamp,cts,$(BUILD)/place/$(DESIGN).odb flow/setup.tcl flow/cts.tcl $(SDC_FUNC) $(SDC_SHIFT),$(CTS_CLUSTER)))
+CTS_SINK_SLEW := $(CTS_SINK_SLEW.$(REVISION))
+$(eval $(call stamp,cts,$(BUILD)/place/$(DESIGN).odb flow/setup.tcl flow/cts.tcl $(SDC_FUNC) $(SDC_SHIFT),$(CTS_CLUSTER) $(CTS_SINK_SLEW)))
 
 $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/stamps/cts
-	CTS_CLUSTER="$(CTS_CLUSTER)" $(call pnr_command,flow/cts.tcl,$(BUILD)/logs/cts.log)
+	CTS_CLUSTER="$(CTS_CLUSTER)" CTS_SINK_SLEW="$(CTS_SINK_SLEW)" $(call pnr_command,flow/cts.tcl,$(BUILD)/logs/cts.log)
 	@tools/summary.sh layout $(BUILD)/logs/cts.log
 
 cts: $(BUILD)/cts/$(DESIGN).odb

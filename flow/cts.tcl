@@ -10,7 +10,11 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # the levels it cost routing capacity and saved no delay. The leaf clusters'
 # size and span are set by revision.
 lassign $::env(CTS_CLUSTER) cluster_size cluster_diameter
-clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
+set sink_slew {}
+if {$::env(CTS_SINK_SLEW) ne ""} {
+    set sink_slew [list -max_sink_slew $::env(CTS_SINK_SLEW)]
+}
+clock_tree_synthesis {*}$sink_slew -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
     -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
     -apply_ndr root_only \
