@@ -2642,6 +2642,129 @@ def guard_aliasing(directory, revision):
     return case
 
 
+# Channel 4 closes its second epoch in window 23 behind four fillers whose
+# results fill the FIFO, so its run waits at its header push while the
+# correlator takes a START of the channel at the fetch of window 24.
+STORED_CHANNEL = 4
+STORED_FILLERS = range(4)
+STORED_WINDOW = 23
+STORED_RELEASE = 200
+
+
+def restart_stored(directory, revision):
+    """A START taken while a run of the old start waits at its output, on a channel whose last result has its
+    prompt stored."""
+    channel = STORED_CHANNEL
+    window = STORED_WINDOW
+    windows = window + 23
+    samples = [first_wrap_sample(window, 100 + 40 * number) for number in range(model.CHANNELS)]
+    case, satellites, _ = tracking_case("restart_stored", samples, windows, 141, revision,
+                                        channels=list(STORED_FILLERS) + [channel])
+    case.figures = EPOCH_CHECKS
+    timeline = case.timeline
+
+    # The START goes in after the channel's slot, so that its covariance
+    # reset is marked after the waiting run's check and goes to the next run.
+    chip, fraction = start_for_wrap(satellites[channel], window + 1, model.WINDOW_SAMPLES * (window + 2) + 300)
+    case.command(timeline.slot(window, channel + 2, 0),
+                 model.start_beat(channel, satellites[channel].prn, chip, fraction))
+    taken = timeline.slot(window + 1, channel, 1)
+    case.ready(timeline.slot(window, 0, 0) - 100, READY_LOW, until=taken + STORED_RELEASE - 1)
+    case.ready(taken + STORED_RELEASE, READY_HIGH)
+    case.end(timeline.slot(windows - 1, model.CHANNELS - 1, 169) + 400)
+    case.write(directory)
+
+    # The waiting run keeps the old start count and no covariance reset, so
+    # only the start taken before its header clears its frequency.
+    results = [result for result in case.results if result.channel == channel]
+    assert [result.window for result in results] == [3, window, window + 2, window + 22]
+    before, waiting, first, second = results
+    assert case.chain.starts_taken[channel] == [timeline.slot(2, channel, 1), taken]
+    assert waiting.check_cycle < taken < waiting.header_cycle
+    assert before.beats[0] >> 55 & 0xF == waiting.beats[0] >> 55 & 0xF
+    assert not waiting.beats[0] >> 54 & 1 and not before.beats[0] >> 52 & 1
+    early = (model.signed16(waiting.beats[1] >> 48), model.signed16(waiting.beats[1] >> 32))
+    late = (model.signed16(waiting.beats[2] >> 48), model.signed16(waiting.beats[2] >> 32))
+    kept = discriminator.discriminators(early, prompt_of(waiting), late, prompt_of(before))
+    assert kept.frequency_valid and kept.frequency != 0
+    assert [result.beats[0] & 1 for result in results] == [0, 0, 0, 1]
+    print("restart_stored: channel %d restarted at cycle %d, %d cycles before its waiting header; a stored "
+          "prompt kept through the start would read frequency %d"
+          % (channel, taken, waiting.header_cycle - taken, kept.frequency))
+    return case
+
+
+# Channel 10 is stopped in window 9. Channel 5's second epoch waits in the
+# queue behind channel 4's run, which waits at its header push, and the
+# release puts the queued run's first state read in slot cycle 1 of channel
+# 10, so its word 0 read falls in slot cycle 2, where a stopped channel's
+# fetch reads nothing.
+PENDING_STOPPED = 10
+PENDING_WAITING = 4
+PENDING_CHANNEL = 5
+PENDING_FILLERS = range(4)
+PENDING_WINDOW = 23
+PENDING_STOP_WINDOW = 9
+
+
+def stop_pending(directory, revision):
+    """A run whose word 0 read falls in the fetch of a stopped channel, with a covariance reset of its channel
+    marked one cycle after its start-count check."""
+    channel = PENDING_CHANNEL
+    stopped = PENDING_STOPPED
+    window = PENDING_WINDOW
+    windows = window + 22
+    samples = [first_wrap_sample(window, 100 + 40 * number) for number in range(model.CHANNELS)]
+    channels = list(PENDING_FILLERS) + [PENDING_WAITING, channel, stopped]
+    timeline = model.Timeline(0, 8)
+    stall = timeline.slot(window, 0, 0) - 100
+    target = timeline.slot(window, stopped, 1)
+
+    def build(release, commands=()):
+        case, _, _ = tracking_case("stop_pending", samples, windows, 151, revision, channels=channels)
+        case.figures = EPOCH_CHECKS
+        case.command(timeline.slot(PENDING_STOP_WINDOW - 1, stopped, 60), model.command_beat(model.STOP, stopped))
+        for cycle, beat in commands:
+            case.command(cycle, beat)
+        case.ready(stall, READY_LOW, until=release - 1)
+        case.ready(release, READY_HIGH)
+        case.end(timeline.slot(windows - 1, model.CHANNELS - 1, 169) + 400)
+        case.chain.run()
+        run = next(run for run in case.chain.runs if run.channel == channel and run.valid_cycle > stall)
+        return case, run
+
+    # Release aimed at the queued run's first read
+    release = target - 20
+    for _ in range(8):
+        case, run = build(release)
+        if run.start_cycle == target:
+            break
+        release += target - run.start_cycle
+    else:
+        raise model.CaseError("stop_pending: no release starts channel %d at cycle %d" % (channel, target))
+    assert run.port_cycles[1] == target + 1 and run.check_cycle == target + 1 + model.ENGINE_CHECK_AFTER_WORD0
+
+    # The reset is marked one cycle after the check, so the queued run keeps
+    # its covariance and the next run of the channel applies the reset.
+    # A reset changes no port use, so the run keeps its cycles.
+    reset = (run.check_cycle + 1 - model.COMMAND_MARK_DELAY, model.command_beat(model.COVARIANCE_RESET, channel))
+    case, run = build(release, [reset])
+    assert run.start_cycle == target
+    case.write(directory)
+
+    slots = case.chain.correlator_run.windows
+    assert [number for number in range(windows) if stopped in slots[number]] == list(range(2, PENDING_STOP_WINDOW + 1))
+    assert slots[PENDING_STOP_WINDOW][stopped].mode == 'stop'
+    results = [result for result in case.results if result.channel == channel]
+    assert [result.window for result in results] == [3, window, window + 20]
+    assert [result.beats[0] & 1 for result in results] == [0, 1, 0]
+    assert results[1].check_cycle == run.check_cycle
+    print("stop_pending: channel %d taken at cycle %d, slot cycle 1 of stopped channel %d, with its check at %d "
+          "and a covariance reset marked at %d" % (channel, target - 1, stopped, run.check_cycle,
+                                                  reset[0] + model.COMMAND_MARK_DELAY))
+    return case
+
+
 CASES = {
     "workload": workload,
     "wraps": wraps,
@@ -2661,10 +2784,15 @@ CASES = {
     "guard_twice": guard_twice,
     "guard_resets": guard_resets,
     "guard_aliasing": guard_aliasing,
+    "restart_stored": restart_stored,
+    "stop_pending": stop_pending,
 }
 
 # Cases of the epoch guard, which the base revision does not have
 GUARD_CASES = {"guard_stall", "guard_window", "guard_start", "guard_twice", "guard_resets", "guard_aliasing"}
+
+# Cases of the discriminators' channel flags, which only the final revision has
+FINAL_CASES = {"restart_stored", "stop_pending"}
 
 
 def main():
@@ -2677,6 +2805,8 @@ def main():
         revisions = model.REVISIONS
         if name in GUARD_CASES:
             revisions = [revision for revision in revisions if revision != model.BASE]
+        if name in FINAL_CASES:
+            revisions = [model.FINAL]
         for revision in revisions:
             case = CASES[name](arguments.output / name, revision)
             measured = [result for result in case.results if result.measured]
