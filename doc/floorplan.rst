@@ -421,6 +421,65 @@ depth of the tree.
      - 10.9
      - 9.1
 
+Release 1.4 gates the final revision's SRAM port clocks and 59 rarely
+loaded register groups (Power and clock gating), which gives the tree 104
+gates, and builds it with larger leaf clusters. The depth of the old tree
+came from two things. The RLS datapath branch is reached about 1.8 ns after
+the pin and its 2,815 registers 2.1 ns later, and the builder balances every
+other branch to that arrival, so the free-running registers get the same
+insertion delay through more levels. And leaf clusters of 20 sinks within
+80 um gave about 8.6 sinks a leaf buffer, joined in twos to fours up to the
+root across a 3.5 mm die. Larger clusters take out leaf buffers and a level,
+but their edges are slower, so the tree also gets a bound of 0.25 ns on the
+slew at the sinks (at ss, aimed at four fifths of it).
+
+.. list-table:: Final revision's tree settings, run 023
+   :header-rows: 1
+
+   * - Figure
+     - 20 within 80 um
+     - 40 within 150 um
+     - 40 within 150 um, slew bound
+     - 40 within 120 um, slew bound (release 1.4)
+   * - Leaf buffers, tree step
+     - 1,295
+     - 622
+     - 671
+     - 847
+   * - Latency at the tree step, ss (ns)
+     - 4.11 to 4.59
+     - 3.43 to 3.75
+     - 3.87 to 4.20
+     - 3.56 to 3.86
+   * - Clock slew at tt, sign-off (ps, at most 150)
+     - not run
+     - 161 (fails)
+     - 133
+     - 130
+   * - Port skew, sign-off (ns)
+     - not run
+     - 0.248
+     - 0.515 (fails)
+     - 0.246
+   * - Setup slack at ss, sign-off (ns)
+     - not run
+     - +0.748
+     - +0.899
+     - +0.982
+   * - Power on the workload, sign-off (mW)
+     - 77.08
+     - 76.24
+     - 76.38
+     - 76.56
+
+The first column is the gated netlist before review case P3 added an edge
+after each SRAM access, and the others are after it. The SRAM port gates
+stand within 25 um of their clock pins (``cts_sram_clocks.rpt``), and the
+builder balances the gated pins against the registers that drive and
+capture the macros. The base revision and its stepping keep their tree.
+Run 023 gives the tree by branch, with insertion delay and skew at ss and
+ff from ``make power-analysis``.
+
 The two skew rows measure different things. The sign-off command's
 ``clock_skew_ns`` is the figure of its ``clocks`` check, and its help gives
 the name and no formula. ``make check-targets`` reads

@@ -30,9 +30,9 @@ Revisions
    * - ``res_ready`` held low
      - at most 60,000 ``clk`` cycles in any 81,840
      - any pattern; lost epochs flagged (bit 54) and counted
-   * - ``ID`` register (release 1.2)
-     - 0x41421120
-     - 0x41422120
+   * - ``ID`` register
+     - 0x41421120 (release 1.2)
+     - 0x41422140 (release 1.4)
    * - Result FIFO
      - 12 beats
      - 16 beats
@@ -56,6 +56,40 @@ revision's layout reads the base revision's frozen floorplan
 (``floorplan/atwater_bf_base.def.gz``). Sign-off holds its ports, pins, pin
 order and outline to that floorplan, and ``make check-frozen`` holds its
 macros and every grid shape to it.
+
+Changes in release 1.4
+----------------------
+
+Release 1.4 is a new full mask set of the final revision alone. It lowers
+the final revision's power on the workload from 104.4 mW to 76.6 mW by
+clock gating, with the function at the ports unchanged apart from the
+``ID`` value. The base revision and base stepping 1 do not change, and their
+GDS, netlists and SPEF equal those of release 1.3.
+
+* ``ID`` reads 0x41422140: revision 2, design release 0x14, stepping 0.
+* The SRAM clock pins are gated. Each port's clock pin sees a rising and a
+  falling edge only in the cycles that select the port and the cycle after
+  each, from a
+  ``sky130_fd_sc_hd__sdlclkp_1`` placed within 25 um of the pin. The block's
+  ports, timing arcs and reset behaviour are unchanged. With ``scan_en`` high
+  every gate is open, so in shift the macros are clocked every cycle as
+  before.
+* 59 rarely loaded register groups (APB configuration, command queue, result
+  data, sample packers, NCO rates, epoch queue flags and others) sit behind
+  gates of the same kind, 77 new gates in all, 104 in the block.
+* The clock tree has larger leaf clusters (40 sinks within 120 um) with a
+  bound on the slew at the sinks, which take out a level of the tree.
+* Outline, pins, pin order, macro placement, power grid and the spare
+  fabric's clusters are those of the base's frozen floorplan, as sign-off's
+  ``frozen`` check and ``make check-frozen`` show.
+* The timing views in ``views/final`` are renewed from the new layout, one
+  corner a session.
+
+The power figures rest on the SRAMs' typical Liberty view, which charges a
+clock edge the same energy whether the port is selected or not. The macro
+already gates its own array with the registered select, so the real saving
+at the SRAM clock pins is smaller than the 18.2 mW that the view gives (the
+design review, case P1).
 
 Changes in base stepping 1
 --------------------------
@@ -308,13 +342,13 @@ With 6 mW in every SRAM (54 mW for the nine), as the specification states:
 
    * - Figure
      - Base, run 016
-     - Final, run 016
+     - Final, release 1.4
    * - Power on the sustained workload, tt
      - 104.4 mW, 78.0 of it the SRAMs
-     - 104.7 mW, 78.0 of it the SRAMs
+     - 76.6 mW, 59.8 of it the SRAMs (run 023)
    * - Static drop, worse rail
      - 0.53% (9.6 mV)
-     - 0.53% (9.6 mV)
+     - 0.40% (7.3 mV)
 
 The top level's grid may therefore take up to 2.47% of 1.8 V before the
 3% that the specification allows for the two levels together. These figures

@@ -360,13 +360,15 @@ core reset returns them to their reset values and an APB reset does not.
    * - 0x000
      - ``ID``
      - RO
-     - 0x41421120 (base), 0x41422120 (final), 0x41421121 (base stepping 1)
+     - 0x41421120 (base), 0x41422140 (final), 0x41421121 (base stepping 1)
      - ``[31:16]`` block, 0x4142. ``[15:12]`` revision, 1 for the base
        revision and 2 for the final one. ``[11:4]`` design release of
        the full mask set, as major and minor digits in BCD (0x12 for
-       release 1.2; a full mask set of release 1.3 would read 0x13). Base
-       stepping 1, released in release 1.3, changes only the metal layers
-       and so keeps 0x12. ``[3:0]`` stepping, 0 as laid out and 1 in
+       release 1.2, 0x14 for release 1.4). Base stepping 1, released in
+       release 1.3, changes only the metal layers and so keeps 0x12. The
+       final revision of release 1.4 is a new full mask set and reads 0x14;
+       the final revision of releases 1.2 and 1.3 read 0x41422120.
+       ``[3:0]`` stepping, 0 as laid out and 1 in
        stepping 1 of the base revision. Releases 1.0 and 1.1 read
        0x41420001 (base) and 0x41420002
        (final), with the revision in ``[15:0]``, so ``[15:12]`` = 0 marks

@@ -957,6 +957,196 @@ answer (after 1,053 and 1,434 s), so that step rests on the argument, not on
 one run. The sign-off ``rtl`` proof then holds each routed netlist to its
 RTL, 8,626 of 8,626 registers in the base.
 
+Unchanged function of release 1.3
+---------------------------------
+
+Release 1.4 changes only the final revision. It adds clock gates in front of
+the SRAM port clocks and of rarely loaded register groups, and it sets the
+design release field of ``ID`` to 0x14. ``make equivalence-release-1-3
+REVISION=final`` reads both sides the way the final revision reads them, with
+``FINAL_REVISION`` defined and ``BASE_STEPPING_1`` undefined
+(``scripts/without_define.py --defined``). It checks that every RTL file
+outside the 20 listed files is release 1.3's text (commit ``a6fd827``), with
+whole comment lines ignored. Each changed module is then synthesized alone
+and proved equal at its ports to its release 1.3 text from one clock of reset
+on, in the final revision's parameters. The proof is also run against the
+module's own text.
+
+The release copy is changed in three ways, and nothing else differs:
+
+* it reads design release 0x14, so the ID word is the only difference allowed
+* it gets the new ``scan_en`` input, which it does not read
+* its ``scan_en`` goes to every module below that now has that input
+
+``scan_en`` is held at 0 in every proof, so scan mode is not compared. The
+checker reads each ``sky130_fd_sc_hd__sdlclkp_1`` from its Liberty function,
+a latch and an AND gate. It was not told to treat a gate as a load enable.
+Modules below a changed one are boxes compared at their pins, and both sides
+have the same boxes. Because of this the whole design follows by composition,
+as it did for release 1.2. There are two exceptions. The wipe-off and
+despread units take their load condition from the correlator, so they are
+proved inside it. The accumulators are also proved inside the correlator,
+because they read the gated despread sums only while they accumulate. Each
+proof has a wall budget (``RELEASE_13_BUDGET``, 600 s by default).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Against release 1.3
+     - Time (s)
+   * - ``apb_config``, ``apb_registers``, ``atwater_bf``, ``channel_state``,
+       ``command_input``, ``correlator_carrier_nco``, ``correlator_code_jump``,
+       ``correlator_code_nco``, ``engine_sequencer``, ``result_output``,
+       ``rls_engine``, ``sample_buffer``, ``sample_input``, ``tap_access``
+     - equal
+     - 1 or less each
+   * - ``engine_epoch_queue``
+     - equal
+     - 24
+   * - ``correlator`` (with wipe-off, despread and accumulators)
+     - undecided (a difference with four units as boxes, none found and no
+       proof with them inside)
+     - 242, 775, 1,058
+   * - ``sram_256x32``, ``sram_512x32`` (testbench SRAM models in place of the
+       macros)
+     - open (budget 240 s)
+     - 225, 227
+
+Each netlist is equal to its own working text in every module, the
+correlator and the wrappers included.
+
+These outcomes come from one run with a 240 s budget, the correlator's from
+a run of the same inputs. Its counterexample is 6,550 cycles long and the
+checker marks it incomplete. The code NCO, carrier NCO, code generator and
+code jump were free boxes, and the checker's diagnosis named the wipe-off
+and despread gates, whose hold input (``code_wrap``) is a box output. With
+those four units inside the proof, both sides read the same text below the
+correlator and no difference was found, but no proof either: the search
+ran out at 775 s, and at 1,058 s with the registers that no reset sets
+chosen equal after the reset. The correlator is therefore undecided, and so
+is the whole design. The SRAM wrappers are not proved. With the macros as
+boxes, the gated port clock cannot match the free-running one. With the
+cycle models, the 16,384 memory bits without reset gave no answer within
+the budget.
+
+``equivalence-release-1-3-bad`` breaks a copy of the RTL. The code jump's gate
+enable drops the load of a start, and the release copy keeps design release
+0x12. The check passes only if the proof refuses both modules. It did
+(``different step_select[...]`` and ``different response_data[5]``, in 1 s
+each), and both netlists stayed equal to their own working text.
+
+Clock gates of release 1.4
+--------------------------
+
+Release 1.4 adds 77 clock gates to the final revision, each a
+``clock_gate`` with ``scan_en`` on its test enable. The registers behind a
+gate load on every edge that it passes, so a wrong enable loses or adds a
+load, which the bench sees where the register reaches a port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Module
+     - Gates (instances in the module)
+     - Enable
+   * - ``sram_256x32`` (x4)
+     - ``u_port0_gate``, ``u_port1_gate``
+     - the port's select of the same cycle
+   * - ``sram_512x32`` (x5)
+     - ``u_port0_gate``, ``u_capture_gate``
+     - the select; ``read_pending``, a read in the cycle before
+   * - ``apb_registers``
+     - ``u_forgetting_factor_gate``, ``u_initial_covariance_gate``,
+       ``u_covariance_limit_gate``, ``u_lever_arm_0_gate`` to ``_11``
+       (one a 16-bit field), ``u_response_data_gate``
+     - the synchronized request with its held address (``*_load``)
+   * - ``command_input``
+     - ``u_queue_0_gate`` to ``_3``, ``u_error_count_gate``,
+       ``u_start_mark_gate``, ``u_stop_mark_gate``, ``u_covariance_mark_gate``
+     - push into the slot; counted error; any set or clear of the marks
+   * - ``result_output``
+     - ``u_res_data_gate``
+     - ``pop``
+   * - ``correlator``
+     - ``u_window_gate``, ``u_mode_gate``, ``u_enabled_gate``,
+       ``u_started_gate``, ``u_epoch_count_gate``, ``u_record_group_gate``
+     - window end; the slot decision; start or stop; start; count write;
+       code wrap
+   * - ``correlator_carrier_nco``, ``correlator_code_nco``
+     - ``u_rate_gate``, ``u_rate_triple_gate``, and in the code NCO
+       ``u_wrap_fraction_gate``
+     - rate load; triple update; a wrap in the group
+   * - ``correlator_code_jump``, ``correlator_wipeoff``,
+       ``correlator_despread``
+     - ``u_remaining_gate``, ``u_wiped_gate``, ``u_sums_gate``
+     - jump load or count; slot cycles 18 to 145; slot cycles 19 to 147
+   * - ``engine_epoch_queue``
+     - ``u_entry_gate``, ``u_queued_gate``, ``u_overrun_flags_gate``,
+       ``u_restart_flags_gate``, ``u_last_start_gate``,
+       ``u_overrun_count_gate``
+     - push; push or pop; each flag's set and clear terms; delivery; counted
+       overrun or loss
+   * - ``engine_sequencer``, ``rls_engine``
+     - ``u_count_word_gate``, ``u_record_word_gate``,
+       ``u_covariance_address_gate``, ``u_stored_gate``,
+       ``u_limit_reset_gate``
+     - word 10 and word 9 captures; a new port address; start taken or
+       delivery; delivery
+   * - ``sample_input``
+     - ``u_data_q_gate``, ``u_packers_lane0_gate`` to ``_3``,
+       ``u_sample_gate``, ``u_window_gate``, ``u_dropped_count_gate``
+     - ``smp_valid``; the accepted sample's lane; accept; window end;
+       counted drop
+   * - ``tap_access``
+     - ``u_operand_gate``
+     - ``operand_load``
+
+The gates are checked as follows.
+
+* The locked bench passes on the RTL and at gate level (sign-off's
+  ``bench`` and ``gatesim``), with the release 1.3 figures (engine latency
+  190 cycles, aligned batch 4,100 cycles).
+* Coverage and mutants keep their levels: lines 99.68% and branches 99.22%
+  (99.66% and 99.22% in release 1.3), mutants 29 of 30 and 17 of 20 with
+  the same survivors (sign-off's run at ``f77b582``).
+* Enables broken by hand, one at a time on a copy of the RTL, with the 12
+  bench runs: a lever-arm field off by one, a queue slot aimed at the wrong
+  entry, the start or covariance-reset take missing from its mark's enable,
+  the result data loaded only with ``res_ready``, the despread and wipe-off
+  windows a cycle early, late or short, the port register on the registered
+  valid, the overrun count without losses and the covariance address loaded
+  only on writes were each caught. Two passed the 12 runs, and a unit proof
+  against release 1.3 showed each one changing its module's ports, so two
+  cases in ``tests/release_1_4`` (an existing kind, added to the
+  ``restart`` run's list in ``design_final.json``, since sign-off allows
+  12 runs) now catch them:
+
+  * ``stored_load`` without ``start_taken``. A START does not clear the
+    stored prompt. The first result after a START cannot show it, since
+    the START also resets the covariance, but a result of the old start
+    whose header follows the start can: ``restart_stored`` holds
+    ``res_ready`` low so that channel 4's second run waits at its header
+    push while the START is taken, and expects that header's
+    frequency-valid bit at 0. The fault gives 1 and a frequency of 9,159.
+  * ``stop_mark_load`` without ``stop_taken``. The stop mark of a stopped
+    channel stays set, so every later fetch of the channel is taken as a
+    stop again and reads and writes its word 0. ``stop_pending`` places an
+    engine word-0 read on the stopped channel's slot cycle 2, where the
+    extra access pushes it back a cycle, and a covariance reset marked one
+    cycle after the check is then taken one run early. The fault gives
+    channel 5's results the wrong frequency-valid bits and beats.
+
+  Each case passes on the RTL and fails on its own fault, and passes on
+  the other's.
+
+* ``make scan-shift`` shifts every chain with every gate forced open, and
+  ``make equivalence`` proves the placed netlist equal to the RTL with
+  ``scan_en`` at 0.
+* Sign-off's ``equiv`` and ``rtl`` checks hold the routed netlist to the
+  RTL, gates included.
+
 Mutation check
 --------------
 

@@ -28,3 +28,8 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizati
 020-release-1.3,2026-12-24,4c7ade2,signoff --release (base_s1),0.881,0.000,0.116,,0,560673,44.0,14.9
 021-power-analysis,2026-12-24,e02f7e5,signoff --only power and make power-analysis (final) 104.41 mW,,,,,,,,
 021-power-analysis,2026-12-24,e02f7e5,signoff --only power and make power-analysis (base) 105.41 mW,,,,,,,,
+023-power-recovery,2026-12-25,5b0523c,signoff --only power (final) fix 1: port gates alone on 5b0523c (scratch build not committed) 86.54 mW,,,,,,,,
+023-power-recovery,2026-12-25,f77b582,signoff --only power (final) fixes 1 and 2 77.08 mW,,,,,,,,
+023-power-recovery,2026-12-25,dc93ec8,signoff --only power (final) fixes 1 to 3 clusters 40/150 um 75.85 mW,,,,,,,,
+023-power-recovery,2026-12-25,2ca1063,signoff --record (final) with P3 edge; FAIL clocks slew 161 ps at tt; 30 passed; 76.24 mW,0.748,0.000,0.095,,0,596183,,
+023-power-recovery,2026-12-25,594b0a1,signoff --record (final) clusters 40/120 um with sink slew bound; SIGNOFF PASS 31 passed; 76.56 mW,0.982,0.000,0.102,,0,600530,44.6,
