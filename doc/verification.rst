@@ -1108,9 +1108,16 @@ The gates are checked as follows.
 * The locked bench passes on the RTL and at gate level (sign-off's
   ``bench`` and ``gatesim``), with the release 1.3 figures (engine latency
   190 cycles, aligned batch 4,100 cycles).
-* Coverage and mutants keep their levels: lines 99.68% and branches 99.22%
-  (99.66% and 99.22% in release 1.3), mutants 29 of 30 and 17 of 20 with
-  the same survivors (sign-off's run at ``f77b582``).
+* Coverage keeps its level: lines 99.68% and branches 99.22% (99.66% and
+  99.22% in release 1.3). Mutants do not quite: at ``f77b582`` sign-off
+  caught 29 of 30 and 17 of 20 with release 1.3's survivors, but from
+  ``807301d`` on, which adds the edge after each SRAM access (review P3),
+  it catches 28 of 30 and 17 of 20 (run 023, and ``make ci-bench`` with
+  the two new cases). The new survivor holds a sample buffer's
+  ``port1_selected_last`` at 0 in its gate's enable, which takes out that
+  edge. The bench's SRAM cycle model registers the deselect and then does
+  nothing with it, and holds no word line, so no port sequence shows the
+  mutant with the locked models. It is listed as open.
 * Enables broken by hand, one at a time on a copy of the RTL, with the 12
   bench runs: a lever-arm field off by one, a queue slot aimed at the wrong
   entry, the start or covariance-reset take missing from its mark's enable,
