@@ -378,6 +378,21 @@ Function
   alone, where it passes, and the final's checks run the release 1.3 proof's
   bad case.
 
+Base and stepping
+-----------------
+
+After the RTL, flow and Makefile changes we built the base (``make gds
+handoff REVISION=base``) and the stepping (``make gds REVISION=base_s1``)
+in ``main`` at ``a93636d``. The base's GDS, netlist and SPEF pass ``sha256sum -c
+runs/release_1_2_base.sha256``, and the stepping's GDS and netlist read
+``296fd3b2…`` and ``84ebe9a7…``, run 020's. Only synthesis and the tree step
+ran again in the base, on changed text, and gave the same bytes, so the
+later stages were not redone. ``make -k checks REVISION=base`` passed,
+``equivalence-release`` among them. ``make -k checks REVISION=base_s1`` passed too.
+
+CI passed on a clean clone of ``6be94b1`` with an empty ``HOME`` in
+1,215 s, beside those checks.
+
 Not done
 --------
 
