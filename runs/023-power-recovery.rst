@@ -325,6 +325,15 @@ the clusters of 40 within 150 um without the slew bound, failed only in
      - 0, 0, clean, 0
      - 0, 0, clean, 0
 
+At the SRAM pins (``sram_timing_slow.csv`` and ``_fast.csv`` of the
+candidate, run 021's in brackets): hold into sample buffer 3's port 0 at ff
+is +0.151 ns (+0.141), the worst of all macro inputs; setup into the tap
+memories at ss is +1.07 to +1.19 ns (+0.88 worst), and the half-cycle reads
+keep +4.02 ns at worst (+3.76), into the channel state's capture register.
+The gated clock pins arrive 3.41 to 3.63 ns after the port at ss and 1.24
+to 1.32 ns at ff (3.78 to 3.98 and 1.39 to 1.45). We did not count where the
+hold buffers stand.
+
 Margins lost against release 1.3:
 
 * Scan shift, 0.90 ns: the worst path is the reset tree's recovery check
