@@ -331,8 +331,16 @@ is +0.151 ns (+0.141), the worst of all macro inputs; setup into the tap
 memories at ss is +1.07 to +1.19 ns (+0.88 worst), and the half-cycle reads
 keep +4.02 ns at worst (+3.76), into the channel state's capture register.
 The gated clock pins arrive 3.41 to 3.63 ns after the port at ss and 1.24
-to 1.32 ns at ff (3.78 to 3.98 and 1.39 to 1.45). We did not count where the
-hold buffers stand.
+to 1.32 ns at ff (3.78 to 3.98 and 1.39 to 1.45).
+
+The hold buffers did spread over the south strip. Of the candidate's 1,056
+hold cells (names ``hold*`` in the routed DEF), 321 stand below
+y = 300 um, against 103 of 1,137 in the base revision's routed layout. By
+the nets they drive, most sit on scan links (``Q`` to ``SCD``) between the
+sample packers' registers and between the command queue entries, which now
+sit on gated branches, and on the ``D`` pins of the command input's entry
+and the APB request data. Routing and DRC are clean, and we did not move
+them: a chain order that keeps the links inside one branch is open.
 
 Margins lost against release 1.3:
 
