@@ -1,5 +1,6 @@
 #!/bin/sh
 set -e
+. "$(dirname "$0")/eqcheck_verdict.sh"
 
 # $1 folder written by formal/release_units.sh, then the modules. Each module's
 # working copy is synthesized alone, and eqcheck proves the netlist equal from
@@ -50,14 +51,7 @@ log_file: 'eqcheck.log'
 YAML
 
         start=$(date +%s)
-        verdict=0
-        (cd "$job" && eqcheck --config job.yaml > run.log 2>&1) || verdict=$?
-        case $verdict in
-            0) outcome="equal" ;;
-            1) outcome="different $(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["comparison"]["differences"][0]["golden"])' "$job/report.json")" ;;
-            2) outcome="open" ;;
-            *) outcome="refused" ;;
-        esac
+        run_job "$job"
         echo "$copy $outcome" >> result
         echo "$module against its $copy copy: $outcome ($(( $(date +%s) - start )) s)"
         grep "Verdict" "$job/run.log" | sed 's/^.*\] //'

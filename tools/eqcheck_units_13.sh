@@ -1,5 +1,6 @@
 #!/bin/sh
 set -e
+. "$(dirname "$0")/eqcheck_verdict.sh"
 
 # $1 folder written by formal/release_13_units.sh, then the modules. As in
 # eqcheck_units.sh, each working copy is synthesized alone and proved against
@@ -85,14 +86,7 @@ log_file: 'eqcheck.log'
 YAML
 
         begin=$(date +%s)
-        verdict=0
-        (cd "$job" && eqcheck --config job.yaml > run.log 2>&1) || verdict=$?
-        case $verdict in
-            0) outcome="equal" ;;
-            1) outcome="different $(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["comparison"]["differences"][0]["golden"])' "$job/report.json")" ;;
-            2) outcome="open" ;;
-            *) outcome="refused" ;;
-        esac
+        run_job "$job"
         seconds=$(( $(date +%s) - begin ))
         echo "$copy $outcome" >> result
         echo "$module,$copy,$outcome,$seconds" >> "$folder/results.csv"
