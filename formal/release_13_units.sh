@@ -1,5 +1,6 @@
 #!/bin/sh
 set -e
+. "$(dirname "$0")/text_changes.sh"
 
 # $1 folder, $2 release commit, $3 ID word for the release copy (hex), then
 # the RTL files expected to differ from the release
@@ -21,25 +22,10 @@ rtl_dir=${RTL_DIR:-rtl}
 compare=$(mktemp -d)
 trap 'rm -rf "$compare"' EXIT
 trap 'exit 1' HUP INT TERM
-changed=""
-for path in $(git ls-tree --name-only "$release" rtl/); do
-    name=$(basename "$path")
-    [ -f "$rtl_dir/$name" ] || { echo "$name of $release is missing"; exit 1; }
-    git show "$release:$path" > "$compare/release_text.v"
-    read_final "$compare/release_text.v" --drop-comment-lines > "$compare/release.v"
-    read_final "$rtl_dir/$name" --drop-comment-lines > "$compare/working.v"
-    if ! cmp -s "$compare/release.v" "$compare/working.v"; then
-        changed="$changed $name"
-    fi
-done
-added=""
-for path in "$rtl_dir"/*; do
-    if ! git cat-file -e "$release:rtl/$(basename "$path")" 2>/dev/null; then
-        added="$added $(basename "$path")"
-    fi
-done
-echo "changed since $release:$changed"
-echo "added since $release:$added"
+read_final_text() {
+    read_final "$1" --drop-comment-lines
+}
+text_changes "$release" "$rtl_dir" read_final_text "$compare"
 if [ "$changed" != " $expected" ] || [ -n "$added" ]; then
     echo "the RTL changed beyond the listed files"
     exit 1

@@ -1,5 +1,6 @@
 #!/bin/sh
 set -e
+. "$(dirname "$0")/text_changes.sh"
 
 # $1 folder, $2 release commit, $3 epoch queue, $4 GUARD, $5 REVISION, $6 ID
 # word for the release copy (hex)
@@ -20,27 +21,12 @@ rtl_dir=${RTL_DIR:-rtl}
 compare=$(mktemp -d)
 trap 'rm -rf "$compare"' EXIT
 trap 'exit 1' HUP INT TERM
-changed=""
-for path in $(git ls-tree --name-only "$release" rtl/); do
-    name=$(basename "$path")
-    git show "$release:$path" | python3 scripts/without_define.py --drop-comment-lines BASE_STEPPING_1 - \
-        | python3 scripts/without_define.py FINAL_REVISION - | sed '/^[[:space:]]*$/d' > "$compare/release.v"
-    [ -f "$rtl_dir/$name" ] || { echo "$name of $release is missing"; exit 1; }
-    python3 scripts/without_define.py --drop-comment-lines BASE_STEPPING_1 "$rtl_dir/$name" \
-        | python3 scripts/without_define.py FINAL_REVISION - | sed '/^[[:space:]]*$/d' > "$compare/working.v"
-    if ! cmp -s "$compare/release.v" "$compare/working.v"; then
-        changed="$changed $name"
-    fi
-done
+read_base() {
+    python3 scripts/without_define.py --drop-comment-lines BASE_STEPPING_1 "$1" \
+        | python3 scripts/without_define.py FINAL_REVISION - | sed '/^[[:space:]]*$/d'
+}
+text_changes "$release" "$rtl_dir" read_base "$compare"
 rm -rf "$compare"
-added=""
-for path in "$rtl_dir"/*; do
-    if ! git cat-file -e "$release:rtl/$(basename "$path")" 2>/dev/null; then
-        added="$added $(basename "$path")"
-    fi
-done
-echo "changed since $release:$changed"
-echo "added since $release:$added"
 
 # The composition holds only while these two modules are all that changed and
 # the tie cell wrapper is read by the ID register alone.
