@@ -19,11 +19,29 @@ CLOCK_SLEW = 0.10  # ns, 10-90 %
 INPUT_SLEW = 0.20
 OUTPUT_LOAD = 0.010  # pF on every dout pin
 WARM_CYCLES = 2
-MEASURED_CYCLES = 2
+# Four measured cycles, so that a toggling state (A to B, then B to A) is
+# judged on two whole pairs of windows, whose two halves differ by design.
+MEASURED_CYCLES = 4
 AGREEMENT = 0.05
 AGREEMENT_FLOOR = 0.02  # pJ, for the leakage windows
 
 BITCELL = "sky130_fd_bd_sram__openram_dp_cell"
+
+# With --without-bank the decks read a run-time copy of the netlist whose
+# bank (the bit cells, decoders, word-line drivers and column circuits) is
+# empty but for resistors that hold each replica bit line high, as it stands
+# between accesses, and the read data low. ngspice did not finish reading the whole macro
+# (144,000 devices in the 32x256) in 30 minutes, nor a copy without the bit
+# cells alone (7,000 devices) in 19 minutes at 7 GB; the copy without the
+# bank keeps the control logic and the input flip-flops (about 1,500
+# devices). Only the deselected states are measured then. With the inputs
+# held, no input of the bank moves (the enables are checked), so the held
+# state is whole apart from the bank's leakage, which the still state has
+# too. With toggling inputs the bank's decoders and write drivers would see
+# the flip-flops' outputs move, so that state is a lower bound.
+BANK = "bank"
+HOLD_HIGH = ("rbl_bl_0_0", "rbl_bl_1_1")
+DESELECTED_STATES = ("deselected_toggling", "deselected", "clock_still")
 
 MACROS = {
     "sky130_sram_2kbyte_1rw1r_32x512_8": {"address_bits": 9, "ports": [0]},
@@ -105,7 +123,21 @@ def liberty_energy(liberty, port, state):
 # STIMULUS
 # Each state is a run of cycles on the measured port. The other port is
 # clocked once, deselected, and then held still.
-def states(port):
+# --state narrows the states measured (the enable check's bad case measures
+# a read without the bank, which it must refuse).
+ONLY_STATES = None
+
+
+def states(port, without_bank=False):
+    every = all_states(port)
+    if ONLY_STATES:
+        return [(name, state) for name, state in every if name in ONLY_STATES]
+    if without_bank:
+        return [(name, state) for name, state in every if name in DESELECTED_STATES]
+    return every
+
+
+def all_states(port):
     toggling = {"csb": 1, "toggle": True, "clocked": True}
     held = {"csb": 1, "toggle": False, "clocked": True}
     still = {"csb": 1, "toggle": False, "clocked": False}
@@ -125,7 +157,7 @@ def states(port):
     ]
 
 
-def schedule(port, address_bits):
+def schedule(port, address_bits, without_bank=False):
     address_a = int("01" * 5, 2) & ((1 << address_bits) - 1)
     address_b = ~address_a & ((1 << address_bits) - 1)
     idle = {"clk0": True, "clk1": True, "csb0": 1, "csb1": 1, "web0": 1,
@@ -140,9 +172,12 @@ def schedule(port, address_bits):
                                din0=word, state=None))
         cycles.append(dict(current, clk0=True, state=None))
 
-    for name, state in states(port):
-        for index in range(WARM_CYCLES + MEASURED_CYCLES):
-            cycle = dict(current, state=name, measured=index >= WARM_CYCLES)
+    for name, state in states(port, without_bank):
+        # One more cycle of the state follows the measured ones: each window
+        # holds the inputs' change for the next cycle, which must be alike.
+        for index in range(WARM_CYCLES + MEASURED_CYCLES + 1):
+            cycle = dict(current, state=name,
+                         measured=WARM_CYCLES <= index < WARM_CYCLES + MEASURED_CYCLES)
             cycle[f"clk{port}"] = state["clocked"]
             cycle[f"csb{port}"] = state["csb"]
             if port == 0:
@@ -202,9 +237,43 @@ def clock_source(name, enables):
 
 
 # DECK
-def write_deck(folder, macro, port, address_bits, threads):
+def without_bank_copy(source, target):
+    # The bank's subcircuit keeps its ports and loses its body.
+    lines = source.read_text().replace("\n+", " ").splitlines()
+    kept = []
+    inside = False
+    emptied = False
+    for line in lines:
+        words = line.split()
+        keyword = words[0].lower() if words else ""
+        if keyword == ".subckt" and words[1].lower() == BANK:
+            kept.append(line)
+            ports = [word.lower() for word in words[2:]]
+            if "vdd" not in ports or "gnd" not in ports or not all(net in ports for net in HOLD_HIGH):
+                fail(f"the {BANK} subcircuit of {source} lacks vdd, gnd or a replica bit line")
+            kept += [f"R{net} {net} vdd 10k" for net in HOLD_HIGH]
+            # The read data would float with nothing to drive it.
+            kept += [f"R{net} {net} gnd 1meg" for net in ports if net.startswith("dout")]
+            inside = emptied = True
+            continue
+        if inside:
+            if keyword == ".ends":
+                kept.append(line)
+                inside = False
+            continue
+        kept.append(line)
+    if not emptied:
+        fail(f"no subcircuit {BANK} in {source}")
+    target.write_text("* generated by sram_spice_energy.py --without-bank from the kit's "
+                      f"{source.name}; {BANK} emptied\n" + "\n".join(kept) + "\n")
+    return target
+
+
+def write_deck(folder, macro, port, address_bits, threads, without_bank=False):
     netlist_path = MACRO_DIR / "spice" / f"{macro}.spice"
     subckts = read_netlist(netlist_path)
+    if without_bank:
+        netlist_path = without_bank_copy(netlist_path, folder / f"{macro}_without_bank.spice")
     top = subckts[macro.lower()]
     inputs = [pin for pin in top["ports"]
               if re.match(r"(din|addr|wmask)\d\[|csb\d$|web\d$|clk\d$", pin)]
@@ -213,7 +282,7 @@ def write_deck(folder, macro, port, address_bits, threads):
     if not supplies:
         fail(f"{macro} names no supply pins")
 
-    cycles = schedule(port, address_bits)
+    cycles = schedule(port, address_bits, without_bank)
     stop = rising_edge(len(cycles)) + PERIOD / 4
 
     lines = [
@@ -239,13 +308,15 @@ def write_deck(folder, macro, port, address_bits, threads):
     # Bit cells start from a seeded random pattern. Without it the operating
     # point can leave them balanced at mid-rail, where they draw crowbar current.
     pattern = random.Random(1)
-    for path in bitcell_paths(subckts, macro.lower(), "xsram"):
+    for path in [] if without_bank else bitcell_paths(subckts, macro.lower(), "xsram"):
         one = pattern.random() < 0.5
         lines.append(f".ic v({path}.q)={VDD if one else 0} v({path}.q_bar)={0 if one else VDD}")
 
     saved = [f"v{node(pin)}#branch" for pin in supplies]
     saved += [f"vclk{port}#branch", f"clk{port}"]
     saved += [node(pin) for pin in outputs if pin.startswith(f"dout{port}")]
+    if without_bank:
+        saved += control_nets(port)
     data_file = folder / f"{macro}_port{port}.dat"
     lines += [
         "",
@@ -260,7 +331,33 @@ def write_deck(folder, macro, port, address_bits, threads):
     deck = folder / f"{macro}_port{port}.sp"
     deck.write_text("\n".join(lines) + "\n")
     return {"deck": deck, "data": data_file, "cycles": cycles, "saved": saved,
-            "supplies": supplies, "threads": threads, "port": port, "macro": macro}
+            "supplies": supplies, "threads": threads, "port": port, "macro": macro,
+            "without_bank": without_bank}
+
+
+# The enables that the control logic sends into the bank. In a deselected
+# state none of them may move, or the emptied bank would have drawn energy.
+def control_nets(port):
+    names = ["s_en", "p_en_bar", "wl_en"] + (["w_en"] if port == 0 else [])
+    return [f"xsram.{name}{port}" for name in names]
+
+
+def control_toggles(job):
+    time_points, columns = read_data(job["data"], job["saved"])
+    counts = {}
+    cycles = job["cycles"]
+    for name in dict.fromkeys(cycle["state"] for cycle in cycles if cycle["state"]):
+        measured = [index for index, cycle in enumerate(cycles)
+                    if cycle["state"] == name and cycle.get("measured")]
+        start = rising_edge(measured[0]) - PERIOD / 4
+        stop = rising_edge(measured[-1] + 1) - PERIOD / 4
+        window = [k for k, t in enumerate(time_points) if start <= t <= stop]
+        total = 0
+        for net in control_nets(job["port"]):
+            levels = [columns[net][k] > VDD / 2 for k in window]
+            total += sum(1 for a, b in zip(levels, levels[1:]) if a != b)
+        counts[name] = total
+    return counts
 
 
 def run_deck(job):
@@ -333,7 +430,10 @@ def energies(job, window):
                                 start + (k + 1) * window) * 1e3 for k in range(count)]
         clock_pin = integrate(time_points, clock_power, start, stop) * 1e3 / len(measured)
         mean = sum(per_window) / len(per_window)
-        spread = max(per_window) - min(per_window)
+        judged = per_window
+        if any(cycles[index].get("expect") is not None for index in measured) and len(per_window) % 2 == 0:
+            judged = [(a + b) / 2 for a, b in zip(per_window[0::2], per_window[1::2])]
+        spread = max(judged) - min(judged)
         results.append({"state": name, "windows_pj": per_window, "mean_pj": mean,
                         "spread_pj": spread, "clock_pin_pj": clock_pin,
                         "settled": spread <= max(AGREEMENT * abs(mean), AGREEMENT_FLOOR)})
@@ -367,7 +467,13 @@ def main():
     parser.add_argument("--reuse", action="store_true",
                         help="take the waveforms of an earlier run")
     parser.add_argument("--decks-only", action="store_true")
+    parser.add_argument("--without-bank", action="store_true",
+                        help="empty the bank and measure the deselected states alone")
+    parser.add_argument("--state", action="append",
+                        help="measure only this state (repeatable)")
     args = parser.parse_args()
+    global ONLY_STATES
+    ONLY_STATES = args.state
     args.out.mkdir(parents=True, exist_ok=True)
 
     jobs = []
@@ -376,7 +482,8 @@ def main():
             jobs.append((macro, port))
     threads = max(1, args.threads // len(jobs))
     decks = [write_deck(args.out, macro, port, MACROS[macro]["address_bits"],
-                        threads + (1 if index < args.threads % len(jobs) else 0))
+                        threads + (1 if index < args.threads % len(jobs) else 0),
+                        args.without_bank)
              for index, (macro, port) in enumerate(jobs)]
 
     if args.decks_only:
@@ -390,16 +497,22 @@ def main():
     for job in decks:
         macro, port = job["macro"], job["port"]
         liberty = read_liberty(MACRO_DIR / "lib" / f"{macro}_TT_1p8V_25C.lib", port)
-        errors = check_reads(job)
+        errors = [] if job["without_bank"] else check_reads(job)
+        toggles = control_toggles(job) if job["without_bank"] else {}
         refused += [f"{macro} port {port}: {error}" for error in errors]
         seconds = job.get("seconds")
         if seconds is not None:
             print(f"{macro} port {port}: simulated in {seconds / 60:.1f} min")
-        for result, state in zip(energies(job, args.window), states(port)):
+        for result, state in zip(energies(job, args.window), states(port, job["without_bank"])):
             reference = liberty_energy(liberty, port, state[1])
             windows = " ".join(f"{value:.3f}" for value in result["windows_pj"])
             print(f"  {result['state']:<20} {result['mean_pj']:8.3f} pJ  windows {windows}"
                   f"  clock pin {result['clock_pin_pj']:.4f} pJ  Liberty {reference:.3f} pJ")
+            if toggles:
+                print(f"  {'':<20} enables into the bank toggled {toggles[result['state']]} times")
+                if toggles[result["state"]]:
+                    refused.append(f"{macro} port {port} {result['state']}: an enable into the"
+                                   " bank moved, so the emptied bank would have drawn energy")
             if not result["settled"]:
                 refused.append(f"{macro} port {port} {result['state']}: windows disagree ({windows} pJ)")
             rows.append([macro, port, result["state"], f"{result['mean_pj']:.3f}",
@@ -411,7 +524,8 @@ def main():
             print(f"sram_spice_energy: {line}", file=sys.stderr)
         fail("measurement refused, no table written")
 
-    table = args.out / "sram_energy_per_cycle.csv"
+    table = args.out / ("sram_energy_without_bank.csv" if args.without_bank
+                        else "sram_energy_per_cycle.csv")
     with table.open("w", newline="") as handle:
         writer = csv.writer(handle)
         writer.writerow(["macro", "port", "state", "energy_pj_per_cycle", "liberty_pj_per_cycle",
