@@ -658,14 +658,31 @@ delay, the latch's setup and one tree level. The 18 gates and five
        82.0 mW would be met in sign-off's figure while the chip gains
        about an eighth of what the figure shows.
      - serious
-     - Not done in release 1.4. The goal stays sign-off's figure on the
-       kit's view, as release 1.3's figure was. The specification, the
-       integration notes and the README say that the SRAM part of the
-       saving is the Liberty's and that the macro's own saving is smaller.
-       A characterization from the kit's netlist was started: ngspice had
-       not finished reading the 32x256 netlist after 30 minutes.
-     - Open. Run 023 gives the SRAM part of each figure apart from the
-       register gates and the tree.
+     - The goal stays sign-off's figure on the kit's view, as release
+       1.3's figure was. ngspice did not finish reading the whole macro
+       netlist in 30 minutes, nor a copy without the bit cells (7,000
+       devices) in 19, so ``power/sram_spice_energy.py --without-bank``
+       measures a copy whose bank is empty: the control logic and the
+       input flip-flops, about 1,500 devices. Its check that no enable
+       into the bank moves passes in every deselected state and refuses
+       a read. A deselected edge with the inputs held draws 4.56 pJ
+       (port 0 of a 32x256), 2.09 pJ (its port 1) and 4.72 pJ (port 0 of
+       a 32x512), against 19.2 and 27.6 pJ in the Liberty; with every
+       address and data bit toggling 7.22, 2.60 and 7.47 pJ, without the
+       bank's decoders and write drivers, so a lower bound. On the cycles
+       that release 1.4 stops, the macros save at least 3.4 mW with the
+       inputs held and 5.3 mW with them toggling
+       (``power/sram_deselect_saving.py``), where sign-off's figure takes
+       18.2 mW. The stand-in estimate above (2.3 mW) was low by about
+       half. The chip's saving on the workload is therefore at least
+       13.1 mW (9.7 mW of register gates and tree, net, and 3.4 mW in the
+       macros), against the 27.9 mW between the two sign-off figures.
+       Sign-off charges the edges that release 1.4 still passes at the
+       Liberty's energy too, so the measured energies lower both
+       releases' figures and release 1.4's stays under 76.6 mW.
+     - Open: sign-off's figure keeps the Liberty's SRAM saving, and the
+       bank's part of a toggling deselected edge is not measured. Run 024
+       gives the measurement.
    * - P2
      - The plan keeps groups of fewer than about eight registers on ``clk``
        because their gate would draw more than it saves. Run 021's figures

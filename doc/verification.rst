@@ -1028,7 +1028,10 @@ chosen equal after the reset. The correlator is therefore undecided, and so
 is the whole design. The SRAM wrappers are not proved. With the macros as
 boxes, the gated port clock cannot match the free-running one. With the
 cycle models, the 16,384 memory bits without reset gave no answer within
-the budget.
+the budget. Run 024 tried all three again with each library clock gate read
+as the enable of its flip-flops, the correlator for 3,600 s and the wrappers
+for 1,200 s: none was decided (the search's share ran out at 2,294, 1,105 and
+1,148 s).
 
 ``equivalence-release-1-3-bad`` breaks a copy of the RTL. The code jump's gate
 enable drops the load of a start, and the release copy keeps design release
