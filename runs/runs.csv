@@ -33,3 +33,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizati
 023-power-recovery,2026-12-25,dc93ec8,signoff --only power (final) fixes 1 to 3 clusters 40/150 um 75.85 mW,,,,,,,,
 023-power-recovery,2026-12-25,2ca1063,signoff --record (final) with P3 edge; FAIL clocks slew 161 ps at tt; 30 passed; 76.24 mW,0.748,0.000,0.095,,0,596183,,
 023-power-recovery,2026-12-25,594b0a1,signoff --record (final) clusters 40/120 um with sink slew bound; SIGNOFF PASS 31 passed; 76.56 mW,0.982,0.000,0.102,,0,600530,44.6,
+024-release-1.4,2026-12-25,c95a36c,signoff --release (final) SIGNOFF PASS 32 passed; 76.56 mW,0.982,0.000,0.102,,0,600530,44.6,15.9
+024-release-1.4,2026-12-25,c95a36c,signoff --release (base) SIGNOFF PASS 31 passed,0.876,0.000,0.116,,0,560673,44.0,14.9
+024-release-1.4,2026-12-25,c95a36c,signoff --release (base_s1) SIGNOFF PASS 32 passed,0.881,0.000,0.116,,0,560673,44.0,14.9
