@@ -202,8 +202,8 @@ run 023.
 Notes that qualify the PASS
 ---------------------------
 
-As the reports give them (read in the final's log; the base's and the
-stepping's are those of run 020):
+As the three logs give them (the base's and the stepping's notes equal
+run 020's, their mutant survivors included):
 
 * ``equiv`` and ``rtl``: compared only with ``scan_en`` = 0 and
   ``test_mode`` = 0, and without the eight ``scan_out`` outputs. All are
