@@ -35,6 +35,11 @@ one checkout, at ``THREADS=8``:
    sha base_s1 listed exit 0 11:13:59
    (the stepping's verdict, SIGNOFF PASS, was printed before 11:07)
 
+CI (``.ci/run``, which calls ``make ci``) passed on a clean clone of
+``03782e5`` with an empty ``HOME`` in 1,478 s, beside the base's release
+sign-off and two proofs on six threads, and on a clean clone of ``f04a4db``
+(this record) in 1,250 s, alone on the machine.
+
 Verdicts
 --------
 
