@@ -668,10 +668,11 @@ delay, the latch's setup and one tree level. The 18 gates and five
        a read. A deselected edge with the inputs held draws 4.56 pJ
        (port 0 of a 32x256), 2.09 pJ (its port 1) and 4.72 pJ (port 0 of
        a 32x512), against 19.2 and 27.6 pJ in the Liberty; with every
-       address and data bit toggling 7.22, 2.60 and 7.47 pJ, without the
-       bank's decoders and write drivers, so a lower bound. On the cycles
-       that release 1.4 stops, the macros save at least 3.4 mW with the
-       inputs held and 5.3 mW with them toggling
+       address and data bit toggling 7.22, 2.60 and 7.47 pJ, and 8.07,
+       3.43 and 8.30 pJ with the bank's decoders kept (about 5,400
+       devices), still without the column circuits, so a lower bound. On
+       the cycles that release 1.4 stops, the macros save at least 3.4 mW
+       with the inputs held and 5.9 mW with them toggling
        (``power/sram_deselect_saving.py``), where sign-off's figure takes
        18.2 mW. The stand-in estimate above (2.3 mW) was low by about
        half. The chip's saving on the workload is therefore at least
@@ -681,8 +682,8 @@ delay, the latch's setup and one tree level. The 18 gates and five
        Liberty's energy too, so the measured energies lower both
        releases' figures and release 1.4's stays under 76.6 mW.
      - Open: sign-off's figure keeps the Liberty's SRAM saving, and the
-       bank's part of a toggling deselected edge is not measured. Run 024
-       gives the measurement.
+       column circuits' part of a toggling deselected edge is not measured.
+       Run 024 gives the measurement.
    * - P2
      - The plan keeps groups of fewer than about eight registers on ``clk``
        because their gate would draw more than it saves. Run 021's figures

@@ -90,7 +90,7 @@ clock edge the same energy whether the port is selected or not. The macro
 already gates its own array with the registered select, so the real saving
 at the SRAM clock pins is smaller than the 18.2 mW that the view gives: a
 characterization of the kit's netlist without its bank puts it at 3.4 mW
-or more (5.3 mW or more when the inputs toggle), and the block's own saving
+or more (5.9 mW or more when the inputs toggle), and the block's own saving
 on the workload at 13.1 mW or more of the 27.9 mW between the sign-off
 figures (the design review, case P1; run 024). The same view overcharges
 the edges that release 1.4 still passes, so its 76.6 mW is an upper figure

@@ -268,6 +268,25 @@ bank's decoders and write drivers, which see the flip-flops' outputs move,
 so it is a lower bound of a toggling deselected edge. A held deselected edge
 is whole apart from the bank's leakage, which the still state has too.
 
+A second run, ``--without-bank --with-decoders``, keeps the bank's row and
+column decoders and word-line drivers and takes out only the bit-cell array
+and the two ports' column circuits (about 5,400 devices). ngspice read each
+deck and simulated it in 28 to 30 minutes at 5.3 GB. The enables into the
+bank did not move in any state, so the word lines stayed low:
+
+.. code-block:: text
+
+   energy a cycle, pJ, with the decoders
+   macro port                 inputs held      inputs toggling   clock still
+   32x256 port 0 (write)      4.567            8.065             0.010
+   32x256 port 1 (read)       2.097            3.432             0.012
+   32x512 port 0              4.749            8.302             0.011
+
+The held state moves by 0.03 pJ or less, so the bank adds almost nothing to
+a deselected edge whose inputs stand still. With toggling inputs the
+decoders add 0.8 pJ a cycle; the column circuits' write-driver inputs, which
+the data flip-flops drive, are still left out.
+
 ``power/sram_deselect_saving.py`` applies these energies, less the still
 state's, to the cycles in which release 1.4's port gates stop a clock that
 release 1.3 ran (``memories.csv`` of ``make power-analysis`` for both, the
@@ -282,9 +301,11 @@ analyses of run 023):
    u_sample_buffer_0..3        1     0.2944         0.4622      0.0502   0.0624   (each)
    u_tap_early/late/prompt     0     0.9013         2.0371      0.3477   0.5504   (each)
    total                                            18.1681     3.3803   5.2820
+   total with the decoders                          18.1681     3.3895   5.9342
 
-So the macros save at least 3.4 mW on the workload, where sign-off's figure
-takes 18.2 mW; the review's stand-in estimate (2.3 mW) was low by about half.
+So the macros save at least 3.4 mW on the workload, and at least 5.9 mW if
+every input toggled in every stopped cycle, where sign-off's figure takes
+18.2 mW; the review's stand-in estimate (2.3 mW) was low by about half.
 With the 9.7 mW that the register gates and the tree save net of the new
 gates, the block saves at least 13.1 mW of the 27.9 mW between the two
 sign-off figures. Sign-off also charges the deselected edges that release
@@ -298,10 +319,13 @@ Commands (from the project's root):
 .. code-block:: text
 
    python3 power/sram_spice_energy.py --out OUT --without-bank --threads 3
+   python3 power/sram_spice_energy.py --out DEC --without-bank --with-decoders --threads 3
    python3 power/sram_spice_energy.py --out BAD --without-bank \
        --macro sky130_sram_1kbyte_1rw1r_32x256_8 --state read --threads 2
    python3 power/sram_deselect_saving.py build/final/power_analysis R13 \
        OUT/sram_energy_without_bank.csv
+   python3 power/sram_deselect_saving.py build/final/power_analysis R13 \
+       DEC/sram_energy_with_decoders.csv
 
 where ``R13`` is ``make power-analysis`` of release 1.3's final revision.
 
@@ -332,8 +356,9 @@ and the checker's verdict lines are in the tools' notes.
 Not done
 --------
 
-* The bank's part of a toggling deselected edge, and a whole-macro
-  characterization (ngspice does not read it in reasonable time).
+* The column circuits' part of a toggling deselected edge, and a
+  whole-macro characterization (ngspice does not read it in reasonable
+  time).
 * A proof of the correlator and the two SRAM wrappers equal to release
   1.3; undecided, above.
 * The 321 hold buffers in the south strip and the 132 ungated small groups
