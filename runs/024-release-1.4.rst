@@ -38,7 +38,7 @@ one checkout, at ``THREADS=8``:
 CI (``.ci/run``, which calls ``make ci``) passed on a clean clone of
 ``03782e5`` with an empty ``HOME`` in 1,478 s, beside the base's release
 sign-off and two proofs on six threads, and on a clean clone of ``f04a4db``
-(this record) in 1,250 s, alone on the machine.
+(this record's first version) in 1,250 s, alone on the machine.
 
 Verdicts
 --------
