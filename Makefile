@@ -71,7 +71,7 @@ export DONT_USE_CELLS SDC_FUNC SDC_SHIFT RC_RULES_DIR RTL_FILES RTL_DEFINES SPAR
 
 include tools/tools.mk
 
-.PHONY: stepping-picture ci-stepping eco-held eco-table spare-table equivalence-signed-off equivalence-signed-off-bad pin-table sizing ci-revision check-frozen-placed views frozen-floorplan check-frozen check-frozen-bad all synth floorplan place cts route eco final gds signoff ci ci-bench ci-flow check-floorplan check-floorplan-bad equivalence early picture handoff checks scan-shift scan-shift-bad xcheck xcheck-bad check-targets clean FORCE
+.PHONY: stepping-picture ci-stepping ci-run-base ci-run-final ci-run-base_s1 eco-held eco-table spare-table equivalence-signed-off equivalence-signed-off-bad pin-table sizing ci-revision check-frozen-placed views frozen-floorplan check-frozen check-frozen-bad all synth floorplan place cts route eco final gds signoff ci ci-bench ci-flow check-floorplan check-floorplan-bad equivalence early picture handoff checks scan-shift scan-shift-bad xcheck xcheck-bad check-targets clean FORCE
 FORCE:
 
 all: place
@@ -854,9 +854,17 @@ CI_FLOW.final := check-frozen-placed
 
 # The stepping is an ECO on the base revision's routed layout, which CI does
 # not build, so CI runs its bench on the RTL, and the F1 case on the base.
+# The revisions run side by side, each in its own build folder with THREADS
+# threads and its own steps one at a time, and make prints each one's
+# output whole when it ends.
 ci:
-	for revision in $(CI_REVISIONS); do $(MAKE) REVISION=$$revision ci-revision || exit 1; done
-	$(MAKE) REVISION=base_s1 ci-stepping
+	$(MAKE) -j3 --output-sync=recurse $(CI_REVISIONS:%=ci-run-%) ci-run-base_s1
+
+ci-run-base ci-run-final:
+	$(MAKE) -j1 REVISION=$(@:ci-run-%=%) ci-revision
+
+ci-run-base_s1:
+	$(MAKE) -j1 REVISION=base_s1 ci-stepping
 
 ci-stepping:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci
