@@ -38,7 +38,13 @@ one checkout, at ``THREADS=8``:
 CI (``.ci/run``, which calls ``make ci``) passed on a clean clone of
 ``03782e5`` with an empty ``HOME`` in 1,478 s, beside the base's release
 sign-off and two proofs on six threads, and on a clean clone of ``f04a4db``
-(this record's first version) in 1,250 s, alone on the machine.
+(this record's first version) in 1,250 s, alone on the machine. On
+``887187b`` it took 1,538 s, also alone, over the 25 minutes that CI is to
+stay under; the bench and mutant steps ran about a sixth slower than on
+``f04a4db``, with nothing else running. ``b330b7f`` runs the base, final and
+stepping parts of CI side by side: on a clean clone of ``887187b`` with that
+``Makefile`` it passed in 794 s, with the same sign-off verdicts and the
+same bad-input refusals as the run in turn.
 
 Verdicts
 --------
