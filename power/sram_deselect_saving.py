@@ -12,8 +12,10 @@ makes of the same cycles.
 
 Two measured energies bound each port: a deselected edge with its inputs
 held, and one with its address and data toggling. The second leaves out the
-bank's decoders and write drivers, which see the toggling flip-flop outputs,
-so it is a lower bound of a toggling edge, not an upper bound of the saving.
+bank's column circuits (and, without --with-decoders, its decoders), which
+see the toggling flip-flop outputs, so it is a lower bound of a toggling
+edge, not an upper bound of the saving. The energies may come from
+sram_energy_with_decoders.csv too.
 """
 import argparse
 import csv

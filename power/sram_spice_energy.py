@@ -365,12 +365,7 @@ def control_nets(port):
 def control_toggles(job):
     time_points, columns = read_data(job["data"], job["saved"])
     counts = {}
-    cycles = job["cycles"]
-    for name in dict.fromkeys(cycle["state"] for cycle in cycles if cycle["state"]):
-        measured = [index for index, cycle in enumerate(cycles)
-                    if cycle["state"] == name and cycle.get("measured")]
-        start = rising_edge(measured[0]) - PERIOD / 4
-        stop = rising_edge(measured[-1] + 1) - PERIOD / 4
+    for name, measured, start, stop in measured_spans(job["cycles"]):
         window = [k for k, t in enumerate(time_points) if start <= t <= stop]
         total = 0
         for net in control_nets(job["port"]):
@@ -397,6 +392,16 @@ def run_deck(job):
 
 
 # ENERGY
+# Each state's measured cycles, and the span from a quarter period before the
+# first one's rising edge to a quarter period before the edge after the last.
+def measured_spans(cycles):
+    for name in dict.fromkeys(cycle["state"] for cycle in cycles if cycle["state"]):
+        measured = [index for index, cycle in enumerate(cycles)
+                    if cycle["state"] == name and cycle.get("measured")]
+        yield name, measured, rising_edge(measured[0]) - PERIOD / 4, \
+            rising_edge(measured[-1] + 1) - PERIOD / 4
+
+
 def read_data(path, names):
     columns = {name: [] for name in names}
     time_points = []
@@ -440,11 +445,7 @@ def energies(job, window):
 
     results = []
     cycles = job["cycles"]
-    for name in dict.fromkeys(cycle["state"] for cycle in cycles if cycle["state"]):
-        measured = [index for index, cycle in enumerate(cycles)
-                    if cycle["state"] == name and cycle.get("measured")]
-        start = rising_edge(measured[0]) - PERIOD / 4
-        stop = rising_edge(measured[-1] + 1) - PERIOD / 4
+    for name, measured, start, stop in measured_spans(cycles):
         count = max(1, round((stop - start) / window))
         per_window = [integrate(time_points, supply_power, start + k * window,
                                 start + (k + 1) * window) * 1e3 for k in range(count)]
