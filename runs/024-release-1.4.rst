@@ -97,7 +97,10 @@ run's start):
 
 Nothing is pending: ``signoff/pending`` is gone since ``c95a36c`` (its rows
 named no sign-off check; the release's open items are in the README and
-below), and ``tb/pending`` is absent, which the locked list allows.
+below), and ``tb/pending`` is absent, which the locked list allows. After the runs
+the open items went back into ``signoff/pending`` under the project's own
+keys (lock and design accept them in all three configurations), so that
+each miss stands there with its figure until a release settles it.
 ``lock`` passed in all three. ``make checks`` exited 0 for all three
 revisions:
 
