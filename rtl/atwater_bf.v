@@ -276,6 +276,8 @@ module atwater_bf #(
     wire         dump_restart;
     wire [383:0] dump_sums;
     wire         dump_done;
+    wire         start_written;
+    wire         count_written;
 
     correlator #(
         .SAMPLES_PER_CYCLE (SAMPLES_PER_CYCLE),
@@ -300,6 +302,8 @@ module atwater_bf #(
         .start_taken      (start_taken),
         .stop_taken       (stop_taken),
         .taken_channel    (taken_channel),
+        .start_written    (start_written),
+        .count_written    (count_written),
         .close_valid      (close_valid),
         .close_channel    (close_channel),
         .close_restart    (close_restart),
@@ -507,6 +511,9 @@ module atwater_bf #(
         .covariance_reset_channel (covariance_reset_channel),
         .start_taken              (start_taken),
         .start_channel            (taken_channel),
+        .start_written            (start_written),
+        .count_written            (count_written),
+        .written_channel          (corr_state_address[8:4]),
         .forgetting_factor        (forgetting_factor),
         .initial_covariance       (initial_covariance),
         .covariance_limit         (covariance_limit),

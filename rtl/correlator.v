@@ -28,6 +28,8 @@ module correlator #(
     output reg          start_taken,
     output reg          stop_taken,
     output reg  [4:0]   taken_channel,
+    output wire         start_written,     // word 0 takes a start's count in this cycle
+    output wire         count_written,     // word 10 takes a closed epoch's count in this cycle
 
     // TAP ACCESS
     output reg          close_valid,
@@ -627,6 +629,9 @@ module correlator #(
     // for one from before the restart, and a start whose window is discarded
     // still counts.
     wire write_start = round_active && mode_start && (slot_cycle == 8'd9);
+
+    assign start_written = write_start;
+    assign count_written = state_write && (state_address[3:0] == 4'd10);
 
     always @(*) begin
         state_request    = 1'b0;

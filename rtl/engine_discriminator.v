@@ -26,8 +26,7 @@ module engine_discriminator (
 
     // RESULT
     input  wire        deliver,              // header pushed in this cycle
-    input  wire [3:0]  start_count,
-    input  wire [3:0]  last_start_count,
+    input  wire        start_delivered,      // the channel's last result is of this epoch's start
     input  wire        overrun_flag,
     output wire        frequency_valid,
     output wire [63:0] beat
@@ -193,7 +192,7 @@ module engine_discriminator (
     wire prompt_nonzero   = |prompt_value;
     wire previous_nonzero = |previous_prompt;
 
-    assign frequency_valid = prompt_stored & (last_start_count == start_count) & ~overrun_flag
+    assign frequency_valid = prompt_stored & start_delivered & ~overrun_flag
                            & ~fresh_covariance & prompt_nonzero & previous_nonzero;
 
     reg frequency_used;

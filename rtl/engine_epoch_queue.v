@@ -24,12 +24,18 @@ module engine_epoch_queue #(
     input  wire [4:0]  run_channel,
     input  wire        restart_set,
     input  wire        deliver,
-    input  wire [3:0]  deliver_start_count,
+    input  wire        deliver_current,   // no start of the run's channel was written after its word-0 read
     input  wire        lost,
     input  wire        dropped,         // the run ends without a result
     output wire        overrun_flag,
     output wire        restart_flag,
-    output wire [3:0]  last_start_count,
+    output wire        restarted_flag,    // a start of the run's channel was written after its last word-10 write
+    output wire        delivered_flag,    // the run's channel delivered a result of its present start
+
+    // CHANNEL-STATE WRITES OF THE CORRELATOR
+    input  wire        start_written,
+    input  wire        count_written,
+    input  wire [4:0]  written_channel,
 
     // STATUS
     output reg  [15:0] overrun_count
@@ -114,18 +120,21 @@ module engine_epoch_queue #(
     reg [SLOTS-1:0] overrun_flags;
     reg             run_overrun;
     reg [SLOTS-1:0] restart_flags;
-    reg [3:0]       last_start [0:SLOTS-1];
+    reg [SLOTS-1:0] restarted;
+    reg [SLOTS-1:0] delivered;
     integer            channel;
 
 `ifdef FINAL_REVISION
     wire queued_load        = push || pop;
     wire overrun_flags_load = overrun || (GUARD && (lost || (dropped && run_overrun))) || (GUARD ? take : deliver);
     wire restart_flags_load = restart_set || deliver;
-    wire last_start_load    = deliver;
+    wire restarted_load     = start_written || count_written;
+    wire delivered_load     = start_written || deliver;
     wire queued_clk;
     wire overrun_flags_clk;
     wire restart_flags_clk;
-    wire last_start_clk;
+    wire restarted_clk;
+    wire delivered_clk;
 
     clock_gate u_queued_gate (
         .clk         (clk),
@@ -148,11 +157,18 @@ module engine_epoch_queue #(
         .gated_clk   (restart_flags_clk)
     );
 
-    clock_gate u_last_start_gate (
+    clock_gate u_restarted_gate (
         .clk         (clk),
-        .enable      (last_start_load),
+        .enable      (restarted_load),
         .test_enable (scan_en),
-        .gated_clk   (last_start_clk)
+        .gated_clk   (restarted_clk)
+    );
+
+    clock_gate u_delivered_gate (
+        .clk         (clk),
+        .enable      (delivered_load),
+        .test_enable (scan_en),
+        .gated_clk   (delivered_clk)
     );
 
     always @(posedge queued_clk or negedge rst_n) begin
@@ -199,14 +215,26 @@ module engine_epoch_queue #(
         end
     end
 
-    always @(posedge last_start_clk or negedge rst_n) begin
+    always @(posedge restarted_clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (channel = 0; channel < SLOTS; channel = channel + 1)
-                last_start[channel] <= 4'd0;
+            restarted <= {SLOTS{1'b0}};
         end else begin
             for (channel = 0; channel < SLOTS; channel = channel + 1) begin
-                if (run_channel == channel[4:0])
-                    last_start[channel] <= deliver_start_count;
+                if (written_channel == channel[4:0])
+                    restarted[channel] <= start_written;
+            end
+        end
+    end
+
+    always @(posedge delivered_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            delivered <= {SLOTS{1'b0}};
+        end else begin
+            for (channel = 0; channel < SLOTS; channel = channel + 1) begin
+                if (start_written && written_channel == channel[4:0])
+                    delivered[channel] <= 1'b0;
+                else if (deliver && run_channel == channel[4:0])
+                    delivered[channel] <= deliver_current;
             end
         end
     end
@@ -216,8 +244,8 @@ module engine_epoch_queue #(
             queued        <= {SLOTS{1'b0}};
             overrun_flags <= {SLOTS{1'b0}};
             restart_flags <= {SLOTS{1'b0}};
-            for (channel = 0; channel < SLOTS; channel = channel + 1)
-                last_start[channel] <= 4'd0;
+            restarted     <= {SLOTS{1'b0}};
+            delivered     <= {SLOTS{1'b0}};
         end else begin
             for (channel = 0; channel < SLOTS; channel = channel + 1) begin
                 if (push && epoch_channel == channel[4:0])
@@ -240,8 +268,13 @@ module engine_epoch_queue #(
                 else if (deliver && run_channel == channel[4:0])
                     restart_flags[channel] <= 1'b0;
 
-                if (deliver && run_channel == channel[4:0])
-                    last_start[channel] <= deliver_start_count;
+                if ((start_written || count_written) && written_channel == channel[4:0])
+                    restarted[channel] <= start_written;
+
+                if (start_written && written_channel == channel[4:0])
+                    delivered[channel] <= 1'b0;
+                else if (deliver && run_channel == channel[4:0])
+                    delivered[channel] <= deliver_current;
             end
         end
     end
@@ -265,7 +298,8 @@ module engine_epoch_queue #(
         end
     endgenerate
     assign restart_flag     = run_in_slot & restart_flags[run_channel];
-    assign last_start_count = run_in_slot ? last_start[run_channel] : 4'd0;
+    assign restarted_flag   = run_in_slot & restarted[run_channel];
+    assign delivered_flag   = run_in_slot & delivered[run_channel];
 
     // OVERRUN COUNT
     // With the guard, an overrun and a lost epoch of another channel can

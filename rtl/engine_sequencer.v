@@ -15,10 +15,15 @@ module engine_sequencer #(
     output reg  [4:0]   channel,
     output wire         restart_set,
     output wire         deliver,
-    output wire [3:0]   deliver_start_count,
+    output wire         deliver_current,       // no start of the channel was written after the word-0 read
     input  wire         overrun_flag,
     input  wire         restart_flag,
-    input  wire [3:0]   last_start_count,
+    input  wire         restarted_flag,        // a start was written after the channel's last word-10 write
+    input  wire         delivered_flag,        // the channel delivered a result of its present start
+
+    // CHANNEL-STATE WRITES OF THE CORRELATOR
+    input  wire         start_written,
+    input  wire [4:0]   written_channel,
 
     // EPOCH GUARD, FINAL REVISION
     input  wire         queue_collision,
@@ -48,6 +53,7 @@ module engine_sequencer #(
     input  wire         prompt_stored,
     output wire         prompt_read,       // decided here, the port reads in the next cycle when stored
     output wire         prompt_write,
+    output reg          start_delivered,   // the channel's last result is of this epoch's start
 
     // CHANNEL-STATE PORT
     output wire         state_request,
@@ -217,7 +223,6 @@ module engine_sequencer #(
     reg [15:0] code_fraction;
     reg [7:0]  epoch_count;
     reg [3:0]  epoch_start_count;
-    reg [3:0]  channel_start_count;
 
 `ifdef FINAL_REVISION
     // WORD 10 AND WORD 9 CLOCKS
@@ -252,13 +257,6 @@ module engine_sequencer #(
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            channel_start_count <= 4'd0;
-        else if (state_capture && state_index_second == 2'd1)
-            channel_start_count <= state_read_data[25:22];
-    end
-
     always @(posedge record_word_clk or negedge rst_n) begin
         if (!rst_n) begin
             window_number <= 16'd0;
@@ -274,7 +272,6 @@ module engine_sequencer #(
             code_fraction       <= 16'd0;
             epoch_count         <= 8'd0;
             epoch_start_count   <= 4'd0;
-            channel_start_count <= 4'd0;
             window_number       <= 16'd0;
             sample_index        <= 9'd0;
         end else begin
@@ -283,8 +280,6 @@ module engine_sequencer #(
                 epoch_count       <= state_read_data[15:8];
                 epoch_start_count <= state_read_data[3:0];
             end
-            if (state_capture && state_index_second == 2'd1)
-                channel_start_count <= state_read_data[25:22];
             if (state_capture && state_index_second == 2'd2) begin
                 window_number <= state_read_data[31:16];
                 sample_index  <= state_read_data[8:0];
@@ -293,12 +288,48 @@ module engine_sequencer #(
     end
 `endif
 
-    // START-COUNT CHECK
+    // START TRACKING
+    // The channel-state port serves one access a cycle, so the correlator's
+    // writes of words 0 and 10 fall strictly before or after the run's reads
+    // of them. The queue's flags give the order at the word-10 read, and a
+    // start written up to the word-0 read is added here. A 4-bit start count
+    // would take a channel started 16 times for the same start.
+    wire start_here         = start_written & (written_channel == channel);
+    wire word10_granted     = state_read_taken & (state_requests == 3'd0);
+    wire word0_granted      = state_read_taken & (state_requests == 3'd1);
+    wire after_word0        = state_requests[2] | state_requests[1];
+    reg  restart_seen;        // a start was written between the epoch's word-10 write and the word-0 read
+    reg  start_after_read;    // a start was written after the word-0 read
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            restart_seen     <= 1'b0;
+            start_delivered  <= 1'b0;
+            start_after_read <= 1'b0;
+        end else begin
+            if (word10_granted)
+                restart_seen <= restarted_flag;
+            else if (loading && state_requests == 3'd1 && start_here)
+                restart_seen <= 1'b1;
+
+            if (word0_granted)
+                start_delivered <= delivered_flag;
+
+            if (queue_take)
+                start_after_read <= 1'b0;
+            else if (after_word0 && start_here)
+                start_after_read <= 1'b1;
+        end
+    end
+
+    assign deliver_current = ~start_after_read;
+
+    // START CHECK
     // The check runs in the cycle after word 0 is captured. A covariance
     // reset is sampled and cleared in that same cycle, so that a mark set
     // one cycle later stays pending.
     wire check_now = loading & ~checked & (state_captures >= 3'd2);
-    wire same_start = (epoch_start_count == channel_start_count);
+    wire same_start = ~restart_seen;
     wire reset_now = check_now & same_start & covariance_reset_pending[channel];
 
     assign covariance_reset_taken = reset_now;
@@ -565,9 +596,8 @@ module engine_sequencer #(
     assign result_push = pushing;
     assign beat_select = pc[1:0] - PC_PUSH[1:0];
     assign deliver     = pushing & (pc == PC_PUSH);
-    assign deliver_start_count = epoch_start_count;
 
-    wire first_epoch = (epoch_count == 8'd0) & (epoch_start_count != last_start_count);
+    wire first_epoch = (epoch_count == 8'd0) & ~start_delivered;
 
     assign header = {channel, epoch_start_count, overrun_flag, restart_flag, limit, first_epoch,
                      epoch_count, window_number, sample_index, code_fraction, 2'b00};

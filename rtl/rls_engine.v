@@ -57,6 +57,11 @@ module rls_engine #(
     input  wire         start_taken,
     input  wire [4:0]   start_channel,
 
+    // CHANNEL-STATE WRITES OF THE CORRELATOR
+    input  wire         start_written,
+    input  wire         count_written,
+    input  wire [4:0]   written_channel,
+
     // CONFIGURATION
     input  wire [15:0]  forgetting_factor,
     input  wire [31:0]  initial_covariance,
@@ -89,10 +94,11 @@ module rls_engine #(
     wire [4:0] run_channel;
     wire       restart_set;
     wire       deliver;
-    wire [3:0] deliver_start_count;
+    wire       deliver_current;
     wire       overrun_flag;
     wire       restart_flag;
-    wire [3:0] last_start_count;
+    wire       restarted_flag;
+    wire       delivered_flag;
     wire       take_collision;
     wire       epoch_lost;
     wire       run_dropped;
@@ -131,12 +137,16 @@ module rls_engine #(
         .run_channel         (run_channel),
         .restart_set         (restart_set),
         .deliver             (deliver),
-        .deliver_start_count (deliver_start_count),
+        .deliver_current     (deliver_current),
         .lost                (epoch_lost),
         .dropped             (run_dropped),
         .overrun_flag        (overrun_flag),
         .restart_flag        (restart_flag),
-        .last_start_count    (last_start_count),
+        .restarted_flag      (restarted_flag),
+        .delivered_flag      (delivered_flag),
+        .start_written       (start_written),
+        .count_written       (count_written),
+        .written_channel     (written_channel),
         .overrun_count       (overrun_count)
     );
 
@@ -172,6 +182,7 @@ module rls_engine #(
     wire        prompt_read;
     wire        prompt_write;
     wire        reset_applied;
+    wire        start_delivered;
 
     engine_sequencer #(
         .FINAL (FINAL)
@@ -187,10 +198,13 @@ module rls_engine #(
         .channel                  (run_channel),
         .restart_set              (restart_set),
         .deliver                  (deliver),
-        .deliver_start_count      (deliver_start_count),
+        .deliver_current          (deliver_current),
         .overrun_flag             (overrun_flag),
         .restart_flag             (restart_flag),
-        .last_start_count         (last_start_count),
+        .restarted_flag           (restarted_flag),
+        .delivered_flag           (delivered_flag),
+        .start_written            (start_written),
+        .written_channel          (written_channel),
         .queue_collision          (take_collision),
 `ifdef BASE_STEPPING_1
         .queue_occupied           (queue_occupied),
@@ -212,6 +226,7 @@ module rls_engine #(
         .prompt_stored            (prompt_stored),
         .prompt_read              (prompt_read),
         .prompt_write             (prompt_write),
+        .start_delivered          (start_delivered),
         .state_request            (state_request),
         .state_write              (state_write),
         .state_address            (state_address),
@@ -556,8 +571,7 @@ module rls_engine #(
                 .power_issue          (power_issue),
                 .power_conjugate      (power_conjugate),
                 .deliver              (deliver),
-                .start_count          (deliver_start_count),
-                .last_start_count     (last_start_count),
+                .start_delivered      (start_delivered),
                 .overrun_flag         (overrun_flag),
                 .frequency_valid      (frequency_valid),
                 .beat                 (discriminator_beat)
