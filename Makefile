@@ -587,8 +587,8 @@ QUEUE_GUARD.base  := 0
 QUEUE_GUARD.final := 1
 ID_REVISION.base  := 1
 ID_REVISION.final := 2
-ID_WORD.base      := 41421120
-ID_WORD.final     := 41422120
+ID_WORD.base      := 41421150
+ID_WORD.final     := 41422150
 ID_WORD_11.base   := 41420001
 ID_WORD_11.final  := 41420002
 
@@ -678,7 +678,7 @@ RELEASE_13_FILES  := apb_config.v apb_registers.v atwater_bf.v channel_state.v c
                      correlator_carrier_nco.v correlator_code_jump.v correlator_code_nco.v correlator_despread.v \
                      correlator_wipeoff.v engine_epoch_queue.v engine_sequencer.v result_output.v rls_engine.v \
                      sample_buffer.v sample_input.v sram_256x32.v sram_512x32.v tap_access.v
-ID_WORD_14        := 41422140
+ID_WORD_15        := 41422150
 ID_WORD_13        := 41422120
 RELEASE_13_BUDGET ?= 600
 
@@ -686,7 +686,7 @@ RELEASE_13_BUDGET ?= 600
 
 equivalence-release-1-3:
 	@test "$(REVISION)" = final || { echo "release 1.4 changes the final revision alone"; exit 1; }
-	formal/release_13_units.sh $(RELEASE_13_PROOF) $(RELEASE_13) $(ID_WORD_14) $(RELEASE_13_FILES)
+	formal/release_13_units.sh $(RELEASE_13_PROOF) $(RELEASE_13) $(ID_WORD_15) $(RELEASE_13_FILES)
 	BUDGET_WALL_S=$(RELEASE_13_BUDGET) $(call unit_equiv_13_command,$(RELEASE_13_PROOF),$$(cat $(RELEASE_13_PROOF)/units))
 
 # The proof must refuse a code jump whose gate misses the load of a start,

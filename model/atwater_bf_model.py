@@ -386,9 +386,9 @@ INITIAL_COVARIANCE = 0x024
 COVARIANCE_LIMIT = 0x028
 # ID fields: block code [31:16], revision [15:12], design release [11:4],
 # stepping [3:0]
-ID_VALUE = 0x41421120
-ID_VALUE_FINAL = 0x41422140
-ID_VALUE_BASE_S1 = 0x41421121
+ID_VALUE = 0x41421150
+ID_VALUE_FINAL = 0x41422150
+ID_VALUE_BASE_S1 = 0x41421151
 
 
 def lever_arm_address(element, component):

@@ -30,18 +30,13 @@ module apb_registers #(
 );
 
     // ID: block code, revision, design release and stepping. The design
-    // release of the full mask set is in BCD (0x12 for release 1.2). The
-    // stepping comes from four tie cells, 0 as laid out in release 1.2, and
-    // only a change in the metal layers moves it.
+    // release of the full mask set is in BCD (0x15 for release 1.5). The
+    // stepping comes from four tie cells, 0 as laid out, and only a change in
+    // the metal layers moves it.
     localparam [15:0] BLOCK_CODE               = 16'h4142;
-`ifdef FINAL_REVISION
-    // Release 1.4 is a full mask set of the final revision alone.
-    localparam [7:0]  DESIGN_RELEASE           = 8'h14;
-`else
-    localparam [7:0]  DESIGN_RELEASE           = 8'h12;
-`endif
+    localparam [7:0]  DESIGN_RELEASE           = 8'h15;
 `ifdef BASE_STEPPING_1
-    // Stepping 1 of the base revision (base_s1), on release 1.2's base layers.
+    // Stepping 1 of the base revision (base_s1), on the base revision's layers.
     localparam [3:0]  STEPPING                 = 4'h1;
 `else
     localparam [3:0]  STEPPING                 = 4'h0;
