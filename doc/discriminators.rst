@@ -158,9 +158,8 @@ The frequency is valid, and header bit 0 is set, when all of these hold in
 the cycle in which the header is pushed:
 
 1. the channel's stored flag is set;
-2. the start count of the channel's last delivered result, which the engine
-   keeps for the first-epoch flag, equals this epoch's start count (header
-   bits 58 to 55);
+2. the channel's last delivered result is of this epoch's start, as the
+   engine's delivered flag tells for the first-epoch flag (Epoch queue);
 3. the overrun flag of this result (header bit 54) is clear;
 4. the run does not start from the reset covariance, that is, it applies no
    covariance reset (commanded, or requested by a ``START``), and the

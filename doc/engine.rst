@@ -126,8 +126,7 @@ did when the queue had 32 slots, so slots 24 to 31 were never written. An
 occupancy count of 0 to 24 tells a full queue from an empty one: with every
 channel queued (all 24 waiting behind a stalled result) both pointers are
 equal and the count is 24. A channel number of 24 or more finds no slot and
-reads as a slot at its reset value, with its flags clear and its start count
-0. The depth follows the channel count, 6 x SPC.
+reads as a slot at its reset value, with its flags clear. The depth follows the channel count, 6 x SPC.
 
 A core reset empties the queue, clears every flag and count and abandons a run
 in progress. That run may leave part of its covariance and channel-state words
@@ -135,17 +134,36 @@ written, which does no harm, because every channel must be started again after
 a core reset and a start also resets the covariance. An ``epoch_valid`` in the
 first cycle after the reset is taken as usual.
 
-The run first reads channel-state words 10, 0, 9 and 11. When the start count
-in word 10 (the epoch's) differs from the start count in word 0 (the
-channel's), the epoch was closed before a restart and is dropped. The run then
-ends when its reads are complete. It writes nothing, pushes no result, requests
-no steering vector and leaves a pending covariance reset pending. The channel's
-restart flag is set, reported in bit 53 of its next result and cleared with it.
+The run first reads channel-state words 10, 0, 9 and 11. In its start-count
+check, the epoch was closed before a restart when a start wrote word 0 after
+the closing that wrote word 10 and before the run read word 0. Such a run is
+dropped and ends when its reads are complete. It writes nothing, pushes no
+result, requests no steering vector and leaves a pending covariance reset
+pending. The channel's restart flag is set, reported in bit 53 of its next
+result and cleared with it.
 
-The engine keeps for each channel the start count of its last delivered
-result, 0 after a core reset. The first-epoch flag (bit 51) is set when the
-epoch count in word 10 is 0 and its start count differs from that kept value.
-The epoch count alone cannot tell the first epoch from the 256th.
+The engine tells starts apart by the order of the writes to channel state,
+not by the 4-bit start count, so the check and the first-epoch flag hold for
+any number of starts between two results. The correlator signals each start's
+write of word 0 and each closing's write of word 10. The channel-state port
+serves one access a cycle, so every such write falls strictly before or after
+a read of the run. The epoch queue keeps two flags for each channel, both
+clear after a core reset:
+
+* Restarted is set by a start's write of word 0 and cleared by a closing's
+  write of word 10. The run samples it in the cycle in which its read of
+  word 10 is granted, and sets its own copy if a start of the channel is
+  written before its read of word 0 is granted. The copy decides the check.
+* Delivered is set when a result of the channel is delivered and cleared by a
+  start's write of word 0. A run that sees a start of its channel written
+  after its read of word 0 delivers a result of the old start and leaves the
+  flag clear. The run samples the flag in the cycle in which its read of word
+  0 is granted.
+
+The first-epoch flag (bit 51) is set when the epoch count in word 10 is 0 and
+the sampled delivered flag is clear, that is, when no result of the epoch's
+start has been delivered. The epoch count alone cannot tell the first epoch
+from the 256th.
 
 Stored state
 ~~~~~~~~~~~~
@@ -728,8 +746,9 @@ comes at least 3,953 cycles after it (after a ``START``), or 77,863 otherwise. A
   the first cycle in which ``steer_valid`` is high, about 70 cycles after its
   start, and the next run takes its channel in the cycle after.
 
-The start-count check comes first: a run whose start counts differ is dropped
-for the restart, as in the base revision, whether it is marked or not.
+The start-count check comes first: a run whose epoch was closed before a
+restart is dropped for the restart, as in the base revision, whether it is
+marked or not.
 
 A marked run's epoch is lost, and the newer epoch, which queued the channel
 again, is delivered once by the channel's next run, with the overrun flag set.
@@ -766,9 +785,8 @@ in cycle ``T`` and its last read granted in cycle ``G``:
        reads drops it, and counts one more.
    * - An older epoch from before a ``START``, the restart closing during the
        run's reads
-     - If the run read word 10 before the restart closing wrote it, the start
-       counts differ and the run is dropped for the restart (bit 53, no
-       count). Otherwise it is marked and counted as an overrun. The first
+     - If the run read word 10 before the restart closing wrote it, the
+       start-count check drops it for the restart (bit 53, no count). Otherwise it is marked and counted as an overrun. The first
        result of the start is delivered once either way.
    * - ``COVARIANCE_RESET`` or ``START`` during the stall
      - The reset stays pending until an unmarked run of the channel starts
@@ -791,9 +809,9 @@ against the limits of 220 and 8,184.
 Epoch guard of base stepping 1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Stepping 1 of the base revision (``base_s1``, ``ID`` 0x41421121) adds an
-epoch guard to the base revision in the metal layers alone, on release 1.2's
-base layers, from the spare cells of the Late changes section (floorplan
+Stepping 1 of the base revision (``base_s1``, ``ID`` 0x41421151) adds an
+epoch guard to the base revision in the metal layers alone, on the base
+revision's layers, from the spare cells of the Late changes section (floorplan
 document). It gives the base revision, in its three-beat format, the
 guarantees of the final revision's guard:
 
@@ -882,8 +900,9 @@ Differences from the final revision's guard:
    channel's mark.
 
 The start-count check comes first, as in the base revision: a run whose
-start counts differ is dropped for the restart (bit 53, no count) whether it
-is marked or not, and its steering vector was never requested.
+epoch was closed before a restart is dropped for the restart (bit 53, no
+count) whether it is marked or not, and its steering vector was never
+requested.
 
 Each order of a closing against a run of its channel, with the same names as
 in the final revision's table (``W`` the newer epoch's wrap, ``V`` its

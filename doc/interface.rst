@@ -227,7 +227,7 @@ while the older one is lost with no overrun flag and no count in
 ``RESULT_OVERRUNS``, and in both cases the newer epoch is delivered a second
 time. This is a known limit of the base revision as laid out in release 1.2.
 
-Stepping 1 of the base revision (``ID`` 0x41421121) lifts this bound and
+Stepping 1 of the base revision (``ID`` 0x41421151) lifts this bound and
 accepts any ``res_ready`` pattern, in the three-beat format. Its epoch guard
 (the specification's Epoch guard of base stepping 1 section) gives the
 final revision's guarantees: no result reads the sums of two epochs, no
@@ -270,7 +270,8 @@ drops that run (the specification's Epoch guard section).
    * - 52
      - covariance limit: the inverse covariance reached its bound and was reset
    * - 51
-     - first epoch after the start, which began at the start's code phase
+     - first epoch after the start, which began at the start's code phase,
+       for any number of ``START`` commands since the channel's last result
    * - 50:43
      - epoch count since the start, modulo 256 (the first epoch is 0)
    * - 42:27
@@ -360,15 +361,18 @@ core reset returns them to their reset values and an APB reset does not.
    * - 0x000
      - ``ID``
      - RO
-     - 0x41421120 (base), 0x41422140 (final), 0x41421121 (base stepping 1)
+     - 0x41421150 (base), 0x41422150 (final), 0x41421151 (base stepping 1)
      - ``[31:16]`` block, 0x4142. ``[15:12]`` revision, 1 for the base
        revision and 2 for the final one. ``[11:4]`` design release of
-       the full mask set, as major and minor digits in BCD (0x12 for
-       release 1.2, 0x14 for release 1.4). Base stepping 1, released in
-       release 1.3, changes only the metal layers and so keeps 0x12. The
-       final revision of release 1.4 is a new full mask set and reads 0x14;
-       the final revision of releases 1.2 and 1.3 read 0x41422120.
-       ``[3:0]`` stepping, 0 as laid out and 1 in
+       the full mask set, as major and minor digits in BCD (0x15 for
+       release 1.5). Base stepping 1 changes only the metal layers of the
+       base revision and keeps its design release. Release 1.5 is a new full
+       mask set of both revisions, whose first-epoch flag and restart drop
+       hold for any number of ``START`` commands between two results.
+       Earlier layouts read 0x41421120 (base of releases 1.2 to 1.4),
+       0x41421121 (base stepping 1 of releases 1.3 and 1.4), 0x41422120
+       (final of releases 1.2 and 1.3) and 0x41422140 (final of release
+       1.4). ``[3:0]`` stepping, 0 as laid out and 1 in
        stepping 1 of the base revision. Releases 1.0 and 1.1 read
        0x41420001 (base) and 0x41420002
        (final), with the revision in ``[15:0]``, so ``[15:12]`` = 0 marks
@@ -418,9 +422,9 @@ core reset returns them to their reset values and an APB reset does not.
 A stepping that changes only the metal layers changes only the stepping
 field of ``ID``. Each of its four bits is taken from a tie cell, and the new
 stepping moves a bit from the cell's low output to its high one. Stepping 1
-of the base revision reads 0x41421121. The revision and design release
+of the base revision reads 0x41421151. The revision and design release
 fields keep their values, since the base layers fix them, so software that
-knows release 1.2's base reads the same revision and format from the
+knows the base revision reads the same revision and format from the
 stepping, and tells the stepping's guard from the stepping field.
 
 Ordering
