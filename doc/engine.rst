@@ -274,7 +274,7 @@ b - 24``, where ``b`` is the bit length of ``v``. So ``m`` lies in 2^23 to
 Reciprocal
    ``recip(m)`` of a mantissa ``m`` from 2^23 to 2^24 - 1 approximates 2^40 /
    ``m``. The seed is ``y0 = T[(m >> 17) - 64] << 9`` from a table of 64
-   entries ``T[i] = floor(2^15 / (64.5 + i) + 1/2)`` (254 down to 129). Two
+   entries ``T[i] = floor(2^14 / (64.5 + i) + 1/2)`` (254 down to 129). Two
    Newton steps follow, each ``e = sat_32(round(2^41 - m y, 10))`` and then
    ``y = min(round(e y, 30), 2^17 - 1)``, and the result is the second ``y``.
 
