@@ -392,7 +392,9 @@ A sample wraps when its prompt chip is 0 and the sample before it had chip
 
 The new-chip flag of the next group is 1 when ``d`` differs from lane 3's
 offset. Since the rate is below one chip per sample, at most one sample wraps in
-a window, and no sample wraps in the first group after a start.
+a window. Lane 0 of the first group after a start never wraps, because a start
+clears the new-chip flag. Lanes 1 to 3 of that group can wrap (start chip 1022
+with fraction 0xCCCD wraps on lane 2 at 0.1 chip a sample).
 
 The wrapping sample starts the new epoch. Lanes before it are added to the old
 epoch, which moves into the closing registers in the accumulate cycle of the
