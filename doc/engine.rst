@@ -638,9 +638,10 @@ only writes.
 
 In the base revision nothing guards a run against that closing, so the
 interface document limits ``res_ready`` low to 60,000 cycles in any interval
-of 81,840 cycles (one nominal epoch). In the final revision the epoch guard
-below makes every ``res_ready`` pattern safe, and the same bound tells only
-when no epoch is lost. We derive the bound here.
+of 81,840 cycles (one nominal epoch), at code rates up to 0.118 chip per
+sample. In the final revision the epoch guard below makes every ``res_ready``
+pattern safe, and the same bound and code rates tell only when no epoch is
+lost. We derive the bound here.
 
 * A run leaves the queue after at most 24 other runs, the one in progress and
   at most 23 queued, since each channel is queued once. Without back-pressure
@@ -660,9 +661,11 @@ when no epoch is lost. We derive the bound here.
   1 = 77,863 cycles after the previous ``epoch_valid``.
 
 So within the bound every run has read its epoch about 13,000 cycles before
-the channel's next closing, and the margin holds for code rates up to 18%
-above the nominal 0.1 chip per sample. No ``epoch_valid`` of a running channel
-then meets that channel in the queue, so no overrun occurs.
+the channel's next closing. The margin stays positive while two epochs are at
+least 8,602 samples apart (``8 N - 3,961 - 16 > 64,832``), which holds at code
+rates up to 0.118 chip per sample (``CODE_RATE`` at most 0x1E353F7C). No
+``epoch_valid`` of a running channel then meets that channel in the queue, so
+no overrun occurs. At higher code rates the bound does not ensure this.
 
 A ``START`` shortens the interval. The epoch closed before the start's mark is
 delivered, and the start's first closing can come one window later, 3,953

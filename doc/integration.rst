@@ -28,7 +28,8 @@ Revisions
      - always 0
      - discriminator beat follows, frequency valid
    * - ``res_ready`` held low
-     - at most 60,000 ``clk`` cycles in any 81,840
+     - at most 60,000 ``clk`` cycles in any 81,840, at code rates up to
+       0.118 chip per sample
      - any pattern; lost epochs flagged (bit 54) and counted
    * - ``ID`` register
      - 0x41421120 (release 1.2)
@@ -322,9 +323,10 @@ The registers at ports lie within 0.242 ns (base) and 0.206 ns (final) of
 it, by the sign-off command's ``port_skew_ns``. ``res_ready`` drives the output register's load enable directly and has only
 its 6.7 ns budget. Every other input goes to a port register. With the base
 revision the receiver must keep ``res_ready`` low for at most 60,000 ``clk``
-cycles in any 81,840 (the interface document's Results section). The final
-revision accepts any pattern, and the same bound then tells when no epoch is
-lost.
+cycles in any 81,840, a bound given for code rates up to 0.118 chip per
+sample (``CODE_RATE`` at most 0x1E353F7C, the interface document's Results
+section). The final revision and base stepping 1 accept any pattern, and the
+same bound at the same code rates then tells when no epoch is lost.
 
 Scan
 ----

@@ -214,10 +214,12 @@ is set in every result of the final revision.
 
 In the base revision the receiver must hold ``res_ready`` low for at most
 60,000 ``clk`` cycles in any interval of 81,840 cycles (one nominal epoch).
-Within this bound the engine takes every epoch of a running channel before
-that channel's next closing, so every epoch is delivered once and in order
-and none is overrun (derived in the specification's Result back-pressure
-section). A ``START`` brings the channel's next closing much closer, so from
+The bound is given for code rates up to 0.118 chip per sample (``CODE_RATE``
+at most 0x1E353F7C). Within it the engine takes every epoch of a running
+channel before that channel's next closing, so every epoch is delivered once
+and in order and none is overrun (derived in the specification's Result
+back-pressure section). At higher code rates the bound does not ensure this.
+A ``START`` brings the channel's next closing much closer, so from
 8,000 cycles before a ``START`` until the channel's first result after it the
 receiver should hold ``res_ready`` low for at most about 3,000 cycles in all.
 That figure is an estimate, not a proven bound. Beyond the bound a base run
