@@ -672,9 +672,13 @@ delivered, and the start's first closing can come one window later, 3,953
 cycles after that epoch's ``epoch_valid``. Without back-pressure a queued run
 leaves the queue at most 572 cycles after its ``epoch_valid``: 189 - 170 = 19
 cycles for each of at most 23 runs ahead, whose epochs came at least a slot
-apart, and 135 cycles for one shift of the wrap group. A stall of more than
-about 3,200 cycles around a ``START`` can therefore reach the next closing.
-That figure is an estimate, not a proven bound.
+apart, and 135 cycles for one shift of the wrap group. After a stall up to
+23 base runs can wait ahead of it, and at 151 cycles and a load wait of up to
+24 each they can take 23 x 175 = 4,025 cycles, more than that margin. Even a
+stall that has ended before the ``START`` can therefore leave too little of
+it, and we derive no stall bound for this case. In the base revision any
+stall from 8,000 cycles before a ``START`` until the channel's first result
+after it may lose or mix an epoch.
 
 Without the guard (base revision) a run that leaves the queue in the cycles
 around its channel's next closing, from 7 cycles before the wrap to 17 cycles

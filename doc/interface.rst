@@ -219,10 +219,10 @@ at most 0x1E353F7C). Within it the engine takes every epoch of a running
 channel before that channel's next closing, so every epoch is delivered once
 and in order and none is overrun (derived in the specification's Result
 back-pressure section). At higher code rates the bound does not ensure this.
-A ``START`` brings the channel's next closing much closer, so from
-8,000 cycles before a ``START`` until the channel's first result after it the
-receiver should hold ``res_ready`` low for at most about 3,000 cycles in all.
-That figure is an estimate, not a proven bound. Beyond the bound a base run
+A ``START`` brings the channel's next closing much closer, and no bound is
+given around it. Any cycle with ``res_ready`` low from 8,000 cycles before a
+``START`` until the channel's first result after it may lose an epoch of that
+channel or mix two epochs in one result. Beyond the bound a base run
 of release 1.2 can start while its channel's next epoch is closing. Its result then either
 mixes the sums of two epochs under one header, or carries the newer epoch
 while the older one is lost with no overrun flag and no count in
