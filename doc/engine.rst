@@ -220,7 +220,8 @@ Configuration
        0x8000.
    * - ``INITIAL_COVARIANCE``
      - 0x47800000 (65536.0)
-     - IEEE single precision: bit 31 ignored, exponent ``E`` in bits 30 to 23,
+     - IEEE single precision. Bit 31 is stored and read back, and the
+       engine ignores it. Exponent ``E`` in bits 30 to 23,
        fraction ``f`` in bits 22 to 0, value ``(1 + f 2^-23) 2^(E - 127)``
        for every ``E`` including 0 and 255. The diagonal of the initial
        covariance, in tap sums squared.

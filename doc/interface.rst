@@ -404,12 +404,14 @@ core reset returns them to their reset values and an APB reset does not.
      - ``INITIAL_COVARIANCE``
      - RW
      - see the engine section
-     - Value loaded into the inverse covariance by a covariance reset
+     - Value loaded into the inverse covariance by a covariance reset. All
+       32 bits are stored and read back, and the engine ignores bit 31.
    * - 0x028
      - ``COVARIANCE_LIMIT``
      - RW
      - see the engine section
-     - Bound of the inverse covariance
+     - Bound of the inverse covariance. All 32 bits are stored and read
+       back, and the engine ignores bit 31.
    * - 0x040 + 4 * (3 * e + k)
      - ``LEVER_ARM``
      - RW
