@@ -271,7 +271,7 @@ Clocks, modes and resets
      - ``func``
    * - APB, asynchronous to ``clk``
      - ``pclk``
-     - 20 ns (50 MHz)
+     - 20 to 100 ns (50 to 10 MHz), timed at 20 ns
      - ``func``
    * - Scan shift
      - ``clk``
@@ -282,10 +282,13 @@ In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift`` both are 1,
 the APB domain runs on ``clk``, and ``rst_n`` and ``presetn`` are held high.
 Setup uncertainty is 0.37 ns and hold uncertainty 50 ps in every mode.
 
-``rst_n`` must stay low for at least 85.5 ns (seven ``clk`` or five ``pclk``
-cycles) and ``presetn`` for at least 40 ns, with both clocks running. Either
-reset may come alone. The outcome of each reset during traffic is in the
-interface document's Ordering table and the specification's Resets section.
+``rst_n`` must stay low for at least five ``pclk`` cycles and ``presetn`` for
+at least two, with both clocks running. With ``pclk`` at 50 MHz, 85.5 ns
+(seven ``clk`` cycles) is enough for ``rst_n`` and 40 ns for ``presetn``.
+Either reset may come alone. The outcome of each reset during traffic is in
+the interface document's Ordering table and the specification's Resets
+section. Outside a reset ``pclk`` may stop between transfers, and ``clk`` may
+stop high while the APB port is idle.
 
 Port budgets
 ------------

@@ -44,7 +44,7 @@ The pins are listed from the west end of the south edge to the east end.
    * - ``clk``
      - in
      -
-     - Core clock, 81.84 MHz
+     - Core clock, 81.84 MHz. It may stop high while the APB port is idle.
    * - ``rst_n``
      - in
      -
@@ -64,7 +64,8 @@ The pins are listed from the west end of the south edge to the east end.
    * - ``pclk``
      - in
      -
-     - APB clock, 50 MHz, asynchronous to ``clk``
+     - APB clock, 10 to 50 MHz, asynchronous to ``clk``. It may stop
+       between transfers.
    * - ``presetn``
      - in
      -

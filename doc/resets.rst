@@ -11,10 +11,10 @@ other side cannot be capturing them. A reset of one domain therefore never
 changes a value that the other domain is in the middle of taking.
 
 Below, ``Tc`` is the ``clk`` period (12.218 ns), ``Tp`` the ``pclk`` period
-(20.0 ns) and ``D`` the bound on the delay of every crossing path, which the
-constraints set to one core period. A change at the input of a two-register
-synchronizer shows at its output after at most three edges of its clock,
-because the first edge may miss it.
+(20.0 ns at 50 MHz, 100 ns at 10 MHz) and ``D`` the bound on the delay of
+every crossing path, which the constraints set to one core period. A change at
+the input of a two-register synchronizer shows at its output after at most
+three edges of its clock, because the first edge may miss it.
 
 Handshake
 ^^^^^^^^^
@@ -57,10 +57,11 @@ through these steps.
      - The acknowledge's fall is seen, and the handshake is idle again.
      -
 
-``apb_pready`` is high in the fifth to eighth access cycle, depending on the
-phase of the clocks and on the crossing delays. A transfer that follows at once
-waits with ``apb_pready`` low for step 6 of the one before, which ends at most
-seven ``pclk`` cycles after that transfer completed. The payload is loaded only
+``apb_pready`` is high in the fifth to eighth access cycle with ``pclk`` at
+50 MHz, depending on the phase of the clocks and on the crossing delays. A
+slower ``pclk`` takes fewer cycles, down to the fourth. A transfer that
+follows at once waits with ``apb_pready`` low for step 6 of the one before,
+which ends at most seven ``pclk`` cycles after that transfer completed. The payload is loaded only
 in step 1, when no request is pending and the core has dropped its acknowledge,
 and the read data register is loaded only in step 3, when the slave has no
 acknowledge to capture.
@@ -73,6 +74,13 @@ Reset of one domain
 
 The logic behind a reset is out of reset from the second edge of its own clock
 after the pin rises. Both clocks must run while either reset is asserted.
+Outside a reset, ``pclk`` may stop between transfers and ``clk`` while the APB
+port is idle. Each side of the handshake acts only on the other's level
+through a two-register synchronizer, so a stopped clock delays the handshake
+and loses nothing. A transfer begun while ``clk`` is stopped waits with
+``apb_pready`` low until ``clk`` runs again. ``clk`` must stop high, because a
+macro clock stopped low right after an access keeps the word line of its last
+address on (Power and clock gating).
 
 .. list-table::
    :header-rows: 1
@@ -123,13 +131,15 @@ stale request and apply a write after its own reset.
 * The core reset state reaches the slave's synchronizer within ``D`` and shows
   within ``3 Tp`` more.
 * At the next ``pclk`` edge the request falls, which reaches the core within
-  ``D``. The request is low at the core by ``2 D + 4 Tp`` = 104.4 ns.
+  ``D``. The request is low at the core by ``2 D + 4 Tp``, 104.4 ns at
+  50 MHz.
 * The request synchronizer is released with the core and first samples at the
   third ``clk`` edge after ``rst_n`` rises, no sooner than ``L + 2 Tc``.
 
 So ``L + 2 Tc`` must exceed ``2 D + 4 Tp``, which with ``D = Tc`` gives ``L``
-above 80 ns. We round up to whole ``clk`` cycles, which leaves 5.5 ns for the
-registers' own delays.
+above ``4 Tp`` (80 ns at 50 MHz, 400 ns at 10 MHz). We add 5.5 ns for the
+registers' own delays, which at 50 MHz makes the length seven whole ``clk``
+cycles.
 
 ``presetn`` must stay low until the core has dropped its acknowledge and that
 fall has reached the slave. Otherwise the slave, whose acknowledge synchronizer
@@ -142,28 +152,28 @@ is cleared by the reset, could take the old acknowledge for a new request.
 * That synchronizer first samples at the third ``pclk`` edge after
   ``presetn`` rises, no sooner than ``L + 2 Tp``.
 
-So ``L`` must exceed ``6 Tc - 2 Tp`` = 33.3 ns, which we round up to two
-``pclk`` cycles. That length also gives the slave's synchronizer of the core
-reset state, which ``presetn`` never clears, two ``pclk`` edges to hold a known
-value after power-up.
+So ``L`` must exceed ``6 Tc - 2 Tp``, 33.3 ns at 50 MHz and less for a
+slower ``pclk``, which we round up to two ``pclk`` cycles. That length also
+gives the slave's synchronizer of the core reset state, which ``presetn``
+never clears, two ``pclk`` edges to hold a known value after power-up.
 
 .. list-table::
    :header-rows: 1
 
    * - Reset
      - Minimum length
-     - In ``clk`` cycles
-     - In ``pclk`` cycles
+     - ``pclk`` at 50 MHz
+     - ``pclk`` from 10 to 50 MHz
    * - ``rst_n``
-     - 85.5 ns
-     - 7
-     - 5
+     - ``4 Tp + 5.5 ns``
+     - 85.5 ns, or 7 ``clk`` cycles
+     - 5 ``pclk`` cycles
    * - ``presetn``
-     - 40.0 ns
-     - 4
-     - 2
+     - ``2 Tp``
+     - 40.0 ns, or 4 ``clk`` cycles
+     - 2 ``pclk`` cycles
 
-A length counted in cycles of one clock must reach the number in its column.
+A length counted in cycles of one clock must reach the number given for it.
 When both resets are asserted together, each must meet its own minimum.
 
 First cycle after a reset
@@ -173,8 +183,9 @@ First cycle after a reset
   cycle after release is refused in its first access cycle with
   ``apb_pslverr`` high and no effect, because the slave still sees the core in
   reset. The slave sees the release two or three ``pclk`` edges (plus ``D``)
-  after it happens, so an access that begins more than 72.2 ns after release is
-  served. One that begins in between is either refused or served, whole.
+  after it happens, so an access that begins more than ``D + 3 Tp`` after
+  release (72.2 ns at 50 MHz) is served. One that begins in between is either
+  refused or served, whole.
 * After ``presetn``, an access whose setup phase is the first cycle after
   release is served normally, with its usual wait states.
 * After ``rst_n``, ``cmd_ready`` is low in the first cycle and a command

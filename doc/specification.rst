@@ -409,7 +409,8 @@ Clocks, resets and modes
      - func
    * - ``pclk``
      - ``pclk``
-     - 20.0 ns, asynchronous to ``clk``
+     - 20.0 to 100 ns (50 to 10 MHz), asynchronous to ``clk``, timed at
+       20.0 ns
      - func
    * - ``clk``
      - ``clk``
