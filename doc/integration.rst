@@ -40,15 +40,15 @@ Revisions
    * - Worst engine latency, epoch to last beat, bench
      - 176 cycles
      - 190 cycles
-   * - Cells after synthesis
-     - 42,482
-     - 46,904
-   * - Scan chain lengths
-     - 1,090 and 1,091
-     - 1,192 and 1,193
+   * - Cells after synthesis, run 024
+     - 42,073
+     - 45,505
+   * - Scan chain lengths, run 024
+     - 1,078 and 1,079
+     - 1,183 and 1,184
    * - Sign-off
-     - SIGNOFF PASS, run 016
-     - SIGNOFF PASS, run 016
+     - SIGNOFF PASS, run 024 (31 checks)
+     - SIGNOFF PASS, run 024 (32 checks)
 
 Everything else is the same in both: the ports and their order, every pin
 shape, the die and core, the nine SRAMs' places and orientations, the power
@@ -320,25 +320,35 @@ every port has a buffer inside the block.
      - 2.0 ns
      - 10.0 ns
 
-The mean ``clk`` arrival of the routed block at ss, tt and ff is 3.87, 2.15
-and 1.44 ns in the base and 4.17, 2.31 and 1.53 ns in the final (run 016).
-The registers at ports lie within 0.242 ns (base) and 0.206 ns (final) of
-it, by the sign-off command's ``port_skew_ns``. ``res_ready`` drives the output register's load enable directly and has only
-its 6.7 ns budget. Every other input goes to a port register. With the base
-revision the receiver must keep ``res_ready`` low for at most 60,000 ``clk``
-cycles in any 81,840, a bound given for code rates up to 0.118 chip per
-sample (``CODE_RATE`` at most 0x1E353F7C, the interface document's Results
-section). The final revision and base stepping 1 accept any pattern, and the
-same bound at the same code rates then tells when no epoch is lost.
+In the final revision the mean ``clk`` arrival at ss is 3.77 ns (run 024).
+Run 024 records no mean arrival for the base revision or for the tt and ff
+corners. The timing views give the ``clk`` insertion delay of each corner as
+clock tree path arcs. The registers at ports lie within 0.244 ns (base) and
+0.246 ns (final) of the mean arrival, by the sign-off command's
+``port_skew_ns`` (run 024).
+
+``res_ready`` drives the output register's load enable directly and has only
+its 6.7 ns budget. In the final revision it also drives the enable of the
+result data register's clock gate, and ``smp_valid`` drives the enable of the
+sample data register's clock gate directly, so these paths have less of
+their budgets than a port register. Every other input goes to a port
+register.
+
+With the base revision the receiver must keep ``res_ready`` low for at most
+60,000 ``clk`` cycles in any 81,840, a bound given for code rates up to 0.118
+chip per sample (``CODE_RATE`` at most 0x1E353F7C, the interface document's
+Results section). The final revision and base stepping 1 accept any
+pattern, and the same bound at the same code rates then tells when no epoch
+is lost.
 
 Scan
 ----
 
 There are eight chains, from ``scan_in[i]`` to ``scan_out[i]``, all on
 ``clk`` with ``scan_en`` as the shift enable. The SRAMs are not in the
-chains. Chain lengths, from the routed netlists (``make scan-shift``), are
-1,090 and 1,091 registers in the base and 1,192 and 1,193 in the final
-(run 016).
+chains. The chain lengths of the base and final revisions, from the routed
+netlists (``make scan-shift``), are in the Revisions table. Base stepping 1
+has chains of 1,078 and 1,079 registers, as the base does (run 024).
 
 Power
 -----
@@ -351,16 +361,16 @@ With 6 mW in every SRAM (54 mW for the nine), as the specification states:
    :header-rows: 1
 
    * - Figure
-     - Base, run 016
-     - Final, release 1.4
+     - Base, run 024
+     - Final, run 024
    * - Power on the sustained workload, tt
-     - 104.4 mW, 78.0 of it the SRAMs
+     - 105.4 mW, 78.0 of it the SRAMs (run 021)
      - 76.6 mW, 59.8 of it the SRAMs (run 023)
    * - Static drop, worse rail
-     - 0.53% (9.6 mV)
+     - 0.54% (9.7 mV)
      - 0.40% (7.3 mV)
 
-The top level's grid may therefore take up to 2.47% of 1.8 V before the
+The top level's grid may therefore take up to 2.46% of 1.8 V before the
 3% that the specification allows for the two levels together. These figures
 rest on the SRAMs' typical view and the stated 6 mW, and are estimates.
 

@@ -4,8 +4,10 @@ Atwater-BF interface
 Atwater-BF is seen by the rest of the receiver through five port groups on the
 south edge: the result stream, the sample input, the command stream, the APB
 configuration port and the test port. Every signal port except the clocks, the
-resets and ``res_ready`` is registered at the boundary. The core domain runs on
-``clk`` and the configuration port on ``pclk``. The two are asynchronous.
+resets and ``res_ready`` is registered at the boundary, and in the final
+revision ``smp_valid`` also drives a clock gate's enable directly (see
+Ports). The core domain runs on ``clk`` and the configuration port on
+``pclk``. The two are asynchronous.
 
 Ports
 -----
@@ -32,7 +34,9 @@ The pins are listed from the west end of the south edge to the east end.
      - in
      - ``clk``
      - The receiver takes the beat in this cycle. Not registered at the port,
-       because it drives the output register's load enable directly.
+       because it drives the output register's load enable directly, and in
+       the final revision the enable of the result data register's clock
+       gate.
    * - ``smp_data[31:0]``
      - in
      - ``clk``
@@ -40,7 +44,10 @@ The pins are listed from the west end of the south edge to the east end.
    * - ``smp_valid``
      - in
      - ``clk``
-     - One sample of every element is on ``smp_data``
+     - One sample of every element is on ``smp_data``. In the final
+       revision it also drives the enable of the clock gate of the sample
+       data register (``u_sample_input.data_q``) directly, so that path has
+       less of the 5.5 ns budget than a port register.
    * - ``clk``
      - in
      -
