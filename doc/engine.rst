@@ -238,7 +238,8 @@ Configuration
        0x8000.
    * - ``INITIAL_COVARIANCE``
      - 0x47800000 (65536.0)
-     - IEEE single precision: bit 31 ignored, exponent ``E`` in bits 30 to 23,
+     - IEEE single precision. Bit 31 is stored and read back, and the
+       engine ignores it. Exponent ``E`` in bits 30 to 23,
        fraction ``f`` in bits 22 to 0, value ``(1 + f 2^-23) 2^(E - 127)``
        for every ``E`` including 0 and 255. The diagonal of the initial
        covariance, in tap sums squared.
@@ -292,7 +293,7 @@ b - 24``, where ``b`` is the bit length of ``v``. So ``m`` lies in 2^23 to
 Reciprocal
    ``recip(m)`` of a mantissa ``m`` from 2^23 to 2^24 - 1 approximates 2^40 /
    ``m``. The seed is ``y0 = T[(m >> 17) - 64] << 9`` from a table of 64
-   entries ``T[i] = floor(2^15 / (64.5 + i) + 1/2)`` (254 down to 129). Two
+   entries ``T[i] = floor(2^14 / (64.5 + i) + 1/2)`` (254 down to 129). Two
    Newton steps follow, each ``e = sat_32(round(2^41 - m y, 10))`` and then
    ``y = min(round(e y, 30), 2^17 - 1)``, and the result is the second ``y``.
 
@@ -656,9 +657,10 @@ only writes.
 
 In the base revision nothing guards a run against that closing, so the
 interface document limits ``res_ready`` low to 60,000 cycles in any interval
-of 81,840 cycles (one nominal epoch). In the final revision the epoch guard
-below makes every ``res_ready`` pattern safe, and the same bound tells only
-when no epoch is lost. We derive the bound here.
+of 81,840 cycles (one nominal epoch), at code rates up to 0.118 chip per
+sample. In the final revision the epoch guard below makes every ``res_ready``
+pattern safe, and the same bound and code rates tell only when no epoch is
+lost. We derive the bound here.
 
 * A run leaves the queue after at most 24 other runs, the one in progress and
   at most 23 queued, since each channel is queued once. Without back-pressure
@@ -678,18 +680,24 @@ when no epoch is lost. We derive the bound here.
   1 = 77,863 cycles after the previous ``epoch_valid``.
 
 So within the bound every run has read its epoch about 13,000 cycles before
-the channel's next closing, and the margin holds for code rates up to 18%
-above the nominal 0.1 chip per sample. No ``epoch_valid`` of a running channel
-then meets that channel in the queue, so no overrun occurs.
+the channel's next closing. The margin stays positive while two epochs are at
+least 8,602 samples apart (``8 N - 3,961 - 16 > 64,832``), which holds at code
+rates up to 0.118 chip per sample (``CODE_RATE`` at most 0x1E353F7C). No
+``epoch_valid`` of a running channel then meets that channel in the queue, so
+no overrun occurs. At higher code rates the bound does not ensure this.
 
 A ``START`` shortens the interval. The epoch closed before the start's mark is
 delivered, and the start's first closing can come one window later, 3,953
 cycles after that epoch's ``epoch_valid``. Without back-pressure a queued run
 leaves the queue at most 572 cycles after its ``epoch_valid``: 189 - 170 = 19
 cycles for each of at most 23 runs ahead, whose epochs came at least a slot
-apart, and 135 cycles for one shift of the wrap group. A stall of more than
-about 3,200 cycles around a ``START`` can therefore reach the next closing.
-That figure is an estimate, not a proven bound.
+apart, and 135 cycles for one shift of the wrap group. After a stall up to
+23 base runs can wait ahead of it, and at 151 cycles and a load wait of up to
+24 each they can take 23 x 175 = 4,025 cycles, more than that margin. Even a
+stall that has ended before the ``START`` can therefore leave too little of
+it, and we derive no stall bound for this case. In the base revision any
+stall from 8,000 cycles before a ``START`` until the channel's first result
+after it may lose or mix an epoch.
 
 Without the guard (base revision) a run that leaves the queue in the cycles
 around its channel's next closing, from 7 cycles before the wrap to 17 cycles

@@ -4,8 +4,10 @@ Atwater-BF interface
 Atwater-BF is seen by the rest of the receiver through five port groups on the
 south edge: the result stream, the sample input, the command stream, the APB
 configuration port and the test port. Every signal port except the clocks, the
-resets and ``res_ready`` is registered at the boundary. The core domain runs on
-``clk`` and the configuration port on ``pclk``. The two are asynchronous.
+resets and ``res_ready`` is registered at the boundary, and in the final
+revision ``smp_valid`` also drives a clock gate's enable directly (see
+Ports). The core domain runs on ``clk`` and the configuration port on
+``pclk``. The two are asynchronous.
 
 Ports
 -----
@@ -32,7 +34,9 @@ The pins are listed from the west end of the south edge to the east end.
      - in
      - ``clk``
      - The receiver takes the beat in this cycle. Not registered at the port,
-       because it drives the output register's load enable directly.
+       because it drives the output register's load enable directly, and in
+       the final revision the enable of the result data register's clock
+       gate.
    * - ``smp_data[31:0]``
      - in
      - ``clk``
@@ -40,11 +44,14 @@ The pins are listed from the west end of the south edge to the east end.
    * - ``smp_valid``
      - in
      - ``clk``
-     - One sample of every element is on ``smp_data``
+     - One sample of every element is on ``smp_data``. In the final
+       revision it also drives the enable of the clock gate of the sample
+       data register (``u_sample_input.data_q``) directly, so that path has
+       less of the 5.5 ns budget than a port register.
    * - ``clk``
      - in
      -
-     - Core clock, 81.84 MHz
+     - Core clock, 81.84 MHz. It may stop high while the APB port is idle.
    * - ``rst_n``
      - in
      -
@@ -64,7 +71,8 @@ The pins are listed from the west end of the south edge to the east end.
    * - ``pclk``
      - in
      -
-     - APB clock, 50 MHz, asynchronous to ``clk``
+     - APB clock, 10 to 50 MHz, asynchronous to ``clk``. It may stop
+       between transfers.
    * - ``presetn``
      - in
      -
@@ -214,13 +222,15 @@ is set in every result of the final revision.
 
 In the base revision the receiver must hold ``res_ready`` low for at most
 60,000 ``clk`` cycles in any interval of 81,840 cycles (one nominal epoch).
-Within this bound the engine takes every epoch of a running channel before
-that channel's next closing, so every epoch is delivered once and in order
-and none is overrun (derived in the specification's Result back-pressure
-section). A ``START`` brings the channel's next closing much closer, so from
-8,000 cycles before a ``START`` until the channel's first result after it the
-receiver should hold ``res_ready`` low for at most about 3,000 cycles in all.
-That figure is an estimate, not a proven bound. Beyond the bound a base run
+The bound is given for code rates up to 0.118 chip per sample (``CODE_RATE``
+at most 0x1E353F7C). Within it the engine takes every epoch of a running
+channel before that channel's next closing, so every epoch is delivered once
+and in order and none is overrun (derived in the specification's Result
+back-pressure section). At higher code rates the bound does not ensure this.
+A ``START`` brings the channel's next closing much closer, and no bound is
+given around it. Any cycle with ``res_ready`` low from 8,000 cycles before a
+``START`` until the channel's first result after it may lose an epoch of that
+channel or mix two epochs in one result. Beyond the bound a base run
 of release 1.2 can start while its channel's next epoch is closing. Its result then either
 mixes the sums of two epochs under one header, or carries the newer epoch
 while the older one is lost with no overrun flag and no count in
@@ -406,12 +416,14 @@ core reset returns them to their reset values and an APB reset does not.
      - ``INITIAL_COVARIANCE``
      - RW
      - see the engine section
-     - Value loaded into the inverse covariance by a covariance reset
+     - Value loaded into the inverse covariance by a covariance reset. All
+       32 bits are stored and read back, and the engine ignores bit 31.
    * - 0x028
      - ``COVARIANCE_LIMIT``
      - RW
      - see the engine section
-     - Bound of the inverse covariance
+     - Bound of the inverse covariance. All 32 bits are stored and read
+       back, and the engine ignores bit 31.
    * - 0x040 + 4 * (3 * e + k)
      - ``LEVER_ARM``
      - RW
