@@ -870,7 +870,11 @@ class Chain:
 
         # Epochs and the channel-state words written by the correlator
         epochs = []
-        words = {(channel, word): _History() for channel in range(32) for word in (0, 7, 8, 9, 10)}
+        words = {(channel, word): _History() for channel in range(32) for word in (7, 8, 9, 10)}
+
+        # Start counts of words 0 and 10, kept without bound where the words
+        # hold their low four bits
+        start_counts = {(channel, word): _History() for channel in range(32) for word in (0, 10)}
         closings = {channel: [] for channel in range(32)}
         for window, slots in enumerate(run.windows):
             done = timeline.window_done(window)
@@ -881,19 +885,20 @@ class Chain:
                     word9, word10 = record.words
                     words[(channel, 9)].write(timeline.slot(window, channel, accumulate + 1), word9)
                     words[(channel, 10)].write(timeline.slot(window, channel, accumulate + 2), word10)
+                    start_counts[(channel, 10)].write(timeline.slot(window, channel, accumulate + 2),
+                                                      record.start_count)
                     valid = done + record.valid_cycle
                     epochs.append((valid, channel, done + record.cycle, window, record))
                     closings[channel].append((timeline.slot(window, channel, accumulate + 1), valid,
                                               slot.last_epoch))
-                if slot.start_word0 is not None:
-                    words[(channel, 0)].write(timeline.slot(window, channel, 9), slot.start_word0)
-                if 0 in slot.writes:
-                    words[(channel, 0)].write(timeline.slot(window, channel, 153), slot.writes[0])
+                if slot.start_count is not None:
+                    start_counts[(channel, 0)].write(timeline.slot(window, channel, 9), slot.start_count)
         for granted, channel, word, value in self.state_writes:
             if word in (7, 8):
                 words[(channel, word)].write(granted, value)
         epochs.sort(key=lambda epoch: epoch[0])
         self._epochs = epochs
+        self.start_counts = start_counts
 
         # A marked run of base stepping 1 ends in a cycle with no epoch_valid
         self.epoch_valid_cycles = {epoch[0] for epoch in epochs}
@@ -945,7 +950,7 @@ class Chain:
         queue = []
         overrun = [False] * 32
         restart = [False] * 32
-        last_start_count = [0] * 32
+        last_start_count = [None] * 32
         cleared = {}
         covariance = {}
         idle_from = -(1 << 62)
@@ -1033,13 +1038,16 @@ class Chain:
         grants = grant_cycles(port_used, start, 4)
         check = grants[1] + ENGINE_CHECK_AFTER_WORD0
         word10 = words[(channel, 10)].read(grants[0])
-        word0 = words[(channel, 0)].read(grants[1])
         word9 = words[(channel, 9)].read(grants[2])
+        start_count = self.start_counts[(channel, 10)].read(grants[0])
         tap_grants = grant_cycles(tap_used, start, 8)
         last_load = max(grants[-1], tap_grants[-1])
         delay = max(0, last_load - (start + ENGINE_LOAD_READS - 1))
 
-        if (word10 & 0xF) != ((word0 >> 22) & 0xF):
+        # A start written to word 0 after the closing whose word 10 the run
+        # read drops it. The counts are compared without bound, so sixteen
+        # starts do not bring the old epoch back.
+        if start_count != self.start_counts[(channel, 0)].read(grants[1]):
             restart[channel] = True
             end = max(start + ENGINE_DROP_CYCLES - 1, last_load + 3)
             self.runs.append(EngineRun(channel, valid, start, check, end, True, None, tuple(grants)))
@@ -1111,7 +1119,7 @@ class Chain:
                                   self.register_at(INITIAL_COVARIANCE, start),
                                   self.register_at(COVARIANCE_LIMIT, start))
         covariance[channel] = (result.covariance, result.word11)
-        first = engine.first_epoch(word10, last_start_count[channel])
+        first = engine.first_epoch(word10, start_count, last_start_count[channel])
         fields = None
         if self.final:
             # The stored flag is set by a header when no start of the channel
@@ -1120,7 +1128,7 @@ class Chain:
             since = self.stored_since.get(channel)
             stored = since is not None and not any(since < cycle < header for cycle in taken)
             previous = None
-            if stored and last_start_count[channel] == word10 & 0xF and not overrun[channel] and not fresh:
+            if stored and last_start_count[channel] == start_count and not overrun[channel] and not fresh:
                 previous = self.stored_prompts[channel]
             beats = discriminator.result_beats(channel, word9, word10, overrun[channel], restart[channel],
                                                first, result, previous)
@@ -1139,7 +1147,7 @@ class Chain:
             beats = engine.result_beats(channel, word9, word10, overrun[channel], restart[channel], first, result)
         overrun[channel] = False
         restart[channel] = False
-        last_start_count[channel] = word10 & 0xF
+        last_start_count[channel] = start_count
 
         # Timed only when the engine was idle from five cycles before epoch_valid
         measured = start == valid + 1 and previous_end + 1 < valid - 4 and not stalled(epoch_cycle - 300, end + 40)

@@ -41,6 +41,8 @@ Results
     * ``running``: 3 lists of 8 tap words after the dump (words 0 to 7), or
       None
     * ``writes``: the channel-state words written, as a dict of word to value
+    * ``start_word0`` and ``start_count``: word 0 as the start writes it, and
+      the channel's start count, for a 'start' slot (None otherwise)
     * ``discarded``: the dump and write-back were suppressed
 
     An ``Epoch`` has ``window_count``, ``index``, ``fraction`` (16 bits),
@@ -48,6 +50,11 @@ Results
     ``window_done`` cycle of its window) and ``valid_cycle`` (the
     ``epoch_valid`` cycle, counted the same way), and ``words`` gives
     channel-state words 9 and 10.
+
+Start counts
+    A channel's start count is the number of starts since reset, without
+    bound, so that two counts are equal exactly when they are of the same
+    start. Words 0 and 10 hold its low four bits.
 
 Sums are signed Python integers; tap words are unsigned 32-bit integers.
 """
@@ -236,7 +243,7 @@ class Epoch:
     @property
     def words(self):
         word9 = (self.window_count << 16) | self.index
-        word10 = (self.fraction << 16) | (self.epoch_count << 8) | self.start_count
+        word10 = (self.fraction << 16) | (self.epoch_count << 8) | (self.start_count & 0xF)
         return word9, word10
 
 
@@ -252,6 +259,7 @@ class Slot:
     running: list = None
     writes: dict = field(default_factory=dict)
     start_word0: int = None
+    start_count: int = None
     discarded: bool = False
 
 
@@ -284,7 +292,7 @@ def _signed(value, bits):
 
 def _word0(enabled, channel):
     return ((int(enabled) << 31) | ((channel.prn - 1) << 26)
-            | (channel.start_count << 22) | (channel.epoch_count << 14))
+            | ((channel.start_count & 0xF) << 22) | (channel.epoch_count << 14))
 
 
 # CORRELATOR
@@ -355,6 +363,7 @@ def _serve(samples, window, number, channel, mode, seen):
     restart = mode == 'start'
     if restart:
         slot.start_word0 = _word0(True, channel)
+        slot.start_count = channel.start_count
 
     before, after, wrap, wrap_fraction, state = _correlate(samples, window, channel)
 
@@ -444,7 +453,7 @@ def run(samples, commands, windows):
             if number in pending_start:
                 start = pending_start.pop(number)
                 mode = 'start'
-                channel.start_count = ((channel.start_count if channel.started else 0) + 1) & 0xF
+                channel.start_count = (channel.start_count if channel.started else 0) + 1
                 channel.enabled = True
                 channel.started = True
                 channel.prn = start.prn

@@ -38,9 +38,11 @@ Main entry points:
     result_beats(channel, word9, word10, overrun, restart, first, result)
         -> [beat0, beat1, beat2], 64-bit integers as pushed to the result FIFO
 
-    first_epoch(word10, last_start_count) -> bool
-        The header's first-epoch rule, given the start count of the channel's
-        last delivered result (0 after reset).
+    first_epoch(word10, start_count, last_start_count) -> bool
+        The header's first-epoch rule. start_count is the epoch's start count
+        counted without bound, of which word 10 holds the low four bits, and
+        last_start_count that of the channel's last delivered result (None
+        after reset).
 
     to_float(word) / from_float(value)
         IEEE single-precision reading and encoding of the configuration
@@ -373,8 +375,8 @@ def run_epoch(early, prompt, late, covariance, word11, steering,
 
 # RESULT BEATS
 
-def first_epoch(word10, last_start_count):
-    return ((word10 >> 8) & 0xFF) == 0 and (word10 & 0xF) != (last_start_count & 0xF)
+def first_epoch(word10, start_count, last_start_count):
+    return ((word10 >> 8) & 0xFF) == 0 and start_count != last_start_count
 
 
 def header_beat(channel, word9, word10, overrun, restart, limit, first):

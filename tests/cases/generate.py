@@ -1440,12 +1440,13 @@ def resets(directory, revision):
         case.write(directory)
         return case
 
-    # Sixteen starts bring a start count back to a value that the engine
-    # keeps. Channel 0, which delivered a result before the long rst_n, comes
-    # back to 0, the kept value after a core reset, and its result must not
-    # take the prompt stored before the reset. Channel 1 delivers a result
-    # and then comes back to the same count. Every start clears the stored
-    # prompt, so neither result may carry a frequency.
+    # Sixteen starts bring a 4-bit start count back to a value that the
+    # engine has kept. Channel 0, which delivered a result before the long
+    # rst_n, comes back to 0, and its result must not take the prompt stored
+    # before the reset. Channel 1 delivers a result and then comes back to
+    # the same 4-bit count. Both results are the first epochs of new starts,
+    # and every start clears the stored prompt, so neither may carry a
+    # frequency.
     segment_traffic(case, release + 240, satellites, channels[1:])
     case.apb_read(case.timeline.window_done(1) + 1000, model.WINDOW_COUNT, expected=1)
     timeline = case.timeline
@@ -1464,7 +1465,7 @@ def resets(directory, revision):
     case.write(directory)
     reused = [result for result in case.segments[-1]["chain"].results if result.window in (18, 20)]
     assert [(result.channel, result.beats[0] >> 55 & 0xF) for result in reused] == [(0, 0), (1, 1)]
-    assert not any(result.beats[0] >> 51 & 1 for result in reused)
+    assert all(result.beats[0] >> 51 & 1 for result in reused)
     assert not reused[0].discriminators.frequency_valid and not reused[1].discriminators.frequency_valid
     return case
 
@@ -1584,7 +1585,7 @@ def channel_closings(chain):
                 closings[channel].append(Closing(done + slot.record.cycle, done + slot.record.valid_cycle,
                                                  slot.close_restart, window, slot.record.start_count))
             if slot.start_word0 is not None:
-                word0[channel].append((timeline.slot(window, channel, 9), slot.start_word0 >> 22 & 0xF))
+                word0[channel].append((timeline.slot(window, channel, 9), slot.start_count))
     return closings, word0
 
 
@@ -2542,7 +2543,7 @@ ALIASING_TAKE = ALIASING_WRAP - 7
 def guard_aliasing(directory, revision):
     """A queued epoch whose channel is started 16 times, one start a window, so that the 4-bit start count of its
     word 0 equals the queued epoch's again, then taken so that its last tap read meets the last start's restart
-    closing."""
+    closing. The run is dropped for the restart."""
     windows = 27
     channel = ALIASING_CHANNEL
     rng = np.random.default_rng(131)
@@ -2615,28 +2616,33 @@ def guard_aliasing(directory, revision):
     case.end(timeline.slot(windows - 1, model.CHANNELS - 1, 169) + 400)
     case.write(directory)
 
-    # The taken run holds the epoch from before the starts, and its start
-    # count agrees with word 0's again, so only the guard's mark drops it.
+    # The taken run holds the epoch from before the starts. Its 4-bit start
+    # count agrees with word 0's again, but starts were written after its
+    # closing, so it is dropped for the restart before the guard's mark
+    # counts it. The restart closing's epoch then comes with the restart and
+    # first-epoch flags.
     closings, word0 = channel_closings(case.chain)
     restart = next(closing for closing in closings[channel] if closing.restart)
     assert restart.wrap == wrap and restart.window == last_window
     assert [closing.valid for closing in closings[channel] if queued.valid < closing.valid < restart.valid] == []
     starts = [count for written, count in word0[channel] if queued.valid < written < target]
-    assert len(starts) == ALIASING_STARTS and starts[-1] == queued.start_count
+    assert len(starts) == ALIASING_STARTS and starts[-1] == queued.start_count + ALIASING_STARTS
     last_tap = model.grant_cycles(case.chain.tap_used, target + 1, model.ENGINE_LOAD_READS)[-1]
     assert last_tap == wrap + 1
     run, outcome = next((run, outcome) for run, take, outcome, _ in guard_runs(case.chain) if take == target)
-    assert run.channel == channel and run.valid_cycle == queued.valid and outcome == "marked"
+    assert run.channel == channel and run.valid_cycle == queued.valid and outcome == "restart"
     results = [result for result in case.results if result.channel == channel and result.start_cycle > target]
-    assert results[0].window == last_window and results[0].beats[0] >> 54 & 1
+    header = results[0].beats[0]
+    assert results[0].window == last_window and header >> 55 & 0xF == queued.start_count & 0xF
+    assert header >> 53 & 1 and header >> 51 & 1 and not header >> 54 & 1
 
     for cycle in (stall - 300, release - 2000, release + 3000, case.end_cycle - 1500):
         overrun_read(case, cycle)
     kinds = covariance_witnesses(case)
     case.write(directory)
     print("guard_aliasing: channel %d queued with its epoch of window %d (start count %d), started %d times from "
-          "window %d, taken at cycle %d with its last tap read at the restart wrap %d + 1, dropped; stall of %d "
-          "cycles, %d overruns, %d results read from the covariance after a lost epoch"
+          "window %d, taken at cycle %d with its last tap read at the restart wrap %d + 1, dropped for the restart; "
+          "stall of %d cycles, %d overruns, %d results read from the covariance after a lost epoch"
           % (channel, queued.window, queued.start_count, ALIASING_STARTS, first_window, target, wrap,
              release - stall, case.chain.overruns, kinds["update"] + kinds["reset"]))
     return case

@@ -77,7 +77,7 @@ class FinalBench(engine_cases.Bench):
         self.state[(channel, 11)] = result.word11
         for element, value in enumerate(result.weights):
             self.state[(channel, 12 + element)] = value
-        first = engine.first_epoch(word10, self.last_start.get(channel, 0))
+        first = engine.first_epoch(word10, word10 & 0xF, self.last_start.get(channel, 0))
         if start_in_run:
             self.stored.discard(channel)
         previous = None

@@ -139,7 +139,7 @@ class Bench:
         self.state[(channel, 11)] = result.word11
         for element, value in enumerate(result.weights):
             self.state[(channel, 12 + element)] = value
-        first = engine.first_epoch(word10, self.last_start.get(channel, 0))
+        first = engine.first_epoch(word10, word10 & 0xF, self.last_start.get(channel, 0))
         beats = engine.result_beats(channel, word9, word10, channel in self.overrun,
                                     channel in self.restart, first, result)
         self.overrun.discard(channel)
