@@ -72,7 +72,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/release_1_5"
     ],
     "seconds": 40,
     "plusargs": [
@@ -80,7 +81,7 @@
       "+test=wraps",
       "+test=latency",
       "+test=result_stream",
-      "+test=restart",
+      "+test=restart,tests/release_1_5/sixteen_starts",
       "+test=commands",
       "+test=steering",
       "+test=covariance_limit",

@@ -2771,6 +2771,78 @@ def stop_pending(directory, revision):
     return case
 
 
+# RELEASE 1.5
+
+# Channel 11 delivers its first start's epoch 0 and channel 12 delivers
+# nothing before both are started 15 more times, one start a window from
+# window 4, at the slow rate and at chips that do not wrap. Their sixteenth
+# starts (start counts 17 and 16) apply in window 19 at the fast rate and
+# close their first epochs in that window.
+SIXTEEN_DELIVERED = 11
+SIXTEEN_SILENT = 12
+SIXTEEN_FIRST_WINDOW = 4
+SIXTEEN_LAST_WINDOW = SIXTEEN_FIRST_WINDOW + 15
+SLOW_CODE_RATE = 0x01000000   # 2 chips a window
+
+
+def sixteen_starts(directory, revision):
+    """Sixteen STARTs of a channel with no closing between them, then its first epoch, on a channel that
+    delivered a result of the start before them and on one that delivered none."""
+    windows = SIXTEEN_LAST_WINDOW + 2
+    rng = np.random.default_rng(161)
+    samples = rng.integers(-8, 8, size=(model.WINDOW_SAMPLES * windows, model.ELEMENTS, 2), dtype=np.int64)
+    case = Case("sixteen_starts", samples, windows, revision=revision)
+    case.figures = EPOCH_CHECKS
+    timeline = case.timeline
+    delivered = SIXTEEN_DELIVERED
+    silent = SIXTEEN_SILENT
+    cycle = 40
+    for channel, rate in ((delivered, FAST_CODE_RATE), (silent, SLOW_CODE_RATE)):
+        case.command(cycle, model.carrier_rate_beat(channel, 0x00400000))
+        case.command(cycle + 8, model.code_rate_beat(channel, rate))
+        case.command(cycle + 16, model.line_of_sight_beat(channel, (0, 0, 16384)))
+        cycle += 24
+
+    # First start of the delivered channel, closing in window 2, then the
+    # slow rate from window 3 on
+    chip, fraction = restart_phase(timeline, delivered, 2, timeline.slot(2, delivered, 60))
+    case.command(timeline.slot(1, delivered, RESTART_SLOT_CYCLE), model.start_beat(delivered, 1, chip, fraction))
+    case.command(timeline.slot(2, delivered, RESTART_SLOT_CYCLE), model.code_rate_beat(delivered, SLOW_CODE_RATE))
+
+    # Fifteen starts that close nothing, and a sixteenth that closes at once
+    for number, channel in enumerate((delivered, silent)):
+        for window in range(SIXTEEN_FIRST_WINDOW, SIXTEEN_LAST_WINDOW):
+            chip = 100 + 200 * number + window - SIXTEEN_FIRST_WINDOW
+            case.command(timeline.slot(window - 1, channel, RESTART_SLOT_CYCLE),
+                         model.start_beat(channel, 2 + number, chip, 0))
+        last = timeline.slot(SIXTEEN_LAST_WINDOW - 1, channel, RESTART_SLOT_CYCLE)
+        case.command(last - 1, model.code_rate_beat(channel, FAST_CODE_RATE))
+        chip, fraction = restart_phase(timeline, channel, SIXTEEN_LAST_WINDOW,
+                                       timeline.slot(SIXTEEN_LAST_WINDOW, channel, 60 + 40 * number))
+        case.command(last, model.start_beat(channel, 7, chip, fraction))
+    case.end(timeline.slot(windows - 1, model.CHANNELS - 1, 169) + 400)
+    case.write(directory)
+
+    # The last starts' counts agree in four bits with the delivered
+    # channel's earlier result and with the reset value of the silent
+    # channel's, and their first epochs carry bit 51 all the same.
+    closings, word0 = channel_closings(case.chain)
+    for channel, count in ((delivered, 17), (silent, 16)):
+        starts = [written for written, _ in word0[channel]]
+        assert [closing.window for closing in closings[channel] if starts[0] < closing.wrap < starts[-1]] == \
+            ([2] if channel == delivered else [])
+        assert word0[channel][-1][1] == count
+    results = {channel: [result.beats[0] for result in case.results if result.channel == channel]
+               for channel in (delivered, silent)}
+    first = [header for header in results[delivered] + results[silent] if header >> 43 & 0xFF == 0]
+    assert [(header >> 59, header >> 55 & 0xF, header >> 51 & 1) for header in first] == \
+        [(delivered, 1, 1), (delivered, 1, 1), (silent, 0, 1)]
+    print("sixteen_starts: channels %d and %d started %d times from window %d, first epochs of the last starts "
+          "in window %d" % (delivered, silent, SIXTEEN_LAST_WINDOW - SIXTEEN_FIRST_WINDOW + 1, SIXTEEN_FIRST_WINDOW,
+                            SIXTEEN_LAST_WINDOW))
+    return case
+
+
 CASES = {
     "workload": workload,
     "wraps": wraps,
@@ -2792,6 +2864,7 @@ CASES = {
     "guard_aliasing": guard_aliasing,
     "restart_stored": restart_stored,
     "stop_pending": stop_pending,
+    "sixteen_starts": sixteen_starts,
 }
 
 # Cases of the epoch guard, which the base revision does not have
