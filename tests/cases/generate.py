@@ -2775,12 +2775,12 @@ def stop_pending(directory, revision):
 
 # Channel 11 delivers its first start's epoch 0 and channel 12 delivers
 # nothing before both are started 15 more times, one start a window from
-# window 4, at the slow rate and at chips that do not wrap. Their sixteenth
-# starts (start counts 17 and 16) apply in window 19 at the fast rate and
+# window 2, at the slow rate and at chips that do not wrap. Their sixteenth
+# starts (start counts 17 and 16) apply in window 17 at the fast rate and
 # close their first epochs in that window.
 SIXTEEN_DELIVERED = 11
 SIXTEEN_SILENT = 12
-SIXTEEN_FIRST_WINDOW = 4
+SIXTEEN_FIRST_WINDOW = 2
 SIXTEEN_LAST_WINDOW = SIXTEEN_FIRST_WINDOW + 15
 SLOW_CODE_RATE = 0x01000000   # 2 chips a window
 
@@ -2788,7 +2788,7 @@ SLOW_CODE_RATE = 0x01000000   # 2 chips a window
 def sixteen_starts(directory, revision):
     """Sixteen STARTs of a channel with no closing between them, then its first epoch, on a channel that
     delivered a result of the start before them and on one that delivered none."""
-    windows = SIXTEEN_LAST_WINDOW + 2
+    windows = SIXTEEN_LAST_WINDOW + 1
     rng = np.random.default_rng(161)
     samples = rng.integers(-8, 8, size=(model.WINDOW_SAMPLES * windows, model.ELEMENTS, 2), dtype=np.int64)
     case = Case("sixteen_starts", samples, windows, revision=revision)
@@ -2803,11 +2803,11 @@ def sixteen_starts(directory, revision):
         case.command(cycle + 16, model.line_of_sight_beat(channel, (0, 0, 16384)))
         cycle += 24
 
-    # First start of the delivered channel, closing in window 2, then the
-    # slow rate from window 3 on
-    chip, fraction = restart_phase(timeline, delivered, 2, timeline.slot(2, delivered, 60))
-    case.command(timeline.slot(1, delivered, RESTART_SLOT_CYCLE), model.start_beat(delivered, 1, chip, fraction))
-    case.command(timeline.slot(2, delivered, RESTART_SLOT_CYCLE), model.code_rate_beat(delivered, SLOW_CODE_RATE))
+    # First start of the delivered channel, closing in window 1, then the
+    # slow rate from window 2 on
+    chip, fraction = restart_phase(timeline, delivered, 1, timeline.slot(1, delivered, 60))
+    case.command(timeline.slot(0, delivered, RESTART_SLOT_CYCLE), model.start_beat(delivered, 1, chip, fraction))
+    case.command(timeline.slot(1, delivered, 100), model.code_rate_beat(delivered, SLOW_CODE_RATE))
 
     # Fifteen starts that close nothing, and a sixteenth that closes at once
     for number, channel in enumerate((delivered, silent)):
@@ -2830,7 +2830,7 @@ def sixteen_starts(directory, revision):
     for channel, count in ((delivered, 17), (silent, 16)):
         starts = [written for written, _ in word0[channel]]
         assert [closing.window for closing in closings[channel] if starts[0] < closing.wrap < starts[-1]] == \
-            ([2] if channel == delivered else [])
+            ([1] if channel == delivered else [])
         assert word0[channel][-1][1] == count
     results = {channel: [result.beats[0] for result in case.results if result.channel == channel]
                for channel in (delivered, silent)}
