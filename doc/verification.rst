@@ -39,6 +39,13 @@ the engine and the command input, the engine's queue, and the result FIFO
 at a cycle whose outcome the documents leave open, the model stops with an
 error instead of guessing.
 
+The model counts a channel's starts without bound and writes only their low
+four bits into words 0 and 10 and into the header. The engine's start-count
+check, the first-epoch flag and the final revision's frequency-valid
+condition 2 compare these exact counts, so a start count that comes back to
+an old value after 16 starts never passes for the old start. After a core
+reset no result counts as delivered.
+
 The command latencies come from the specification's Command input section
 (a write requested from the third cycle after the beat is taken, a start mark
 set in the cycle after its start word is granted, and so on), and the restart
@@ -341,7 +348,10 @@ before left. Sign-off allows twelve runs, so the final revision's list runs
 together (six since ``guard_aliasing``). An optional ``+seed=N`` moves the phase of ``pclk`` against ``clk``
 and the random ``res_ready`` pattern. The twelve runs took 7.5 s (base) and
 10.3 s (final) of simulation together in Verilator on one thread, in the
-last bench check of sign-off before the epoch guard cases were added.
+last bench check of sign-off before the epoch guard cases were added. With
+``sixteen_starts`` added, the Verilator wall times of the twelve runs added
+up to 12.6 s (base), 39.5 s (final) and 23.4 s (stepping) in one sign-off
+bench check of each on a loaded machine.
 
 .. list-table::
    :header-rows: 1
@@ -412,6 +422,17 @@ last bench check of sign-off before the epoch guard cases were added.
        have bit 0 clear. Channels 20 and 21, which apply a commanded reset
        with a stored prompt, have bit 0 clear and frequency 0, and 22 and 23
        keep their frequency.
+   * - ``sixteen_starts`` (in ``tests/release_1_5``, run after ``restart``)
+     - Channel 11 delivers epoch 0 of its first start and channel 12
+       delivers nothing. Both are then started 16 times, one start a window
+       from window 2, at a code rate of 2 chips a window and at chips that
+       do not wrap, so that no epoch closes between the starts. The last
+       starts (counts 17 and 16, so 1 and 0 in four bits) apply in window 17
+       at 0.73 chip per sample and close at once.
+     - Every beat and the epoch checks. Both first epochs carry the
+       first-epoch flag, although channel 11's 4-bit start count equals that
+       of its earlier result and channel 12's is 0.
+     - Same, with no frequency on either first epoch
    * - ``commands``
      - A ``CARRIER_RATE`` in each cycle from slot cycle -10 to 13 and a
        ``CODE_RATE`` from -9 to 14 (one channel each). A code rate of 0.73
@@ -461,8 +482,9 @@ last bench check of sign-off before the epoch guard cases were added.
      - ``presetn`` while channel 3's beat 3 is held on the port, which keeps
        it and delivers it after. ``rst_n`` while channel 7's beat 3 is on the
        port, which loses it. In a last segment of 22 windows, sixteen starts
-       bring channel 0 back to start count 0 and channel 1 back to its own
-       count, and neither result carries a frequency.
+       bring channel 0 back to the 4-bit start count 0 and channel 1 back to
+       its own. Both results are first epochs of new starts and carry the
+       first-epoch flag, and neither carries a frequency.
    * - ``reset_sweeps``
      - ``presetn``, ``rst_n`` and both at their minimum length, asserted in
        steps of 3.37 ns across an APB write or read, 80 steps each. A core
@@ -560,9 +582,9 @@ revision ``base_s1`` keeps the base timing and adds the stepping's rules:
 
 The stepping has the base revision's runs and the five guard cases.
 ``workload``, ``wraps``, ``latency``, ``restart``, ``commands``, ``steering``,
-``covariance_limit``, ``reset_sweeps`` and ``small_sums`` mark no run, so
-their stepping files hold only the parameters and read the base revision's
-events and expected beats. ``registers`` and ``resets`` differ from the base
+``covariance_limit``, ``reset_sweeps``, ``small_sums`` and ``sixteen_starts``
+mark no run, so their stepping files hold only the parameters and read the
+base revision's events and expected beats. ``registers`` and ``resets`` differ from the base
 only in the ``ID`` read. The others are written for the stepping:
 
 .. list-table::
@@ -613,9 +635,10 @@ only in the ``ID`` read. The others are written for the stepping:
        the queued epoch's. The stall is released so that the queued run's
        last tap grant falls in the first cycle of the last start's restart
        closing (described under the guard mutants below).
-     - Every beat and the epoch checks. The queued run is dropped and its
-       epoch counted once, and the restart closing's epoch comes with the
-       overrun flag. The final revision runs its twin, with four-beat results.
+     - Every beat and the epoch checks. The queued run is dropped for the
+       restart and nothing is counted, and the restart closing's epoch comes
+       with the restart and first-epoch flags. ``RESULT_OVERRUNS`` reads 0
+       throughout. The final revision runs its twin, with four-beat results.
 
 ``make bench-f1-base`` runs the stepping's ``result_stream`` on the base RTL
 in the simulator, and passes only if that run fails with an epoch lost
@@ -664,43 +687,44 @@ loss cycle without its wait for the vector, for ``epoch_valid``, for the
 command input or for a command in the queue, no give-back and a give-back
 of every run, no entry of the lost epoch into the queue and an entry under
 the wrong channel, no tap reads in the marking window, and no vector taken
-in the loss cycle. Of the four that survived them, a later case,
-``guard_aliasing``, catches one, two are proved to change no output of the
-block, and one is still only argued:
+in the loss cycle. Of the four that survived them, two are proved to change
+no output of the block and two are argued. One of the argued two, the mark
+without ``close_valid``, was caught by a later case, ``guard_aliasing``, until
+the start counts were made exact:
 
 * Without the ``close_valid`` mark (the ``closing_valid`` term of
   ``closing_match`` in the sequencer's stepping guard), a run whose reads
   meet a closing of its channel is still marked by that closing's
   ``epoch_valid``, except when its last tap grant falls in the first cycle
   of a restart closing, the one cycle of that closing in which the tap port
-  is free. Such a run read word 10 before the restart closing wrote it, so
-  it is dropped for the restart unless the start counts agree again. The
-  start count has four bits, and they agree after 16 starts of the channel
-  with no closing between them. ``guard_aliasing`` drives the run that a
-  bounded search of the whole block found. Channel 8 delivers its first
-  epoch and closes its second in window 6, while ``res_ready`` is low and
-  five other channels hold the engine at its output step. It is then started
-  16 times, one start a window from window 7, each at a chip that does not
-  wrap before the next start applies, and the last start wraps at slot
-  cycle 20 of window 22. The stall is released so that the channel is taken
-  at slot cycle 13, and its eighth tap grant falls in slot cycle 21, the
-  restart closing's first cycle. The generator refuses the case if any of
-  these cycles moves. The stepping drops the run, counts the lost epoch
-  once and delivers the restart closing's epoch with the overrun flag,
-  starting from the covariance reset that the dropped run gave back. That
-  result's first-epoch flag is clear, because its start count equals that
-  of the channel's last result. The mutant delivers the queued epoch of
-  window 6 instead, and the bench fails on that header:
+  is free. Such a run read word 10 before the restart closing wrote it. Its
+  eight tap reads began at least seven cycles before the wrap, which is at
+  slot cycle 20 or later, so it read word 0 after the start had written it
+  at slot cycle 9, and it is dropped for the restart whether or not it is
+  marked. The mutant therefore changes no output of the block. This is
+  argued, not proved.
 
-  .. code-block:: text
-
-     BENCH FAIL 29 errors, first: result 6 header: expected channel 8 start 1 overrun 1 restart 0 limit 0 first 0 epoch 0 window 22 index 1 fraction 0x5d70 discriminators 0 frequency valid 0, got channel 8 start 1 overrun 0 restart 0 limit 0 first 0 epoch 1 window 6 index 65 fraction 0x1851 discriminators 0 frequency valid 0
+  ``guard_aliasing`` drives the run that a bounded search of the whole block
+  found while the start-count check compared four bits, which agree again
+  after 16 starts with no closing between them. Channel 8 delivers its
+  first epoch and closes its second in window 6, while ``res_ready`` is low
+  and five other channels hold the engine at its output step. It is then
+  started 16 times, one start a window from window 7, each at a chip that
+  does not wrap before the next start applies, and the last start wraps at
+  slot cycle 20 of window 22. The stall is released so that the channel is
+  taken at slot cycle 13, and its eighth tap grant falls in slot cycle 21,
+  the restart closing's first cycle. The generator refuses the case if any
+  of these cycles moves. The stepping drops the run for the restart and
+  delivers the restart closing's epoch with the restart and first-epoch
+  flags. With the 4-bit check the stepping dropped the same run by its mark
+  and counted it, and the mutant delivered the queued epoch of window 6.
 
   ``make guard-mutant-close-valid`` runs the case on the stepping's RTL,
   which must pass, and on a copy without the term, which must fail first on
-  that header. The target takes about 3 s. The final revision's twin of the
-  case passes on the final RTL and runs in its guard list too. This mutant
-  is caught.
+  the queued epoch's header. On the mended RTL the stepping passes and the
+  mutant passes too, in this case and in the other 11 runs of the
+  stepping, so the target fails. The mutant is not caught, and no case can
+  catch it while the argument above holds.
 * Without the wait for the loads (``loads_in`` in the ``lost_ready`` term),
   the loss cycle stays where it is. The loads are in by 35 cycles after the
   take (with the 24-cycle tap wait), and the steering vector comes 43 cycles
@@ -823,6 +847,10 @@ Not tested at the ports
   is not driven.
 * The RTL runs start from the simulator's initial state. Random start states
   are applied only in the gate-level runs.
+* Frequency-valid condition 2 (the channel's last result is of the same
+  start) is not driven apart from the stored-prompt condition. Every start
+  clears the stored prompt, so the first result after 16 starts carries no
+  frequency whichever start the engine takes the last result for.
 * The start count of a ``START`` applied after a discarded start window is
   not checked. The correlator model counts on from the discarded start,
   while word 0, whose write-back was suppressed, still holds the count
