@@ -29,8 +29,7 @@ module discriminator_tb;
     reg  [31:0] out_acc_re = 32'd0;
     wire        power_issue;
     reg         deliver = 1'b0;
-    reg  [3:0]  start_count = 4'd0;
-    reg  [3:0]  last_start_count = 4'd0;
+    reg         start_delivered = 1'b0;
     reg         overrun_flag = 1'b0;
     wire        frequency_valid;
     wire [63:0] beat;
@@ -51,8 +50,7 @@ module discriminator_tb;
         .out_acc_re           (out_acc_re),
         .power_issue          (power_issue),
         .deliver              (deliver),
-        .start_count          (start_count),
-        .last_start_count     (last_start_count),
+        .start_delivered      (start_delivered),
         .overrun_flag         (overrun_flag),
         .frequency_valid      (frequency_valid),
         .beat                 (beat)
@@ -124,8 +122,7 @@ module discriminator_tb;
                 out_im               = 16'($urandom);
                 out_acc_re           = $urandom;
                 covariance_read_data = $urandom;
-                start_count          = run_start;
-                last_start_count     = run_last;
+                start_delivered      = (run_start == run_last);
                 overrun_flag         = run_overrun;
                 fresh_covariance     = run_fresh;
                 prompt_stored        = stored[run_channel];

@@ -58,6 +58,9 @@ module engine_tb;
     wire [4:0]   covariance_reset_channel;
     reg          start_taken = 1'b0;
     reg  [4:0]   start_channel = 5'd0;
+    reg          start_written = 1'b0;
+    reg          count_written = 1'b0;
+    reg  [4:0]   written_channel = 5'd0;
     wire         result_push;
     wire [63:0]  result_beat;
     reg  [4:0]   result_space = 5'd16;
@@ -98,6 +101,9 @@ module engine_tb;
         .covariance_reset_channel (covariance_reset_channel),
         .start_taken              (start_taken),
         .start_channel            (start_channel),
+        .start_written            (start_written),
+        .count_written            (count_written),
+        .written_channel          (written_channel),
         .forgetting_factor        (forgetting_factor),
         .initial_covariance       (initial_covariance),
         .covariance_limit         (covariance_limit),
@@ -258,6 +264,7 @@ module engine_tb;
     string     operation;
     string     line;
     reg [127:0] value0, value1, value2, value3, value4;
+    reg        written;
     integer    timeout;
     integer    operations = 0;
     string     path;
@@ -313,7 +320,27 @@ module engine_tb;
                     steer_delay_low  = value3;
                     steer_delay_high = value4;
                 end
-                "state": state_memory[{value0[4:0], value1[3:0]}] = value2[31:0];
+                "state": begin
+                    // A new start count in word 0 stands for the correlator's
+                    // start write, and a word 10 of the present start for its
+                    // closing write, so the engine's start flags follow the
+                    // memory as the model reads it.
+                    written = 1'b0;
+                    if (value1[3:0] == 4'd0)
+                        written = state_memory[{value0[4:0], 4'd0}][25:22] !== value2[25:22];
+                    else if (value1[3:0] == 4'd10)
+                        written = state_memory[{value0[4:0], 4'd0}][25:22] === value2[3:0];
+                    state_memory[{value0[4:0], value1[3:0]}] = value2[31:0];
+                    if (written) begin
+                        @(negedge clk);
+                        start_written   = value1[3:0] == 4'd0;
+                        count_written   = value1[3:0] == 4'd10;
+                        written_channel = value0[4:0];
+                        @(negedge clk);
+                        start_written = 1'b0;
+                        count_written = 1'b0;
+                    end
+                end
                 "cov":   u_covariance.u_macro.memory[{value0[4:0], value1[3:0]}] = value2[31:0];
                 "tap":   tap_memory[{value0[4:0], 1'b1, value1[2:0]}] = {value4[31:0], value3[31:0], value2[31:0]};
                 "vector": vectors[value0[4:0]] = value1;
