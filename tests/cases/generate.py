@@ -1440,12 +1440,13 @@ def resets(directory, revision):
         case.write(directory)
         return case
 
-    # Sixteen starts bring a start count back to a value that the engine
-    # keeps. Channel 0, which delivered a result before the long rst_n, comes
-    # back to 0, the kept value after a core reset, and its result must not
-    # take the prompt stored before the reset. Channel 1 delivers a result
-    # and then comes back to the same count. Every start clears the stored
-    # prompt, so neither result may carry a frequency.
+    # Sixteen starts bring a 4-bit start count back to a value that the
+    # engine has kept. Channel 0, which delivered a result before the long
+    # rst_n, comes back to 0, and its result must not take the prompt stored
+    # before the reset. Channel 1 delivers a result and then comes back to
+    # the same 4-bit count. Both results are the first epochs of new starts,
+    # and every start clears the stored prompt, so neither may carry a
+    # frequency.
     segment_traffic(case, release + 240, satellites, channels[1:])
     case.apb_read(case.timeline.window_done(1) + 1000, model.WINDOW_COUNT, expected=1)
     timeline = case.timeline
@@ -1464,7 +1465,7 @@ def resets(directory, revision):
     case.write(directory)
     reused = [result for result in case.segments[-1]["chain"].results if result.window in (18, 20)]
     assert [(result.channel, result.beats[0] >> 55 & 0xF) for result in reused] == [(0, 0), (1, 1)]
-    assert not any(result.beats[0] >> 51 & 1 for result in reused)
+    assert all(result.beats[0] >> 51 & 1 for result in reused)
     assert not reused[0].discriminators.frequency_valid and not reused[1].discriminators.frequency_valid
     return case
 
@@ -1584,7 +1585,7 @@ def channel_closings(chain):
                 closings[channel].append(Closing(done + slot.record.cycle, done + slot.record.valid_cycle,
                                                  slot.close_restart, window, slot.record.start_count))
             if slot.start_word0 is not None:
-                word0[channel].append((timeline.slot(window, channel, 9), slot.start_word0 >> 22 & 0xF))
+                word0[channel].append((timeline.slot(window, channel, 9), slot.start_count))
     return closings, word0
 
 
@@ -2542,7 +2543,7 @@ ALIASING_TAKE = ALIASING_WRAP - 7
 def guard_aliasing(directory, revision):
     """A queued epoch whose channel is started 16 times, one start a window, so that the 4-bit start count of its
     word 0 equals the queued epoch's again, then taken so that its last tap read meets the last start's restart
-    closing."""
+    closing. The run is dropped for the restart."""
     windows = 27
     channel = ALIASING_CHANNEL
     rng = np.random.default_rng(131)
@@ -2615,28 +2616,33 @@ def guard_aliasing(directory, revision):
     case.end(timeline.slot(windows - 1, model.CHANNELS - 1, 169) + 400)
     case.write(directory)
 
-    # The taken run holds the epoch from before the starts, and its start
-    # count agrees with word 0's again, so only the guard's mark drops it.
+    # The taken run holds the epoch from before the starts. Its 4-bit start
+    # count agrees with word 0's again, but starts were written after its
+    # closing, so it is dropped for the restart before the guard's mark
+    # counts it. The restart closing's epoch then comes with the restart and
+    # first-epoch flags.
     closings, word0 = channel_closings(case.chain)
     restart = next(closing for closing in closings[channel] if closing.restart)
     assert restart.wrap == wrap and restart.window == last_window
     assert [closing.valid for closing in closings[channel] if queued.valid < closing.valid < restart.valid] == []
     starts = [count for written, count in word0[channel] if queued.valid < written < target]
-    assert len(starts) == ALIASING_STARTS and starts[-1] == queued.start_count
+    assert len(starts) == ALIASING_STARTS and starts[-1] == queued.start_count + ALIASING_STARTS
     last_tap = model.grant_cycles(case.chain.tap_used, target + 1, model.ENGINE_LOAD_READS)[-1]
     assert last_tap == wrap + 1
     run, outcome = next((run, outcome) for run, take, outcome, _ in guard_runs(case.chain) if take == target)
-    assert run.channel == channel and run.valid_cycle == queued.valid and outcome == "marked"
+    assert run.channel == channel and run.valid_cycle == queued.valid and outcome == "restart"
     results = [result for result in case.results if result.channel == channel and result.start_cycle > target]
-    assert results[0].window == last_window and results[0].beats[0] >> 54 & 1
+    header = results[0].beats[0]
+    assert results[0].window == last_window and header >> 55 & 0xF == queued.start_count & 0xF
+    assert header >> 53 & 1 and header >> 51 & 1 and not header >> 54 & 1
 
     for cycle in (stall - 300, release - 2000, release + 3000, case.end_cycle - 1500):
         overrun_read(case, cycle)
     kinds = covariance_witnesses(case)
     case.write(directory)
     print("guard_aliasing: channel %d queued with its epoch of window %d (start count %d), started %d times from "
-          "window %d, taken at cycle %d with its last tap read at the restart wrap %d + 1, dropped; stall of %d "
-          "cycles, %d overruns, %d results read from the covariance after a lost epoch"
+          "window %d, taken at cycle %d with its last tap read at the restart wrap %d + 1, dropped for the restart; "
+          "stall of %d cycles, %d overruns, %d results read from the covariance after a lost epoch"
           % (channel, queued.window, queued.start_count, ALIASING_STARTS, first_window, target, wrap,
              release - stall, case.chain.overruns, kinds["update"] + kinds["reset"]))
     return case
@@ -2765,6 +2771,78 @@ def stop_pending(directory, revision):
     return case
 
 
+# RELEASE 1.5
+
+# Channel 11 delivers its first start's epoch 0 and channel 12 delivers
+# nothing before both are started 15 more times, one start a window from
+# window 2, at the slow rate and at chips that do not wrap. Their sixteenth
+# starts (start counts 17 and 16) apply in window 17 at the fast rate and
+# close their first epochs in that window.
+SIXTEEN_DELIVERED = 11
+SIXTEEN_SILENT = 12
+SIXTEEN_FIRST_WINDOW = 2
+SIXTEEN_LAST_WINDOW = SIXTEEN_FIRST_WINDOW + 15
+SLOW_CODE_RATE = 0x01000000   # 2 chips a window
+
+
+def sixteen_starts(directory, revision):
+    """Sixteen STARTs of a channel with no closing between them, then its first epoch, on a channel that
+    delivered a result of the start before them and on one that delivered none."""
+    windows = SIXTEEN_LAST_WINDOW + 1
+    rng = np.random.default_rng(161)
+    samples = rng.integers(-8, 8, size=(model.WINDOW_SAMPLES * windows, model.ELEMENTS, 2), dtype=np.int64)
+    case = Case("sixteen_starts", samples, windows, revision=revision)
+    case.figures = EPOCH_CHECKS
+    timeline = case.timeline
+    delivered = SIXTEEN_DELIVERED
+    silent = SIXTEEN_SILENT
+    cycle = 40
+    for channel, rate in ((delivered, FAST_CODE_RATE), (silent, SLOW_CODE_RATE)):
+        case.command(cycle, model.carrier_rate_beat(channel, 0x00400000))
+        case.command(cycle + 8, model.code_rate_beat(channel, rate))
+        case.command(cycle + 16, model.line_of_sight_beat(channel, (0, 0, 16384)))
+        cycle += 24
+
+    # First start of the delivered channel, closing in window 1, then the
+    # slow rate from window 2 on
+    chip, fraction = restart_phase(timeline, delivered, 1, timeline.slot(1, delivered, 60))
+    case.command(timeline.slot(0, delivered, RESTART_SLOT_CYCLE), model.start_beat(delivered, 1, chip, fraction))
+    case.command(timeline.slot(1, delivered, 100), model.code_rate_beat(delivered, SLOW_CODE_RATE))
+
+    # Fifteen starts that close nothing, and a sixteenth that closes at once
+    for number, channel in enumerate((delivered, silent)):
+        for window in range(SIXTEEN_FIRST_WINDOW, SIXTEEN_LAST_WINDOW):
+            chip = 100 + 200 * number + window - SIXTEEN_FIRST_WINDOW
+            case.command(timeline.slot(window - 1, channel, RESTART_SLOT_CYCLE),
+                         model.start_beat(channel, 2 + number, chip, 0))
+        last = timeline.slot(SIXTEEN_LAST_WINDOW - 1, channel, RESTART_SLOT_CYCLE)
+        case.command(last - 1, model.code_rate_beat(channel, FAST_CODE_RATE))
+        chip, fraction = restart_phase(timeline, channel, SIXTEEN_LAST_WINDOW,
+                                       timeline.slot(SIXTEEN_LAST_WINDOW, channel, 60 + 40 * number))
+        case.command(last, model.start_beat(channel, 7, chip, fraction))
+    case.end(timeline.slot(windows - 1, model.CHANNELS - 1, 169) + 400)
+    case.write(directory)
+
+    # The last starts' counts agree in four bits with the delivered
+    # channel's earlier result and with the reset value of the silent
+    # channel's, and their first epochs carry bit 51 all the same.
+    closings, word0 = channel_closings(case.chain)
+    for channel, count in ((delivered, 17), (silent, 16)):
+        starts = [written for written, _ in word0[channel]]
+        assert [closing.window for closing in closings[channel] if starts[0] < closing.wrap < starts[-1]] == \
+            ([1] if channel == delivered else [])
+        assert word0[channel][-1][1] == count
+    results = {channel: [result.beats[0] for result in case.results if result.channel == channel]
+               for channel in (delivered, silent)}
+    first = [header for header in results[delivered] + results[silent] if header >> 43 & 0xFF == 0]
+    assert [(header >> 59, header >> 55 & 0xF, header >> 51 & 1) for header in first] == \
+        [(delivered, 1, 1), (delivered, 1, 1), (silent, 0, 1)]
+    print("sixteen_starts: channels %d and %d started %d times from window %d, first epochs of the last starts "
+          "in window %d" % (delivered, silent, SIXTEEN_LAST_WINDOW - SIXTEEN_FIRST_WINDOW + 1, SIXTEEN_FIRST_WINDOW,
+                            SIXTEEN_LAST_WINDOW))
+    return case
+
+
 CASES = {
     "workload": workload,
     "wraps": wraps,
@@ -2786,6 +2864,7 @@ CASES = {
     "guard_aliasing": guard_aliasing,
     "restart_stored": restart_stored,
     "stop_pending": stop_pending,
+    "sixteen_starts": sixteen_starts,
 }
 
 # Cases of the epoch guard, which the base revision does not have
