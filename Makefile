@@ -520,22 +520,21 @@ endif
 # A stepping starts from the base revision's layout, which must still be
 # release 1.2's. Its hand-off views are held to the checksums of that release.
 .PHONY: check-base-release
-RELEASE_12_VIEWS ?= build/base/final
+RELEASE_BASE_VIEWS ?= build/base/final
 
 check-base-release:
-	cd $(RELEASE_12_VIEWS) && sha256sum -c $(abspath runs/release_1_2_base.sha256)
+	cd $(RELEASE_BASE_VIEWS) && sha256sum -c $(abspath runs/release_1_5_base.sha256)
 
 # The stepping makes the base revision's GDS when it is not yet built.
 ifeq ($(REVISION),base_s1)
 check-base-release: $(XOR_BASE)
 endif
 
-CHECKS.base  := equivalence-signed-off equivalence-signed-off-bad equivalence-release equivalence-release-bad release-text-bad without-define-bad
-# Release 1.4 changes the final revision's RTL by design, so its text is no
-# longer release 1.1's, and equivalence-release holds the base alone. The
-# final's proof against release 1.3 (equivalence-release-1-3) is not decided
-# for every module yet, so it stands apart; its bad case is checked.
-CHECKS.final := equivalence-release-1-3-bad release-text-bad without-define-bad
+# Release 1.5 changes the RTL of every revision by design, so the proofs
+# against releases 1.1 and 1.3 (equivalence-release, equivalence-release-1-3
+# and their bad cases) no longer apply; they run at release 1.4's commit.
+CHECKS.base  := equivalence-signed-off equivalence-signed-off-bad release-text-1-4 release-text-1-4-bad without-define-bad
+CHECKS.final := release-text-1-4 release-text-1-4-bad without-define-bad
 CHECKS.base_s1 := check-base-release xor-base-layers xor-base-layers-bad bench-f1-base guard-mutants-block guard-mutants-block-bad guard-mutant-close-valid
 
 checks: scan-shift scan-shift-bad xcheck xcheck-bad id-bad check-targets check-frozen check-frozen-bad check-spares check-spares-bad $(CHECKS.$(REVISION))
@@ -544,12 +543,12 @@ equivalence: $(BUILD)/place/$(DESIGN).odb
 	$(call equiv_command,$(BUILD)/equivalence,$(BUILD)/place/$(DESIGN).odb)
 
 # SIGNED-OFF BASE
-# The base revision's synthesized netlist must stay equal to release 1.2's.
-# The sources of the commit that set release 1.2's RTL and synthesis script
+# The base revision's synthesized netlist must stay equal to release 1.5's.
+# The sources of the commit that set release 1.5's RTL and synthesis script
 # are synthesized again in the build folder, with this make's file list kept
 # out of their make, and the checker proves both netlists equal. The check
 # must refuse a copy of the netlist with one gate changed.
-SIGNED_OFF_BASE := b126849
+SIGNED_OFF_BASE := 93ebac8
 SIGNED_OFF      := $(BUILD)/signed_off
 
 $(SIGNED_OFF)/build/synth/$(DESIGN).v:
@@ -661,6 +660,32 @@ without-define-bad:
 	        || { echo "the define filter stopped on $$input.v without its refusal:"; cat $(WITHOUT_DEFINE_BAD)/$$input.log; exit 1; }; \
 	    echo "the define filter refused $$input.v ($$message), as it must"; \
 	done
+
+# RELEASE 1.4 TEXT
+# Release 1.5 mends the start check, the first-epoch flag and the frequency's
+# same-start condition, and moves the ID word's design release. Every other
+# RTL file must be release 1.4's text, and every listed file must differ.
+# The comparison must refuse a copy of the RTL with the sample input changed.
+RELEASE_14       := c95a36c
+RELEASE_15_FILES := apb_registers.v atwater_bf.v correlator.v engine_discriminator.v engine_epoch_queue.v \
+                    engine_sequencer.v rls_engine.v
+RELEASE_14_BAD   := $(BUILD)/release_14_text_bad
+
+.PHONY: release-text-1-4 release-text-1-4-bad
+
+release-text-1-4:
+	formal/release_14_text.sh $(RELEASE_14) $(RELEASE_15_FILES)
+
+release-text-1-4-bad:
+	rm -rf $(RELEASE_14_BAD) && mkdir -p $(RELEASE_14_BAD)/rtl
+	cp rtl/* $(RELEASE_14_BAD)/rtl/
+	sed -i "s/holdoff <= 3'd7;/holdoff <= 3'd6;/" $(RELEASE_14_BAD)/rtl/sample_input.v
+	@! cmp -s rtl/sample_input.v $(RELEASE_14_BAD)/rtl/sample_input.v || { echo "no sample holdoff to change"; exit 1; }
+	@if RTL_DIR=$(RELEASE_14_BAD)/rtl formal/release_14_text.sh $(RELEASE_14) $(RELEASE_15_FILES) > $(RELEASE_14_BAD)/log 2>&1; then \
+	    echo "the release 1.4 text comparison passed a changed sample input"; exit 1; fi
+	@grep -qx "changed since $(RELEASE_14): $(RELEASE_15_FILES) sample_input.v" $(RELEASE_14_BAD)/log
+	@grep -qx "the RTL changed beyond the listed files" $(RELEASE_14_BAD)/log
+	@echo "the release 1.4 text comparison refused a changed sample input, as it must"
 
 # RELEASE 1.3 EQUIVALENCE
 # Release 1.4 changes the final revision alone: clock gates in front of the
