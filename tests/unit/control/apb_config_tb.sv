@@ -12,7 +12,7 @@ module apb_config_tb;
     localparam real PRESETN_MIN = 2 * APB_PERIOD;
     localparam [31:0] INITIAL_COVARIANCE_RESET = 32'h4780_0000;
     localparam [31:0] COVARIANCE_LIMIT_RESET   = 32'h3F80_0000;
-    localparam [31:0] ID_VALUE                 = (REVISION == 16'd2) ? 32'h4142_2120 : 32'h4142_1120;
+    localparam [31:0] ID_VALUE                 = (REVISION == 16'd2) ? 32'h4142_2150 : 32'h4142_1150;
 
     // CLOCKS
     reg clk = 1'b0;
