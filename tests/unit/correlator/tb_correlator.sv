@@ -97,6 +97,8 @@ module tb_correlator;
     end
 
     // CORRELATOR AND TAP ACCESS
+    wire         start_written;
+    wire         count_written;
     wire         close_valid;
     wire  [4:0]  close_channel;
     wire         close_restart;
@@ -128,6 +130,8 @@ module tb_correlator;
         .start_taken      (start_taken),
         .stop_taken       (stop_taken),
         .taken_channel    (taken_channel),
+        .start_written    (start_written),
+        .count_written    (count_written),
         .close_valid      (close_valid),
         .close_channel    (close_channel),
         .close_restart    (close_restart),
@@ -491,6 +495,28 @@ module tb_correlator;
         end
     end
 
+    // WRITE EVENTS FOR THE ENGINE
+    logic [31:0] start_unwritten = 32'd0;   // channels whose start has not yet written word 0
+    wire         word0_write  = state_request && state_write && state_address[3:0] == 4'd0;
+    wire         word10_write = state_request && state_write && state_address[3:0] == 4'd10;
+
+    always @(posedge clk) begin
+        if (rst_n) begin
+            if (count_written || word10_write)
+                check(count_written && word10_write,
+                      $sformatf("count_written %b with word-10 write %b, channel %0d", count_written, word10_write,
+                                state_address[8:4]));
+            if (start_written)
+                check(word0_write && start_unwritten[state_address[8:4]],
+                      $sformatf("start_written of channel %0d without its start's word-0 write", state_address[8:4]));
+            if (start_taken)
+                check(!start_unwritten[taken_channel],
+                      $sformatf("start of channel %0d taken before the last one wrote word 0", taken_channel));
+            start_unwritten <= (start_unwritten & ~(start_written ? 32'd1 << state_address[8:4] : 32'd0))
+                               | (start_taken ? 32'd1 << taken_channel : 32'd0);
+        end
+    end
+
     // CLOSINGS AND DUMPS
     logic close_seen = 1'b0;
     logic dump_seen = 1'b0;
@@ -599,6 +625,7 @@ module tb_correlator;
         check(write_window.size() == 0, "state writes left over");
         check(epoch_expected_cycle.size() == 0, "epochs left over");
         check(read_address_queue.size() == 0 && grant_cycle.size() == 0, "tap reads left over");
+        check(start_unwritten == 32'd0, $sformatf("starts without a word-0 write: %08x", start_unwritten));
         check(int'(dropped_count) == extra_count, "dropped strobes counted");
         $display("%0d passed, %0d failed", passed, failed);
         if (failed != 0) begin
