@@ -818,10 +818,11 @@ Epoch guard of base stepping 1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Stepping 1 of the base revision (``base_s1``, ``ID`` 0x41421151) adds an
-epoch guard to the base revision in the metal layers alone, on the base
-revision's layers, from the spare cells of the Late changes section (floorplan
-document). It gives the base revision, in its three-beat format, the
-guarantees of the final revision's guard:
+epoch guard to the base revision. It was made for the metal layers alone,
+from the spare cells of the Late changes section (floorplan document), and
+release 1.5 lays it out from its RTL on the base floorplan (floorplan
+document, Base stepping 1). It gives the base revision, in its three-beat
+format, the guarantees of the final revision's guard:
 
 * no result and no covariance update is built from the sums of two epochs;
 * no epoch of a running channel is delivered twice;
@@ -836,8 +837,8 @@ guarantees of the final revision's guard:
   the final revision; and a covariance reset that a dropped run took is
   applied by the channel's next run that starts its program.
 
-The guard is built from 3 registers and a few dozen gates, because every new
-cell is a spare. It is leaner than the final revision's where the same
+The guard is built from 3 registers and a few dozen gates, because it was
+made for spare cells. It is leaner than the final revision's where the same
 guarantees hold, and differs from it in the three ways listed below.
 
 Marks. A run is marked for the same closings as in the final revision (Epoch
@@ -962,9 +963,10 @@ A marked run holds the engine until its steering vector comes, about 70
 cycles after its take, as in the final revision, and longer only while
 commands keep the command input busy.
 
-The guard's gates and connections are listed, spare by spare, in the stepping's
-assignment table (``eco/base_s1_assignment.csv``), with its size and the
-cluster of each cell in the stepping's run record.
+The guard's gates and connections in the metal-only patch of releases 1.3
+and 1.4 are listed, spare by spare, in that patch's assignment table
+(``eco/base_s1_assignment.csv``), with its size and the cluster of each cell
+in the stepping's run record (run 019).
 
 Accuracy
 ~~~~~~~~

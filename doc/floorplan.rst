@@ -769,14 +769,26 @@ Base stepping 1
 
 Stepping 1 of the base revision (``make ... REVISION=base_s1``) brings the
 epoch guard of the specification's Epoch guard of base stepping 1 section to
-the base revision in the metal layers alone. It was planned as a patch in
-``eco/`` applied to a copy of the RTL. The guard touches the sequencer, the
-epoch queue's inputs, the command input and the ``ID`` register, so it
-stands in the RTL between ``ifdef BASE_STEPPING_1`` lines instead, and
-``make`` builds the stepping like a revision. Base and final read the same
-text as in release 1.2, and their synthesized netlists are the same bytes.
+the base revision. The guard touches the sequencer, the epoch queue's
+inputs, the command input and the ``ID`` register, and it stands in the RTL
+between ``ifdef BASE_STEPPING_1`` lines.
 
-The change is made in these steps, each a committed file:
+Release 1.5 renews the base layers of every revision for the start-count
+mend, so we lay the stepping out from its RTL with the base revision's
+scripts and settings, on the base floorplan. Sign-off's frozen check holds it
+to the base revision's ports, pin shapes, pin order and outline, and ``make
+check-frozen`` to the frozen floorplan's macros and grid. Its spare fabric
+stays unused, as in the other revisions.
+
+Releases 1.3 and 1.4 laid the stepping in the metal layers alone, on release
+1.2's routed base layout, from spare cells. That patch and its scripts no
+longer build anything and run at commit ``c95a36c``. Laid on release 1.5's
+routed base with tables made again, the patch routed without violations but
+missed setup by 0.19 to 0.57 ns at the slow corner, on the steering unit's
+enable and the epoch queue's count (run 025). The rest of this section
+describes the patch as those releases built it.
+
+The change was made in these steps, each a committed file:
 
 * ``eco/base_s1_patch.v`` is the guard as logic between named nets of the
   base netlist: registers' outputs, two registers' next-state nets and the
@@ -801,8 +813,8 @@ The change is made in these steps, each a committed file:
   (``scripts/splice_held.py``), and ``flow/stepping_final.tcl`` reads the
   result, extracts it and times it.
 
-No cell is added, moved, resized or removed, fill included. The stepping uses
-101 spares in 26 clusters:
+No cell was added, moved, resized or removed, fill included. The stepping
+used 101 spares in 26 clusters:
 
 .. list-table::
    :header-rows: 1

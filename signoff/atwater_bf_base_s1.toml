@@ -7,13 +7,13 @@ synth = "build/base_s1/synth/atwater_bf.v"
 def = "build/base_s1/final/atwater_bf.def"
 gds = "build/base_s1/final/atwater_bf.gds"
 
-# FROZEN BASE LAYERS
-# The stepping is a metal-only ECO on release 1.2's routed base layout, which
-# the base revision's flow rebuilds from the same sources.
+# FROZEN FLOORPLAN
+# Release 1.5 lays the stepping out from its RTL on the base revision's
+# floorplan, as the final revision is.
 [frozen]
-start = "build/base/final/atwater_bf.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-reason = "base stepping 1 changes only the metal layers of release 1.2's base revision, and keeps its ports, pin shapes, pin order and outline"
+start = "build/base_s1/frozen/reference.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "base stepping 1 keeps the base revision's ports, pin shapes, pin order and outline"
 
 # HAND-OFF VIEWS
 [[rebuilt]]
