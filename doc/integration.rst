@@ -101,32 +101,28 @@ Changes in base stepping 1
 --------------------------
 
 Stepping 1 of the base revision (release 1.3) adds the epoch guard to the
-base revision in the metal layers alone. It is laid on release 1.2's base
-layout and changes nothing below mcon. Integration sees these changes:
+base revision. Releases 1.3 and 1.4 laid it in the metal layers alone on
+release 1.2's base layout. Release 1.5 renews the base layers of every
+revision, and lays the stepping out from its RTL with the base revision's
+scripts, on the base floorplan. Integration sees these changes:
 
-* ``ID`` reads 0x41421121. Revision (1) and design release (0x12) keep
-  their values, since the base layers fix them, and the stepping field
-  reads 1. The result format stays three beats.
+* ``ID`` reads 0x41421151. Revision (1) and design release (0x15) are the
+  base revision's, and the stepping field reads 1. The result format stays
+  three beats.
 * The ``res_ready`` bound of the base revision (60,000 low cycles in any
   81,840) is lifted for the stepping. Any pattern is accepted, with the
   final revision's guarantees and the base revision's rule for which result
   carries the overrun flag (interface document, Results).
-* Metal layers only. No cell is added, moved, resized or removed, fill
-  included. ``make xor-base-layers`` finds no difference in the base layers
-  (nwell to li1, by layer and datatype) between release 1.2's base GDS and
-  the stepping's, and sign-off's frozen check of ``atwater_bf-base-s1``
-  holds base layers, ports, pins, pin order and outline. The base GDS used
-  as reference equals release 1.2's by checksum (``make check-base-release``).
+* Layout. The stepping is a full layout of its own in release 1.5, so it
+  does not share base layers with the base revision. Sign-off's frozen
+  check of ``atwater_bf-base-s1`` holds its ports, pins, pin order and
+  outline to the base floorplan, and ``make check-frozen`` its macros and
+  grid. Its spare fabric is unused.
 * Abstract and pins. ``views/base_s1/atwater_bf.lef`` has the same 270 pins
   with the same shapes, and the same supply ports, as the base revision's.
-  Its pins are listed in another order, because the stepping's database is
-  read back from DEF.
 * Timing views. ``views/base_s1`` holds the stepping's own three views,
-  written one corner a session as for the other revisions. Their arcs
-  differ from the base revision's by at most 25 ps at the slow corner, 7 ps
-  at the fast one and 12 ps at the typical one (``res_data[32]`` the most),
-  from the rerouted clock leaves and nets. Both modes' constraints are the
-  base revision's.
+  written one corner a session as for the other revisions. Both modes'
+  constraints are the base revision's.
 
 Changes in release 1.2
 ----------------------

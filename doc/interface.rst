@@ -375,10 +375,10 @@ core reset returns them to their reset values and an APB reset does not.
      - ``[31:16]`` block, 0x4142. ``[15:12]`` revision, 1 for the base
        revision and 2 for the final one. ``[11:4]`` design release of
        the full mask set, as major and minor digits in BCD (0x15 for
-       release 1.5). Base stepping 1 changes only the metal layers of the
-       base revision and keeps its design release. Release 1.5 is a new full
-       mask set of both revisions, whose first-epoch flag and restart drop
-       hold for any number of ``START`` commands between two results.
+       release 1.5). Release 1.5 is a new full mask set of every revision,
+       whose first-epoch flag and restart drop hold for any number of
+       ``START`` commands between two results. Base stepping 1 keeps the
+       base revision's revision and design release fields.
        Earlier layouts read 0x41421120 (base of releases 1.2 to 1.4),
        0x41421121 (base stepping 1 of releases 1.3 and 1.4), 0x41422120
        (final of releases 1.2 and 1.3) and 0x41422140 (final of release
@@ -434,10 +434,11 @@ core reset returns them to their reset values and an APB reset does not.
 A stepping that changes only the metal layers changes only the stepping
 field of ``ID``. Each of its four bits is taken from a tie cell, and the new
 stepping moves a bit from the cell's low output to its high one. Stepping 1
-of the base revision reads 0x41421151. The revision and design release
-fields keep their values, since the base layers fix them, so software that
-knows the base revision reads the same revision and format from the
-stepping, and tells the stepping's guard from the stepping field.
+of the base revision reads 0x41421151. It was made as such a stepping, and
+release 1.5 lays it out from its RTL on new base layers, with the same
+fields. Software that knows the base revision reads the same revision and
+format from the stepping, and tells the stepping's guard from the stepping
+field.
 
 Ordering
 --------
