@@ -39,17 +39,17 @@ atwater_bf-final,bench_aligned_batch_cycles,4100
 atwater_bf-final,bench_channels_per_window,24
 atwater_bf-final,bench_engine_latency_cycles,190
 atwater_bf-final,bench_samples_per_cycle,4
-atwater_bf-final,cell_area_um2,600530
+atwater_bf-final,cell_area_um2,598034
 atwater_bf-final,channels_per_lane,6
 atwater_bf-final,core_area_um2,6.39474e+06
 atwater_bf-final,die_area_um2,6.50866e+06
-atwater_bf-final,excepted_endpoints,3886
+atwater_bf-final,excepted_endpoints,3786
 atwater_bf-final,exceptions,18
-atwater_bf-final,hold_slack_ns,0.102344
+atwater_bf-final,hold_slack_ns,0.129052
 atwater_bf-final,max_delays_ns,12.218
 atwater_bf-final,period_ns,12.218
-atwater_bf-final,power_mw,76.5582
-atwater_bf-final,setup_slack_ns,0.981968
-atwater_bf-final,synth_cells,45505
-atwater_bf-final,timed_endpoints,42158
-atwater_bf-final,wire_length_um,3.1738e+06
+atwater_bf-final,power_mw,76.9183
+atwater_bf-final,setup_slack_ns,0.95835
+atwater_bf-final,synth_cells,45503
+atwater_bf-final,timed_endpoints,41866
+atwater_bf-final,wire_length_um,3.17406e+06
