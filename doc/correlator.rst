@@ -513,7 +513,9 @@ and the dump of the previous channel, and no interlock is needed.
 Sample input timing
 ~~~~~~~~~~~~~~~~~~~
 
-``smp_data`` and ``smp_valid`` are registered in every cycle. A strobe on the
+``smp_valid`` is registered in every cycle, and ``smp_data`` in every cycle
+of the base revision and in strobe cycles of the final revision, whose data
+register loads behind a clock gate that ``smp_valid`` enables. A strobe on the
 pin in cycle ``s`` is seen by the accept logic in cycle ``s + 1``. It is
 accepted if no strobe was accepted in the seven cycles before it, and otherwise
 dropped and counted in ``dropped_count``, which saturates at 0xFFFF. The first

@@ -257,7 +257,8 @@ of two epochs, no covariance update is built from them, and every epoch of a
 running channel is delivered at most once. An epoch that is not delivered
 sets the overrun flag (bit 54) of the channel's next result and counts once
 in ``RESULT_OVERRUNS``, unless it was closed before a restart and is dropped
-for that restart, which sets the restart flag (bit 53) instead. The same bounds then tell when no epoch is lost. The
+for that restart, which sets the restart flag (bit 53) instead. The same bounds, at code rates up to
+0.118 chip per sample, then tell when no epoch is lost. The
 engine detects a closing of the run's channel during the run's reads and
 drops that run (the specification's Epoch guard section).
 

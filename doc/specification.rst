@@ -358,7 +358,8 @@ Configuration
 Sample input
 ------------
 
-The port register takes ``smp_data`` and ``smp_valid`` every cycle. A strobe is
+The port register takes ``smp_valid`` every cycle, and ``smp_data`` every
+cycle in the base revision and in strobe cycles in the final revision. A strobe is
 accepted when at least eight cycles have passed since the last accepted strobe,
 or when it is the first since reset. The accepted sample's four elements are
 regrouped from the bit planes and shifted into four packers. At every fourth

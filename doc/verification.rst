@@ -864,8 +864,8 @@ Not tested at the ports
   queue at least 22,800 cycles before its channel's next ``epoch_valid``
   in the case. A stall repeated in every interval of 81,840 cycles is not
   driven.
-  The limit of about 3,000 cycles around a ``START`` is an estimate and is
-  not tested. The base revision's own cases do not drive the failure beyond
+  Around a ``START`` the base revision has no bound (interface document,
+  Results), and no case stalls the base there. The base revision's own cases do not drive the failure beyond
   the bound (mixed sums, or an epoch lost and then delivered twice), because
   the model refuses a case whose closing meets the engine's tap reads. The
   guard cases drive it in the final revision and the stepping, and ``make
