@@ -1,9 +1,9 @@
 #!/bin/sh
 set -e
 
-# $1 folder, $2 property of formal/guard_block.sv (WINDOW_LEMMA,
-# STATE_READS or STATE_READS_REACH), $3 RTL folder (rtl unless given). The
-# first two are proved by k-induction, and the last must reach every cover.
+# $1 folder, $2 property of formal/guard_block.sv (see the case below), $3
+# RTL folder (rtl unless given). A property in prove mode must pass by
+# k-induction, and one in cover mode must reach every cover.
 folder=$1
 property=$2
 rtl_dir=${3:-rtl}
@@ -12,6 +12,7 @@ case $property in
     WINDOW_LEMMA) mode=prove; depth=3 ;;
     STATE_READS) mode=prove; depth=20 ;;
     STATE_READS_REACH) mode=cover; depth=60 ;;
+    WRAP_LEMMA) mode=prove; depth=20 ;;
     *) echo "unknown property $property"; exit 1 ;;
 esac
 for file in formal/guard_block.sv formal/cell_boxes.v "$rtl_dir/atwater_bf.v" "$rtl_dir/engine_codes.vh"; do
@@ -26,18 +27,20 @@ mkdir -p "$folder"
 # behaviour of the block and more: the SRAM and cell outputs, the command
 # input's outputs, the epoch queue's head, the code wrap, the steering
 # vector and the result space. The guard proofs also cut window_done,
-# which the window lemma then bounds. The prover steps every register on
-# one clock, which is exact here because the cone of these properties holds
-# no gated register and no register of the APB clock.
+# which the window lemma then bounds. The wrap lemma keeps the code wrap and
+# proves one wrap a slot. The prover steps every register on one clock,
+# which is exact here because the cone of these properties holds no gated
+# register and no register of the APB clock.
 if [ "$property" = WINDOW_LEMMA ]; then
     cuts=""
 else
     cuts="w:dut.window_done w:dut.command_busy w:dut.command_state_request w:dut.command_state_address"
     cuts="$cuts w:dut.command_state_write_data w:dut.start_pending w:dut.stop_pending w:dut.covariance_reset_pending"
     cuts="$cuts w:dut.attitude_* w:dut.u_rls_engine.queue_available w:dut.u_rls_engine.queue_channel"
-    cuts="$cuts w:dut.u_rls_engine.queue_occupied w:dut.u_rls_engine.take_collision w:dut.u_correlator.u_code_nco.wrap"
+    cuts="$cuts w:dut.u_rls_engine.queue_occupied w:dut.u_rls_engine.take_collision"
     cuts="$cuts w:dut.steer_valid w:dut.steer_vector_tag w:dut.steer_state_request w:dut.steer_state_address"
     cuts="$cuts w:dut.result_space"
+    [ "$property" = WRAP_LEMMA ] || cuts="$cuts w:dut.u_correlator.u_code_nco.wrap"
 fi
 
 yosys -q -l "$folder/model.log" -p "

@@ -91,6 +91,52 @@ module guard_block (
     end
 `endif
 
+    // SLOT WRAPS
+    // The code advances at most 4 chips a cycle, 512 in a slot, against
+    // 1,023 chips in an epoch, so a slot holds at most one code wrap. The
+    // wrap lemma proves it on the code NCO.
+    wire code_wrap = dut.u_correlator.code_wrap;
+    wire decide    = round_active && (dut.u_correlator.slot_cycle == 8'd0);
+    reg  slot_wrapped = 1'b0;
+
+    always @(posedge clk) begin
+        if (decide)
+            slot_wrapped <= 1'b0;
+        else if (code_wrap)
+            slot_wrapped <= 1'b1;
+    end
+
+`ifdef WRAP_LEMMA
+    // Each group's chip is tied to the chip of the group before, the top
+    // lane's offset and the new-chip flag. The tie is exact because the
+    // rate is below one chip a sample. After a wrap the chip stays below
+    // four chips a slot cycle, far from the next wrap.
+    wire        slot_busy   = round_active && dut.u_correlator.busy;
+    wire [7:0]  slot_cycle  = dut.u_correlator.slot_cycle;
+    wire [9:0]  chip        = dut.u_correlator.u_code_nco.chip;
+    wire        new_chip    = dut.u_correlator.u_code_nco.new_chip;
+    wire [9:0]  chip_1      = dut.u_correlator.u_code_nco.chip_1;
+    wire [4:0]  offsets_1   = dut.u_correlator.u_code_nco.offsets_1;
+    wire [31:0] rate        = dut.u_correlator.u_code_nco.rate;
+    wire [33:0] rate_triple = dut.u_correlator.u_code_nco.rate_triple;
+    wire [10:0] chip_sum    = {1'b0, chip_1} + {9'd0, offsets_1[4:3]} + {10'd0, new_chip};
+    wire [9:0]  chip_after  = (chip_sum >= 11'd1023) ? chip_sum[9:0] - 10'd1023 : chip_sum[9:0];
+    wire [9:0]  chip_limit  = {slot_cycle, 2'b00};
+
+    always @* begin
+        if (settled) begin
+            assert (!(code_wrap && slot_wrapped));
+            assert (!code_wrap || !round_active || (slot_busy && slot_cycle >= 8'd19 && slot_cycle <= 8'd146));
+            assert (!(slot_busy && slot_cycle >= 8'd11) || rate_triple == {2'b00, rate} + {1'b0, rate, 1'b0});
+            assert (!(slot_busy && slot_cycle >= 8'd12)
+                    || ({1'b0, offsets_1[0]} <= offsets_1[2:1] && offsets_1[2:1] <= offsets_1[4:3]));
+            assert (!(slot_busy && slot_cycle >= 8'd18 && slot_cycle <= 8'd145) || chip == chip_after);
+            assert (!(slot_wrapped && round_active) || slot_cycle == 8'd0 || slot_cycle >= 8'd20);
+            assert (!(slot_wrapped && round_active && slot_cycle >= 8'd20) || (chip <= chip_limit && chip_1 <= chip_limit));
+        end
+    end
+`endif
+
     // MARK WITHOUT THE STATE READS
     // The mutant marks a run only while its tap reads are open. The two
     // marks can part only in a cycle in which an unmarked run still reads
