@@ -13,6 +13,9 @@ case $property in
     STATE_READS) mode=prove; depth=20 ;;
     STATE_READS_REACH) mode=cover; depth=60 ;;
     WRAP_LEMMA) mode=prove; depth=20 ;;
+    CLOSE_VALID) mode=prove; depth=20 ;;
+    CLOSE_VALID_REACH) mode=cover; depth=60 ;;
+    CLOSE_VALID_PARTING) mode=cover; depth=60 ;;
     *) echo "unknown property $property"; exit 1 ;;
 esac
 for file in formal/guard_block.sv formal/cell_boxes.v "$rtl_dir/atwater_bf.v" "$rtl_dir/engine_codes.vh"; do
@@ -28,9 +31,10 @@ mkdir -p "$folder"
 # input's outputs, the epoch queue's head, the code wrap, the steering
 # vector and the result space. The guard proofs also cut window_done,
 # which the window lemma then bounds. The wrap lemma keeps the code wrap and
-# proves one wrap a slot. The prover steps every register on one clock,
-# which is exact here because the cone of these properties holds no gated
-# register and no register of the APB clock.
+# proves one wrap a slot, which the close_valid proofs assume of the cut
+# wrap. The prover steps every register on one clock, which is exact here
+# because the cone of these properties holds no gated register and no
+# register of the APB clock.
 if [ "$property" = WINDOW_LEMMA ]; then
     cuts=""
 else
