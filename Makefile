@@ -759,30 +759,39 @@ id-bad:
 	@echo "the bench and the four-state check refused an ID word with one bit flipped, as they must"
 
 # GUARD MARK WITHOUT CLOSE_VALID
-# The stepping's guard_aliasing case must pass on the stepping's RTL and fail
-# on a copy whose guard mark leaves out the close_valid term. That copy does
-# not mark the run whose last tap read meets a restart closing, so it delivers
-# the epoch queued before the channel's 16 starts.
-GUARD_CLOSE_VALID := $(BUILD)/checks/guard_close_valid
+# The mark without its close_valid term is proved on the whole block to
+# change no output of the stepping (formal/guard_block.sv). The mark is read
+# only by a run that has its tap words and passed its start check, and
+# k-induction shows that the two marks agree there: a run that the term
+# alone marks meets its closing's epoch_valid with a tap read open, or has
+# read word 0 after a start and fails the check. The proof cuts the code
+# wrap free under a lemma, proved first on the code NCO, of one wrap a slot,
+# and a cover run reaches a run marked by the term alone. The mutant's mark
+# is modelled in the wrapper, so the RTL is only checked to hold the term.
+# The proof must refuse a copy of the RTL whose start check ignores a start
+# written before the word-10 read, and on that copy a cover run must reach a
+# run at which the two marks part. The target takes about 30 s.
+GUARD_CLOSE_VALID        := $(BUILD)/checks/guard_close_valid
 GUARD_MUTANT_CLOSE_VALID := /g_stepping_guard/,/endgenerate/s/= (closing_valid & (closing_channel == channel))/= 1'b0/
+GUARD_CLOSE_VALID_BAD    := s/restart_seen <= restarted_flag;/restart_seen <= 1'b0;/
 
 .PHONY: guard-mutant-close-valid
 
-guard-mutant-close-valid: RTL_DEFINES := BASE_STEPPING_1
 guard-mutant-close-valid:
-	rm -rf $(GUARD_CLOSE_VALID) && mkdir -p $(GUARD_CLOSE_VALID)/rtl
-	-$(call sim_command,atwater_bf_tb,$(RTL_FILES) $(SRAM_MODELS) tb/atwater_bf_tb.sv +test=guard_aliasing,$(GUARD_CLOSE_VALID)/stepping.log)
-	@grep -q "^BENCH PASS" $(GUARD_CLOSE_VALID)/stepping.log \
-	    || { echo "the stepping failed guard_aliasing"; grep -E "^ERROR|^BENCH" $(GUARD_CLOSE_VALID)/stepping.log | head -5; exit 1; }
-	cp $(RTL_FILES) $(GUARD_CLOSE_VALID)/rtl/
-	sed -i "$(GUARD_MUTANT_CLOSE_VALID)" $(GUARD_CLOSE_VALID)/rtl/engine_sequencer.v
-	@! cmp -s rtl/engine_sequencer.v $(GUARD_CLOSE_VALID)/rtl/engine_sequencer.v || { echo "no close_valid term to remove"; exit 1; }
-	-$(call sim_command,atwater_bf_tb,$(addprefix $(GUARD_CLOSE_VALID)/,$(RTL_FILES)) $(SRAM_MODELS) tb/atwater_bf_tb.sv +test=guard_aliasing,$(GUARD_CLOSE_VALID)/mutant.log)
-	@if grep -q "^BENCH PASS" $(GUARD_CLOSE_VALID)/mutant.log; then echo "the mutant without close_valid passed guard_aliasing"; exit 1; fi
-	@grep -m 1 "^BENCH FAIL .* first: result [0-9]* header: expected channel 8 .* got channel 8 start 1 overrun 0 .* epoch 1 window 6 " \
-	    $(GUARD_CLOSE_VALID)/mutant.log \
-	    || { echo "the mutant did not fail first on the epoch queued before the starts"; grep -E "^ERROR|^BENCH" $(GUARD_CLOSE_VALID)/mutant.log | head -5; exit 1; }
-	@echo "the stepping dropped the run and the mutant without close_valid delivered the queued epoch, as they must"
+	rm -rf $(GUARD_CLOSE_VALID) && mkdir -p $(GUARD_CLOSE_VALID)/bad
+	@if sed "$(GUARD_MUTANT_CLOSE_VALID)" rtl/engine_sequencer.v | cmp -s - rtl/engine_sequencer.v; then \
+	    echo "no close_valid term to remove"; exit 1; fi
+	formal/guard_block.sh $(GUARD_CLOSE_VALID)/wrap WRAP_LEMMA
+	formal/guard_block.sh $(GUARD_CLOSE_VALID)/proof CLOSE_VALID
+	formal/guard_block.sh $(GUARD_CLOSE_VALID)/reach CLOSE_VALID_REACH
+	cp rtl/* $(GUARD_CLOSE_VALID)/bad/
+	sed -i "$(GUARD_CLOSE_VALID_BAD)" $(GUARD_CLOSE_VALID)/bad/engine_sequencer.v
+	@! cmp -s rtl/engine_sequencer.v $(GUARD_CLOSE_VALID)/bad/engine_sequencer.v || { echo "no restarted flag to leave out"; exit 1; }
+	@if formal/guard_block.sh $(GUARD_CLOSE_VALID)/bad_proof CLOSE_VALID $(GUARD_CLOSE_VALID)/bad; then \
+	    echo "the close_valid proof passed a start check without the restarted flag"; exit 1; fi
+	@grep -q "returned FAIL for basecase" $(GUARD_CLOSE_VALID)/bad_proof/proof.log
+	formal/guard_block.sh $(GUARD_CLOSE_VALID)/bad_parting CLOSE_VALID_PARTING $(GUARD_CLOSE_VALID)/bad
+	@echo "the mark without close_valid is proved to change no output, and the proof refused a start check without the restarted flag, as it must"
 
 # GUARD MUTANTS OF BASE STEPPING 1
 # Of the hand-made mutants of the stepping's guard that the bench does not
