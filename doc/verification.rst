@@ -689,8 +689,8 @@ loss cycle without its wait for the vector, for ``epoch_valid``, for the
 command input or for a command in the queue, no give-back and a give-back
 of every run, no entry of the lost epoch into the queue and an entry under
 the wrong channel, no tap reads in the marking window, and no vector taken
-in the loss cycle. Of the four that survived them, two are proved to change
-no output of the block and two are argued. One of the argued two, the mark
+in the loss cycle. Of the four that survived them, three are proved to change
+no output of the block and one is argued. One of the proved three, the mark
 without ``close_valid``, was caught by a later case, ``guard_aliasing``, until
 the start counts were made exact:
 
@@ -699,12 +699,40 @@ the start counts were made exact:
   meet a closing of its channel is still marked by that closing's
   ``epoch_valid``, except when its last tap grant falls in the first cycle
   of a restart closing, the one cycle of that closing in which the tap port
-  is free. Such a run read word 10 before the restart closing wrote it. Its
-  eight tap reads began at least seven cycles before the wrap, which is at
-  slot cycle 20 or later, so it read word 0 after the start had written it
-  at slot cycle 9, and it is dropped for the restart whether or not it is
-  marked. The mutant therefore changes no output of the block. This is
-  argued, not proved.
+  is free. Such a run is dropped for the restart whether or not it is
+  marked. If it read word 10 after the start wrote word 0 at slot cycle 9,
+  the queue's restarted flag sets ``restart_seen``, and if it read word 10
+  before the start and word 0 after it, the start itself sets it. A run that
+  read both words before the start was loading by slot cycle 5 and finds the
+  tap port free from slot cycle 4, so its tap reads end by slot cycle 13,
+  before the earliest restart closing at slot cycle 21.
+
+  ``make guard-mutant-close-valid`` proves on the whole block that the
+  mutant changes no output (formal/guard_block.sv). The mutant's mark is
+  modelled beside the stepping's, from the stepping's own signals. A mark is
+  read only by a run that has its eight tap words and passed its start check
+  (the program start and ``lost_ready``), so the two blocks agree as long as
+  the marks agree in such cycles. k-induction to depth 20 shows that they
+  do: a run that the term alone marks either still has a tap read open at
+  its closing's ``epoch_valid``, where the mutant marks it too, or has
+  ``restart_seen`` set and fails the check. The invariants hold the tap port
+  to the slot schedule and bound the tap reads of a run that read word 0
+  before the start. The model is that of the state-read proof below, with
+  the code wrap left free under a lemma of one wrap a slot. The lemma is
+  proved first by k-induction on the code NCO, because the code advances at
+  most 4 chips a cycle (512 in a slot) against 1,023 chips in an epoch. A
+  cover run reaches a run marked by the term alone, a run whose eighth tap
+  grant falls in the first cycle of a restart closing, and a run dropped at
+  its check while the two marks differ.
+
+  The proof must refuse a copy of the RTL whose start check ignores the
+  restarted flag at the word-10 read, which lets the aliasing run through
+  the check as the 4-bit compare did. The proof fails in its base case at
+  step 17, and on that copy a second cover run reaches, at step 30, a run
+  that has its tap words, passed its check and is held by the stepping's
+  mark alone, which the mutant would start. That run is taken at slot cycle
+  13 and has its eighth tap grant in slot cycle 21, as in
+  ``guard_aliasing``. The target takes 31 to 33 s.
 
   ``guard_aliasing`` drives the run that a bounded search of the whole block
   found while the start-count check compared four bits, which agree again
@@ -720,13 +748,8 @@ the start counts were made exact:
   delivers the restart closing's epoch with the restart and first-epoch
   flags. With the 4-bit check the stepping dropped the same run by its mark
   and counted it, and the mutant delivered the queued epoch of window 6.
-
-  ``make guard-mutant-close-valid`` runs the case on the stepping's RTL,
-  which must pass, and on a copy without the term, which must fail first on
-  the queued epoch's header. On the mended RTL the stepping passes and the
-  mutant passes too, in this case and in the other 11 runs of the
-  stepping, so the target fails. The mutant is not caught, and no case can
-  catch it while the argument above holds.
+  On the mended RTL the mutant passes this case and the other 11 runs of
+  the stepping, as the proof says it must.
 * Without the wait for the loads (``loads_in`` in the ``lost_ready`` term),
   the loss cycle stays where it is. The loads are in by 35 cycles after the
   take (with the 24-cycle tap wait), and the steering vector comes 43 cycles
@@ -744,7 +767,9 @@ the start counts were made exact:
   k-induction to depth 50 under the same assumption failed in its induction
   step, from unreachable states (29 s). A proof would need that assumption
   proved on the code NCO and invariants that bound the tap wait and the
-  steering time. The mutant stays argued.
+  steering time. The wrap lemma above now proves the assumption of one
+  closing a slot, but the two bounds are still missing. The mutant stays
+  argued.
 * Without the state reads in the marking window (``reads_open`` reduced to
   ``tap_read``), the tap reads still cover it. The state reads end after the
   tap reads only when a fetch holds the state port, and a channel's fetch
