@@ -1273,8 +1273,8 @@ correlator's capture of word 0. ``steering`` starts PRNs 9 to 32, so that the
 G2 start states of PRNs 25 to 32 are reached as well. Every branch of the
 epoch guard is covered except one in the final revision: the saturation of
 ``RESULT_OVERRUNS`` at 0xFFFF, which needs 65,535 lost epochs, about 200
-million cycles of stall with 24 channels. It is not driven. Since release
-1.2 one branch of the epoch queue is left uncovered in both revisions: the
-start count read for a run channel of 24 or more, which reads as 0. No case
-reaches it, because the command input refuses every channel above 23, so
-the engine never runs one.
+million cycles of stall with 24 channels. It is not driven. Releases 1.2 to
+1.4 also left one branch of the epoch queue uncovered, the start count read
+for a run channel of 24 or more. Release 1.5 reads the queue's restarted and
+delivered flags for such a channel as 0 without a branch, and the command
+input refuses every channel above 23, so the engine never runs one.
