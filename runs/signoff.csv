@@ -3,20 +3,20 @@ atwater_bf,bench_aligned_batch_cycles,4086
 atwater_bf,bench_channels_per_window,24
 atwater_bf,bench_engine_latency_cycles,176
 atwater_bf,bench_samples_per_cycle,4
-atwater_bf,cell_area_um2,560673
+atwater_bf,cell_area_um2,557074
 atwater_bf,channels_per_lane,6
 atwater_bf,core_area_um2,6.39474e+06
 atwater_bf,die_area_um2,6.50866e+06
-atwater_bf,excepted_endpoints,3704
+atwater_bf,excepted_endpoints,3604
 atwater_bf,exceptions,18
-atwater_bf,hold_slack_ns,0.115664
+atwater_bf,hold_slack_ns,0.123868
 atwater_bf,max_delays_ns,12.218
 atwater_bf,period_ns,12.218
-atwater_bf,power_mw,105.409
-atwater_bf,setup_slack_ns,0.875755
-atwater_bf,synth_cells,42073
-atwater_bf,timed_endpoints,38489
-atwater_bf,wire_length_um,2.97982e+06
+atwater_bf,power_mw,103.938
+atwater_bf,setup_slack_ns,0.803348
+atwater_bf,synth_cells,41980
+atwater_bf,timed_endpoints,38195
+atwater_bf,wire_length_um,2.92081e+06
 atwater_bf-base-s1,bench_aligned_batch_cycles,4086
 atwater_bf-base-s1,bench_channels_per_window,24
 atwater_bf-base-s1,bench_engine_latency_cycles,176
