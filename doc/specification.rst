@@ -536,6 +536,15 @@ the function, and the stepping field lets a stepping that changes only the
 metal layers report itself. Those two sections are this release's record of
 the reasons.
 
+Release 1.5 changes the RTL of every revision for failing tests, in seven
+files: the engine's start-count check, first-epoch flag and the final
+revision's frequency-valid condition 2 follow the order of the writes to
+channel state (Epoch queue), the correlator signals those writes, and the
+``ID`` register reads design release 0x15. ``make release-text-1-4`` holds
+every other RTL file to release 1.4's text, and ``make
+equivalence-signed-off`` holds the base revision's netlist to release
+1.5's.
+
 At freeze, 43% utilization on the measured area gives this outline, derived in
 the Floorplan and power grid section:
 
