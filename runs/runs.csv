@@ -36,3 +36,8 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilizati
 024-release-1.4,2026-12-25,c95a36c,signoff --release (final) SIGNOFF PASS 32 passed; 76.56 mW,0.982,0.000,0.102,,0,600530,44.6,15.9
 024-release-1.4,2026-12-25,c95a36c,signoff --release (base) SIGNOFF PASS 31 passed,0.876,0.000,0.116,,0,560673,44.0,14.9
 024-release-1.4,2026-12-25,c95a36c,signoff --release (base_s1) SIGNOFF PASS 32 passed,0.881,0.000,0.116,,0,560673,44.0,14.9
+025-release-1.5,2026-12-25,uncommitted,stepping patch on release 1.5's routed base (first of 11 trials),-0.551,-0.890,0.122,,0,,,
+025-release-1.5,2026-12-25,uncommitted,stepping patch on release 1.5's routed base (best of 11 trials),-0.003,-0.003,0.122,,0,,,
+025-release-1.5,2026-12-25,541f910,signoff --record (final) SIGNOFF PASS 31 passed; 76.92 mW,0.958,0.000,0.129,,0,598034,44.6,15.8
+025-release-1.5,2026-12-25,040873c,signoff --record (base) SIGNOFF PASS 30 passed; 103.94 mW,0.803,0.000,0.124,,0,557074,43.9,14.8
+025-release-1.5,2026-12-25,0f71b5f,signoff --record (base_s1) SIGNOFF PASS 31 passed; 103.43 mW,0.865,0.000,0.123,,0,556482,43.9,14.8

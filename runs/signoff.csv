@@ -21,20 +21,20 @@ atwater_bf-base-s1,bench_aligned_batch_cycles,4086
 atwater_bf-base-s1,bench_channels_per_window,24
 atwater_bf-base-s1,bench_engine_latency_cycles,176
 atwater_bf-base-s1,bench_samples_per_cycle,4
-atwater_bf-base-s1,cell_area_um2,560673
+atwater_bf-base-s1,cell_area_um2,556482
 atwater_bf-base-s1,channels_per_lane,6
 atwater_bf-base-s1,core_area_um2,6.39474e+06
 atwater_bf-base-s1,die_area_um2,6.50866e+06
-atwater_bf-base-s1,excepted_endpoints,3710
+atwater_bf-base-s1,excepted_endpoints,3612
 atwater_bf-base-s1,exceptions,18
-atwater_bf-base-s1,hold_slack_ns,0.115704
+atwater_bf-base-s1,hold_slack_ns,0.123422
 atwater_bf-base-s1,max_delays_ns,12.218
 atwater_bf-base-s1,period_ns,12.218
-atwater_bf-base-s1,power_mw,105.446
-atwater_bf-base-s1,setup_slack_ns,0.88072
-atwater_bf-base-s1,synth_cells,42062
-atwater_bf-base-s1,timed_endpoints,38507
-atwater_bf-base-s1,wire_length_um,3.00334e+06
+atwater_bf-base-s1,power_mw,103.432
+atwater_bf-base-s1,setup_slack_ns,0.865307
+atwater_bf-base-s1,synth_cells,41851
+atwater_bf-base-s1,timed_endpoints,38213
+atwater_bf-base-s1,wire_length_um,3.00329e+06
 atwater_bf-final,bench_aligned_batch_cycles,4100
 atwater_bf-final,bench_channels_per_window,24
 atwater_bf-final,bench_engine_latency_cycles,190
