@@ -32,23 +32,23 @@ Revisions
        0.118 chip per sample
      - any pattern; lost epochs flagged (bit 54) and counted
    * - ``ID`` register
-     - 0x41421120 (release 1.2)
-     - 0x41422140 (release 1.4)
+     - 0x41421150 (release 1.5)
+     - 0x41422150 (release 1.5)
    * - Result FIFO
      - 12 beats
      - 16 beats
    * - Worst engine latency, epoch to last beat, bench
      - 176 cycles
      - 190 cycles
-   * - Cells after synthesis, run 024
-     - 42,073
-     - 45,505
-   * - Scan chain lengths, run 024
-     - 1,078 and 1,079
-     - 1,183 and 1,184
+   * - Cells after synthesis, run 025
+     - 41,980
+     - 45,503
+   * - Scan chain lengths, run 025
+     - 1,073 (chain 0) and 1,072
+     - 1,177 in every chain
    * - Sign-off
-     - SIGNOFF PASS, run 024 (31 checks)
-     - SIGNOFF PASS, run 024 (32 checks)
+     - SIGNOFF PASS, run 025 (30 checks, 4 not applicable)
+     - SIGNOFF PASS, run 025 (31 checks, 3 not applicable)
 
 Everything else is the same in both: the ports and their order, every pin
 shape, the die and core, the nine SRAMs' places and orientations, the power
@@ -57,6 +57,22 @@ revision's layout reads the base revision's frozen floorplan
 (``floorplan/atwater_bf_base.def.gz``). Sign-off holds its ports, pins, pin
 order and outline to that floorplan, and ``make check-frozen`` holds its
 macros and every grid shape to it.
+
+Changes in release 1.5
+----------------------
+
+Release 1.5 is a new full mask set of every revision. It mends the engine's
+start count, with the ports, pins, outline, macros, grid, constraints and
+result format unchanged.
+
+* ``ID`` reads 0x41421150 (base), 0x41422150 (final) and 0x41421151 (base
+  stepping 1): design release 0x15.
+* The first-epoch flag (header bit 51) and the restart drop (bit 53, no
+  count) hold for any number of ``START`` commands between two results of a
+  channel. Before, a channel started sixteen times with no result between
+  lost bit 51 on its next first epoch, and an epoch queued across sixteen
+  starts counted as an overrun in the final revision and the stepping.
+* Base stepping 1 is a layout of its own (Changes in base stepping 1).
 
 Changes in release 1.4
 ----------------------
@@ -316,12 +332,33 @@ every port has a buffer inside the block.
      - 2.0 ns
      - 10.0 ns
 
-In the final revision the mean ``clk`` arrival at ss is 3.77 ns (run 024).
-Run 024 records no mean arrival for the base revision or for the tt and ff
-corners. The timing views give the ``clk`` insertion delay of each corner as
-clock tree path arcs. The registers at ports lie within 0.244 ns (base) and
-0.246 ns (final) of the mean arrival, by the sign-off command's
-``port_skew_ns`` (run 024).
+The mean ``clk`` arrival at the port registers, as the sign-off command
+gives it (run 025):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Base
+     - Final
+     - Base stepping 1
+   * - ss, 1.60 V, 100 C
+     - 4.12 ns
+     - 4.17 ns
+     - 4.31 ns
+   * - tt, 1.80 V, 25 C
+     - 2.30 ns
+     - 2.32 ns
+     - 2.38 ns
+   * - ff, 1.95 V, -40 C
+     - 1.54 ns
+     - 1.55 ns
+     - 1.58 ns
+
+The port registers lie within 0.192 ns (base), 0.190 ns (final) and
+0.256 ns (base stepping 1) of that mean at ss, by the sign-off command's
+``port_skew_ns`` (run 025). The timing views give the ``clk`` insertion
+delay of each corner as clock tree path arcs.
 
 ``res_ready`` drives the output register's load enable directly and has only
 its 6.7 ns budget. In the final revision it also drives the enable of the
@@ -344,7 +381,7 @@ There are eight chains, from ``scan_in[i]`` to ``scan_out[i]``, all on
 ``clk`` with ``scan_en`` as the shift enable. The SRAMs are not in the
 chains. The chain lengths of the base and final revisions, from the routed
 netlists (``make scan-shift``), are in the Revisions table. Base stepping 1
-has chains of 1,078 and 1,079 registers, as the base does (run 024).
+has chains of 1,073 (chains 0 to 3) and 1,072 registers (run 025).
 
 Power
 -----
@@ -357,16 +394,16 @@ With 6 mW in every SRAM (54 mW for the nine), as the specification states:
    :header-rows: 1
 
    * - Figure
-     - Base, run 024
-     - Final, run 024
+     - Base, run 025
+     - Final, run 025
    * - Power on the sustained workload, tt
-     - 105.4 mW, 78.0 of it the SRAMs (run 021)
-     - 76.6 mW, 59.8 of it the SRAMs (run 023)
+     - 103.9 mW, 78.0 of it the SRAMs
+     - 76.9 mW, 59.8 of it the SRAMs
    * - Static drop, worse rail
-     - 0.54% (9.7 mV)
-     - 0.40% (7.3 mV)
+     - 0.53% (9.6 mV)
+     - 0.41% (7.3 mV)
 
-The top level's grid may therefore take up to 2.46% of 1.8 V before the
+The top level's grid may therefore take up to 2.47% of 1.8 V before the
 3% that the specification allows for the two levels together. These figures
 rest on the SRAMs' typical view and the stated 6 mW, and are estimates.
 
