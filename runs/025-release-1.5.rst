@@ -131,6 +131,10 @@ applicable in a ``--record`` run, which writes ``runs/signoff.csv``. The
 release bars (``--release``) were not run, because the project's own rows
 stand in ``signoff/pending``. ``make checks`` exited 0 for all three.
 
+CI (``.ci/run``, which calls ``make ci``) passed on clean clones with an
+empty ``HOME`` in 432 s at ``41aa33e``, beside the base's sign-off, and in
+404 s at ``cc88f60``, alone.
+
 Figures
 -------
 
