@@ -784,8 +784,9 @@ Releases 1.3 and 1.4 laid the stepping in the metal layers alone, on release
 1.2's routed base layout, from spare cells. That patch and its scripts no
 longer build anything and run at commit ``c95a36c``. Laid on release 1.5's
 routed base with tables made again, the patch routed without violations but
-missed setup by 0.19 to 0.57 ns at the slow corner, on the steering unit's
-enable and the epoch queue's count (run 025). The rest of this section
+missed setup at the slow corner in each of eleven trials, by 0.551 ns with
+release 1.3's rules and by 0.003 ns at best, on the steering unit's enable
+and the epoch queue's count (run 025). The rest of this section
 describes the patch as those releases built it.
 
 The change was made in these steps, each a committed file:
