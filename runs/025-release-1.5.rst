@@ -131,6 +131,47 @@ applicable in a ``--record`` run, which writes ``runs/signoff.csv``. The
 release bars (``--release``) were not run, because the project's own rows
 stand in ``signoff/pending``. ``make checks`` exited 0 for all three.
 
+The final revision's checks, as its sign-off printed them (seconds from the
+run's start; the base's and the stepping's logs list the same checks, with
+``frozen`` not applicable to the base):
+
+.. code-block:: text
+
+   PASS  rebuilt      6 of 6 items passed, 1 s
+   PASS  lock         2 of 2 items passed, 2 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 12 s
+   PASS  bench        16 of 16 items passed, 27 s
+   PASS  structure    7 of 7 items passed, 38 s
+   PASS  crossings    6 of 6 items passed, 142 s
+   PASS  equiv        6 of 6 items passed, 174 s
+   PASS  grid         7 of 7 items passed, 240 s
+   PASS  coverage     3 of 3 items passed, 247 s
+   PASS  placement    4 of 4 items passed, 281 s
+   PASS  frozen       4 of 4 items passed, 293 s
+   PASS  antenna      1 of 1 items passed, 306 s
+   PASS  macros       11 of 11 items passed, 307 s
+   PASS  parasitics   3 of 3 items passed, 327 s
+   PASS  electrical   19 of 19 items passed, 328 s
+   PASS  corners      12 of 12 items passed, 331 s
+   PASS  slack        45 of 45 items passed, 331 s
+   PASS  gatesim      24 of 24 items passed, 438 s
+   PASS  rtl          6 of 6 items passed, 447 s
+   PASS  power        4 of 4 items passed, 489 s
+   PASS  exceptions   3 of 3 items passed, 490 s
+   PASS  clocks       13 of 13 items passed, 490 s
+   PASS  constrained  19 of 19 items passed, 490 s
+   PASS  sdc          23 of 23 items passed, 491 s
+   PASS  mutants      2 of 2 items passed, 549 s
+   PASS  routing      6 of 6 items passed, 621 s
+   PASS  ir           2 of 2 items passed, 731 s
+   PASS  lvs          11 of 11 items passed, 1185 s
+   PASS  drc          3 of 3 items passed, 2106 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+
 CI (``.ci/run``, which calls ``make ci``) passed on clean clones with an
 empty ``HOME`` in 432 s at ``41aa33e``, beside the base's sign-off, and in
 404 s at ``cc88f60``, alone.
